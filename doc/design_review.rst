@@ -1,0 +1,182 @@
+bothwell-md design review
+=========================
+
+The plan of bothwell-md was reviewed before any design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+hazards. Each fault below was shown with a failing case and has been fixed in
+the specification and in *bothwell-md interface*. Findings R1 to R8 were found
+in the plan. C1 to C6 were found on a second reading, once the interface had
+been written, and C1 replaces the MARK rule of R1.
+
+Bench runs are named by their plusargs (``+test=order``). Flow runs are named
+by what they check. None of the runs below has been made yet. Each item stays
+open until its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 29 21 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A block's 64 WINDOW beats arrive before its 16 CURRENT beats. With one
+       staging word per bank the prior banks and CUR do not share a write
+       cycle, so the block costs 64 write cycles, 608 cycles in all, which is
+       31.5 M candidates/s. Two CURRENT beats in consecutive cycles lose a word
+       without notice, and a MARK can queue a block whose last rows are still
+       staged.
+     - high
+     - A four-word staging FIFO per bank, write cycles that fill all five
+       banks, a fixed feed order and CURRENT spacing for each stripe, and
+       STATUS.OVERRUN on a full FIFO. The MARK waits for the words staged
+       before it (C1).
+     - ``+test=workload`` (throughput with the specified order),
+       ``+test=order`` (a legal unfavourable order, a MARK right after the
+       last beat), ``+test=errors`` (back-to-back CURRENT beats set OVERRUN
+       as the model predicts)
+     - not yet run
+   * - R2
+     - The host changes w during block n. The next block's row 0 follows
+       block n's last row at once and reloads the only copy of T, w and
+       lambda, while block n's last candidate is still on its way to D and
+       C1. That candidate is scored with the new w and the decision differs
+       from the model. The mode, vector, rate and index had the same fault,
+       since a candidate lives about 45 cycles and a new one starts every 32.
+     - high
+     - Everything that belongs to a candidate travels with it down the
+       pipeline, T to stage D and w to stage C1.
+     - ``+test=regs`` (writes during each block, blocks back to back,
+       checked bit-exact)
+     - not yet run
+   * - R3
+     - Row 0's vector arrives 400 ps into the cycle. Forming the bank
+       addresses from it and reaching the farthest address pins takes about
+       410 ps against 407 ps left after uncertainty and SRAM setup.
+     - high
+     - Stage I registers the row and its sideband at the west edge, and the
+       addresses are formed from the registered values. The decision latency
+       becomes 13 cycles.
+     - placed timing at SS, and the decision latency figure of each bench
+       run
+     - not yet run
+   * - R4
+     - With 310 ps budgets each block can use about 450 ps inside on each feed
+       side, and two stacked blocks then need about 910 ps across the join
+       against 862 ps. For hold the join has about 35 ps against up to 118 ps
+       of clock offset and OCV. The array's trunk in front of a 300 ps block
+       tree breaks the 350 ps insertion limit.
+     - high
+     - The block's SDC times both feed sides with 552 ps of outside delay and
+       -50 ps minimum delays, with a single register stage at the pins. The
+       block aims at 280 ps of insertion and 60 ps of skew, the array's trunk
+       at 70 ps with the instances' clock pins within 20 ps.
+     - array timing with the block's views and flat timing, in both modes at
+       SS and FF, and the insertion and skew script at both levels
+     - not yet run
+   * - R5
+     - The host writes LAMBDA. The core has seen the request when ``rrst_n``
+       clears the front end with its payload, one ``clk`` edge before the
+       core performs the write, and the core writes 0 to register 0.
+     - medium
+     - The payload registers have no reset, so an abandoned write is
+       performed exactly as issued or not at all. The interface gives the
+       outcome for each cycle of the transfer.
+     - ``+test=rst_reg`` (``rrst_n`` in each cycle of a write and of a read,
+       over the phases of the two clocks, and an access in the first cycle
+       after), ``+test=rst_both``
+     - not yet run
+   * - R6
+     - A block has 65 candidates. The 65th becomes a separate block against
+       the next block's descriptor, each later block is scored against the
+       wrong data, and ``cand_ready`` stays low at the end of the stripe.
+     - medium
+     - After a forced last candidate, candidates are accepted and discarded up
+       to and including the next ``cand_last``.
+     - ``+test=limits`` (65 and 70 candidates in a block followed by normal
+       blocks, bit-exact and STATUS.COUNT)
+     - not yet run
+   * - R7
+     - An array share of 1.5% assumes bumps with one source point each, which
+       reads about 2.7% at 1.6 W/mm2, and the block is near that density. An
+       M7 strap wider than minimum does not fit between reserved tracks
+       0.192 um apart.
+     - medium
+     - The block gets 1.0% and the array 2.0%, with 16 um bumps whose sources
+       are the strap points under each bump. M7 carries only minimum-width
+       straps and via stubs.
+     - the IR check at both levels with those sources, and the M7 reservation
+       script on the routed block
+     - not yet run
+   * - R8
+     - At 52% the core is about 206 x 129 um. Five bank units with separate
+       14 to 18 um channels need 195 to 215 um of width, and the lanes (about
+       3,100 um2) do not fit in the 1,750 um2 of band under CUR.
+     - medium
+     - The 256x32 macros are stacked in pairs into three columns, eight pin
+       edges face four shared channels of about 24 um, and the lanes form a
+       strip across the band with the shifters beside it.
+     - the floorplan check script ``tests/check_floorplan.py``, and placement
+       with its congestion map and layout picture
+     - not yet run
+   * - C1
+     - The next block of the same stripe follows without a gap. Its beats
+       refill the FIFOs before they drain, so a MARK that waits for empty
+       FIFOs does not queue its block and scoring stops.
+     - high
+     - The MARK records the words staged at its capture for each bank and
+       queues its block once those are written, whatever follows. A second
+       MARK while one waits is dropped with STATUS.QUEUE. The feed's MARK
+       spacing is longer than the longest wait.
+     - ``+test=order`` (two blocks of one stripe back to back)
+     - not yet run
+   * - C2
+     - Clearing ENABLE held the candidate stream but discarded the feed, so
+       after ENABLE was set again blocks and candidates no longer matched.
+     - high
+     - Clearing ENABLE empties the staging FIFOs, the waiting MARK and the
+       block queue and abandons the active block. Feed and candidates restart
+       at the same block with all four slices reloaded.
+     - ``+test=enable``
+     - not yet run
+   * - C3
+     - The west-edge budget is spent twice. The block uses all that 400 ps
+       leaves inside, and the array's port buffer, wire and clock offset come
+       on top at the array's edge.
+     - high
+     - The block's SDC times the west ports with the array's allowance added,
+       about 500 ps in place of 400 ps, and the register port likewise above
+       2.0 ns. The specification's limits are unchanged.
+     - array timing with the block's views and flat timing, after placement
+     - not yet run
+   * - C4
+     - CURRENT beats at the permitted spacing overflow the four-word CUR FIFO,
+       because the write cycle is decided a cycle late.
+     - high
+     - The write decision uses the counts after the same cycle's push and pop,
+       one cycle ahead, and counts a pop in the same cycle as free space.
+     - ``+test=order`` (CURRENT beats two cycles apart, no OVERRUN),
+       ``+test=errors`` (three back to back, the third dropped)
+     - not yet run
+   * - C5
+     - ``dec_ready`` stays low while blocks keep finishing. Nothing stops
+       scoring when the decision queue is full, so a decision is lost.
+     - high
+     - A block starts only when it can reserve a decision-queue entry. The
+       entry is released when its decision is taken or the block is
+       abandoned.
+     - ``+test=backpressure`` (``dec_ready`` low through more than four
+       one-candidate blocks)
+     - not yet run
+   * - C6
+     - A register access arrives while the core is in reset. Reads completed
+       with the core's reset values, and writes were undefined.
+     - medium
+     - ``reg_ack`` stays low for reads and writes while the core is in reset,
+       and the held access is performed once the core is out of reset.
+     - ``+test=rst_core``
+     - not yet run

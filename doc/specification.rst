@@ -1,0 +1,1083 @@
+bothwell-md specification
+=========================
+
+bothwell-md picks the coding mode of each 16x16 block in one horizontal stripe
+of an 8Kp60 4:2:2 10-bit picture. The encoder's RDO pipeline sends it all
+candidate modes of a block as the candidate's reconstruction, with its mode,
+motion vector and rate. We score each candidate by its squared error against
+the current source plus a flicker term, which compares the candidate's change
+from the prior reconstruction with the source's change from the prior source.
+The rate cost is added, and the cheapest candidate leaves as the block's
+decision. The current source and the two prior planes reach the block over a
+feed bus from the encoder's frame store.
+
+The block is an ASAP7 hard macro that closes at 1.125 GHz (888.8 ps) at SS
+(0.63 V, 100 C). It contains ten SRAM macros and about 50,000 placed cells
+(estimate). The encoder uses four instances, stacked north to south in
+``bothwell_array`` as ``u_stripe0`` (north) to ``u_stripe3`` (south), one per
+stripe of the picture. The feed enters the north instance and passes through
+each instance to the next, and each instance has separate candidate, decision
+and register ports on the array's west edge.
+
+What a user sees at the ports and registers is specified in *bothwell-md
+interface*, and this document does not repeat its rules. Here we explain how
+the block is built and derive its sizes and margins.
+
+Workload
+--------
+
+An 8K picture has 7680 x 4320 luma samples, which is 480 x 270 blocks. The
+tallest stripe has a quarter of the 270 block rows rounded up, 68, and at 60
+pictures per second its instance scores 68 * 480 * 60 = 1.958 M blocks/s. The
+requirement is at least 32 M candidates/s per instance, which is 16.3
+candidates for each block of that stripe. The steady-state figures below use 17
+candidates per block, which is the harder case.
+
+In 4:2:2 the chroma planes are half as wide as luma and as tall. A block has
+16x16 luma samples and 8x16 samples of each of Cb and Cr. We interleave Cb and
+Cr (Cb at even positions), which makes each row 16 samples wide. A candidate is
+then 16 luma rows and 16 chroma rows, 32 rows of 160 bits or 512 samples in
+all. Because the current source and both prior planes use the same row format,
+luma and chroma are the same case everywhere in the datapath.
+
+Data flow and units
+-------------------
+
+A block is handled in three steps. The fill port writes the block's current
+source and one new 16-wide column of each prior plane into the tile store. The
+sequencer then accepts the block's candidates, one row per cycle, while the
+fetch reads the motion-aligned prior rows that each row needs. The lanes, the
+reduction and the cost unit turn each candidate into a cost J, and the lowest J
+of the block is returned as its decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 50
+
+   * - unit
+     - instance
+     - module
+     - contents
+   * - fill port
+     - ``u_fill``
+     - ``md_fill``
+     - feed input and output registers, stripe match and capture, five
+       four-word staging FIFOs, MARK wait, write-cycle decision
+   * - tile store
+     - ``u_store``
+     - ``md_store``
+     - ten SRAMs in five banks behind ``md_sram_hi`` and ``md_sram_lo``,
+       read and write address muxes
+   * - sequencer
+     - ``u_seq``
+     - ``md_seq``
+     - input register (stage I), row counter, block queue, busy slices and
+       slots, ``cand_ready``, discard and abandon, decision-queue reservations
+   * - fetch
+     - ``u_fetch``
+     - ``md_fetch``
+     - bank addresses (stage A), word order and funnel shift for both prior
+       planes (stage S)
+   * - lanes
+     - ``g_lane[i].u_lane``
+     - ``md_lane``
+     - 16 copies, each with the differences, flicker mask and two squares of
+       one sample position
+   * - reduction
+     - ``u_reduce``
+     - ``md_reduce``
+     - two 16-input adder trees, accumulation of SSE and F
+   * - cost
+     - ``u_cost``
+     - ``md_cost``
+     - w * F, J, running best, four-entry decision queue, ``dec_`` ports
+   * - registers
+     - ``u_regs``
+     - ``md_regs``
+     - CTRL, STRIPE, THRESH, WEIGHT, LAMBDA and STATUS on ``clk``
+   * - register front end
+     - ``u_regport``
+     - ``md_regport``
+     - ``rclk`` side of the register port, payload registers, request and
+       acknowledge synchronizers
+   * - resets
+     - ``u_clk_rst``, ``u_rclk_rst``
+     - ``md_reset_sync``
+     - one reset synchronizer for each clock domain
+
+The number of lanes is the parameter ``LANES`` of ``bothwell_md``. It is 16 and
+is not overridden. With 16 lanes a candidate row takes one cycle. Eight lanes
+would take 64 cycles per candidate, which gives 1125 / 64 = 17.6 M candidates/s
+before any write cycle. The lane count is therefore fixed by throughput and not
+by area. If synthesis gives a cell count far from the estimate, the planned
+size is corrected, not the lane count.
+
+Tile store
+----------
+
+The store has five banks: current source (CUR), prior source even and odd (PSE,
+PSO) and prior reconstruction even and odd (PRE, PRO). Each bank holds 256
+words of 160 bits in two single-port macros. A fakeram_256x128 holds the upper
+eight bits of the 16 samples (sample i in bits 8i+7:8i), and a fakeram7_256x32
+holds the lower two bits (bits 2i+1:2i). The platform has no 256x160 macro, and
+16 x 8 and 16 x 2 bits fill these two.
+
+This is the split of pixel data into high-order and low-order bits described in
+"Ultra-Low Voltage Split-Data-Aware Embedded SRAM for Mobile Video
+Applications". That design keeps the upper bits and the lower bits of each
+pixel in different bitcell arrays (Section III-A), because the upper bits carry
+most of the frame quality and switch less (Section II-B). We use the same split
+of the storage. The low bits are stored in full, however, because the scores
+must be bit-exact, and the reference's bit truncation (Section III-C) is not
+used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - bank
+     - instances
+     - contents
+     - word address
+   * - CUR
+     - ``u_cur_hi``, ``u_cur_lo``
+     - eight block slots of 32 rows
+     - {slot[2:0], row[4:0]}
+   * - PSE, PRE
+     - ``u_pse_hi``, ``u_pse_lo``, ``u_pre_hi``, ``u_pre_lo``
+     - words with (slice + row) even
+     - {slice[2:0], part, row[4:1]}
+   * - PSO, PRO
+     - ``u_pso_hi``, ``u_pso_lo``, ``u_pro_hi``, ``u_pro_lo``
+     - words with (slice + row) odd
+     - {slice[2:0], part, row[4:1]}
+
+A prior plane is a circular store of eight slices. A slice is a 16-wide column
+of the picture with 32 luma rows (part 0) and 32 chroma rows (part 1), 64 words
+in all. Eight slices fill the 512 words of a bank pair. A window is four
+consecutive slices (64 x 32 luma with its chroma), and the eight slices hold
+the two windows that the requirements ask for.
+
+The parity rule puts any two horizontally neighbouring words of a row into
+different banks. For example, row 13 of part 1 in slice 5 has parity 0 and is
+word 0xB6 of PSE and PRE, while the same row in slice 6 has parity 1 and is
+word 0xD6 of PSO and PRO. An offset row that straddles two slices therefore
+costs one read of each bank of the plane, both in the same cycle. Vertically
+neighbouring words also alternate. A new slice therefore lands half in each
+bank, and the feed loads the two banks evenly.
+
+Consecutive blocks of a block row share three slices of their windows, and a
+block needs one new slice per plane. With the active block on slices b to b+3
+and the next queued block on b+1 to b+4, the feed can load up to three slices
+ahead (b+5 to b+7). The first block of a new block row needs four new slices,
+which are free only once the previous row's blocks, except its last one, have
+finished.
+
+Fetch geometry
+--------------
+
+The interface (section Scoring) gives the window row and start column c that
+each candidate row meets. The fetch turns that into reads. Column c lies in
+window word k = floor(c / 16) at shift c mod 16, and window word k is slice
+base + k. The fetch reads word k from one bank of each plane and word k+1 from
+the other, puts them in order by parity, and a 32-to-16 funnel shift takes the
+16 samples from the shift. A shift of 0 uses word k alone.
+
+For example, take a block with base slice 4 and a candidate with vector (-5,
+3). Luma row 2 meets window row 8 + 3 + 2 = 13 at column c = 19, which is word
+1 at shift 3. The fetch reads row 13 of slice 5 (parity 0, PSE word 0xA6) and
+row 13 of slice 6 (parity 1, PSO word 0xC6), and takes samples 3 to 15 of the
+first and 0 to 2 of the second. Chroma row 18 meets the same window row in part
+1 at c = 24 + 2 * floor(-5 / 2) = 18, which is word 1 at shift 2.
+
+With vectors in range c runs from 0 to 48. Then k is at most 3, and a non-zero
+shift only occurs for k up to 2. Window rows run from 0 to 31. A read stays
+within the block's four slices.
+
+Lane arithmetic
+---------------
+
+The interface (section Scoring) defines d, f, the mask, SSE, F and J. The
+squared error is the sum of squared differences that the reference uses for its
+MSE, without the division by the sample count ("Ultra-Low Voltage
+Split-Data-Aware Embedded SRAM for Mobile Video Applications", Section II-B,
+equation 2).
+
+Each lane forms d = src - rec, the two differences rec - pr and src - ps, and f
+from those. With 10-bit samples, d and both differences fit 11 bits signed and
+f fits 12 bits. The mask compares abs(src - ps) with T. The squares are taken
+of magnitudes of at most 1023 and 2046, and the sums are exact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - largest term
+     - 512 largest terms
+     - bound
+     - width
+   * - SSE
+     - 1023^2 = 1,046,529
+     - 535,822,848
+     - below 2^30
+     - 30 bits
+   * - F
+     - 2046^2 = 4,186,116
+     - 2,143,291,392
+     - below 2^31
+     - 31 bits
+
+The sum of one row's 16 squares is below 2^24 for SSE and below 2^26 for F,
+which sets the output widths of the two trees. The 32-bit sums of the
+requirements have headroom over both.
+
+The terms of J are bounded the same way. (w * F) >> 4 is below 255 * 2^31 / 16
+< 2^35, and (lambda * R) >> 8 is below 2^24. J of a candidate with its vector
+in range thus stays below 2^36. The saturation at 2^42 - 1 cannot act on a sum,
+and the only cost at that value is the one given to a vector out of range. The
+RTL can therefore form J in 36 bits and force all ones for a vector error,
+without a saturating adder.
+
+The running best is replaced only when a new J is strictly lower. Of equal
+costs the lower index therefore wins.
+
+Pipeline and latency
+--------------------
+
+The row path is one pipeline with a stage per cycle. Counting from cycle t, in
+which a row is accepted on the candidate port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 62
+
+   * - cycle
+     - stage
+     - unit
+     - work
+   * - t
+     - I
+     - ``md_seq``
+     - row and sideband loaded into the input register at the west edge
+   * - t+1
+     - A
+     - ``md_fetch``, ``md_store``
+     - bank addresses formed from the registered row count and vector and
+       driven to all five banks
+   * - t+2
+     - S
+     - ``md_fetch``
+     - SRAM read data, word order and funnel shift of both planes, registered
+   * - t+3
+     - D
+     - ``md_lane``
+     - differences and mask
+   * - t+4, t+5
+     - Q1, Q2
+     - ``md_lane``
+     - squares, two stages
+   * - t+6, t+7
+     - T1, T2
+     - ``md_reduce``
+     - two 16-input adder trees, carry-save
+   * - t+8
+     - U
+     - ``md_reduce``
+     - SSE and F accumulated over the candidate's 32 rows
+   * - t+9
+     - C1
+     - ``md_cost``
+     - w * F
+   * - t+10
+     - C2
+     - ``md_cost``
+     - J, vector error
+   * - t+11
+     - B
+     - ``md_cost``
+     - compare and select the running best, one cycle with no multicycle path
+   * - t+12
+     - O
+     - ``md_cost``
+     - decision written into the decision queue
+   * - t+13
+     -
+     -
+     - ``dec_valid`` high
+
+The decision latency is therefore 13 cycles against the specification's limit
+of 15. The candidate row waits in registers through stages A and S so that it
+meets its fetched rows at D, and no bubble appears between candidates.
+
+A candidate is in the pipeline for about 45 cycles while a new one can start
+every 32. Everything that belongs to a candidate therefore travels with it: its
+index, mode, vector, rate, the block's T (to stage D) and w (to stage C1),
+lambda, and the marks for the block's last candidate and for an abandoned
+block. No stage reads a shared copy that the next candidate or block could
+overwrite. lambda * R can be formed while the candidate's rows pass, since both
+are known from row 0.
+
+Stage S is the tightest stage. Its budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 888.8
+   * - setup uncertainty
+     - 27
+   * - SRAM clock to read data, 218 ps in its typical view plus the 10% derate
+     - 240
+   * - wire from the farthest macro of a plane to its shifter (up to about
+       90 um), one mux level of word order, four of shift, flop setup, with
+       5% OCV (estimate)
+     - about 330
+   * - total (estimate)
+     - about 600
+   * - slack (estimate)
+     - about 290
+
+If placement shows less, stage S is split, with a register after the SRAM data
+and the order and shift in a separate stage. The latency then becomes 14
+cycles, still within the limit.
+
+Stage A forms the bank addresses (window row and column word, the parity swap,
+the read and write mux) and drives them to the address pins, which sit at the
+top of each macro. That path was estimated at about 410 ps including about 250
+um of wire from the west edge. Starting from the stage I register, it has the
+period less 27 ps of uncertainty and the macro's 55 ps of setup with derate,
+about 807 ps, for its logic, wire and the register's clock-to-output. That
+leaves about 350 ps of slack (estimate). Without stage I the vector would
+arrive 400 ps into the cycle and the path would not close (*bothwell-md design
+review*, R3). Because the macros require 50 ps of hold at their inputs, the
+area at their pin edges keeps room for hold buffers.
+
+Control
+-------
+
+Write cycles
+~~~~~~~~~~~~
+
+The banks are single-port, and each write takes a cycle away from scoring. A
+captured beat does not write at once. Its words wait in a four-word staging
+FIFO for each bank, and the fill port collects them into write cycles in which
+each bank with a staged word writes one. The exact rule is in the interface
+(section Staging and write cycles). In words, a write cycle is taken when all
+five FIFOs hold a word, when any FIFO is close to full, or when a MARK waits.
+
+A row accepted in cycle u reads the banks in cycle u+1. The sequencer must
+therefore know in cycle u whether u+1 is a write cycle, and it then holds
+``cand_ready`` low. The fill port decides from the counts that the FIFOs will
+hold at the end of cycle u, after that cycle's push and pop, and signals
+``wr_next`` to the sequencer in the same cycle. Deciding a cycle later would
+let a FIFO overflow at the permitted CURRENT spacing (design review, C4).
+
+Feed order
+~~~~~~~~~~
+
+Full throughput needs each write cycle to carry five words, one per bank. The
+interface (section Feed order and spacing) therefore fixes the order of each
+stripe's beats as groups of four WINDOW beats and one CURRENT beat. Four WINDOW
+beats of consecutive rows give two words to each prior bank, and one CURRENT
+beat gives two words to CUR. Each group thus costs two write cycles, and a
+block costs 32. For example, with a group's beats in five consecutive capture
+cycles and empty FIFOs, the counts after each cycle are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - beat
+     - PSE
+     - PSO
+     - PRE
+     - PRO
+     - CUR
+     - next cycle
+   * - u
+     - WINDOW, row 0 (parity 0)
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+     -
+   * - u+1
+     - WINDOW, row 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     -
+   * - u+2
+     - WINDOW, row 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 0
+     -
+   * - u+3
+     - WINDOW, row 3
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     -
+   * - u+4
+     - CURRENT, rows 0 and 1
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - write
+   * - u+5
+     - WINDOW, row 4 (write cycle)
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - write
+   * - u+6
+     - WINDOW, row 5 (write cycle)
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     -
+
+Both write cycles write five words. On the feed bus the stripe's beats are
+normally interleaved with the other stripes' beats, which spreads the same
+pattern out in time. Any other order is scored correctly but can cost more
+write cycles.
+
+MARK and the block queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A MARK ends a block's data and queues its descriptor (base slice and slot). It
+must not queue the block while words of that block are still staged. Waiting
+for empty FIFOs does not work, because the next block's beats keep arriving and
+the FIFOs may not drain (design review, C1). Instead the MARK records, for each
+bank, how many words were staged at its capture, and counts them down as they
+are written. The block enters the four-entry block queue once all of them are
+written, whatever has been staged since. While a MARK waits, each cycle is a
+write cycle, which limits the wait to a few cycles, well inside the spacing of
+MARK beats that the interface requires. A second MARK that arrives while one
+waits is dropped with STATUS.QUEUE.
+
+Busy blocks
+~~~~~~~~~~~
+
+A block is busy from the capture of its MARK until its last row is accepted or
+it is abandoned. The feed may not write the slices of a busy block's window or
+its slot, and such a beat is dropped with STATUS.OVERRUN. The sequencer checks
+each captured beat against the busy blocks in its capture cycle. The last row
+of a block reads the banks one cycle after it is accepted, and a beat captured
+in that cycle cannot be written before the next one. The read therefore sees
+the old data.
+
+Candidates and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block starts with row 0 of its first candidate, which needs a descriptor in
+the block queue and a free entry in the four-entry decision queue. The entry is
+reserved when the block starts and released when its decision is taken on the
+``dec_`` port or the block is abandoned. A decision therefore always finds a
+place, whatever ``dec_ready`` does (design review, C5). With ``dec_ready``
+high, a decision leaves 13 cycles after its block ends, and in normal operation
+at most two blocks hold entries.
+
+The sequencer counts rows and candidates. A block holds at most 64 candidates,
+the range of the 6-bit index. After a 64th candidate without ``cand_last`` the
+sequencer accepts and discards candidates up to and including the next
+``cand_last``, which keeps later blocks aligned with their descriptors (design
+review, R6). T, w and lambda are copied when row 0 of the block's first
+candidate is accepted and then travel with each candidate. A register write
+thus does not change a block in flight (design review, R2).
+
+Enable
+~~~~~~
+
+Clearing CTRL.ENABLE stops capture and abandons the work in progress. The
+staging FIFOs, a waiting MARK and the block queue are emptied, and the active
+block is abandoned. The sequencer sends an abandon token down the pipeline
+behind the block's last scored row, and at stage B the cost unit drops the
+running best and writes no decision. The host restarts the feed and the
+candidate stream at the same block, with all four slices of its window
+reloaded, and blocks and candidates line up again (design review, C2). The feed
+pass-through does not depend on ENABLE.
+
+Throughput
+----------
+
+A steady block of 17 candidates takes 17 * 32 = 544 row cycles and 32 write
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - row cycles, 17 candidates of 32 rows
+     - 544
+   * - write cycles, 32 words per bank at five words per write cycle
+     - 32
+   * - cycles per steady block
+     - 576
+   * - cycles per candidate
+     - 33.9
+   * - candidates per second at 1.125 GHz
+     - 33.2 M
+   * - required
+     - 32 M (35.16 cycles per candidate)
+
+The margin is 3.8%, or about 21 cycles per block of 17 candidates for gaps in
+the candidate stream and extra write cycles. A write cycle costs a row slot
+only when a row is waiting. Writes during gaps in the candidate stream are
+free, and the figure above assumes a row ready in each cycle.
+
+The first block of a block row loads three more slices, 192 WINDOW beats
+without CURRENT beats. Those write cycles carry four words, one per prior bank,
+and the block costs 96 more write cycles. Once per row of 480 blocks that is
+0.2 cycles per block, and the rate stays at 33.2 M candidates/s.
+
+The requirement is met as stated, in candidates per second. A picture in which
+each block had 17 candidates would need 1.958 M blocks/s from the tallest
+stripe, against the 1.953 M blocks/s that 576 cycles give, which is 0.3% short.
+At the required 32 M candidates/s the stripe averages 16.3 candidates per
+block, which takes about 555 cycles per block and leaves margin.
+
+The feed carries two words in a beat because one word would not keep up. Each
+stripe needs 80 beats per block (64 WINDOW and 16 CURRENT beats), and four
+stripes need 320 beats in 576 cycles, 56% of the bus. With one word per beat
+they would need 640.
+
+Clocks and resets
+-----------------
+
+The core runs on ``clk`` at 1.125 GHz. The register port runs on ``rclk`` at
+250 MHz, asynchronous to ``clk``. Only the register front end (``u_regport``)
+is on ``rclk``. The registers themselves, in ``u_regs``, are on ``clk``, so the
+values that the core uses do not cross clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - crossing
+     - direction
+     - method
+   * - register request
+     - ``rclk`` to ``clk``
+     - two-flop synchronizer (``md_sync``). The address, direction and write
+       data are held in the front end's payload registers from before the
+       request until the acknowledge returns.
+   * - acknowledge
+     - ``clk`` to ``rclk``
+     - two-flop synchronizer
+   * - read data
+     - ``clk`` to ``rclk``
+     - held stable by ``md_regs`` while its acknowledge is high, and taken by
+       the front end only after the synchronized acknowledge
+   * - ``rst_n``, ``rrst_n``
+     - pin to ``clk``, ``rclk``
+     - reset synchronizer (``md_reset_sync``) in each domain
+
+The payload and the read data are used only after the qualifying signal has
+passed both synchronizer flops, at least one full period of the receiving clock
+after the data could first be sampled. Their paths are therefore timed with a
+maximum delay of one ``clk`` period, ignoring clock latency, and no hold check.
+
+Each reset pin enters only its domain's reset synchronizer, two flops with
+asynchronous clear. The synchronized reset is asserted as soon as the pin is
+and released on the second clock edge after the pin is. In scan shift the
+synchronizer passes the pin's value straight through, so that the tester
+controls the reset. All other registers use the synchronized reset
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. Only
+control state is reset. Data registers, and the front end's payload registers,
+have none.
+
+``rst_n`` alone clears the core, its queues and pipeline and the feed
+pass-through, and keeps the tile store's contents. A register access during it
+is held and performed afterwards. ``rrst_n`` alone returns the front end to
+idle and abandons a transfer, whose outcome for each cycle of the transfer is
+fixed in the interface (section Resets). The interface also gives each reset's
+minimum length. Those lengths are set with margin over what each reset must
+clear:
+
+- ``rst_n`` asserts the synchronized reset at once, the core's registers
+  clear at the next ``clk`` edge, and the release adds two more edges. A
+  pulse of the minimum length therefore gives the core several reset edges,
+  with margin for the pin's path, which in the array is bounded by one
+  ``clk`` period.
+- ``rrst_n`` must also let the core finish a transfer that it has taken. The
+  front end's request falls at the first ``rclk`` edge of the reset, the core
+  sees it within three ``clk`` periods and drops its acknowledge in the next,
+  which is about 8 ns in all. The front end stays in reset for the minimum
+  length plus two ``rclk`` edges of release, which is three times as long.
+
+Scan and clock gating
+---------------------
+
+Every register bank with an enable is clocked through ``md_clock_gate``, which
+contains an ICGx1_ASAP7_75t_L whose test enable is ``scan_en``. Examples are
+the staging FIFO words, the queue entries, the registers and the candidate
+sideband. Synthesis infers no further gates.
+
+The design has full scan. After synthesis the flops are swapped to scan flops
+and stitched by location into 32 chains, 31 on ``clk`` and one (bit 31) on
+``rclk``, one clock domain per chain. A chain holds at most 640 flops, which
+gives room for 19,840 flops on ``clk`` (the flop count is not yet measured). No
+chain ends on the first stage of a synchronizer. ``scan_en`` drives the test
+enable of all clock gates and the bypass of both reset synchronizers. The scan
+ports are in the RTL, with ``scan_out`` tied low and ``scan_in`` unread until
+the flow stitches the chains.
+
+In the shift mode both clocks run at 100 MHz, and all ports have 40% of the
+period on each side. Because scan state is not functional state, leaving the
+shift mode takes both resets.
+
+Threshold voltage
+-----------------
+
+LVT is the base Vt, used for the flops, clock gates and clock buffers too.
+Timing repair may use SLVT where a path needs it, and SLVT must stay at or
+below 35% of the cells. A script of ours counts the share on the routed
+netlist.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall. Its area is set
+from 52% utilization (cells and macros over the core) at the first synthesis
+and fixed when the RTL is frozen. With the estimated cell area it comes out as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells (estimate)
+     - 5,000 um2
+   * - five 256x128 macros, 16.72 x 84 um each
+     - 7,022 um2
+   * - five 256x32 macros, 8.36 x 42 um each
+     - 1,756 um2
+   * - core at 52% (estimate)
+     - 26,500 um2
+   * - core at 1.6:1 (estimate)
+     - 206 x 129 um
+   * - outline after synthesis
+     - not yet measured
+
+The cells then fill about 28% of the area that the macros leave free, which
+leaves room for scan flops, the clock tree and timing repair.
+
+Macro row
+~~~~~~~~~
+
+The SRAMs form one row along the north edge, 84 um tall. The 256x32 macros are
+stacked in pairs into columns as tall as a 256x128. All pins of a macro are on
+one edge (M4), and each pin edge faces one of four channels, each shared by two
+pin edges. Edges without pins abut. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 30
+
+   * - position
+     - contents
+     - width (um)
+     - pins face
+   * - 1
+     - PSE 256x128, mirrored
+     - 16.72
+     - channel 1
+   * -
+     - channel 1, with PSE and PSO high-bit staging and the source shifter
+       inputs
+     - about 24
+     -
+   * - 2
+     - PSO 256x128
+     - 16.72
+     - channel 1
+   * - 3
+     - PSE and PSO 256x32 column, mirrored
+     - 8.36
+     - channel 2
+   * -
+     - channel 2, with CUR staging and the source low bits
+     - about 24
+     -
+   * - 4
+     - CUR 256x128
+     - 16.72
+     - channel 2
+   * - 5
+     - CUR and PRE 256x32 column, mirrored
+     - 8.36
+     - channel 3
+   * -
+     - channel 3, with PRE staging
+     - about 24
+     -
+   * - 6
+     - PRE 256x128
+     - 16.72
+     - channel 3
+   * - 7
+     - PRO 256x128, mirrored
+     - 16.72
+     - channel 4
+   * -
+     - channel 4, with PRO staging
+     - about 24
+     -
+   * - 8
+     - PRO 256x32
+     - 8.36
+     - channel 4
+
+The macros take 5 * 16.72 + 3 * 8.36 = 108.7 um of the 206 um width, which
+leaves about 24 um for each channel. Rows shorter than 14 um beside a macro get
+no tap cells. A channel must therefore be at least that wide or be kept free of
+cells. Giving each bank a separate channel would need 195 to 215 um for the row
+alone (design review, R8).
+
+Within a macro the read data pins are in the lowest 37 um, the write data in
+the middle and the address, enables and clock at the top. Reads therefore leave
+at the south mouths of the channels, next to the shifters, while the address
+wires run up the channels to the top of the row. The feed drops from the north
+edge through the channels, crossing the full height between macros, and leaves
+at the same x on the south edge.
+
+Band
+~~~~
+
+The band below the macro row is about 45 um tall. The source shifter sits under
+channels 1 and 2 and the reconstruction shifter under channels 3 and 4. The
+lanes form a strip across the middle of the band, where sample i of the source,
+the candidate and both prior planes meets in lane i. The trees, the cost unit
+and the sequencer lie between the lanes and the west edge. The lanes need about
+3,100 um2 of cells (estimate), which would not fit in the 1,750 um2 of band
+under CUR alone.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+   * - north
+     - M5
+     - ``fdi_``, placed within the channels
+     - 334
+   * - south
+     - M5
+     - ``fdo_``, at the same x as ``fdi_``
+     - 334
+   * - west
+     - M4, M6
+     - ``cand_``, ``dec_``, ``reg_``, ``scan_``, clocks and resets, within the
+       band's height
+     - 401
+
+The band's 45 um of west edge has about 930 M4 tracks and 700 M6 tracks, so the
+401 west pins fit with spacing to spare. The feed pins use about 334 of the
+roughly 2,000 M5 tracks over the four channels. The supply pins are the M8
+straps over the whole block.
+
+Placement evidence, the congestion map and flylines decide any change to this
+plan.
+
+Routing and power
+-----------------
+
+Signals and the clock route on M1 to M7. One M7 track in three carries no shape
+of the block, so that the chip can route its reference-fetch buses north to
+south over the array. M7 is vertical with a 0.064 um pitch, and the reserved
+tracks are 0.192 um apart, at the same positions in all instances. The block's
+M7 shapes are minimum-width wires and via stubs on the two free tracks between
+them. The squarer arrays and trees thus have two thirds of M7. The abstract LEF
+leaves the reserved tracks open, and a script of ours checks the routed block
+for them.
+
+The power grid has M1 and M2 rails under the cell rows, an M5 and M6 mesh that
+also crosses the SRAMs' M4 supply pins, minimum-width M7 straps and stubs off
+the reserved tracks, and M8 straps, which are the block's supply pins. The
+array adds M9.
+
+Static IR drop may be 3% per rail in all, and the drops of the two levels add.
+The block gets 1.0% from its M8 pins down, and the array 2.0% from the bumps to
+the blocks' pins. The macros alone draw 5 * 3.0 + 5 * 0.8 = 19 mW, which is
+0.72 W/mm2 over the estimated core, and with the logic the block is near 1.6
+W/mm2 (estimate). At that density bumps with one source point each would exceed
+the array's share (design review, R7). The array therefore uses 16 um bumps
+every 50 um for each rail and spreads each bump's source over the M9 strap
+points under it. IR analysis uses the macro figures above on top of the logic's
+power from the workload run.
+
+Array level
+-----------
+
+``bothwell_array`` stacks the four instances north to south, unmirrored and at
+the same x, with a small gap between them. The feed runs straight from one
+instance's south pins to the next one's north pins on M5, and the feed latency
+is the same in all instances. The array's west edge carries each stripe's ports
+with a buffer at each port, under the prefixes ``s0_`` to ``s3_``. ``clk``,
+``rclk``, ``rst_n``, ``rrst_n`` and ``scan_en`` are shared. The array's limits
+are the block's clock, uncertainty and port budgets.
+
+A feed join is one instance's output path, a short wire and the next one's
+input path. Each side may use only what the other side's 310 ps budget leaves
+it. The block's SDC therefore times both feed sides with 888.8 - 27 - 310 = 552
+ps of outside delay, which keeps each side's path within 310 ps and leaves 242
+ps for the join's wire, clock offset and OCV. For hold it uses -50 ps minimum
+delays on both sides, so that the join keeps 100 ps of hold margin for clock
+offset and OCV between instances. Both feed sides are a single register stage
+at the pins. The specification's 310 ps and 0 ps remain the limits, and these
+are the block's tighter design values.
+
+The west ports reach the array's edge through the array's port buffer and a
+short wire, and the instance's clock is offset from the array's mean. A block
+that used all that the 400 ps budget leaves inside would leave the array
+nothing for these (design review, C3). The block's SDC therefore adds an
+allowance of 100 ps to the specification's budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - array's port buffer and wire to the block's pin (BUFx4 at SS with 5%
+       derate)
+     - 40
+   * - offset between the instances' clock pins
+     - 20
+   * - repair buffers that the array may add
+     - 40
+   * - allowance
+     - 100
+
+The candidate and decision ports are then timed with 500 ps of outside delay,
+and the block keeps 888.8 - 27 - 500 = 362 ps inside for each such path. The
+register port is timed with 2.1 ns on ``rclk``. The west ports keep 0 ps
+minimum delays, and hold through the array's buffers is checked in the array's
+timing. The specification's limits are unchanged.
+
+The array's clock trunk balances the four instances' clock pins, using the
+latency that the block's timing views give. The block aims at 280 ps of
+insertion delay and 60 ps of skew, and the trunk at 70 ps with the four clock
+pins within 20 ps of each other. That gives 350 ps and 80 ps from the array's
+clock port, which is the requirement. The SRAM clock pins hang on the register
+tree, not on a separate tree. A script of ours measures insertion and skew over
+all ``clk`` sinks at both levels.
+
+The array proves that the instances connect straight, that each has the same
+feed latency of at most three cycles, and that the block's timing views at SS,
+TT and FF match flat timing of the four routed instances within 10 ps at each
+boundary arc.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - 16 lanes
+     - 29,000
+   * - fetch, two planes
+     - 4,300
+   * - reduction and cost
+     - 7,800
+   * - fill port
+     - 3,000
+   * - tile store glue
+     - 600
+   * - sequencer and registers
+     - 1,500
+   * - clock gates, synchronizers
+     - 800
+   * - total
+     - about 47,000
+   * - after synthesis
+     - not yet measured
+
+Scan, the clock tree and repair bring the total to about 50,000 placed cells
+(estimate). The limits carry a ceiling of 100,000 cells for synthesis settings
+to move within.
+
+Verification
+------------
+
+A Python reference model gives bit-exact SSE, F, J and decisions from a feed
+stream, a candidate stream and register writes. It is cycle-based for
+everything that the interface makes cycle-exact (staging and write cycles, MARK
+wait, block queue, busy blocks, ``cand_ready``, discard and abandon, decision
+queue and reservations, the 13-cycle decision latency and the 2-cycle feed
+pass-through). Because register writes cross clocks, their exact core cycle is
+not known to a testbench. A test is built so that its result does not depend on
+that cycle, which is checked by running the model with the write moved by up to
+four cycles either way.
+
+The SystemVerilog testbench is self-checking and written from the interface and
+this specification, independently of the RTL. It compares each decision and
+STATUS bit with vectors generated by the model, and it prints the throughput
+(``cand_cycles_x1000``), the decision latency and the feed latency as figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - content
+     - status
+   * - ``+test=workload``
+     - two block rows of 12 blocks with 17 candidates each, this stripe's
+       beats interleaved among three others', no backpressure. Measures the
+       throughput and gives the activity for power. Its two block-row starts
+       in 24 blocks cost about 8 cycles per block, and about 32.7 M
+       candidates/s is expected (estimate).
+     - not yet run
+   * - ``+test=limits``
+     - 65 and 70 candidates in one block followed by normal blocks, blocks of
+       one and of 64 candidates, vectors at and just outside the range
+     - not yet run
+   * - ``+test=errors``
+     - three CURRENT beats back to back (the third dropped), beats to busy
+       slices and slots, a MARK with the block queue full and one while a MARK
+       waits
+     - not yet run
+   * - ``+test=order``
+     - a legal but unfavourable feed order, a MARK right after the block's
+       last beat, CURRENT beats two cycles apart without OVERRUN, two blocks
+       of one stripe back to back
+     - not yet run
+   * - ``+test=backpressure``
+     - ``dec_ready`` low through more than four one-candidate blocks, random
+       gaps in ``cand_valid`` and ``dec_ready``
+     - not yet run
+   * - ``+test=regs``
+     - THRESH, WEIGHT and LAMBDA written during each block with blocks back
+       to back, read-back, unmapped and unaligned addresses
+     - not yet run
+   * - ``+test=rst_core``
+     - ``rst_n`` alone at its minimum length in mid-traffic, a register access
+       held through it, an access in the first cycle after
+     - not yet run
+   * - ``+test=rst_reg``
+     - ``rrst_n`` alone in each cycle of a write and of a read, over the
+       phases of the two clocks, an access in the first cycle after
+     - not yet run
+   * - ``+test=rst_both``
+     - both resets at the minimum length from a random start state
+     - not yet run
+   * - ``+test=enable``
+     - ENABLE cleared in mid-block, feed and candidates restarted at the same
+       block with all four slices reloaded
+     - not yet run
+
+The flow has these runs and scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - run or script
+     - checks
+     - status
+   * - placed timing at SS
+     - stage S and stage A margins, west-port paths
+     - not yet run
+   * - array timing with the block's views, and flat timing
+     - feed joins and west ports at SS and FF in both modes, views against
+       flat timing within 10 ps
+     - not yet run
+   * - insertion and skew script
+     - insertion delay and skew over all ``clk`` sinks at both levels
+     - not yet run
+   * - IR check
+     - static drop at both levels against their shares
+     - not yet run
+   * - M7 reservation script
+     - no block shape on a reserved M7 track
+     - not yet run
+   * - ``tests/check_floorplan.py``
+     - utilization, keep-outs, pin sides and layers, macro orientation, scan
+       chains, routing layers
+     - not yet run
+   * - SLVT share script
+     - SLVT cells at or below 35%
+     - not yet run
+   * - scan shift simulation
+     - a pattern through each chain
+     - not yet run
+   * - four-state reset simulation
+     - no unknown control output after reset
+     - not yet run
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - design value
+     - result
+   * - throughput
+     - 32 M candidates/s
+     - 33.2 M (estimate)
+     - not yet measured
+   * - decision latency
+     - 15 cycles
+     - 13
+     - not yet measured
+   * - feed latency, the same in all instances
+     - 3 cycles
+     - 2
+     - not yet measured
+   * - setup WNS at SS, hold at SS and FF
+     - 0
+     -
+     - not yet measured
+   * - clock insertion delay, skew
+     - 350 ps, 80 ps
+     - 280 ps, 60 ps in the block
+     - not yet measured
+   * - static IR drop
+     - 3% per rail
+     - 1.0% block, 2.0% array
+     - not yet measured
+   * - SLVT share
+     - 35% of cells
+     -
+     - not yet measured
+   * - timing views against flat timing
+     - 10 ps
+     -
+     - not yet measured
+   * - placed cells
+     - ceiling 100,000
+     - about 50,000 (estimate)
+     - not yet measured
+   * - outline
+     - 1.6:1, 52% at first synthesis
+     - 206 x 129 um (estimate)
+     - not yet measured
