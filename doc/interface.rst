@@ -494,7 +494,9 @@ edge of ``clk`` after its release, and the register front end likewise on
      - both of the above
 
 Beats presented on ``fdi_`` while the core is in reset are neither captured
-nor passed on. The minimum of ``rrst_n`` lets the core finish and acknowledge
+nor passed on, and beats still in the two pass-through registers when
+``rst_n`` asserts are lost too. A register access held during the reset is
+performed at the end of the first core cycle out of reset. The minimum of ``rrst_n`` lets the core finish and acknowledge
 any access that it had already taken before the front end starts another.
 
 The payload registers of the front end have no reset, so an abandoned write is

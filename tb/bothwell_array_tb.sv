@@ -1,0 +1,507 @@
+// Self-checking testbench of bothwell_array, run from vectors written by tb/gen/make_vectors.py
+`timescale 1ns/1ps
+
+// One stripe's host: register setup, candidate stream, decisions. Its references assume that the
+// instance sees the feed exactly as it enters the array, so the host measures the instance's own
+// shift from its first accepted row and checks every later cycle at that shift.
+module array_stripe_host #(
+  parameter int STRIPE = 0
+) (
+  input  logic         clk,
+  input  logic         rclk,
+  input  int           cycle,
+  input  bit           running,
+  output logic         cand_valid,
+  input  logic         cand_ready,
+  output logic [159:0] cand_row,
+  output logic [5:0]   cand_mode,
+  output logic [5:0]   cand_mvx,
+  output logic [4:0]   cand_mvy,
+  output logic [15:0]  cand_rate,
+  output logic         cand_last,
+  input  logic         dec_valid,
+  output logic         dec_ready,
+  input  logic [5:0]   dec_index,
+  input  logic [5:0]   dec_mode,
+  input  logic [5:0]   dec_mvx,
+  input  logic [4:0]   dec_mvy,
+  input  logic [41:0]  dec_cost,
+  output logic         reg_req,
+  input  logic         reg_ack,
+  output logic         reg_we,
+  output logic [7:0]   reg_addr,
+  output logic [31:0]  reg_wdata,
+  input  logic [31:0]  reg_rdata,
+  input  logic         rrst_n
+);
+
+  localparam int DEPTH = 1 << 14;
+  logic [383:0] vectors [DEPTH];
+
+  int row_count, candidate_count, decision_count, ready_count, segment_count, access_count;
+  int row_base, candidate_base, decision_base, ready_base, segment_base, access_base;
+  int start_cycle, end_cycle, run_flags;
+  bit host_loaded = 0;
+
+  int errors = 0;
+  string first_error = "";
+  bit config_done = 0;
+  bit host_done = 0;
+  int offset = -1;
+  int row_pointer = 0;
+  int decision_pointer = 0;
+  int access_pointer = 0;
+  int ready_pointer = 0;
+  int segment_pointer = 0;
+  int raise_cycle = 0;
+  bit drive_valid = 0;
+  bit drive_ready = 1;
+  bit decision_open = 0;
+  bit previous_dec_valid = 0;
+  bit previous_dec_ready = 0;
+  logic [64:0] previous_fields = '0;
+  int block_last_accept [$];
+  int decision_latency_max = -1;
+
+  task automatic fail(input string message);
+    errors++;
+    if (first_error == "") first_error = $sformatf("stripe %0d: %s", STRIPE, message);
+    if (errors <= 10) $display("MISMATCH stripe %0d: %s", STRIPE, message);
+  endtask
+
+  // Load
+  task automatic load(input string test_name);
+    string path;
+    logic [383:0] info;
+    path = $sformatf("tests/cases/vectors/array_%s_s%0d.hex", test_name, STRIPE);
+    $readmemh(path, vectors);
+    info = vectors[0];
+    if (info === 'x) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    row_count = info[95:64];
+    candidate_count = info[127:96];
+    decision_count = info[159:128];
+    ready_count = info[191:160];
+    segment_count = info[223:192];
+    access_count = info[255:224];
+    info = vectors[1];
+    start_cycle = info[31:0];
+    end_cycle = info[63:32];
+    run_flags = info[95:64];
+    row_base = 2;
+    candidate_base = row_base + row_count;
+    decision_base = candidate_base + candidate_count;
+    ready_base = decision_base + decision_count;
+    segment_base = ready_base + ready_count;
+    access_base = segment_base + segment_count;
+    raise_cycle = row_count > 0 ? row_gap(0) : 0;
+    host_loaded = 1;
+  endtask
+
+  function automatic int row_accept(input int index);
+    return vectors[row_base + index][231:200];
+  endfunction
+
+  function automatic int row_gap(input int index);
+    return vectors[row_base + index][199:184];
+  endfunction
+
+  function automatic int row_flags(input int index);
+    return vectors[row_base + index][183:176];
+  endfunction
+
+  // The top calls drive and check from its own clock process, so that every host sees one cycle count
+  task automatic drive(input int at);
+    logic [383:0] record;
+    drive_valid = row_pointer < row_count && at >= raise_cycle;
+    cand_valid <= drive_valid;
+    if (drive_valid) begin
+      record = vectors[row_base + row_pointer];
+      cand_row <= record[159:0];
+      if (record[176]) begin
+        logic [383:0] candidate;
+        candidate = vectors[candidate_base + record[175:160]];
+        cand_mode <= candidate[5:0];
+        cand_mvx <= candidate[11:6];
+        cand_mvy <= candidate[16:12];
+        cand_rate <= candidate[32:17];
+        cand_last <= candidate[33];
+      end
+    end
+    while (ready_pointer < ready_count && vectors[ready_base + ready_pointer][63:32] + (offset < 0 ? 0 : offset) < at)
+      ready_pointer++;
+    drive_ready = !(ready_pointer < ready_count && vectors[ready_base + ready_pointer][31:0] + (offset < 0 ? 0 : offset) <= at);
+    dec_ready <= drive_ready;
+  endtask
+
+  task automatic check(input int at);
+    logic [64:0] fields;
+
+    // cand_ready against the reference, once the shift is known
+    if (offset >= 0) begin
+      while (segment_pointer < segment_count && vectors[segment_base + segment_pointer][63:32] + offset < at) segment_pointer++;
+      if (segment_pointer < segment_count && vectors[segment_base + segment_pointer][31:0] + offset <= at) begin
+        logic [1:0] expected;
+        expected = vectors[segment_base + segment_pointer][65:64];
+        if (expected != 2 && cand_ready !== expected[0])
+          fail($sformatf("cycle %0d: cand_ready %b, reference %0d", at, cand_ready, expected));
+      end
+    end
+
+    // acceptance
+    if (drive_valid && cand_ready === 1'b1) begin
+      if (offset < 0) begin
+        offset = at - row_accept(row_pointer);
+        $display("stripe %0d: first row accepted in cycle %0d, %0d cycles after its reference at the array's input", STRIPE, at, offset);
+      end
+      if (row_accept(row_pointer) + offset != at)
+        fail($sformatf("cycle %0d: row %0d accepted, reference cycle %0d", at, row_pointer, row_accept(row_pointer) + offset));
+      if ((row_flags(row_pointer) & 4) != 0) block_last_accept.push_back(at);
+      row_pointer++;
+      if (row_pointer < row_count) raise_cycle = at + 1 + row_gap(row_pointer);
+    end
+
+    // decisions
+    fields = {dec_index, dec_mode, dec_mvx, dec_mvy, dec_cost};
+    if (dec_valid === 1'b1) begin
+      if (decision_pointer >= decision_count) begin
+        fail($sformatf("cycle %0d: decision beyond the %0d expected", at, decision_count));
+      end else begin
+        logic [383:0] expected;
+        expected = vectors[decision_base + decision_pointer];
+        if (!decision_open) begin
+          decision_open = 1;
+          if (expected[81 +: 32] + offset != at)
+            fail($sformatf("cycle %0d: decision %0d valid, reference cycle %0d", at, decision_pointer, expected[81 +: 32] + offset));
+          if (decision_pointer < block_last_accept.size() && at - block_last_accept[decision_pointer] > decision_latency_max)
+            decision_latency_max = at - block_last_accept[decision_pointer];
+        end
+        if (fields !== {expected[64:59], expected[58:53], expected[52:47], expected[46:42], expected[41:0]})
+          fail($sformatf("cycle %0d: decision %0d index %0d cost %0d, reference index %0d cost %0d", at, decision_pointer,
+                         dec_index, dec_cost, expected[64:59], expected[41:0]));
+        if (drive_ready) begin
+          decision_pointer++;
+          decision_open = 0;
+        end
+      end
+    end else if (dec_valid !== 1'b0) begin
+      fail($sformatf("cycle %0d: dec_valid unknown", at));
+    end
+    if (previous_dec_valid && !previous_dec_ready && (dec_valid !== 1'b1 || fields !== previous_fields))
+      fail($sformatf("cycle %0d: decision withdrawn or changed while dec_ready was low", at));
+    previous_dec_valid = dec_valid === 1'b1;
+    previous_dec_ready = drive_ready;
+    previous_fields = fields;
+  endtask
+
+  function automatic bit finished();
+    return row_pointer == row_count && decision_pointer == decision_count && host_done;
+  endfunction
+
+  task automatic report();
+    if (row_pointer != row_count) fail($sformatf("%0d of %0d rows accepted", row_pointer, row_count));
+    if (decision_pointer != decision_count) fail($sformatf("%0d of %0d decisions delivered", decision_pointer, decision_count));
+    if (!host_done) fail($sformatf("register access %0d of %0d still open", access_pointer, access_count));
+  endtask
+
+  // Register host on rclk, acting at falling edges
+  initial begin
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    wait (host_loaded);
+    wait (rrst_n === 1'b1);
+    for (access_pointer = 0; access_pointer < access_count; access_pointer++) begin
+      logic [383:0] record;
+      int start;
+      int edges;
+      bit write;
+      record = vectors[access_base + access_pointer];
+      start = record[31:0];
+      write = record[71:64] == 1;
+      if (!config_done && start >= start_cycle) begin
+        config_done = 1;
+        wait (running);
+      end
+      @(negedge rclk);
+      while (running && cycle < start + (offset < 0 ? 0 : offset)) @(negedge rclk);
+      reg_req = 1;
+      reg_we = write;
+      reg_addr = record[79:72];
+      reg_wdata = record[111:80];
+      edges = 0;
+      do begin
+        @(negedge rclk);
+        edges++;
+        if (edges > 9 && reg_ack !== 1'b1) fail($sformatf("access %0d not acknowledged within 8 rclk cycles", access_pointer));
+      end while (reg_ack !== 1'b1 && edges < 100);
+      if (!write && (reg_rdata & record[175:144]) !== (record[143:112] & record[175:144]))
+        fail($sformatf("read of 0x%02h gave 0x%08h, reference 0x%08h", record[79:72], reg_rdata, record[143:112]));
+      reg_req = 0;
+      edges = 0;
+      do begin
+        @(negedge rclk);
+        edges++;
+      end while (reg_ack !== 1'b0 && edges < 20);
+      if (reg_ack !== 1'b0) fail($sformatf("reg_ack of access %0d did not fall", access_pointer));
+    end
+    config_done = 1;
+    host_done = 1;
+  end
+
+endmodule
+
+
+module bothwell_array_tb;
+
+  localparam int DEPTH = 1 << 15;
+  localparam int FLAG_WORKLOAD_FIGURES = 8;
+  logic [383:0] feed [DEPTH];
+
+  logic clk = 0;
+  logic rclk = 0;
+  logic rst_n = 0;
+  logic rrst_n = 0;
+  logic scan_en = 0;
+  logic fdi_valid = 0;
+  logic [1:0] fdi_stripe = 0;
+  logic [1:0] fdi_kind = 0;
+  logic [8:0] fdi_addr = 0;
+  logic [319:0] fdi_data = 0;
+  logic fdo_valid;
+  logic [1:0] fdo_stripe;
+  logic [1:0] fdo_kind;
+  logic [8:0] fdo_addr;
+  logic [319:0] fdo_data;
+
+  // Per-stripe ports
+  logic cand_valid [4];
+  logic cand_ready [4];
+  logic [159:0] cand_row [4];
+  logic [5:0] cand_mode [4];
+  logic [5:0] cand_mvx [4];
+  logic [4:0] cand_mvy [4];
+  logic [15:0] cand_rate [4];
+  logic cand_last [4];
+  logic dec_valid [4];
+  logic dec_ready [4];
+  logic [5:0] dec_index [4];
+  logic [5:0] dec_mode [4];
+  logic [5:0] dec_mvx [4];
+  logic [4:0] dec_mvy [4];
+  logic [41:0] dec_cost [4];
+  logic reg_req [4];
+  logic reg_ack [4];
+  logic reg_we [4];
+  logic [7:0] reg_addr [4];
+  logic [31:0] reg_wdata [4];
+  logic [31:0] reg_rdata [4];
+  logic [31:0] scan_out [4];
+
+  bothwell_array dut (
+    .clk(clk), .rst_n(rst_n), .rclk(rclk), .rrst_n(rrst_n), .scan_en(scan_en),
+    .fdi_valid(fdi_valid), .fdi_stripe(fdi_stripe), .fdi_kind(fdi_kind), .fdi_addr(fdi_addr), .fdi_data(fdi_data),
+    .fdo_valid(fdo_valid), .fdo_stripe(fdo_stripe), .fdo_kind(fdo_kind), .fdo_addr(fdo_addr), .fdo_data(fdo_data),
+    .s0_cand_valid(cand_valid[0]), .s0_cand_ready(cand_ready[0]), .s0_cand_row(cand_row[0]), .s0_cand_mode(cand_mode[0]),
+    .s0_cand_mvx(cand_mvx[0]), .s0_cand_mvy(cand_mvy[0]), .s0_cand_rate(cand_rate[0]), .s0_cand_last(cand_last[0]),
+    .s0_dec_valid(dec_valid[0]), .s0_dec_ready(dec_ready[0]), .s0_dec_index(dec_index[0]), .s0_dec_mode(dec_mode[0]),
+    .s0_dec_mvx(dec_mvx[0]), .s0_dec_mvy(dec_mvy[0]), .s0_dec_cost(dec_cost[0]),
+    .s0_reg_req(reg_req[0]), .s0_reg_ack(reg_ack[0]), .s0_reg_we(reg_we[0]), .s0_reg_addr(reg_addr[0]),
+    .s0_reg_wdata(reg_wdata[0]), .s0_reg_rdata(reg_rdata[0]), .s0_scan_in(32'b0), .s0_scan_out(scan_out[0]),
+    .s1_cand_valid(cand_valid[1]), .s1_cand_ready(cand_ready[1]), .s1_cand_row(cand_row[1]), .s1_cand_mode(cand_mode[1]),
+    .s1_cand_mvx(cand_mvx[1]), .s1_cand_mvy(cand_mvy[1]), .s1_cand_rate(cand_rate[1]), .s1_cand_last(cand_last[1]),
+    .s1_dec_valid(dec_valid[1]), .s1_dec_ready(dec_ready[1]), .s1_dec_index(dec_index[1]), .s1_dec_mode(dec_mode[1]),
+    .s1_dec_mvx(dec_mvx[1]), .s1_dec_mvy(dec_mvy[1]), .s1_dec_cost(dec_cost[1]),
+    .s1_reg_req(reg_req[1]), .s1_reg_ack(reg_ack[1]), .s1_reg_we(reg_we[1]), .s1_reg_addr(reg_addr[1]),
+    .s1_reg_wdata(reg_wdata[1]), .s1_reg_rdata(reg_rdata[1]), .s1_scan_in(32'b0), .s1_scan_out(scan_out[1]),
+    .s2_cand_valid(cand_valid[2]), .s2_cand_ready(cand_ready[2]), .s2_cand_row(cand_row[2]), .s2_cand_mode(cand_mode[2]),
+    .s2_cand_mvx(cand_mvx[2]), .s2_cand_mvy(cand_mvy[2]), .s2_cand_rate(cand_rate[2]), .s2_cand_last(cand_last[2]),
+    .s2_dec_valid(dec_valid[2]), .s2_dec_ready(dec_ready[2]), .s2_dec_index(dec_index[2]), .s2_dec_mode(dec_mode[2]),
+    .s2_dec_mvx(dec_mvx[2]), .s2_dec_mvy(dec_mvy[2]), .s2_dec_cost(dec_cost[2]),
+    .s2_reg_req(reg_req[2]), .s2_reg_ack(reg_ack[2]), .s2_reg_we(reg_we[2]), .s2_reg_addr(reg_addr[2]),
+    .s2_reg_wdata(reg_wdata[2]), .s2_reg_rdata(reg_rdata[2]), .s2_scan_in(32'b0), .s2_scan_out(scan_out[2]),
+    .s3_cand_valid(cand_valid[3]), .s3_cand_ready(cand_ready[3]), .s3_cand_row(cand_row[3]), .s3_cand_mode(cand_mode[3]),
+    .s3_cand_mvx(cand_mvx[3]), .s3_cand_mvy(cand_mvy[3]), .s3_cand_rate(cand_rate[3]), .s3_cand_last(cand_last[3]),
+    .s3_dec_valid(dec_valid[3]), .s3_dec_ready(dec_ready[3]), .s3_dec_index(dec_index[3]), .s3_dec_mode(dec_mode[3]),
+    .s3_dec_mvx(dec_mvx[3]), .s3_dec_mvy(dec_mvy[3]), .s3_dec_cost(dec_cost[3]),
+    .s3_reg_req(reg_req[3]), .s3_reg_ack(reg_ack[3]), .s3_reg_we(reg_we[3]), .s3_reg_addr(reg_addr[3]),
+    .s3_reg_wdata(reg_wdata[3]), .s3_reg_rdata(reg_rdata[3]), .s3_scan_in(32'b0), .s3_scan_out(scan_out[3])
+  );
+
+  string test_name;
+  real clk_period = 0.8888;
+  real rclk_phase;
+  int feed_count, start_cycle, end_cycle;
+  bit running = 0;
+  int cycle = 0;
+  int edges = 0;
+
+  for (genvar stripe = 0; stripe < 4; stripe++) begin : g_host
+    array_stripe_host #(.STRIPE(stripe)) host (
+      .clk(clk), .rclk(rclk), .cycle(cycle), .running(running),
+      .cand_valid(cand_valid[stripe]), .cand_ready(cand_ready[stripe]), .cand_row(cand_row[stripe]),
+      .cand_mode(cand_mode[stripe]), .cand_mvx(cand_mvx[stripe]), .cand_mvy(cand_mvy[stripe]),
+      .cand_rate(cand_rate[stripe]), .cand_last(cand_last[stripe]),
+      .dec_valid(dec_valid[stripe]), .dec_ready(dec_ready[stripe]), .dec_index(dec_index[stripe]),
+      .dec_mode(dec_mode[stripe]), .dec_mvx(dec_mvx[stripe]), .dec_mvy(dec_mvy[stripe]), .dec_cost(dec_cost[stripe]),
+      .reg_req(reg_req[stripe]), .reg_ack(reg_ack[stripe]), .reg_we(reg_we[stripe]), .reg_addr(reg_addr[stripe]),
+      .reg_wdata(reg_wdata[stripe]), .reg_rdata(reg_rdata[stripe]), .rrst_n(rrst_n)
+    );
+  end
+
+  // Load, clocks, watchdog
+  initial begin
+    string path;
+    logic [383:0] info;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "feed";
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.8888;
+    path = {"tests/cases/vectors/array_", test_name, "_feed.hex"};
+    $readmemh(path, feed);
+    info = feed[0];
+    if (info === 'x) begin
+      $display("BENCH FAIL %s: cannot read %s", test_name, path);
+      $finish;
+    end
+    feed_count = info[31:0];
+    start_cycle = info[63:32];
+    end_cycle = info[95:64];
+    rclk_phase = real'(info[127:96]) / 1000.0;
+    $display("test %s: cycles %0d to %0d, %0d beats, clk %0.4f ns, rclk phase %0.3f ns", test_name, start_cycle, end_cycle,
+             feed_count, clk_period, rclk_phase);
+    g_host[0].host.load(test_name);
+    g_host[1].host.load(test_name);
+    g_host[2].host.load(test_name);
+    g_host[3].host.load(test_name);
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(rclk_phase);
+        forever #(2.0) rclk = ~rclk;
+      end
+      begin
+        #(30000.0 + real'(end_cycle) * clk_period);
+        $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+        $finish;
+      end
+    join_none
+  end
+
+  // Feed and pass-through at the array's edges
+  int feed_pointer = 0;
+  logic [333:0] history [16];
+  int total_latency = -1;
+  int fdo_checked = 0;
+  int errors = 0;
+  string first_error = "";
+
+  task automatic fail(input string message);
+    errors++;
+    if (first_error == "") first_error = message;
+    if (errors <= 10) $display("MISMATCH %s: %s", test_name, message);
+  endtask
+
+  always @(posedge clk) begin
+    edges++;
+    if (edges == 40) begin
+      rst_n <= 1;
+      rrst_n <= 1;
+    end
+    if (!running && edges > 40 && g_host[0].host.config_done && g_host[1].host.config_done
+        && g_host[2].host.config_done && g_host[3].host.config_done) begin
+      running = 1;
+      cycle = start_cycle;
+      drive_cycle(cycle);
+    end else if (running) begin
+      check_feed(cycle);
+      g_host[0].host.check(cycle);
+      g_host[1].host.check(cycle);
+      g_host[2].host.check(cycle);
+      g_host[3].host.check(cycle);
+      if (cycle >= end_cycle) finish_run();
+      cycle++;
+      drive_cycle(cycle);
+    end
+  end
+
+  task automatic drive_cycle(input int at);
+    drive_feed(at);
+    g_host[0].host.drive(at);
+    g_host[1].host.drive(at);
+    g_host[2].host.drive(at);
+    g_host[3].host.drive(at);
+  endtask
+
+  task automatic drive_feed(input int at);
+    logic [333:0] beat;
+    if (feed_pointer < feed_count && feed[1 + feed_pointer][31:0] == at) begin
+      logic [383:0] record;
+      record = feed[1 + feed_pointer];
+      beat = {record[45], record[44:43], record[42:41], record[40:32], record[365:46]};
+      feed_pointer++;
+    end else begin
+      beat = {1'b0, history[(at - 1) & 15][332:0]};
+    end
+    {fdi_valid, fdi_stripe, fdi_kind, fdi_addr, fdi_data} <= beat;
+    history[at & 15] = beat;
+  endtask
+
+  // The array's total latency is found from the first beat that comes out, then held to every cycle
+  task automatic check_feed(input int at);
+    logic [333:0] seen;
+    seen = {fdo_valid, fdo_stripe, fdo_kind, fdo_addr, fdo_data};
+    if (total_latency < 0 && fdo_valid === 1'b1) begin
+      for (int back = 1; back < 16 && total_latency < 0; back++)
+        if (at - back >= start_cycle && history[(at - back) & 15][333] && seen === history[(at - back) & 15]) total_latency = back;
+      if (total_latency < 0) fail($sformatf("cycle %0d: fdo_ shows a beat that was never presented", at));
+      else $display("feed: first beat out of the array %0d cycles after it went in", total_latency);
+    end else if (total_latency > 0 && at - total_latency >= start_cycle) begin
+      if (seen !== history[(at - total_latency) & 15]) fail($sformatf("cycle %0d: fdo_ is not the beat presented in cycle %0d", at, at - total_latency));
+      else if (seen[333]) fdo_checked++;
+    end
+  endtask
+
+  task automatic finish_run();
+    int shift [4];
+    int latency [4];
+    int decision_latency;
+    bit figures;
+    shift[0] = g_host[0].host.offset;
+    shift[1] = g_host[1].host.offset;
+    shift[2] = g_host[2].host.offset;
+    shift[3] = g_host[3].host.offset;
+    g_host[0].host.report();
+    g_host[1].host.report();
+    g_host[2].host.report();
+    g_host[3].host.report();
+    figures = (g_host[0].host.run_flags & FLAG_WORKLOAD_FIGURES) != 0;
+    decision_latency = g_host[0].host.decision_latency_max;
+    if (g_host[1].host.decision_latency_max > decision_latency) decision_latency = g_host[1].host.decision_latency_max;
+    if (g_host[2].host.decision_latency_max > decision_latency) decision_latency = g_host[2].host.decision_latency_max;
+    if (g_host[3].host.decision_latency_max > decision_latency) decision_latency = g_host[3].host.decision_latency_max;
+    errors += g_host[0].host.errors + g_host[1].host.errors + g_host[2].host.errors + g_host[3].host.errors;
+    if (first_error == "") first_error = g_host[0].host.first_error;
+    if (first_error == "") first_error = g_host[1].host.first_error;
+    if (first_error == "") first_error = g_host[2].host.first_error;
+    if (first_error == "") first_error = g_host[3].host.first_error;
+
+    // each instance's latency: the shifts between the stripes, and the array's total after the last
+    if (total_latency < 0 || fdo_checked == 0) fail("no beat seen at the array's fdo_");
+    if (shift[0] != 0) fail($sformatf("stripe 0 sees the feed %0d cycles after the array's input", shift[0]));
+    for (int stripe = 0; stripe < 3; stripe++) latency[stripe] = shift[stripe + 1] - shift[stripe];
+    latency[3] = total_latency - shift[3];
+    $display("feed: instance shifts %0d %0d %0d %0d, total %0d", shift[0], shift[1], shift[2], shift[3], total_latency);
+    for (int stripe = 0; stripe < 4; stripe++)
+      if (latency[stripe] != latency[0] || shift[stripe] < 0)
+        fail($sformatf("instance %0d passes the feed on in %0d cycles, instance 0 in %0d", stripe, latency[stripe], latency[0]));
+    if (errors == 0 || latency[0] == latency[3]) $display("FIGURE feed_latency %0d", latency[3]);
+    if (figures && decision_latency >= 0) $display("FIGURE decision_latency %0d", decision_latency);
+    $display("test %s: %0d beats out of the array checked, %0d errors", test_name, fdo_checked, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,1013 @@
+#!/usr/bin/env python3
+"""Write the bothwell_md and bothwell_array testbench vectors into tests/cases/vectors/."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from stimulus import (  # noqa: E402
+    ACCESS_CYCLES, ACCESS_READ, ACCESS_READ_EITHER, ACCESS_READ_RRST, ACCESS_WRITE, ACCESS_WRITE_RRST, CLOCK_NS,
+    CTRL, CURRENT, EVENT_BOTH_RESETS, FLAG_CHECK_ACCEPT, FLAG_CHECK_DECISION_CYCLE, FLAG_WORKLOAD_FIGURES, LAMBDA,
+    MARK, NONE, ROOT, STATUS, STRIPE, THRESH, WEIGHT, WINDOW, Access, Beat, Candidate, StripeFeed, StripeRow, Test,
+    current_block, make_candidate, merge_feeds, random_candidates, write_feed,
+)
+
+GENERATOR = "tb/gen/make_vectors.py"
+VECTORS = os.path.join(ROOT, "tests", "cases", "vectors")
+BLOCK_CANDIDATES = 17
+ZERO_ROW = [0] * 16
+
+
+def block_first_rows(test, result, blocks):
+    """Cycle in which row 0 of each block's first candidate was first accepted."""
+    firsts = {}
+    groups = result.model._groups
+    for cycle, row in result.accepted:
+        number, r = divmod(row, 32)
+        group, position = groups[number]
+        if r == 0 and position == 0 and group not in firsts:
+            firsts[group] = cycle
+    return [firsts.get(block) for block in range(blocks)]
+
+
+def foreign_copy(feed, stripe):
+    """The same beat order on another stripe, with data left to the bench."""
+    copy = StripeFeed(stripe)
+    for item in feed.items:
+        beat = item["beat"]
+        copy.add(Beat(beat.kind, stripe, beat.addr, ZERO_ROW, ZERO_ROW, beat.valid), item["earliest"], item["tag"])
+    return copy
+
+
+class Stripe:
+    """Picture, feed and candidates of one stripe over some block rows."""
+
+    def __init__(self, rng, stripe, rows, blocks, candidates=BLOCK_CANDIDATES, first_base=0, row_bases=None,
+                 first_slot=0):
+        self.rng = rng
+        self.stripe = stripe
+        self.rows = rows
+        self.blocks = blocks
+        self.pictures = [StripeRow(rng, blocks) for _ in range(rows)]
+        self.row_bases = row_bases or [(first_base + 7 * row) % 8 for row in range(rows)]
+        self.first_slot = first_slot
+        self.sources = []
+        self.candidates = []
+        for row in range(rows):
+            for block in range(blocks):
+                motion = (rng.randint(-12, 12), rng.randint(-5, 5))
+                source = current_block(rng, self.pictures[row], block, motion, noise=rng.choice([4, 8, 16]),
+                                       scene_change=rng.random() < 0.08)
+                self.sources.append(source)
+                count = candidates(row * blocks + block) if callable(candidates) else candidates
+                chosen = random_candidates(rng, self.pictures[row], block, source, count, motion)
+                if rng.random() < 0.3 and count > 3:
+                    # an exact tie, which the lower index wins
+                    twin = rng.randrange(1, count - 1)
+                    original = chosen[twin - 1]
+                    chosen[twin] = Candidate(original.rows, rng.randint(0, 63), original.mvx, original.mvy,
+                                             original.rate, chosen[twin].last)
+                self.candidates.append(chosen)
+
+    def base(self, number):
+        row, block = divmod(number, self.blocks)
+        return (self.row_bases[row] + block) % 8
+
+    def slot(self, number):
+        return (self.first_slot + number) % 8
+
+    def feed(self, earliest, junk_bits=False, numbers=None):
+        feed = StripeFeed(self.stripe, self.rng, junk_bits)
+        for number in numbers if numbers is not None else range(self.rows * self.blocks):
+            row, block = divmod(number, self.blocks)
+            feed.add_block(self.pictures[row], block, self.base(number), self.slot(number), self.sources[number],
+                           earliest[number], tag=number, row_start=(block == 0))
+        return feed
+
+    def stream(self, numbers=None):
+        result = []
+        for number in numbers if numbers is not None else range(self.rows * self.blocks):
+            result.extend(self.candidates[number])
+        return result
+
+
+def paced_feed(test, stripe, foreign, start, total, lead=1, iterations=8, own_index=0):
+    """Feed each block once block `number - lead` has started, found by iterating with the model."""
+    # start from a late guess: a late feed only stalls candidates, an early one runs into busy blocks
+    estimate = [start + 400]
+    for number in range(1, total):
+        estimate.append(estimate[-1] + 32 * len(stripe.candidates[number - 1]) + 80
+                        + (300 if number % stripe.blocks == 0 else 0))
+    for _ in range(iterations):
+        earliest = [start] + [estimate[max(0, number - lead)] for number in range(1, total)]
+        earliest = [start if number < lead else value for number, value in enumerate(earliest)]
+        own = stripe.feed(earliest)
+        feeds = [own] + [foreign_copy(own, other) for other in foreign]
+        test.beats = {}
+        test.own_data = {}
+        test.put_schedule(merge_feeds(feeds, start, own=0), own_index)
+        result = test.run_model(0, end=start + 700 * total + 3000)
+        firsts = block_first_rows(test, result, total)
+        if None in firsts:
+            raise RuntimeError(f"{test.name}: block {firsts.index(None)} never started")
+        if result.drops:
+            raise RuntimeError(f"{test.name}: beat dropped in the paced feed: {result.drops[0]}")
+        if firsts == estimate:
+            break
+        estimate = firsts
+    return result
+
+
+def block_beats(stripe, number, order="specified", rng=None, mark=True):
+    """Beats of one block in the specified order or in one of the legal but unfavourable ones."""
+    feed = StripeFeed(stripe.stripe, stripe.rng, junk_bits=True)
+    row, block = divmod(number, stripe.blocks)
+    feed.add_block(stripe.pictures[row], block, stripe.base(number), stripe.slot(number), stripe.sources[number],
+                   row_start=(block == 0), mark=False)
+    beats = [item["beat"] for item in feed.items]
+    windows = [beat for beat in beats if beat.kind == WINDOW]
+    currents = [beat for beat in beats if beat.kind == CURRENT]
+    if order == "windows_first":
+        beats = windows + currents
+    elif order == "currents_first":
+        beats = currents + windows[::-1]
+    elif order == "shuffled":
+        rng.shuffle(beats)
+    elif order == "rewritten":
+        # the same words sent twice, wrong data first: the later beat must win
+        junk = [beat._replace(data0=[777] * 16, data1=[55] * 16) for beat in windows[:6] + currents[:2]]
+        beats = junk + beats
+    if mark:
+        beats.append(feed.mark_beat(stripe.base(number), stripe.slot(number)))
+    return beats
+
+
+def place(test, beats, at, step=1, current_step=2, mark_step=8):
+    """Put own beats on the bus from cycle `at`, keeping the spacing rules unless told otherwise."""
+    cycle = at
+    last_current = -100
+    last_mark = -100
+    placed = []
+    for beat in beats:
+        while (cycle in test.beats or (beat.kind == CURRENT and cycle - last_current < current_step)
+               or (beat.kind == MARK and cycle - last_mark < mark_step)):
+            cycle += 1
+        test.put_beat(cycle, beat)
+        placed.append(cycle)
+        if beat.kind == CURRENT:
+            last_current = cycle
+        if beat.kind == MARK:
+            last_mark = cycle
+        cycle += step
+    return placed
+
+
+def fill_foreign(test, own, start, end, density, rng, own_noise=0.05, others=None):
+    """Other stripes' beats, and own-stripe beats that must never be captured, in the free cycles."""
+    others = others or [stripe for stripe in range(4) if stripe != own]
+    for cycle in range(start, end):
+        if cycle in test.beats or rng.random() >= density:
+            continue
+        if rng.random() < own_noise:
+            if rng.random() < 0.5:
+                beat = Beat(NONE, own, rng.randrange(512), ZERO_ROW, ZERO_ROW)
+            else:
+                beat = Beat(rng.choice([WINDOW, CURRENT, MARK]), own, rng.randrange(512), ZERO_ROW, ZERO_ROW,
+                            valid=False)
+        else:
+            beat = Beat(rng.choice([WINDOW, WINDOW, WINDOW, CURRENT, MARK, NONE]), rng.choice(others),
+                        rng.randrange(512), ZERO_ROW, ZERO_ROW, valid=rng.random() < 0.9)
+        test.put_beat(cycle, beat, own=False)
+
+
+def queue_entry(result, base, slot, after=0):
+    for cycle, entry_base, entry_slot in result.queue_entries:
+        if cycle >= after and (entry_base, entry_slot) == (base, slot):
+            return cycle
+    return None
+
+
+def block_start(result, test, number):
+    groups = result.model._groups
+    for cycle, row in result.accepted:
+        candidate, r = divmod(row, 32)
+        if r == 0 and groups[candidate] == (number, 0):
+            return cycle
+    return None
+
+
+def block_end(result, test, number):
+    groups = result.model._groups
+    end = None
+    for cycle, row in result.accepted:
+        candidate, r = divmod(row, 32)
+        if groups[candidate][0] == number:
+            end = cycle
+    return end
+
+
+def hold_block(test, stripe, number, start_at, result):
+    """Set the gap before a block's first row so that it is raised in cycle start_at."""
+    first_row = 32 * sum(len(stripe.candidates[n]) for n in range(number))
+    previous = result.accepted[-1][0] if result.accepted else 0
+    for cycle, row in result.accepted:
+        if row == first_row - 1:
+            previous = cycle
+    test.gaps[first_row] = max(0, start_at - previous - 1)
+
+
+def staged(test, until):
+    test.end = until
+    result = test.run_model(0, end=until)
+    if result.drops and not getattr(test, "drops_expected", False):
+        raise RuntimeError(f"{test.name}: unexpected drop {result.drops[0]}")
+    return result
+
+
+def restripe(beats, number):
+    return [beat._replace(stripe=number) for beat in beats]
+
+
+def normal_blocks(test, stripe, numbers, result, horizon, step=2, not_before=0, stripe_number=None, orders=None,
+                  offer=True, first_gap=0):
+    """Feed each block once the previous one has started, and offer its candidates."""
+    for number in numbers:
+        previous = block_start(result, test, number - 1) if number > 0 else None
+        at = max(not_before, previous if previous is not None else test.start, test.start)
+        beats = block_beats(stripe, number, (orders or {}).get(number, "specified"), stripe.rng)
+        if stripe_number is not None:
+            beats = restripe(beats, stripe_number)
+        placed = place(test, beats, at, step=step)
+        not_before = placed[-1] + 9
+        if offer:
+            test.offer(stripe.candidates[number])
+            test.gaps[row_number(stripe, number)] = first_gap
+        result = staged(test, horizon)
+    return result
+
+
+def reload_block(test, stripe, number, at, step=2, stripe_number=None, mark_only=False):
+    """Send a block again after its descriptor was lost: its whole window, its current source and MARK."""
+    feed = StripeFeed(stripe.stripe, stripe.rng, junk_bits=True)
+    row, block = divmod(number, stripe.blocks)
+    if mark_only:
+        beats = [feed.mark_beat(stripe.base(number), stripe.slot(number))]
+    else:
+        feed.add_block(stripe.pictures[row], block, stripe.base(number), stripe.slot(number), stripe.sources[number],
+                       row_start=True)
+        beats = [item["beat"] for item in feed.items]
+    if stripe_number is not None:
+        beats = restripe(beats, stripe_number)
+    return place(test, beats, at, step=step)
+
+
+def random_gaps(rng, count):
+    gaps = []
+    for _ in range(count):
+        rows = []
+        for _ in range(32):
+            draw = rng.random()
+            rows.append(0 if draw < 0.7 else rng.randint(1, 3) if draw < 0.9 else rng.randint(4, 12)
+                        if draw < 0.98 else rng.randint(30, 60))
+        gaps.append(rows)
+    return gaps
+
+
+def row_number(stripe, number, candidate=0, row=0):
+    return 32 * (sum(len(stripe.candidates[n]) for n in range(number)) + candidate) + row
+
+
+def accept_cycle(result, stream_row):
+    cycles = [cycle for cycle, row in result.accepted if row == stream_row]
+    return cycles[-1] if cycles else None
+
+
+def status_checkpoints(test, result, clear=True, after=20, spacing=ACCESS_CYCLES, quiet=280, until=None):
+    """Read STATUS after each burst of status events, clear what was set, and read it again."""
+    events = sorted(result.status_events)
+    bursts = []
+    for cycle, bit in events:
+        if bursts and cycle - bursts[-1][1] < quiet:
+            bursts[-1][1] = cycle
+            bursts[-1][2] |= 1 << bit
+        else:
+            bursts.append([cycle, cycle, 1 << bit])
+    busy = [(access.start, access.start + access.window) for access in test.accesses if access.start >= 0]
+    placed = 0
+    for number, (first, last, bits) in enumerate(bursts):
+        start = last + after
+        following = bursts[number + 1][0] if number + 1 < len(bursts) else None
+        need = 3 * spacing if clear else spacing
+        while any(low < start + need and start < high for low, high in busy):
+            start += 8
+        if following is not None and start + need + 20 > following:
+            continue
+        if until is not None and start + need > until:
+            continue
+        test.read(start, STATUS)
+        if clear:
+            test.write(start + spacing, STATUS, bits)
+            test.read(start + 2 * spacing, STATUS)
+        busy.append((start, start + need))
+        placed += 1
+    return placed
+
+
+def free_cycle(test, start, length=ACCESS_CYCLES):
+    """First cycle at or after start where a register access of the given length fits."""
+    busy = [(access.start, access.start + access.window) for access in test.accesses if access.start >= 0]
+    while any(low < start + length and start < high for low, high in busy):
+        start += 4
+    return start
+
+
+def finish(test, result, margin=60):
+    """End the run after the last event, with a STATUS read once everything has settled."""
+    last = max([d.cycle for d in result.decisions] + [c for c, _ in result.accepted]
+               + [a.start + a.window for a in test.accesses] + [max(test.beats) + 4])
+    test.read(last + 20, STATUS)
+    test.end = last + 20 + ACCESS_CYCLES + margin
+
+
+# Tests
+
+def workload():
+    rng = random.Random(101)
+    test = Test("workload", phase_ps=137, flags=FLAG_CHECK_ACCEPT | FLAG_CHECK_DECISION_CYCLE | FLAG_WORKLOAD_FIGURES)
+    stripe = Stripe(rng, 1, rows=2, blocks=12)
+    test.configure(stripe=1, thresh=40, weight=24, lam=700)
+    test.offer(stripe.stream())
+    result = paced_feed(test, stripe, [0, 2, 3], test.start, 24)
+    test.end = result.decisions[-1].cycle + 40
+    return test
+
+
+def limits():
+    rng = random.Random(202)
+    test = Test("limits", phase_ps=1013)
+    counts = [65, 4, 70, 64, 1, 1, 20, 6, 3, 17, 2, 1]
+    stripe = Stripe(rng, 2, rows=1, blocks=12, candidates=lambda number: counts[number])
+    picture = stripe.pictures[0]
+
+    # discarded candidates carry vectors out of range, which must not set VECTOR
+    for number, first in ((0, 64), (2, 64)):
+        for index in range(first, counts[number], 2):
+            original = stripe.candidates[number][index]
+            stripe.candidates[number][index] = original._replace(mvx=-30, mvy=12)
+
+    # vectors at the range ends and just outside
+    vectors = [(-24, -8), (24, 8), (-24, 8), (24, -8), (-23, 7), (23, -7), (-1, 0), (1, 0), (-25, 0), (25, 0),
+               (0, -9), (0, 9), (-32, -16), (31, 15), (0, 0), (24, 0), (-24, 0), (12, -8), (-12, 8), (-1, 8)]
+    stripe.candidates[6] = [
+        make_candidate(rng, picture, 6, stripe.sources[6], mvx, mvy, rng.randint(0, 63), rng.randint(0, 3000),
+                       index == len(vectors) - 1, rng.choice([3, 10, 30]), rng.choice([0.0, 0.5]))
+        for index, (mvx, mvy) in enumerate(vectors)]
+    outside = [(-25, 0), (25, 3), (0, -9), (2, 9), (-32, -16), (31, 15)]
+    stripe.candidates[7] = [
+        make_candidate(rng, picture, 7, stripe.sources[7], mvx, mvy, index + 1, 100 * index, index == 5, 5)
+        for index, (mvx, mvy) in enumerate(outside)]
+
+    # samples at their range ends: prior source 0, prior reconstruction 1023, current source 1023
+    for part in range(2):
+        for y in range(32):
+            for x in range(16 * 8, 16 * 12):
+                picture.source[part][y][x] = 0
+                picture.recon[part][y][x] = 1023
+    stripe.sources[8] = [[1023] * 16 for _ in range(32)]
+    stripe.candidates[8] = [
+        Candidate([[0] * 16 for _ in range(32)], 5, -24, 8, 65535, False),
+        Candidate([[1023] * 16 for _ in range(32)], 6, 24, -8, 65535, False),
+        Candidate([[0] * 16 for _ in range(32)], 7, 0, 0, 0, True)]
+
+    # an exact tie
+    twin = stripe.candidates[10][0]
+    stripe.candidates[10] = [twin._replace(last=False), twin._replace(mode=(twin.mode + 1) % 64, last=True)]
+
+    test.configure(stripe=2, thresh=1023, weight=255, lam=300)
+    test.offer(stripe.stream())
+    result = paced_feed(test, stripe, [0, 1, 3], test.start, 12, own_index=0)
+    status_checkpoints(test, result)
+    finish(test, result)
+    return test
+
+
+def errors():
+    rng = random.Random(303)
+    test = Test("errors", phase_ps=2290)
+    test.drops_expected = True
+    stripe = Stripe(rng, 3, rows=1, blocks=17, candidates=2)
+    test.configure(stripe=3, thresh=60, weight=40, lam=500)
+    horizon = 40000
+
+    # blocks 0 to 7 fill every slot, so that a dropped CURRENT beat leaves known rows behind
+    cycle = test.start
+    for number in range(8):
+        cycle = place(test, block_beats(stripe, number), cycle, step=2)[-1] + 2
+        test.offer(stripe.candidates[number])
+    result = staged(test, horizon)
+
+    # three CURRENT beats in consecutive cycles into empty staging: the third is dropped
+    drained = queue_entry(result, stripe.base(7), stripe.slot(7))
+    beats = block_beats(stripe, 8)
+    currents = [beat for beat in beats if beat.kind == CURRENT]
+    rest = [beat for beat in beats if beat not in currents[:3]]
+    placed = place(test, currents[:3], drained + 12, step=1, current_step=1)
+    place(test, rest, placed[-1] + 2, step=2)
+    test.offer(stripe.candidates[8])
+    result = staged(test, horizon)
+    overrun = [cycle for cycle, bit in result.status_events if bit == 2]
+    if len(overrun) != 1 or overrun[0] != placed[2] + 1:
+        raise RuntimeError(f"errors: back-to-back CURRENT beats gave OVERRUN at {overrun}, beats at {placed}")
+
+    # writes to a queued block's slice and slot, and to the active block's slice
+    quiet = overrun[-1] + 300
+    test.offer(stripe.candidates[9])
+    place(test, block_beats(stripe, 9), quiet, step=2)
+    result = staged(test, horizon)
+    queued = queue_entry(result, stripe.base(9), stripe.slot(9), after=quiet)
+    bright = [1023] * 16
+    busy_window = Beat(WINDOW, 3, (((stripe.base(9) + 1) % 8) << 6) | 9, bright, bright)
+    busy_current = Beat(CURRENT, 3, (stripe.slot(9) << 6) | (3 << 1), bright, bright)
+    place(test, [busy_window, busy_current], queued + 6, step=3)
+    hold_block(test, stripe, 9, queued + 320, result)
+    result = staged(test, horizon)
+    started = block_start(result, test, 9)
+    active_window = Beat(WINDOW, 3, ((stripe.base(9) + 2) % 8) << 6 | 20, bright, bright)
+    place(test, [active_window], started + 4)
+    result = staged(test, horizon)
+
+    # a fifth MARK with four blocks queued is dropped, and sent again once a place is free
+    quiet = block_end(result, test, 9) + 300
+    cycle = quiet
+    marks = []
+    for number in range(10, 15):
+        placed = place(test, block_beats(stripe, number), cycle, step=2)
+        marks.append(placed[-1])
+        cycle = placed[-1] + 12
+        test.offer(stripe.candidates[number])
+    hold_block(test, stripe, 10, cycle + 2000, result)
+    result = staged(test, horizon)
+    dropped = [cycle for cycle, bit in result.status_events if bit == 3]
+    if not dropped:
+        raise RuntimeError("errors: the fifth MARK was not dropped")
+    hold_block(test, stripe, 10, dropped[-1] + 300, result)
+    result = staged(test, horizon)
+    started = block_start(result, test, 10)
+    feed = StripeFeed(3, rng, junk_bits=True)
+    place(test, [feed.mark_beat(stripe.base(14), stripe.slot(14))], started + 20)
+    result = staged(test, horizon)
+
+    # a MARK while another waits is dropped
+    started = block_start(result, test, 12)
+    beats = block_beats(stripe, 15)
+    placed = place(test, beats[:-1], max(started + 10, block_end(result, test, 14) + 300), step=2)
+    mark = place(test, [beats[-1], beats[-1]], placed[-1] + 1, step=1, mark_step=1)
+    test.offer(stripe.candidates[15])
+    result = staged(test, horizon)
+    marks = [cycle for cycle, bit in result.status_events if bit == 3]
+    if marks[-1] != mark[1] + 1:
+        raise RuntimeError(f"errors: second MARK not dropped while the first waits ({marks}, {mark})")
+    place(test, block_beats(stripe, 16), marks[-1] + 300, step=2)
+    test.offer(stripe.candidates[16])
+    result = staged(test, horizon)
+
+    fill_foreign(test, 3, test.start, max(test.beats) + 100, 0.5, rng)
+    result = staged(test, horizon)
+    status_checkpoints(test, result)
+    finish(test, result)
+    return test
+
+
+def order():
+    rng = random.Random(404)
+    test = Test("order", phase_ps=3710)
+    stripe = Stripe(rng, 0, rows=1, blocks=10, candidates=6)
+    test.configure(stripe=0, thresh=25, weight=64, lam=1200)
+    horizon = 30000
+    result = staged(test, horizon)
+    orders = {1: "windows_first", 2: "currents_first", 3: "shuffled", 6: "rewritten", 7: "shuffled", 8: "rewritten"}
+    result = normal_blocks(test, stripe, range(1), result, horizon)
+
+    # a MARK in the cycle right after the block's last beat
+    marks = []
+    for number in (1, 2):
+        beats = block_beats(stripe, number, orders[number], rng)
+        at = max(block_start(result, test, number - 1), max(test.beats) + 9)
+        placed = place(test, beats[:-1], at, step=2)
+        marks.append(place(test, beats[-1:], placed[-1] + 1, mark_step=1)[0])
+        if marks[-1] != placed[-1] + 1:
+            raise RuntimeError("order: MARK not right after the last beat")
+        test.offer(stripe.candidates[number])
+        result = staged(test, horizon)
+    result = normal_blocks(test, stripe, [3], result, horizon, not_before=marks[-1] + 9, orders=orders)
+
+    # two blocks of one stripe back to back, every cycle a beat
+    at = block_start(result, test, 3)
+    placed = place(test, block_beats(stripe, 4) + block_beats(stripe, 5), at, step=1)
+    if placed[-1] - placed[0] != len(placed) - 1:
+        raise RuntimeError("order: back-to-back blocks have a gap")
+    test.offer(stripe.candidates[4] + stripe.candidates[5])
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(6, 10), result, horizon, not_before=placed[-1] + 9, orders=orders)
+
+    fill_foreign(test, 0, test.start, max(test.beats) + 100, 0.6, rng)
+    result = staged(test, horizon)
+    if result.status_events:
+        raise RuntimeError(f"order: legal orders set STATUS {result.status_events[:4]}")
+    finish(test, result)
+    return test
+
+
+def backpressure():
+    rng = random.Random(505)
+    test = Test("backpressure", phase_ps=610)
+    counts = [5, 5, 5, 5, 5, 5, 1, 1, 1, 1, 1, 1, 4, 4]
+    stripe = Stripe(rng, 1, rows=1, blocks=len(counts), candidates=lambda number: counts[number])
+    test.configure(stripe=1, thresh=80, weight=16, lam=2000)
+    horizon = 40000
+    result = staged(test, horizon)
+
+    # random cand_valid gaps and random dec_ready
+    for number in range(6):
+        previous = block_start(result, test, number - 1) if number > 0 else test.start
+        place(test, block_beats(stripe, number), max(previous, test.start), step=2)
+        test.offer(stripe.candidates[number], gaps=random_gaps(rng, counts[number]))
+        result = staged(test, horizon)
+    cycle = test.start + 100
+    limit = block_end(result, test, 5) + 20
+    while cycle < limit:
+        low = rng.randint(1, 40)
+        test.dec_low.append((cycle, cycle + low - 1))
+        cycle += low + rng.randint(1, 60)
+    result = staged(test, horizon)
+
+    # dec_ready held low while more than four one-candidate blocks complete
+    held_from = block_end(result, test, 5) + 20
+    test.dec_low.append((held_from, held_from + 1500))
+    result = normal_blocks(test, stripe, range(6, 14), result, horizon)
+    waiting = block_start(result, test, 10)
+    if waiting is None or waiting < held_from + 1500:
+        raise RuntimeError(f"backpressure: the fifth block started in {waiting}, before dec_ready rose")
+    fill_foreign(test, 1, test.start, max(test.beats) + 100, 0.4, rng)
+    result = staged(test, horizon)
+    finish(test, result)
+    return test
+
+
+def regs():
+    rng = random.Random(606)
+    test = Test("regs", phase_ps=1770)
+    counts = [17, 17, 17, 17, 17, 17, 17, 17, 17, 12]
+    stripe = Stripe(rng, 2, rows=1, blocks=len(counts), candidates=lambda number: counts[number])
+    configs = [(100, 32, 900), (0, 255, 65535), (1023, 0, 0), (37, 200, 12345), (512, 17, 300), (5, 90, 40000),
+               (800, 128, 1), (64, 64, 640), (300, 3, 7000), (1023, 255, 65535)]
+    stripe.candidates[1][4] = stripe.candidates[1][4]._replace(rate=65535)
+    stripe.candidates[3][6] = stripe.candidates[3][6]._replace(mvx=27)
+    test.configure(stripe=2, thresh=configs[0][0], weight=configs[0][1], lam=configs[0][2])
+    horizon = 60000
+
+    # every register read and written, unused bits, unmapped and misaligned addresses
+    cycle = test.start
+    script = []
+    for address in (CTRL, STRIPE, THRESH, WEIGHT, LAMBDA, STATUS):
+        script.append(("read", address, None))
+    for value in (0xFFFFFFFF, 0x55555555, 0xAAAAAAAA):
+        for address in (THRESH, WEIGHT, LAMBDA, STRIPE):
+            script.append(("write", address, value))
+            script.append(("read", address, None))
+    script += [("write", CTRL, 0xFFFFFFFE), ("read", CTRL, None), ("write", CTRL, 0xFFFFFFFF), ("read", CTRL, None),
+               ("write", STATUS, 0xFFFFFFFF), ("read", STATUS, None)]
+    unmapped = [0x18, 0x1C, 0x20, 0x3C, 0x40, 0x80, 0xFC, 0xFF, 0x01, 0x02, 0x03, 0x05, 0x0A, 0x0F, 0x11, 0x16]
+    for address in unmapped:
+        script.append(("read", address, None))
+    for address in (0x01, 0x05, 0x09, 0x0D, 0x11, 0x15, 0x18, 0xFC):
+        script.append(("write", address, 0))
+    for address in (CTRL, STRIPE, THRESH, WEIGHT, LAMBDA, STATUS):
+        script.append(("read", address, None))
+    script += [("write", STRIPE, 2), ("write", THRESH, configs[0][0]), ("write", WEIGHT, configs[0][1]),
+               ("write", LAMBDA, configs[0][2])]
+    for address in (STRIPE, THRESH, WEIGHT, LAMBDA):
+        script.append(("read", address, None))
+    for kind, address, value in script:
+        if kind == "write":
+            test.write(cycle, address, value)
+        else:
+            test.read(cycle, address)
+        cycle += ACCESS_CYCLES
+    traffic = cycle + 40
+
+    # traffic, with block 7 onwards on stripe 3
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(7), result, horizon, not_before=traffic)
+    stripe_write = free_cycle(test, block_start(result, test, 6) + 40)
+    test.write(stripe_write, STRIPE, 3)
+    result = normal_blocks(test, stripe, range(7, 10), result, horizon, not_before=stripe_write + ACCESS_CYCLES + 10,
+                           stripe_number=3)
+
+    # boundary kinds: 0 lands inside the block, 1 lands while its last candidate is in the pipeline,
+    # 2 holds the next block's row 0 until the access is done
+    kinds = [0, 1, 2, 1, 0, 2, 1, 0, 1]
+    for boundary, kind in enumerate(kinds):
+        if kind == 1:
+            test.gaps[row_number(stripe, boundary + 1)] = 24
+        elif kind == 2:
+            test.gaps[row_number(stripe, boundary + 1)] = ACCESS_CYCLES + 40
+    result = staged(test, horizon)
+
+    # an overrun in block 5: a beat to the active block's window
+    started = block_start(result, test, 5)
+    bright = [1023] * 16
+    place(test, [Beat(WINDOW, 2, (((stripe.base(5) + 1) % 8) << 6) | 3, bright, bright)], started + 30)
+    test.drops_expected = True
+    result = staged(test, horizon)
+
+    late_writes = {}
+    for boundary, kind in enumerate(kinds):
+        if kind != 0:
+            thresh, weight, lam = configs[boundary + 1]
+            address, value = [(THRESH, thresh), (WEIGHT, weight), (LAMBDA, lam)][boundary % 3]
+            last = block_end(result, test, boundary)
+            late_writes[boundary] = address
+            test.write(last - 1 if kind == 1 else last + 1, address, value)
+    for boundary, kind in enumerate(kinds):
+        following = boundary + 1
+        thresh, weight, lam = configs[following]
+        # odd boundaries write as early as possible: just after row 0 of the block before
+        cycle = block_start(result, test, boundary) + (2 if boundary % 2 else 30)
+        for address, value in [(THRESH, thresh), (WEIGHT, weight), (LAMBDA, lam)]:
+            if late_writes.get(boundary) == address:
+                continue
+            cycle = free_cycle(test, cycle)
+            if cycle + 30 > block_start(result, test, following):
+                raise RuntimeError(f"regs: no room for the writes of block {following}")
+            test.write(cycle, address, value)
+            cycle += ACCESS_CYCLES
+        for address in (THRESH, WEIGHT, LAMBDA):
+            read_at = free_cycle(test, block_start(result, test, following) + 20)
+            if read_at + ACCESS_CYCLES < block_end(result, test, following) - 40:
+                test.read(read_at, address)
+
+    # STATUS write-1-to-clear, bit by bit
+    result = staged(test, horizon)
+    cycle = free_cycle(test, block_start(result, test, 7) + 60)
+    for kind, value in (("read", None), ("write", 0x1), ("read", None), ("write", 0xA), ("read", None),
+                        ("write", 0x4), ("read", None)):
+        cycle = free_cycle(test, cycle)
+        if kind == "write":
+            test.write(cycle, STATUS, value)
+        else:
+            test.read(cycle, STATUS)
+        cycle += ACCESS_CYCLES
+
+    fill_foreign(test, 2, test.start, traffic, 0.3, rng, own_noise=0.0, others=[0])
+    fill_foreign(test, 2, traffic, stripe_write, 0.5, rng)
+    fill_foreign(test, 2, stripe_write, stripe_write + ACCESS_CYCLES + 10, 0.5, rng, own_noise=0.0, others=[0, 1])
+    fill_foreign(test, 3, stripe_write + ACCESS_CYCLES + 10, max(test.beats) + 100, 0.5, rng)
+    result = staged(test, horizon)
+    finish(test, result)
+    return test
+
+
+def reprogram(test, cycle, stripe_number, config, enable=True, skip=()):
+    """Register setup after a reset, one access after another from `cycle`."""
+    thresh, weight, lam = config
+    for address, value in ((STRIPE, stripe_number), (THRESH, thresh), (WEIGHT, weight), (LAMBDA, lam),
+                           (CTRL, 1 if enable else 0)):
+        if address in skip:
+            continue
+        cycle = free_cycle(test, cycle)
+        test.write(cycle, address, value)
+        cycle += ACCESS_CYCLES
+    return cycle
+
+
+def quiet_row(test, stripe, result, number, candidate, row, hold):
+    """Stop the stream for `hold` cycles before a row; return the cycle after its predecessor."""
+    stream_row = row_number(stripe, number, candidate, row)
+    test.gaps[stream_row] = hold
+    result = staged(test, test.end)
+    return accept_cycle(result, stream_row - 1) + 1, result
+
+
+def rst_core():
+    rng = random.Random(707)
+    test = Test("rst_core", phase_ps=2930)
+    test.drops_expected = True
+    stripe = Stripe(rng, 1, rows=1, blocks=10, candidates=6)
+    config = (50, 48, 800)
+    test.configure(stripe=1, thresh=config[0], weight=config[1], lam=config[2])
+    stripe.candidates[1][2] = stripe.candidates[1][2]._replace(mvy=-12)
+    horizon = 40000
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3), result, horizon)
+    result = normal_blocks(test, stripe, [3], result, horizon, offer=False)
+
+    # reset 1 in block 2, with a write that the reset holds: LAMBDA, which the later blocks then use
+    first, result = quiet_row(test, stripe, result, 2, 3, 5, 4)
+    reset = first + 1
+    test.resets.append((reset, 4))
+    lam = 0x1234
+    test.accesses.append(Access(reset + 1, ACCESS_WRITE, LAMBDA, lam, landing=reset + 4 + 4))
+    config = (config[0], config[1], lam)
+    cycle = reprogram(test, reset + ACCESS_CYCLES + 20, 1, config, skip=(LAMBDA,))
+    test.read(cycle, LAMBDA)
+    test.read(cycle + ACCESS_CYCLES, STATUS)
+    cycle += 2 * ACCESS_CYCLES
+    result = staged(test, horizon)
+    reload_block(test, stripe, 2, cycle + 20)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3, 5), result, horizon, not_before=max(test.beats) + 9)
+    result = normal_blocks(test, stripe, [5], result, horizon, offer=False)
+
+    # reset 2 in block 4, with a read that the reset holds, and only the MARK sent again since the store keeps the window
+    first, result = quiet_row(test, stripe, result, 4, 2, 17, 4)
+    reset = first + 1
+    test.resets.append((reset, 4))
+    test.accesses.append(Access(reset + 1, ACCESS_READ, THRESH, expect=0))
+    cycle = reprogram(test, reset + ACCESS_CYCLES + 20, 1, config)
+    result = staged(test, horizon)
+    reload_block(test, stripe, 4, cycle + 20, mark_only=True)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(5, 7), result, horizon, not_before=max(test.beats) + 9)
+    result = normal_blocks(test, stripe, [7], result, horizon, offer=False)
+
+    # reset 3 in block 6, and an access in the first rclk cycle after it
+    first, result = quiet_row(test, stripe, result, 6, 4, 30, 4)
+    reset = first + 1
+    test.resets.append((reset, 4))
+    test.accesses.append(Access(reset + 4, ACCESS_WRITE, STRIPE, 1, landing=reset + 4 + 4))
+    cycle = reprogram(test, reset + 4 + ACCESS_CYCLES, 1, config, skip=(STRIPE,))
+    result = staged(test, horizon)
+    reload_block(test, stripe, 6, cycle + 20)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(7, 10), result, horizon, not_before=max(test.beats) + 9)
+
+    # own beats while the core is in reset are neither captured nor passed on
+    for reset, length in test.resets:
+        for cycle in range(reset, reset + length + 2):
+            if cycle not in test.beats:
+                test.put_beat(cycle, Beat(CURRENT, 1, rng.randrange(512), [1023] * 16, [0] * 16), own=False)
+    fill_foreign(test, 1, test.start, max(test.beats) + 100, 0.4, rng)
+    result = staged(test, horizon)
+    status_checkpoints(test, result, clear=False)
+    finish(test, result)
+    return test
+
+
+def rst_both():
+    rng = random.Random(808)
+    test = Test("rst_both", phase_ps=3310)
+    test.drops_expected = True
+    stripe = Stripe(rng, 2, rows=1, blocks=8, candidates=5)
+    config = (70, 20, 1500)
+    test.configure(stripe=2, thresh=config[0], weight=config[1], lam=config[2])
+    horizon = 40000
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3), result, horizon)
+    result = normal_blocks(test, stripe, [3], result, horizon, offer=False)
+
+    # a random cycle inside block 2, with decisions waiting on dec_ready and a write in flight
+    candidate = rng.randrange(1, 4)
+    row = rng.randrange(1, 31)
+    first, result = quiet_row(test, stripe, result, 2, candidate, row, 3)
+    reset = first + 1
+    test.dec_low.append((block_start(result, test, 1) + 40, reset + 40))
+    result = staged(test, horizon)
+    length = 19
+    test.resets.append((reset, length))
+    test.reset_kinds[reset] = EVENT_BOTH_RESETS
+    test.accesses.append(Access(reset - 8, ACCESS_WRITE, WEIGHT, 77, performed=False))
+
+    # the first access starts in the first rclk cycle after the release
+    cycle = reset + length
+    for address in (CTRL, STRIPE, THRESH, WEIGHT, LAMBDA, STATUS):
+        test.read(cycle, address, expect=0)
+        cycle += ACCESS_CYCLES
+    cycle = reprogram(test, cycle, 2, config)
+    result = staged(test, horizon)
+    reload_block(test, stripe, 2, cycle + 20)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3, 8), result, horizon, not_before=max(test.beats) + 9)
+    fill_foreign(test, 2, test.start, max(test.beats) + 100, 0.4, rng)
+    result = staged(test, horizon)
+    finish(test, result)
+    return test
+
+
+def rst_reg():
+    rng = random.Random(909)
+    test = Test("rst_reg", phase_ps=350)
+    stripe = Stripe(rng, 0, rows=1, blocks=4, candidates=5)
+    config = (90, 60, 2200)
+    test.configure(stripe=0, thresh=config[0], weight=config[1], lam=config[2])
+    horizon = 40000
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3), result, horizon)
+
+    # hold block 2, queued, while rrst_n hits every cycle of a write and of a read
+    end = block_end(result, test, 1)
+    test.gaps[row_number(stripe, 2)] = 9000
+    result = staged(test, horizon)
+    cycle = free_cycle(test, end + 40)
+    clk_ps = int(CLOCK_NS * 1000)
+    cases = [("write", -1, 700), ("write", 0, 300), ("write", 0, 1200), ("write", 0, 2000), ("write", 0, 3000),
+             ("write", 0, 3700)] + [("write", edge, 1500) for edge in range(1, 9)]
+    cases += [("read", -1, 700), ("read", 0, 500), ("read", 0, 3200)] + [("read", edge, 2500) for edge in range(1, 9)]
+    values = {THRESH: config[0], WEIGHT: config[1], LAMBDA: config[2]}
+    masks = {THRESH: 0x3FF, WEIGHT: 0xFF, LAMBDA: 0xFFFF}
+    window = 3 * ACCESS_CYCLES
+    for number, (kind, edge, offset) in enumerate(cases):
+        address = (THRESH, WEIGHT, LAMBDA)[number % 3]
+        old = values[address]
+        if kind == "write":
+            new = (old * 7 + 0x155 + number) & masks[address]
+            if edge < 0:
+                expect, alternative = old, old
+            elif edge == 0 and offset < 3 * clk_ps:
+                expect, alternative = new, old
+            else:
+                expect, alternative = new, new
+            test.accesses.append(Access(cycle, ACCESS_WRITE_RRST, address, new, edge=edge, offset_ps=offset,
+                                        performed=False, window=window))
+            values[address] = expect if expect == alternative else None
+        else:
+            test.accesses.append(Access(cycle, ACCESS_READ_RRST, address, expect=0, mask=0, edge=edge,
+                                        offset_ps=offset, window=window))
+            expect = alternative = old
+        # read back in the first rclk cycle after the reset
+        read = Access(cycle, ACCESS_READ_EITHER, address, expect=expect, alternative=alternative, window=window)
+        test.accesses.append(read)
+        cycle += window
+        if values[address] is None:
+            test.accesses.append(Access(cycle, ACCESS_WRITE, address, old, performed=False))
+            values[address] = old
+            cycle += ACCESS_CYCLES
+
+    # put the block's configuration back, check it, and let block 2 go
+    for address, value in ((THRESH, config[0]), (WEIGHT, config[1]), (LAMBDA, config[2])):
+        test.write(cycle, address, value)
+        cycle += ACCESS_CYCLES
+    for address, value in ((CTRL, 1), (STRIPE, 0), (THRESH, config[0]), (WEIGHT, config[1]), (LAMBDA, config[2]),
+                           (STATUS, 0)):
+        test.read(cycle, address, expect=value)
+        cycle += ACCESS_CYCLES
+    test.gaps[row_number(stripe, 2)] = 0
+    result = staged(test, horizon)
+    test.gaps[row_number(stripe, 2)] = cycle + 20 - block_end(result, test, 1)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3, 4), result, horizon)
+    fill_foreign(test, 0, test.start, max(test.beats) + 100, 0.4, rng)
+    result = staged(test, horizon)
+    finish(test, result)
+    return test
+
+
+def enable():
+    rng = random.Random(1010)
+    test = Test("enable", phase_ps=2050)
+    test.drops_expected = True
+    stripe = Stripe(rng, 3, rows=1, blocks=7, candidates=5)
+    config = (33, 70, 950)
+    test.configure(stripe=3, thresh=config[0], weight=config[1], lam=config[2])
+    horizon = 40000
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(4), result, horizon, first_gap=30)
+    result = normal_blocks(test, stripe, [4], result, horizon, offer=False)
+
+    # ENABLE cleared in the middle of block 3, while block 2's decision waits on dec_ready
+    first, result = quiet_row(test, stripe, result, 3, 2, 10, 80)
+    test.dec_low.append((block_end(result, test, 2) + 5, first + 150))
+    clear = first + 4
+    test.write(clear, CTRL, 0)
+    test.read(clear + ACCESS_CYCLES, CTRL)
+    result = staged(test, horizon)
+    if not result.abandoned:
+        raise RuntimeError("enable: block 3 was not abandoned")
+
+    # beats while ENABLE is low are not captured
+    for offset in range(40):
+        cycle = clear + 30 + 2 * offset
+        if cycle not in test.beats:
+            test.put_beat(cycle, Beat(WINDOW, 3, rng.randrange(512), [1023] * 16, [1023] * 16))
+
+    # restart at block 3: its whole window, its current source and MARK, then the stream from its first row
+    restart = free_cycle(test, clear + 2 * ACCESS_CYCLES + 20)
+    test.write(restart, CTRL, 1)
+    result = staged(test, horizon)
+    reload_block(test, stripe, 3, restart + ACCESS_CYCLES + 10)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(4, 7), result, horizon, not_before=max(test.beats) + 9, first_gap=30)
+    test.read(free_cycle(test, block_start(result, test, 4) + 10), CTRL)
+    fill_foreign(test, 3, test.start, max(test.beats) + 100, 0.4, rng)
+    result = staged(test, horizon)
+    finish(test, result)
+    return test
+
+
+def array_run(name, seed, phase_ps, counts, gaps=False, backpressure=False, idle=0.0):
+    """Four stripes through the array: one reference per instance, all fed from the array's input."""
+    rng = random.Random(seed)
+    blocks = len(counts)
+    stripes = [Stripe(rng, number, rows=1, blocks=blocks, candidates=lambda block: counts[block],
+                      first_base=2 * number, first_slot=3 * number) for number in range(4)]
+    tests = []
+    for number, stripe in enumerate(stripes):
+        test = Test(f"{name}_s{number}", phase_ps,
+                    flags=FLAG_CHECK_ACCEPT | FLAG_CHECK_DECISION_CYCLE | (0 if backpressure else FLAG_WORKLOAD_FIGURES))
+        test.configure(stripe=number, thresh=20 + 30 * number, weight=8 + 40 * number, lam=400 + 700 * number)
+        test.offer(stripe.stream(), gaps=[gap for gap in random_gaps(rng, sum(counts))] if gaps else None)
+        if backpressure:
+            cycle = test.start + 200
+            while cycle < test.start + 40 * sum(counts) * 32:
+                low = rng.randint(1, 30)
+                test.dec_low.append((cycle, cycle + low - 1))
+                cycle += low + rng.randint(5, 80)
+        tests.append(test)
+
+    # feed each stripe's block once its block before has started, by iterating with the references
+    estimates = [[tests[0].start + 600 + 32 * sum(counts[:block]) * 2 + 200 * block for block in range(blocks)]
+                 for _ in range(4)]
+    for _ in range(10):
+        feeds = []
+        for number, stripe in enumerate(stripes):
+            earliest = [tests[0].start] + [estimates[number][block - 1] for block in range(1, blocks)]
+            feeds.append(stripe.feed(earliest))
+        schedule = merge_feeds(feeds, tests[0].start, idle=idle, rng=rng)
+        results = []
+        for test in tests:
+            test.beats = {}
+            test.own_data = {}
+            test.put_schedule(schedule, None)
+            results.append(test.run_model(0, end=tests[0].start + 60 * sum(counts) * 32))
+        firsts = [block_first_rows(test, result, blocks) for test, result in zip(tests, results)]
+        for number, result in enumerate(results):
+            if result.drops or None in firsts[number]:
+                raise RuntimeError(f"{name}: stripe {number} dropped a beat or never started a block")
+        if firsts == estimates:
+            break
+        estimates = firsts
+    end = max(max(result.decisions[-1].cycle for result in results), max(schedule)) + 60
+    for test, result in zip(tests, results):
+        test.read(end, STATUS)
+    for test in tests:
+        test.end = end + ACCESS_CYCLES + 40
+    return tests, schedule
+
+
+def write_array(name, seed, phase_ps, counts, **options):
+    tests, schedule = array_run(name, seed, phase_ps, counts, **options)
+    beats = {cycle: item["beat"] for cycle, (index, item) in schedule.items()}
+    write_feed(os.path.join(VECTORS, f"array_{name}_feed.hex"), GENERATOR, name, beats, tests[0].start, tests[0].end,
+               phase_ps)
+    for number, test in enumerate(tests):
+        base = test.reference(shifts=(0,))
+        test.settle_reads()
+        test.write_vectors(os.path.join(VECTORS, f"array_{name}_s{number}.hex"), GENERATOR, with_feed=False)
+        print(f"array {name} stripe {number}: rows {len(test.presented)}, decisions {len(base.decisions)}, "
+              f"status 0x{base.status:x}")
+
+
+ARRAY_RUNS = {
+    "feed": lambda: write_array("feed", 1111, 420, [6, 6, 6, 6]),
+    "traffic": lambda: write_array("traffic", 1212, 2870, [3, 7, 1, 5, 4], gaps=True, backpressure=True, idle=0.3),
+}
+
+
+TESTS = {
+    "workload": workload,
+    "limits": limits,
+    "errors": errors,
+    "order": order,
+    "backpressure": backpressure,
+    "regs": regs,
+    "rst_core": rst_core,
+    "rst_reg": rst_reg,
+    "rst_both": rst_both,
+    "enable": enable,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tests", nargs="*", help="tests to write (default: all)")
+    arguments = parser.parse_args()
+    os.makedirs(VECTORS, exist_ok=True)
+    for name in arguments.tests or list(TESTS) + [f"array_{run}" for run in ARRAY_RUNS]:
+        if name.startswith("array_"):
+            ARRAY_RUNS[name[len("array_"):]]()
+            continue
+        test = TESTS[name]()
+        base = test.reference()
+        test.settle_reads()
+        path = os.path.join(VECTORS, f"md_{name}.hex")
+        counts = test.write_vectors(path, GENERATOR)
+        print(f"{name}: cycles {test.start}..{test.end}, beats {counts[0]}, rows {counts[2]}, decisions {counts[4]}, "
+              f"accesses {counts[7]}, status 0x{base.status:x}, write cycles {base.write_cycles}, "
+              f"{os.path.getsize(path) // 1024} KiB")
+
+
+if __name__ == "__main__":
+    main()
