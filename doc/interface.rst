@@ -260,11 +260,17 @@ with n_b(u) the words staged at the start of cycle u:
    Blocks).
 #. n_b(u+1) = n_b(u) - pop_b(u) + push_b(u) for an accepted beat.
 #. Cycle u+1 is a write cycle when every n_b(u+1) >= 1, when any
-   n_b(u+1) >= 3, or when a MARK waits in cycle u+1.
+   n_b(u+1) >= 3, or when a MARK waits in cycle u+1. For this decision alone,
+   a beat dropped for a busy block counts as if it had been accepted, which
+   can cost one spare write cycle after an OVERRUN.
 #. ``cand_ready`` is low in every cycle u for which u+1 is a write cycle.
 
-With the specified order every write cycle carries five words, so a block
-costs 32 write cycles. CURRENT beats two cycles apart never overflow CUR,
+With the specified order, and this stripe's beats interleaved with other
+stripes' beats, every write cycle carries five words, so a block costs 32
+write cycles. When one stripe's beats come back to back with no gaps, each
+CURRENT beat lands in a write cycle and the MARK drains the last two CUR
+words alone, so the block costs 34 write cycles (32 of five words and two of
+one). CURRENT beats two cycles apart never overflow CUR,
 because each write cycle frees a word in the cycle that the next beat arrives.
 Three CURRENT beats in consecutive capture cycles, into an empty CUR FIFO,
 show the limit: the first two leave four words staged, which makes the next

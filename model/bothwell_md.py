@@ -330,6 +330,7 @@ class Model:
         self._input = None
         self._pass = [None, None]
         self._fifos = [deque() for bank in BANKS]
+        self._busy_push = [0] * len(BANKS)
         self._write_now = False
         self._mark = None
         self._queue = deque()
@@ -450,6 +451,7 @@ class Model:
             return
         if self._hits_busy_block(beat):
             self._drop(u, beat, "busy block", OVERRUN)
+            self._busy_push = push
             return
         for bank, rows, row, data in words:
             self._fifos[bank].append((rows, row, data))
@@ -475,7 +477,10 @@ class Model:
         return any(slot == slot_number for base, slot in busy)
 
     def _write_next(self):
-        counts = [len(fifo) for fifo in self._fifos]
+        # a beat dropped for a busy block still counts towards the decision
+        extra = self._busy_push
+        self._busy_push = [0] * len(BANKS)
+        counts = [len(fifo) + extra[bank] for bank, fifo in enumerate(self._fifos)]
         if min(counts) >= 1 or max(counts) >= 3:
             return True
         return self._mark is not None and any(self._mark.owed)

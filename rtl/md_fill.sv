@@ -206,8 +206,9 @@ module md_fill (
   assign set_queue = mark_drop;
 
   // Write-cycle lookahead. The count tests are registered a cycle early, once for no word
-  // added and once for a fitting beat of each group, so only the beat's kind and the late
-  // busy_conflict from the sequencer are decided in the cycle itself.
+  // added and once for a fitting beat of each group, so only the beat's kind is decided in
+  // the cycle itself. A beat dropped for a busy block still counts here, which keeps the
+  // sequencer's busy lookup off the path to cand_ready at the cost of a spare write cycle.
   logic       stay_next;
   logic       staged_next;
   logic [2:0] grow_next;
@@ -249,7 +250,7 @@ module md_fill (
 
   assign write_stay = stay_q | (mark_wait ? owed[1] : (mark_offer & staged_q));
   assign write_grow = |(offer & grow_q);
-  assign wr_next = ~flush & (write_stay | (write_grow & ~busy_conflict));
+  assign wr_next = ~flush & (write_stay | write_grow);
 
   assign set_overrun = data_offer & ~flush & (overflow | busy_conflict);
 
