@@ -138,7 +138,7 @@ Each instance comes out of reset with STRIPE = 0 and CTRL.ENABLE = 0, and it
 captures nothing while ENABLE is 0. Software writes each instance's stripe
 number through its register port before it sets ENABLE, so that the instance
 behind the ``sN_`` ports holds STRIPE = N. It also sets THRESH, WEIGHT and
-LAMBDA. A STRIPE write applies to beats captured after it, and the stripe is
+LAMBDA. A STRIPE write applies to beats presented after it, and the stripe is
 best changed only while ENABLE is 0.
 
 Scan

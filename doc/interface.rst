@@ -187,10 +187,14 @@ unchanged on ``fdo_`` in cycle u+2, whatever its stripe, kind or validity.
 The pass-through never stalls and does not depend on CTRL.ENABLE, so the feed
 latency is exactly 2 cycles in every instance.
 
-A beat is captured when ``fdi_valid`` is 1, ``fdi_stripe`` equals STRIPE,
-CTRL.ENABLE is 1, and ``fdi_kind`` is one of the three kinds below. A
-captured beat is in the fill port's input register in cycle u+1, which this
-document calls its capture cycle.
+A beat presented in cycle u is captured when ``fdi_valid`` is 1,
+``fdi_stripe`` equals STRIPE, CTRL.ENABLE is 1 in cycle u, and ``fdi_kind``
+is one of the three kinds below. The fill port acts on a captured beat in
+cycle u+2, when it is in the second pass-through register, and this document
+calls u+2 its capture cycle. The extra cycle lets the fill port decide each
+write cycle from registers alone, so that ``cand_ready`` leaves the block
+straight from a register and one gate. Clearing CTRL.ENABLE drops the beats
+in both pass-through stages from capture.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +457,7 @@ cycle stays set.
 CTRL.ENABLE and STRIPE
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A write of STRIPE applies to beats captured after the write. Clearing
+A write of STRIPE applies to beats presented after the cycle of the write. Clearing
 CTRL.ENABLE stops capture, and in that core cycle it empties the staging
 FIFOs (their words are not written), drops a waiting MARK, empties the block
 queue and abandons the active block. An abandoned block gives no decision, and

@@ -327,6 +327,7 @@ class Model:
         self.weight = 0
         self.lam = 0
         self.status = 0
+        self._early = None
         self._input = None
         self._pass = [None, None]
         self._fifos = [deque() for bank in BANKS]
@@ -697,7 +698,9 @@ class Model:
 
         if flush:
             self._flush(u)
-        self._input = fdi if capture and not flush else None
+        # capture is decided at the pins and takes effect two cycles later
+        self._input = self._early if not flush else None
+        self._early = fdi if capture and not flush else None
         self._pass = [fdi, self._pass[0]]
 
 

@@ -1,8 +1,8 @@
 // Lagrangian cost, running best and decision queue.
-// C1 forms the weighted flicker and lambda times rate, C2 adds them to the SSE, and B keeps the
-// candidate of lowest cost in the block, a strictly lower cost replacing it so that ties keep the
-// lower index. The block's last candidate sends the running best into a four-entry queue whose
-// head registers are the dec_ outputs.
+// C1 forms the weighted flicker and adds the SSE and lambda times rate in carry-save form, and
+// C2 completes the sum. B keeps the candidate of lowest cost in the block, a strictly lower cost
+// replacing it so that ties keep the lower index. The block's last candidate sends the running
+// best into a four-entry queue whose head registers are the dec_ outputs.
 module md_cost (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,22 +39,91 @@ module md_cost (
   output logic        abandon_done
 );
 
-  // stage C1
-  logic [38:0] weighted_full;
-  logic [31:0] rated_full;
-  logic        c2_valid;
-  logic        c2_abandon;
-  logic [28:0] c2_sse;
-  logic [34:0] c2_weighted;
-  logic [23:0] c2_rated;
+  // Lambda times rate, formed from the held sideband in two stages of its own. It is valid from
+  // the third cycle after row 31 passes stage A until the next candidate's row 31 does, so C2
+  // reads it in place. The 16 partial products go through three levels of 4:2 compressors.
+  logic [31:0] rated_node [30];
+  logic [8:0]  rated_low;
+  logic [23:0] rated_sum;
+  logic [23:0] rated_carry;
+  logic        rated_round;
+  logic [23:0] rated;
 
-  assign weighted_full = d_weight * u_flicker;
-  assign rated_full = d_lambda * d_rate;
+  for (genvar i = 0; i < 16; i++) begin : g_rated_product
+    assign rated_node[i] = {16'b0, d_lambda & {16{d_rate[i]}}} << i;
+  end
+
+  for (genvar n = 0; n < 7; n++) begin : g_rated_compress
+    logic [31:0] sum;
+    logic [31:0] major;
+    logic [31:0] carry;
+    logic [31:0] final_major;
+
+    assign sum = rated_node[4*n] ^ rated_node[4*n+1] ^ rated_node[4*n+2];
+    assign major = (rated_node[4*n] & rated_node[4*n+1]) | (rated_node[4*n] & rated_node[4*n+2]) | (rated_node[4*n+1] & rated_node[4*n+2]);
+    assign carry = {major[30:0], 1'b0};
+    assign final_major = (sum & carry) | (sum & rated_node[4*n+3]) | (carry & rated_node[4*n+3]);
+    assign rated_node[16+2*n] = sum ^ carry ^ rated_node[4*n+3];
+    assign rated_node[17+2*n] = {final_major[30:0], 1'b0};
+  end
+
+  // (a + b) >> 8 as the upper parts plus the carry out of the lower ones
+  assign rated_low = {1'b0, rated_node[28][7:0]} + {1'b0, rated_node[29][7:0]};
 
   always_ff @(posedge clk) begin
-    c2_sse <= u_sse;
-    c2_weighted <= weighted_full[38:4];
-    c2_rated <= rated_full[31:8];
+    rated_sum <= rated_node[28][31:8];
+    rated_carry <= rated_node[29][31:8];
+    rated_round <= rated_low[8];
+    rated <= rated_sum + rated_carry + {23'b0, rated_round};
+  end
+
+  // Stage C1: w * F in carry-save form, then the SSE and lambda times rate join the pair. Only
+  // PP0 to PP3 reach the four low bits of w * F, and for them the pair never carries out of bit 3
+  // (checked over every w and F[3:0]), so the shift by 4 simply drops those bits.
+  logic [38:0] weighted_node [14];
+  logic [35:0] cost_a;
+  logic [35:0] cost_b;
+  logic [35:0] cost_c;
+  logic [35:0] cost_d;
+  logic [35:0] cost_partial;
+  logic [35:0] cost_major;
+  logic [35:0] cost_carry;
+  logic [35:0] cost_final_major;
+  logic        c2_valid;
+  logic        c2_abandon;
+  logic [35:0] c2_cost_sum;
+  logic [35:0] c2_cost_carry;
+
+  for (genvar i = 0; i < 8; i++) begin : g_weighted_product
+    assign weighted_node[i] = {8'b0, u_flicker & {31{d_weight[i]}}} << i;
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_weighted_compress
+    logic [38:0] sum;
+    logic [38:0] major;
+    logic [38:0] carry;
+    logic [38:0] final_major;
+
+    assign sum = weighted_node[4*n] ^ weighted_node[4*n+1] ^ weighted_node[4*n+2];
+    assign major = (weighted_node[4*n] & weighted_node[4*n+1]) | (weighted_node[4*n] & weighted_node[4*n+2]) | (weighted_node[4*n+1] & weighted_node[4*n+2]);
+    assign carry = {major[37:0], 1'b0};
+    assign final_major = (sum & carry) | (sum & weighted_node[4*n+3]) | (carry & weighted_node[4*n+3]);
+    assign weighted_node[8+2*n] = sum ^ carry ^ weighted_node[4*n+3];
+    assign weighted_node[9+2*n] = {final_major[37:0], 1'b0};
+  end
+
+  assign cost_a = {1'b0, weighted_node[12][38:4]};
+  assign cost_b = {1'b0, weighted_node[13][38:4]};
+  assign cost_c = {7'b0, u_sse};
+  assign cost_d = {12'b0, rated};
+  assign cost_partial = cost_a ^ cost_b ^ cost_c;
+  assign cost_major = (cost_a & cost_b) | (cost_a & cost_c) | (cost_b & cost_c);
+  assign cost_carry = {cost_major[34:0], 1'b0};
+  assign cost_final_major = (cost_partial & cost_carry) | (cost_partial & cost_d) | (cost_carry & cost_d);
+
+  always_ff @(posedge clk) begin
+    c2_cost_sum <= cost_partial ^ cost_carry ^ cost_d;
+    c2_cost_carry <= {cost_final_major[34:0], 1'b0};
   end
 
   always_ff @(posedge clk) begin
@@ -74,7 +143,7 @@ module md_cost (
   logic        b_abandon;
   logic [36:0] b_cost;
 
-  assign cost_sum = {7'b0, c2_sse} + {1'b0, c2_weighted} + {12'b0, c2_rated};
+  assign cost_sum = c2_cost_sum + c2_cost_carry;
 
   always_ff @(posedge clk) begin
     b_cost <= {d_vector_error, cost_sum | {36{d_vector_error}}};
@@ -120,6 +189,7 @@ module md_cost (
     best_mvy <= d_mvy;
   end
 
+  // the running best empties after the block's last candidate and on an abandon token
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_valid <= 1'b0;

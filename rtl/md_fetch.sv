@@ -59,7 +59,7 @@ module md_fetch (
 );
 
   // Stage A geometry. Window row and start column wrap in 5 and 6 bits, which keeps a vector
-  // outside the range inside the store; its cost is forced later.
+  // outside the range inside the store. Its cost is forced to the maximum later.
   logic       chroma;
   logic [4:0] window_row;
   logic [5:0] column_offset;
@@ -88,11 +88,12 @@ module md_fetch (
   assign rd_even_addr = low_odd ? high_addr : low_addr;
   assign rd_odd_addr = low_odd ? low_addr : high_addr;
 
-  // Stage S selects. Each plane gets its own copy, because the two shifters sit apart.
-  logic       source_swap;
-  logic [3:0] source_shift;
-  logic       recon_swap;
-  logic [3:0] recon_shift;
+  // Stage S selects, shared by both planes. Each select is registered in both polarities so
+  // that every mux level maps to AND-OR gates.
+  logic       swap;
+  logic       keep;
+  logic [3:0] shift;
+  logic [3:0] stay;
   logic [4:0] s_row;
   logic [9:0] s_thresh;
   logic [159:0] s_rec;
@@ -100,10 +101,10 @@ module md_fetch (
   logic       s_abandon;
 
   always_ff @(posedge clk) begin
-    source_swap <= low_odd;
-    source_shift <= start_column[3:0];
-    recon_swap <= low_odd;
-    recon_shift <= start_column[3:0];
+    swap <= low_odd;
+    keep <= ~low_odd;
+    shift <= start_column[3:0];
+    stay <= ~start_column[3:0];
     s_row <= a_row;
     s_thresh <= a_thresh;
     s_rec <= a_rec;
@@ -123,8 +124,8 @@ module md_fetch (
   logic [309:0] source_words;
   logic [309:0] recon_words;
 
-  assign source_words = source_swap ? {rd_pse[149:0], rd_pso} : {rd_pso[149:0], rd_pse};
-  assign recon_words = recon_swap ? {rd_pre[149:0], rd_pro} : {rd_pro[149:0], rd_pre};
+  assign source_words = ({310{swap}} & {rd_pse[149:0], rd_pso}) | ({310{keep}} & {rd_pso[149:0], rd_pse});
+  assign recon_words = ({310{swap}} & {rd_pre[149:0], rd_pro}) | ({310{keep}} & {rd_pro[149:0], rd_pre});
 
   // funnel shift by 8, 4, 2 and 1 samples
   logic [229:0] source_by8;
@@ -136,15 +137,15 @@ module md_fetch (
   logic [169:0] recon_by2;
   logic [159:0] recon_aligned;
 
-  assign source_by8 = source_shift[3] ? source_words[309:80] : source_words[229:0];
-  assign source_by4 = source_shift[2] ? source_by8[229:40] : source_by8[189:0];
-  assign source_by2 = source_shift[1] ? source_by4[189:20] : source_by4[169:0];
-  assign source_aligned = source_shift[0] ? source_by2[169:10] : source_by2[159:0];
+  assign source_by8 = ({230{shift[3]}} & source_words[309:80]) | ({230{stay[3]}} & source_words[229:0]);
+  assign source_by4 = ({190{shift[2]}} & source_by8[229:40]) | ({190{stay[2]}} & source_by8[189:0]);
+  assign source_by2 = ({170{shift[1]}} & source_by4[189:20]) | ({170{stay[1]}} & source_by4[169:0]);
+  assign source_aligned = ({160{shift[0]}} & source_by2[169:10]) | ({160{stay[0]}} & source_by2[159:0]);
 
-  assign recon_by8 = recon_shift[3] ? recon_words[309:80] : recon_words[229:0];
-  assign recon_by4 = recon_shift[2] ? recon_by8[229:40] : recon_by8[189:0];
-  assign recon_by2 = recon_shift[1] ? recon_by4[189:20] : recon_by4[169:0];
-  assign recon_aligned = recon_shift[0] ? recon_by2[169:10] : recon_by2[159:0];
+  assign recon_by8 = ({230{shift[3]}} & recon_words[309:80]) | ({230{stay[3]}} & recon_words[229:0]);
+  assign recon_by4 = ({190{shift[2]}} & recon_by8[229:40]) | ({190{stay[2]}} & recon_by8[189:0]);
+  assign recon_by2 = ({170{shift[1]}} & recon_by4[189:20]) | ({170{stay[1]}} & recon_by4[169:0]);
+  assign recon_aligned = ({160{shift[0]}} & recon_by2[169:10]) | ({160{stay[0]}} & recon_by2[159:0]);
 
   // stage D registers
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 // Feed port of one stripe. Every beat passes from fdi_ to fdo_ through an input and an
-// output register, and beats of our stripe are decoded beside the input register. Their
-// words wait in a four-word FIFO for each bank until a write cycle, which we announce one
-// cycle ahead on wr_next so that the sequencer keeps the banks free of reads. A MARK waits
-// until the words staged before it have been written and then enters the block queue.
+// output register, and a beat of our stripe, decoded at the pins, is copied into a capture
+// register beside the output register, from which its words enter a four-word FIFO for each
+// bank. Write cycles are decided two cycles ahead, so that wr_next tells the sequencer one
+// cycle ahead, straight from a flop, to keep the banks free of reads. A MARK waits until the
+// words staged before it have been written and then enters the block queue.
 module md_fill (
   input  logic         clk,
   input  logic         rst_n,
@@ -69,7 +70,6 @@ module md_fill (
   localparam logic [1:0] KIND_WINDOW = 2'd0;
   localparam logic [1:0] KIND_CURRENT = 2'd1;
   localparam logic [1:0] KIND_MARK = 2'd2;
-  localparam logic [1:0] KIND_NONE = 2'd3;
 
   localparam int CUR = 0;
   localparam int PSE = 1;
@@ -134,14 +134,53 @@ module md_fill (
     mark_q <= fdi_kind == KIND_MARK;
   end
 
-  logic hit;
+  // beat in the input register, captured in the next cycle unless flushed
+  logic       hit_early;
+  logic [2:0] offer_early;
+  logic       mark_early;
 
-  assign hit = in_valid & match_q;
+  assign hit_early = in_valid & match_q;
+  assign offer_early[G_CUR] = hit_early & current_q;
+  assign offer_early[G_EVEN] = hit_early & even_q;
+  assign offer_early[G_ODD] = hit_early & odd_q;
+  assign mark_early = hit_early & mark_q;
 
-  assign cap_valid = hit & (in_kind != KIND_NONE);
-  assign cap_kind = in_kind;
-  assign cap_slice = in_addr[8:6];
-  assign cap_slot = in_addr[8:6];
+  // Capture register, loaded with our own beats in parallel with the output register. The
+  // staging entries load from it rather than from fdo_, which keeps the feed outputs free of
+  // extra load.
+  logic [2:0]   offer;
+  logic         mark_offer;
+  logic [8:1]   cap_addr;
+  logic [319:0] cap_data;
+  logic         cap_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer <= 3'b000;
+      mark_offer <= 1'b0;
+      cap_valid <= 1'b0;
+    end else begin
+      offer <= offer_early & {3{~flush}};
+      mark_offer <= mark_early & ~flush;
+      cap_valid <= (|offer_early | mark_early) & ~flush;
+    end
+  end
+
+  md_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (hit_early),
+    .scan_en (scan_en),
+    .gclk    (cap_gclk)
+  );
+
+  always_ff @(posedge cap_gclk) begin
+    cap_kind <= in_kind;
+    cap_addr <= in_addr[8:1];
+    cap_data <= in_data;
+  end
+
+  assign cap_slice = cap_addr[8:6];
+  assign cap_slot = cap_addr[8:6];
 
   // staging counts after this cycle's write, thermometer coded (bit k set for more than k words)
   logic [2:0][3:0] remain;
@@ -149,18 +188,9 @@ module md_fill (
   logic [2:0][3:0] grown;
   logic [2:0][3:0] staged;
   logic [2:0][3:0] remain_next;
-  logic            stay_q;
-  logic            staged_q;
-  logic [2:0]      grow_q;
   logic [2:0]      too_full;
-  logic [2:0]      offer;
   logic [2:0]      push;
-  logic            mark_offer;
-
-  assign offer[G_CUR] = hit & current_q;
-  assign offer[G_EVEN] = hit & even_q;
-  assign offer[G_ODD] = hit & odd_q;
-  assign mark_offer = hit & mark_q;
+  logic            write_soon;
 
   assign grown[G_CUR] = {remain[G_CUR][1:0], 2'b11};
   assign grown[G_EVEN] = {remain[G_EVEN][2:0], 1'b1};
@@ -184,8 +214,10 @@ module md_fill (
 
   for (genvar g = 0; g < 3; g++) begin : g_count
     assign staged[g] = flush ? 4'b0000 : (push[g] ? grown[g] : remain[g]);
-    assign remain_next[g] = wr_next ? {1'b0, staged[g][3:1]} : staged[g];
+    assign remain_next[g] = write_soon ? {1'b0, staged[g][3:1]} : staged[g];
   end
+
+  assign set_overrun = data_offer & ~flush & (overflow | busy_conflict);
 
   // MARK wait. We keep only the longest owed count, because every cycle of the wait is a
   // write cycle in which each owed bank writes a word.
@@ -199,21 +231,20 @@ module md_fill (
   assign owed_now = remain[G_CUR] | remain[G_EVEN] | remain[G_ODD];
   assign mark_take = mark_offer & ~mark_wait & ~flush;
   assign owed_next = mark_wait ? {1'b0, owed[3:1]} : (owed_now & {4{mark_take}});
-  assign mark_ready = mark_wait ? (~owed[1] & ~flush) : (mark_take & ~staged_q);
+  assign mark_ready = mark_wait ? (~owed[1] & ~flush) : (mark_take & ~owed_now[0]);
 
   assign mark_valid = mark_ready & ~queue_full_after;
   assign mark_drop = (mark_offer & mark_wait & ~flush) | (mark_ready & queue_full_after);
   assign set_queue = mark_drop;
 
-  // Write-cycle lookahead. The count tests are registered a cycle early, once for no word
-  // added and once for a fitting beat of each group, so only the beat's kind is decided in
-  // the cycle itself. A beat dropped for a busy block still counts here, which keeps the
-  // sequencer's busy lookup off the path to cand_ready at the cost of a spare write cycle.
+  // Write-cycle lookahead. In cycle u we decide whether u + 2 is a write cycle, from the
+  // counts that remain after u + 1 and the beat in the input register, which is captured in
+  // u + 1. A beat dropped for a busy block still counts, since its drop is only known then.
   logic       stay_next;
   logic       staged_next;
   logic [2:0] grow_next;
-  logic       write_stay;
-  logic       write_grow;
+  logic       mark_next;
+  logic       write_ahead;
 
   assign stay_next = (remain_next[G_CUR][0] & remain_next[G_EVEN][0] & remain_next[G_ODD][0])
                    | remain_next[G_CUR][2]
@@ -236,33 +267,25 @@ module md_fill (
                              | remain_next[G_EVEN][2]
                              | remain_next[G_ODD][1]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stay_q <= 1'b0;
-      staged_q <= 1'b0;
-      grow_q <= 3'b000;
-    end else begin
-      stay_q <= stay_next;
-      staged_q <= staged_next;
-      grow_q <= grow_next;
-    end
-  end
+  // a MARK that still waits in u + 2, or one captured in u + 1 behind staged words
+  assign mark_next = owed_next[1] | (mark_early & ~owed_next[0] & staged_next);
+  assign write_ahead = stay_next | (|(offer_early & grow_next)) | mark_next;
 
-  assign write_stay = stay_q | (mark_wait ? owed[1] : (mark_offer & staged_q));
-  assign write_grow = |(offer & grow_q);
-  assign wr_next = ~flush & (write_stay | write_grow);
-
-  assign set_overrun = data_offer & ~flush & (overflow | busy_conflict);
-
-  // write and MARK state
+  // wr_next has a flop of its own with the sequencer as its only load, so that it can be
+  // placed by cand_ready. It skips the flush mask, so it can still announce a dropped MARK's
+  // write in the cycle after ENABLE is cleared, which cand_ready ignores because ENABLE is low.
   logic write_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wr_next <= 1'b0;
+      write_soon <= 1'b0;
       write_now <= 1'b0;
       owed <= 4'b0000;
     end else begin
-      write_now <= wr_next;
+      wr_next <= write_ahead;
+      write_soon <= write_ahead & ~flush;
+      write_now <= write_soon & ~flush;
       owed <= flush ? 4'b0000 : owed_next;
     end
   end
@@ -278,7 +301,7 @@ module md_fill (
         rd_sel[g] <= 4'b0001;
       end else begin
         remain[g] <= remain_next[g];
-        pop[g] <= wr_next & staged[g][0];
+        pop[g] <= write_soon & staged[g][0];
         rd_sel[g] <= flush ? 4'b0001 : (pop[g] ? {rd_sel[g][2:0], rd_sel[g][3]} : rd_sel[g]);
       end
     end
@@ -312,12 +335,12 @@ module md_fill (
   );
 
   always_ff @(posedge mark_gclk) begin
-    mark_wait_base <= in_addr[8:6];
-    mark_wait_slot <= in_addr[5:3];
+    mark_wait_base <= cap_addr[8:6];
+    mark_wait_slot <= cap_addr[5:3];
   end
 
-  assign mark_base = mark_wait ? mark_wait_base : in_addr[8:6];
-  assign mark_slot = mark_wait ? mark_wait_slot : in_addr[5:3];
+  assign mark_base = mark_wait ? mark_wait_base : cap_addr[8:6];
+  assign mark_slot = mark_wait ? mark_wait_slot : cap_addr[5:3];
 
   // CUR staging, one entry per row pair with data0 (row 2k) in the lower half
   logic [1:0][6:0]   pair_addr;
@@ -341,8 +364,8 @@ module md_fill (
     );
 
     always_ff @(posedge gclk) begin
-      addr_q <= {in_addr[8:6], in_addr[4:1]};
-      data_q <= in_data;
+      addr_q <= {cap_addr[8:6], cap_addr[4:1]};
+      data_q <= cap_data;
     end
 
     assign pair_addr[i] = addr_q;
@@ -373,8 +396,8 @@ module md_fill (
       );
 
       always_ff @(posedge gclk) begin
-        addr_q <= in_addr[8:1];
-        data_q <= SOURCE ? in_data[159:0] : in_data[319:160];
+        addr_q <= cap_addr[8:1];
+        data_q <= SOURCE ? cap_data[159:0] : cap_data[319:160];
       end
 
       assign prior_word_addr[b][e] = addr_q;

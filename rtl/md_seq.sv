@@ -1,10 +1,10 @@
 // Candidate sequencer.
 // We hold up to four block descriptors from the fill port and accept candidate rows into the
 // input register while a block is active or can start, and drive each row with its block's
-// descriptor and configuration to the fetch one cycle later. Slices and slots of every busy
-// block are kept as masks so that the fill port can drop a conflicting beat in its capture
-// cycle. A block reserves a decision-queue place when it starts, a 64th candidate ends it, and
-// clearing ENABLE abandons it.
+// descriptor and configuration to the fetch one cycle later. A block reserves a decision-queue
+// place when it starts, a 64th candidate ends it, and clearing ENABLE abandons it. Because
+// cand_valid arrives late, each next state is formed from registers for a taken row and for
+// none, and md_seq_pick selects one with the accept.
 module md_seq (
   input  logic         clk,
   input  logic         rst_n,
@@ -80,19 +80,14 @@ module md_seq (
   logic [2:0]      reserved;
   logic [3:0]      queue_valid;
   logic [1:0]      queue_head;
-  logic [1:0]      queue_tail;
   logic [3:0][2:0] queue_base;
   logic [3:0][2:0] queue_slot;
-  logic [7:0]      slice_busy;
-  logic [7:0]      slot_busy;
 
   // row classification
   logic row_first;
   logic row_final;
+  logic run_end;
   logic block_pending;
-  logic accept;
-  logic block_start;
-  logic candidate_end;
   logic index_limit;
   logic mvx_bad;
   logic mvy_bad;
@@ -101,12 +96,10 @@ module md_seq (
 
   assign row_first = (row == 5'd0);
   assign row_final = (row == 5'd31);
+  assign run_end = row_final & ends_run;
   assign block_pending = row_first & ~active & ~discard;
 
   assign cand_ready = rst_n & enable & ready & ~wr_next;
-  assign accept = cand_valid & cand_ready;
-  assign block_start = accept & block_pending;
-  assign candidate_end = accept & row_final;
 
   assign index_limit = active & (a_index == 6'd62);
   assign mvx_bad = ($signed(cand_mvx) < -6'sd24) | ($signed(cand_mvx) > 6'sd24);
@@ -115,51 +108,148 @@ module md_seq (
   assign abandon = ~enable & active;
 
   // block queue
-  logic       dequeue;
-  logic       enqueue;
-  logic [3:0] queue_valid_next;
+  // The valid entries run from the head, so the tail is the head plus their count, modulo 4.
+  logic       queue_full;
+  logic [1:0] queue_tail;
+  logic [3:0] head_select;
+  logic [3:0] tail_select;
   logic [2:0] head_base;
   logic [2:0] head_slot;
 
-  assign dequeue = block_start;
-  assign queue_full_after = (&queue_valid) & ~dequeue;
-  assign enqueue = mark_valid & enable & ~queue_full_after;
+  assign queue_full = &queue_valid;
+  assign queue_tail = queue_head + 2'(queue_valid[0] + queue_valid[1] + queue_valid[2] + queue_valid[3]);
+  assign head_select = 4'b0001 << queue_head;
+  assign tail_select = 4'b0001 << queue_tail;
   assign head_base = queue_base[queue_head];
   assign head_slot = queue_slot[queue_head];
   assign flush = ~enable;
 
-  always_comb begin
-    queue_valid_next = queue_valid;
-    if (dequeue) begin
-      queue_valid_next[queue_head] = 1'b0;
-    end
-    if (enqueue) begin
-      queue_valid_next[queue_tail] = 1'b1;
-    end
-    if (!enable) begin
-      queue_valid_next = 4'b0;
+  // Decision-queue places. dec_taken follows the dec_ready pin, so it is kept to the last
+  // select of each place check.
+  logic [2:0] reserved_kept;
+  logic [2:0] reserved_started;
+  logic [2:0] reserved_held;
+  logic       place_held;
+  logic       place_taken;
+
+  // a decision and an abandon token can both leave in one cycle
+  assign reserved_kept = reserved - {2'b0, abandon_done};
+  assign reserved_started = reserved_kept + {2'b0, block_pending};
+  assign reserved_held = reserved_kept - {2'b0, dec_taken};
+  assign place_held = dec_taken ? (reserved_kept != 3'd5) : (reserved_kept != 3'd4);
+  assign place_taken = dec_taken ? (reserved_started != 3'd5) : (reserved_started != 3'd4);
+
+  // next state for a taken row, which implies reset released and ENABLE
+  logic [4:0] row_taken;
+  logic       active_taken;
+  logic       discard_taken;
+  logic [2:0] reserved_taken;
+  logic [1:0] head_taken;
+  logic [3:0] queue_taken;
+  logic [3:0] entry_taken;
+  logic       ready_taken;
+  logic       ready_room_taken;
+  logic       ends_run_taken;
+  logic       forced_last_taken;
+  logic [5:0] index_taken;
+
+  assign row_taken = row + 5'd1;
+  assign active_taken = block_pending | (active & ~run_end);
+  assign discard_taken = run_end ? forced_last : discard;
+  assign reserved_taken = reserved_started - {2'b0, dec_taken};
+  assign head_taken = block_pending ? queue_head + 2'd1 : queue_head;
+  assign queue_taken = block_pending ? queue_valid & ~head_select : queue_valid;
+  assign entry_taken = (~queue_full | block_pending) ? tail_select : 4'b0;
+  assign ready_taken = ~row_final | active_taken | discard_taken | ((|queue_taken) & place_taken);
+  assign ready_room_taken = (|entry_taken) & place_taken;
+
+  // Flags of the candidate, taken with row 0. In a discard run only cand_last counts.
+  assign ends_run_taken = row_first ? cand_last | (index_limit & ~discard) : ends_run;
+  assign forced_last_taken = row_first ? index_limit & ~discard & ~cand_last : forced_last;
+  assign index_taken = (row_first & ~discard) ? (active ? a_index + 6'd1 : 6'd0) : a_index;
+
+  // next state for no row
+  logic [4:0] row_held;
+  logic       active_held;
+  logic       discard_held;
+  logic [1:0] head_held;
+  logic [3:0] queue_held;
+  logic [3:0] entry_held;
+  logic       ready_held;
+  logic       ready_room_held;
+
+  assign row_held = enable ? row : 5'd0;
+  assign active_held = enable & active;
+  assign discard_held = enable & discard;
+  assign head_held = enable ? queue_head : 2'd0;
+  assign queue_held = (rst_n & enable) ? queue_valid : 4'b0;
+  assign entry_held = (enable & ~queue_full) ? tail_select : 4'b0;
+  assign ready_held = rst_n & enable & ((row != 5'd0) | active | discard | ((|queue_valid) & place_held));
+  assign ready_room_held = rst_n & (|entry_held) & place_held;
+
+  // select with the accept
+  logic [4:0] row_next;
+  logic       active_next;
+  logic       discard_next;
+  logic [2:0] reserved_next;
+  logic [1:0] head_next;
+  logic [3:0] queue_next;
+  logic [3:0] queue_room;
+  logic [3:0] entry_room;
+  logic       ready_next;
+  logic       ready_room;
+  logic       ends_run_next;
+  logic       forced_last_next;
+  logic [5:0] index_next;
+
+  md_seq_pick #(
+    .WIDTH (34)
+  ) u_pick (
+    .cand_valid (cand_valid),
+    .cand_ready (cand_ready),
+    .taken      ({row_taken, active_taken, discard_taken, reserved_taken, head_taken, queue_taken,
+                  entry_taken, entry_taken, ready_taken, ready_room_taken,
+                  ends_run_taken, forced_last_taken, index_taken}),
+    .held       ({row_held, active_held, discard_held, reserved_held, head_held, queue_held,
+                  entry_held & {4{rst_n}}, entry_held, ready_held, ready_room_held,
+                  ends_run, forced_last, a_index}),
+    .next       ({row_next, active_next, discard_next, reserved_next, head_next, queue_next,
+                  queue_room, entry_room, ready_next, ready_room,
+                  ends_run_next, forced_last_next, index_next})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row <= 5'd0;
+      active <= 1'b0;
+      discard <= 1'b0;
+      reserved <= 3'd0;
+      queue_head <= 2'd0;
+    end else begin
+      row <= row_next;
+      active <= active_next;
+      discard <= discard_next;
+      reserved <= reserved_next;
+      queue_head <= head_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_valid <= 4'b0;
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-    end else begin
-      queue_valid <= queue_valid_next;
-      if (!enable) begin
-        queue_head <= 2'd0;
-        queue_tail <= 2'd0;
-      end else begin
-        if (dequeue) begin
-          queue_head <= queue_head + 2'd1;
-        end
-        if (enqueue) begin
-          queue_tail <= queue_tail + 2'd1;
-        end
-      end
-    end
+    ends_run <= ends_run_next;
+    forced_last <= forced_last_next;
+    a_index <= index_next;
+  end
+
+  assign a_block_last = ends_run;
+
+  // New descriptor. mark_valid depends on queue_full_after, so it joins last. The reset of
+  // ready and queue_valid is folded into their held state, which leaves one gate between
+  // mark_valid and each flop. The entries have no reset and load as before.
+  assign queue_full_after = queue_full & ~(cand_valid & cand_ready & block_pending);
+
+  always_ff @(posedge clk) begin
+    ready <= ready_next | (mark_valid & ready_room);
+    queue_valid <= queue_next | (queue_room & {4{mark_valid}});
   end
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
@@ -169,7 +259,7 @@ module md_seq (
 
     md_clock_gate u_gate (
       .clk     (clk),
-      .enable  (enqueue & (queue_tail == 2'(e))),
+      .enable  (mark_valid & entry_room[e]),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -183,104 +273,19 @@ module md_seq (
     assign queue_slot[e] = slot;
   end
 
-  // row counter and block state
-  logic [4:0] row_next;
-  logic       active_next;
-  logic       discard_next;
-  logic [2:0] reserved_next;
+  // Busy slices and slots of queued and active blocks, decoded from the registered queue and
+  // active descriptor. A block's bits fall at the edge after its last row is taken.
+  logic [7:0] slice_busy;
+  logic [7:0] slot_busy;
 
   always_comb begin
-    row_next = row;
-    active_next = active;
-    discard_next = discard;
-    if (accept) begin
-      row_next = row + 5'd1;
-    end
-    if (block_start) begin
-      active_next = 1'b1;
-    end
-    if (candidate_end & ends_run) begin
-      active_next = 1'b0;
-      discard_next = forced_last;
-    end
-    if (!enable) begin
-      row_next = 5'd0;
-      active_next = 1'b0;
-      discard_next = 1'b0;
-    end
-  end
-
-  // a decision and an abandon token can both leave in one cycle
-  assign reserved_next = reserved + {2'b0, block_start} - {2'b0, dec_taken} - {2'b0, abandon_done};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row <= 5'd0;
-      active <= 1'b0;
-      discard <= 1'b0;
-      reserved <= 3'd0;
-      ready <= 1'b0;
-    end else begin
-      row <= row_next;
-      active <= active_next;
-      discard <= discard_next;
-      reserved <= reserved_next;
-      ready <= (row_next != 5'd0) | active_next | discard_next | ((|queue_valid_next) & (reserved_next != 3'd4));
-    end
-  end
-
-  // Flags of the current candidate, taken with row 0. In a discard run only cand_last counts.
-  always_ff @(posedge clk) begin
-    if (accept & row_first) begin
-      if (discard) begin
-        ends_run <= cand_last;
-        forced_last <= 1'b0;
-      end else begin
-        ends_run <= cand_last | index_limit;
-        forced_last <= index_limit & ~cand_last;
-        a_index <= active ? a_index + 6'd1 : 6'd0;
-      end
-    end
-  end
-
-  assign a_block_last = ends_run;
-
-  // busy slices and slots of queued and active blocks
-  logic [7:0] slice_busy_next;
-  logic [7:0] slot_busy_next;
-
-  always_comb begin
-    logic [2:0] base;
-    logic [2:0] slot;
-    slice_busy_next = 8'b0;
-    slot_busy_next = 8'b0;
+    slice_busy = active ? window_mask(a_base) : 8'b0;
+    slot_busy = active ? 8'b0000_0001 << a_slot : 8'b0;
     for (int e = 0; e < 4; e++) begin
-      base = queue_base[e];
-      slot = queue_slot[e];
-      if (enqueue && queue_tail == 2'(e)) begin
-        base = mark_base;
-        slot = mark_slot;
+      if (queue_valid[e]) begin
+        slice_busy = slice_busy | window_mask(queue_base[e]);
+        slot_busy[queue_slot[e]] = 1'b1;
       end
-      if (queue_valid_next[e]) begin
-        slice_busy_next = slice_busy_next | window_mask(base);
-        slot_busy_next[slot] = 1'b1;
-      end
-    end
-    base = block_start ? head_base : a_base;
-    slot = block_start ? head_slot : a_slot;
-    if (active_next) begin
-      slice_busy_next = slice_busy_next | window_mask(base);
-      slot_busy_next[slot] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_busy <= 8'b0;
-      slot_busy <= 8'b0;
-    end else begin
-      slice_busy <= slice_busy_next;
-      slot_busy <= slot_busy_next;
     end
   end
 
@@ -352,18 +357,35 @@ module md_seq (
   end
 
   // stage A flags and status events
+  // Row 0 of a scored candidate is a_valid with a_row 0 one cycle later, and its flags are
+  // registered by then, so the events are decoded rather than registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_abandon <= 1'b0;
-      set_vector <= 1'b0;
-      set_count <= 1'b0;
     end else begin
-      a_valid <= accept & ~discard;
+      a_valid <= cand_valid & cand_ready & ~discard;
       a_abandon <= abandon;
-      set_vector <= accept & row_first & ~discard & vector_bad;
-      set_count <= accept & row_first & ~discard & index_limit & ~cand_last;
     end
   end
+
+  assign set_vector = a_valid & (a_row == 5'd0) & a_vector_error;
+  assign set_count = a_valid & (a_row == 5'd0) & forced_last;
+
+endmodule
+
+// Final select between the two next states. It stays a module of its own, which keeps
+// cand_valid in the last gates ahead of the registers when synthesis optimizes for area.
+module md_seq_pick #(
+  parameter int WIDTH = 1
+) (
+  input  logic             cand_valid,
+  input  logic             cand_ready,
+  input  logic [WIDTH-1:0] taken,
+  input  logic [WIDTH-1:0] held,
+  output logic [WIDTH-1:0] next
+);
+
+  assign next = (cand_valid & cand_ready) ? taken : held;
 
 endmodule

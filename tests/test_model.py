@@ -271,12 +271,14 @@ class Timing(unittest.TestCase):
         self.assertEqual(result.fdo, [(cycle + 2, beat) for cycle, beat in enumerate(beats)])
 
     def test_stripe_write_applies_to_later_beats(self):
+        # The beat in 9 takes effect in 11, after the write, but its capture is decided at the pins with
+        # the old STRIPE.
         self.model.write_reg(9, STRIPE, 2)
         self.model.feed(9, Beat(MARK, 2, mark_address(1, 1), None, None))
         self.model.feed(20, Beat(MARK, 2, mark_address(2, 2), None, None))
         self.model.feed(30, Beat(MARK, 0, mark_address(3, 3), None, None))
         result = self.model.run(40)
-        self.assertEqual(result.queue_entries, [(21, 2, 2)])
+        self.assertEqual(result.queue_entries, [(22, 2, 2)])
 
     def test_disabled_core_captures_nothing(self):
         model = Model()
@@ -286,8 +288,8 @@ class Timing(unittest.TestCase):
         self.assertEqual(len(result.fdo), 1)
 
     def test_status_set_wins_over_clear(self):
-        for cycle in (10, 11, 12):
-            self.model.feed(cycle, Beat(CURRENT, 0, current_address(0, cycle - 10), uniform(1), uniform(2)))
+        for cycle in (9, 10, 11):
+            self.model.feed(cycle, Beat(CURRENT, 0, current_address(0, cycle - 9), uniform(1), uniform(2)))
         # OVERRUN is set in cycle 13, the cycle that also clears it
         self.model.write_reg(13, STATUS, 1 << OVERRUN)
         self.assertEqual(self.model.run(14).status, 1 << OVERRUN)
@@ -310,7 +312,7 @@ class Timing(unittest.TestCase):
         self.assertEqual(result.registers[CTRL], 0)
         self.assertEqual(result.registers[THRESH], 0)
         self.assertEqual(result.registers[LAMBDA], 77)
-        # write cycles 8 and 9 store rows 0 and 1, and the reset empties CUR of rows 2 and 3
+        # write cycles 9 and 10 store rows 0 and 1, and the reset empties CUR of rows 2 and 3
         self.assertEqual(model.current_source[3][1], uniform(8))
         self.assertIsNone(model.current_source[3][2])
         self.assertEqual(model.staged(), [0] * len(BANKS))

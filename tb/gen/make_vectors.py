@@ -419,7 +419,7 @@ def errors():
     test.offer(stripe.candidates[8])
     result = staged(test, horizon)
     overrun = [cycle for cycle, bit in result.status_events if bit == 2]
-    if len(overrun) != 1 or overrun[0] != placed[2] + 1:
+    if len(overrun) != 1 or overrun[0] != placed[2] + 2:
         raise RuntimeError(f"errors: back-to-back CURRENT beats gave OVERRUN at {overrun}, beats at {placed}")
 
     # writes to a queued block's slice and slot, and to the active block's slice
@@ -468,7 +468,7 @@ def errors():
     test.offer(stripe.candidates[15])
     result = staged(test, horizon)
     marks = [cycle for cycle, bit in result.status_events if bit == 3]
-    if marks[-1] != mark[1] + 1:
+    if marks[-1] != mark[1] + 2:
         raise RuntimeError(f"errors: second MARK not dropped while the first waits ({marks}, {mark})")
     place(test, block_beats(stripe, 16), marks[-1] + 300, step=2)
     test.offer(stripe.candidates[16])
