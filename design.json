@@ -76,7 +76,11 @@
   "flow": {
     "config": "flow/bothwell_md/config.mk",
     "sdc": [
-      "constraints/bothwell_md_clocks_func.sdc"
+      "constraints/bothwell_md_clocks_func.sdc",
+      "constraints/bothwell_md_func_case.sdc",
+      "constraints/bothwell_md_electrical.sdc",
+      "constraints/bothwell_md_ports_func.sdc",
+      "constraints/bothwell_md_crossings.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,68 @@
+# bothwell_md sign-off: the implementation's part
+include = "signoff/bothwell_md.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/bothwell_md/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bothwell_md/base/6_final.odb"
+gds = "build/flow/results/asap7/bothwell_md/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bothwell_md_clocks_func.sdc", "constraints/bothwell_md_func_case.sdc",
+       "constraints/bothwell_md_electrical.sdc", "constraints/bothwell_md_ports_func.sdc",
+       "constraints/bothwell_md_crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bothwell_md_clocks_shift.sdc", "constraints/bothwell_md_electrical.sdc",
+       "constraints/bothwell_md_ports_shift.sdc", "constraints/bothwell_md_crossings.sdc"]
+
+# Resets: in shift the synchronizers pass the pins straight through, so that
+# mode gets an entry of its own ahead of the functional one
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rrst_n"]
+modes = ["shift"]
+reason = "in scan shift md_reset_sync passes the reset pin to the flops for the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through md_reset_sync in each domain"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport/req*"]
+reason = "register request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/ack*"]
+reason = "register acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport/we*", "u_regport/addr*", "u_regport/wdata*"]
+reason = "payload held stable from the request until the acknowledge, used behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/rdata*"]
+reason = "read data held while the acknowledge is high, loaded behind the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; inferred clock gates get scan_en on their test enable then"
