@@ -10,8 +10,8 @@ in the plan. C1 to C6 were found on a second reading, once the interface had
 been written, and C1 replaces the MARK rule of R1.
 
 Bench runs are named by their plusargs (``+test=order``). Flow runs are named
-by what they check. None of the runs below has been made yet. Each item stays
-open until its run passes.
+by what they check. The status gives the commit of the run. Items whose run
+has not been made stay open.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ open until its run passes.
        ``+test=order`` (a legal unfavourable order, a MARK right after the
        last beat), ``+test=errors`` (back-to-back CURRENT beats set OVERRUN
        as the model predicts)
-     - not yet run
+     - passed at c3c6795: workload 34,039 cycles per 1000 candidates (33.05 M/s), order and errors
    * - R2
      - The host changes w during block n. The next block's row 0 follows
        block n's last row at once and reloads the only copy of T, w and
@@ -48,11 +48,14 @@ open until its run passes.
        from the model. The mode, vector, rate and index had the same fault,
        since a candidate lives about 45 cycles and a new one starts every 32.
      - high
-     - Everything that belongs to a candidate travels with it down the
-       pipeline, T to stage D and w to stage C1.
+     - T, w and lambda are copied per block and travel with the candidate.
+       T goes with every row to stage D. The rest of the candidate's sideband
+       is loaded into one register with its row 31, and the next candidate
+       can only load it with its own row 31, at least 32 cycles later, after
+       this candidate has left stage O 11 cycles after its row 31.
      - ``+test=regs`` (writes during each block, blocks back to back,
        checked bit-exact)
-     - not yet run
+     - passed at c3c6795
    * - R3
      - Row 0's vector arrives 400 ps into the cycle. Forming the bank
        addresses from it and reaching the farthest address pins takes about
@@ -63,7 +66,7 @@ open until its run passes.
        becomes 13 cycles.
      - placed timing at SS, and the decision latency figure of each bench
        run
-     - not yet run
+     - placed at c3c6795: WNS -8.7 ps at SS, latency 13; not yet routed
    * - R4
      - With 310 ps budgets each block can use about 450 ps inside on each feed
        side, and two stacked blocks then need about 910 ps across the join
@@ -89,7 +92,7 @@ open until its run passes.
      - ``+test=rst_reg`` (``rrst_n`` in each cycle of a write and of a read,
        over the phases of the two clocks, and an access in the first cycle
        after), ``+test=rst_both``
-     - not yet run
+     - passed at c3c6795
    * - R6
      - A block has 65 candidates. The 65th becomes a separate block against
        the next block's descriptor, each later block is scored against the
@@ -99,7 +102,7 @@ open until its run passes.
        to and including the next ``cand_last``.
      - ``+test=limits`` (65 and 70 candidates in a block followed by normal
        blocks, bit-exact and STATUS.COUNT)
-     - not yet run
+     - passed at c3c6795
    * - R7
      - An array share of 1.5% assumes bumps with one source point each, which
        reads about 2.7% at 1.6 W/mm2, and the block is near that density. An
@@ -122,7 +125,7 @@ open until its run passes.
        strip across the band with the shifters beside it.
      - the floorplan check script ``tests/check_floorplan.py``, and placement
        with its congestion map and layout picture
-     - not yet run
+     - placed at c3c6795, floorplan check passes; the lanes form a strip without guidance
    * - C1
      - The next block of the same stripe follows without a gap. Its beats
        refill the FIFOs before they drain, so a MARK that waits for empty
@@ -133,7 +136,7 @@ open until its run passes.
        MARK while one waits is dropped with STATUS.QUEUE. The feed's MARK
        spacing is longer than the longest wait.
      - ``+test=order`` (two blocks of one stripe back to back)
-     - not yet run
+     - passed at c3c6795
    * - C2
      - Clearing ENABLE held the candidate stream but discarded the feed, so
        after ENABLE was set again blocks and candidates no longer matched.
@@ -142,7 +145,7 @@ open until its run passes.
        block queue and abandons the active block. Feed and candidates restart
        at the same block with all four slices reloaded.
      - ``+test=enable``
-     - not yet run
+     - passed at c3c6795
    * - C3
      - The west-edge budget is spent twice. The block uses all that 400 ps
        leaves inside, and the array's port buffer, wire and clock offset come
@@ -152,7 +155,7 @@ open until its run passes.
        about 500 ps in place of 400 ps, and the register port likewise above
        2.0 ns. The specification's limits are unchanged.
      - array timing with the block's views and flat timing, after placement
-     - not yet run
+     - not yet run; the block's SDC has the allowance
    * - C4
      - CURRENT beats at the permitted spacing overflow the four-word CUR FIFO,
        because the write cycle is decided a cycle late.
@@ -161,7 +164,7 @@ open until its run passes.
        one cycle ahead, and counts a pop in the same cycle as free space.
      - ``+test=order`` (CURRENT beats two cycles apart, no OVERRUN),
        ``+test=errors`` (three back to back, the third dropped)
-     - not yet run
+     - passed at c3c6795
    * - C5
      - ``dec_ready`` stays low while blocks keep finishing. Nothing stops
        scoring when the decision queue is full, so a decision is lost.
@@ -171,7 +174,7 @@ open until its run passes.
        abandoned.
      - ``+test=backpressure`` (``dec_ready`` low through more than four
        one-candidate blocks)
-     - not yet run
+     - passed at c3c6795
    * - C6
      - A register access arrives while the core is in reset. Reads completed
        with the core's reset values, and writes were undefined.
@@ -179,4 +182,4 @@ open until its run passes.
      - ``reg_ack`` stays low for reads and writes while the core is in reset,
        and the held access is performed once the core is out of reset.
      - ``+test=rst_core``
-     - not yet run
+     - passed at c3c6795

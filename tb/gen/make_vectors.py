@@ -332,6 +332,94 @@ def finish(test, result, margin=60):
     test.end = last + 20 + ACCESS_CYCLES + margin
 
 
+# bit 1 of a square is always 0
+SQUARE_BITS = (1 << 20) - 1 - 2
+FLICKER_SQUARE_BITS = (1 << 22) - 1 - 2
+
+
+def extreme_sample(rng, thresh, masked):
+    """One sample (src, rec, ps, pr), mostly at the range ends, with abs(src - ps) <= thresh when masked."""
+    def pick():
+        draw = rng.random()
+        return 0 if draw < 0.3 else 1023 if draw < 0.6 else rng.randint(0, 1023)
+
+    src = pick()
+    rec = 1023 - src if rng.random() < 0.3 else pick()
+    pr = pick()
+    if masked is None:
+        ps = pick()
+    else:
+        allowed = [value for value in range(1024) if (abs(src - value) <= thresh) == masked]
+        ends = [value for value in (0, 1023, src - thresh, src + thresh, src - thresh - 1, src + thresh + 1)
+                if value in allowed]
+        ps = rng.choice(ends) if ends and rng.random() < 0.6 else rng.choice(allowed)
+    return src, rec, ps, pr
+
+
+def extreme_lane(rng, thresh, full):
+    """32 samples of one lane: every bit of d squared and f squared set somewhere, or the mask on and off."""
+    for _ in range(200):
+        samples = []
+        squares = 0
+        flicker_squares = 0
+        for r in range(32):
+            masked = None if thresh >= 1023 else (r % 2 == 0)
+
+            # greedy: of a few draws, keep the one that sets the most bits not yet seen
+            best = None
+            for _ in range(40 if full else 1):
+                sample = extreme_sample(rng, thresh, masked)
+                src, rec, ps, pr = sample
+                flicker = (rec - pr) - (src - ps)
+                gain = bin((src - rec) ** 2 & ~squares).count("1")
+                if abs(src - ps) <= thresh:
+                    gain += bin(flicker ** 2 & ~flicker_squares).count("1")
+                if best is None or gain > best[0]:
+                    best = (gain, sample)
+            samples.append(best[1])
+            src, rec, ps, pr = best[1]
+            squares |= (src - rec) ** 2
+            if abs(src - ps) <= thresh:
+                flicker_squares |= ((rec - pr) - (src - ps)) ** 2
+        if thresh < 1023:
+            src = samples[0][0]
+            if 0 <= src - thresh <= 1023:
+                samples[0] = (src, samples[0][1], src - thresh, samples[0][3])
+            elif src + thresh <= 1023:
+                samples[0] = (src, samples[0][1], src + thresh, samples[0][3])
+            src = samples[1][0]
+            if src - thresh - 1 >= 0:
+                samples[1] = (src, samples[1][1], src - thresh - 1, samples[1][3])
+            elif src + thresh + 1 <= 1023:
+                samples[1] = (src, samples[1][1], src + thresh + 1, samples[1][3])
+        on = off = 0
+        for src, rec, ps, pr in samples:
+            flicker = (rec - pr) - (src - ps)
+            if abs(src - ps) <= thresh:
+                on += abs(flicker) >= 512
+            else:
+                off += abs(flicker) >= 512
+        if full and (squares, flicker_squares) == (SQUARE_BITS, FLICKER_SQUARE_BITS):
+            return samples
+        if not full and on >= 4 and off >= 4:
+            return samples
+    raise RuntimeError(f"no extreme samples for T = {thresh}")
+
+
+def extreme_block(rng, stripe, number, thresh):
+    """One candidate at mv (0, 0) whose samples reach the range ends in every lane, written into the picture."""
+    picture = stripe.pictures[0]
+    lanes = [extreme_lane(rng, thresh, full=(thresh >= 1023)) for _ in range(16)]
+    source = [[lanes[i][r][0] for i in range(16)] for r in range(32)]
+    recon = [[lanes[i][r][1] for i in range(16)] for r in range(32)]
+    for r in range(32):
+        for i in range(16):
+            picture.source[r // 16][8 + r % 16][16 * number + 24 + i] = lanes[i][r][2]
+            picture.recon[r // 16][8 + r % 16][16 * number + 24 + i] = lanes[i][r][3]
+    stripe.sources.append(source)
+    stripe.candidates.append([Candidate(recon, rng.randint(0, 63), 0, 0, rng.randint(0, 65535), True)])
+
+
 # Tests
 
 def workload():
@@ -386,9 +474,27 @@ def limits():
     twin = stripe.candidates[10][0]
     stripe.candidates[10] = [twin._replace(last=False), twin._replace(mode=(twin.mode + 1) % 64, last=True)]
 
+    # three one-candidate blocks at the sample range ends, scored with T at 1023, 0 and 300
+    extra = random.Random(2021)
+    for part in range(2):
+        for y in range(32):
+            picture.source[part][y] += [extra.randint(0, 1023) for _ in range(48)]
+            picture.recon[part][y] += [extra.randint(0, 1023) for _ in range(48)]
+    picture.width += 48
+    stripe.blocks += 3
+    thresholds = (1023, 0, 300)
+    for offset, thresh in enumerate(thresholds):
+        extreme_block(extra, stripe, 12 + offset, thresh)
+
     test.configure(stripe=2, thresh=1023, weight=255, lam=300)
     test.offer(stripe.stream())
-    result = paced_feed(test, stripe, [0, 1, 3], test.start, 12, own_index=0)
+
+    # hold row 0 of blocks 13 and 14 until their THRESH write is done
+    for number in (13, 14):
+        test.gaps[row_number(stripe, number)] = ACCESS_CYCLES + 40
+    result = paced_feed(test, stripe, [0, 1, 3], test.start, 15, own_index=0)
+    for number in (13, 14):
+        test.write(block_end(result, test, number - 1) + 1, THRESH, thresholds[number - 12])
     status_checkpoints(test, result)
     finish(test, result)
     return test
@@ -661,6 +767,27 @@ def regs():
         else:
             test.read(cycle, STATUS)
         cycle += ACCESS_CYCLES
+
+    # An OVERRUN set while a STATUS clear is still requested must stay set. The clear lands 3 to 14
+    # cycles after the write starts over the shifts (7 in this run), and the third of three
+    # back-to-back CURRENT beats is dropped 15 cycles after the start, so the bit is set after every
+    # landing. The synchronized request only falls about 17 cycles after the start, so a core that
+    # repeated the access while it is up would clear the bit again. Moving the beats later loses that.
+    result = staged(test, horizon)
+    cycle = free_cycle(test, max(cycle, block_end(result, test, len(counts) - 1) + 20), 2 * ACCESS_CYCLES)
+    while any(cycle + offset in test.beats for offset in (11, 12, 13)):
+        cycle = free_cycle(test, cycle + 1, 2 * ACCESS_CYCLES)
+    test.write(cycle, STATUS, 0xFFFFFFFF)
+    feed = StripeFeed(3)
+    rows = [[1023 - 60 * pair] * 16 for pair in range(6)]
+    currents = [feed.current_beat(stripe.slot(len(counts) - 1), pair, rows) for pair in range(3)]
+    place(test, currents, cycle + 11, step=1, current_step=1)
+    test.read(cycle + ACCESS_CYCLES, STATUS)
+    result = staged(test, horizon)
+    if [event for event in result.status_events if event[0] > cycle] != [(cycle + 15, 2)]:
+        raise RuntimeError(f"regs: no OVERRUN in cycle {cycle + 15}: {result.status_events[-2:]}")
+    test.write(cycle + 2 * ACCESS_CYCLES, STATUS, 0x4)
+    test.read(cycle + 3 * ACCESS_CYCLES, STATUS)
 
     fill_foreign(test, 2, test.start, traffic, 0.3, rng, own_noise=0.0, others=[0])
     fill_foreign(test, 2, traffic, stripe_write, 0.5, rng)
