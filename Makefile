@@ -1,6 +1,6 @@
 # bothwell-md build: implementation flow and its checks
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 FLOW_BUILD := $(CURDIR)/build/flow
 RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/base
