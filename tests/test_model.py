@@ -331,7 +331,7 @@ class Workload(unittest.TestCase):
         self.assertEqual(numbers["idle_cycles"], numbers["idle_before_write_cycle"])
         self.assertEqual(numbers["write_cycles_by_words"], {4: 2 * 96, 5: 24 * 32})
 
-    def test_scores_match_helper(self):
+    def test_scores_match_score_candidate(self):
         model, result, schedule, candidates, expected = run_workload(seed=3)
         lowest = {}
         for score in result.scores:
