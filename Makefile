@@ -55,6 +55,7 @@ place-global: $(FLOW_SDC)
 
 place: $(FLOW_SDC)
 	$(ORFS) place
+	$(MAKE) --no-print-directory cells
 
 # Setup and hold from the placed database, judged at the slow corner
 timing-global:

@@ -8,6 +8,7 @@
     "rtl/md_sram_lo.sv",
     "rtl/md_store.sv",
     "rtl/md_fill.sv",
+    "rtl/md_seq_pick.sv",
     "rtl/md_seq.sv",
     "rtl/md_fetch.sv",
     "rtl/md_lane.sv",

@@ -42,7 +42,7 @@ are not measured.
      - -40.6 / -52.2
      - not routed
      - not run
-     - 62,833 synthesized, 65,049 placed, 54.4%
+     - 64,113 synthesized, 65,049 placed, 54.4%
 
 Records:
 

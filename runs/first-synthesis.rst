@@ -47,4 +47,4 @@ channels between the SRAMs came out 29.75 um wide and the band below the row
 57.5 um tall.
 
 The outline stays at this figure until RTL freeze. The RTL of c3c6795
-synthesizes to 62,833 cells and 7,861 um2, which would give 51.5%.
+synthesizes to 64,113 cells and 7,964 um2, which would give 52.0%.

@@ -36,7 +36,7 @@ Figures name the run that made them (see [runs/](runs/)).
 | clock insertion delay, skew | 350 ps, 80 ps (block aims at 280 ps, 60 ps) | not yet measured | |
 | static IR drop | 3% per rail (block 1.0%, array 2.0%) | not yet measured | |
 | timing views against flat timing | within 10 ps | not yet measured | |
-| cells | ceiling 100,000 (plan about 50,000) | 63,876 at first synthesis, 62,833 at c3c6795, 65,049 placed | synthesis and placement |
+| cells | ceiling 100,000 (plan about 50,000) | 63,876 at first synthesis, 64,113 at c3c6795, 65,049 placed | synthesis and placement |
 | outline | 1.6:1, 52% utilization at first synthesis | 229.824 x 143.640 um (33,012 um2 die), 51.7% at synthesis, 54.4% placed | first synthesis, placement of c3c6795 |
 | DRC, LVS | clean | not yet measured | |
 
