@@ -24,7 +24,8 @@ SDC_FLOW := constraints/bothwell_md_clocks_func.sdc constraints/bothwell_md_elec
 	constraints/bothwell_md_crossings.sdc
 FLOW_SDC := $(FLOW_BUILD)/constraints/bothwell_md_flow.sdc
 
-.PHONY: synth cells outline floorplan place-global place timing-global timing-detailed \
+
+.PHONY: synth cells outline floorplan place-global place cts route final timing-global timing-detailed \
 	check-flow check-flow-bad check-floorplan check-floorplan-bad early early-block early-array synth-array \
 	layout-image ci-flow clean-flow
 
@@ -56,6 +57,16 @@ place-global: $(FLOW_SDC)
 place: $(FLOW_SDC)
 	$(ORFS) place
 	$(MAKE) --no-print-directory cells
+
+# Clock tree, routing and the final database with its GDS
+cts: $(FLOW_SDC)
+	$(ORFS) cts
+
+route: $(FLOW_SDC)
+	$(ORFS) route
+
+final: $(FLOW_SDC)
+	$(ORFS) finish
 
 # Setup and hold from the placed database, judged at the slow corner
 timing-global:
@@ -116,6 +127,9 @@ ci-flow: place-global check-flow check-flow-bad check-floorplan check-floorplan-
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 
+# Checks, views, simulations and the array, by area
+-include mk/*.mk
+
 # Reference model, vectors and the function checks
 .PHONY: test-model vectors function-block function-array ci
 
@@ -133,4 +147,4 @@ function-array:
 	signoff run signoff/bothwell_array.toml --only lock,design,bench --out build/signoff/function_array
 
 # What CI runs on every landing
-ci: function-block function-array test-model ci-flow early
+ci: function-block function-array test-model ci-flow early coverage

@@ -63,7 +63,8 @@
       "+test=rst_core",
       "+test=rst_reg",
       "+test=rst_both",
-      "+test=enable"
+      "+test=enable",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,12 +10,16 @@ set register [at_mean_arrival rclk]
 # Feed bus, north in and south out
 # A join between stacked instances is one instance's output path, a short wire
 # and the next one's input path, so each side keeps within 310 ps by taking
-# 888.8 - 27 - 310 = 552 ps as outside delay. The -50 ps minimum on both sides
-# leaves 100 ps of hold margin at the join for clock offset and OCV.
+# 888.8 - 27 - 310 = 552 ps as outside delay. The minimum delays of -25 ps in
+# and -50 ps out leave 75 ps of hold margin at the join for clock offset and
+# OCV. The input side takes the smaller share because its capture registers
+# sit at the top of the SRAM channels, where the tree's long last wires put
+# them up to 50 ps after the mean at FF, and hold buffers for -50 ps there
+# would not fit in the 310 ps setup budget at SS.
 set feed_in [get_ports {fdi_*}]
 set feed_out [get_ports {fdo_*}]
 set_input_delay {*}$core -max 552 $feed_in
-set_input_delay {*}$core -min -50 $feed_in
+set_input_delay {*}$core -min -25 $feed_in
 set_output_delay {*}$core -max 552 $feed_out
 set_output_delay {*}$core -min -50 $feed_out
 

@@ -56,7 +56,8 @@
     "seconds": 6,
     "plusargs": [
       "+test=feed",
-      "+test=traffic"
+      "+test=traffic",
+      "+test=control"
     ],
     "timescale": "1ns/1ps"
   },

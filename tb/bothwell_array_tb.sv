@@ -32,7 +32,8 @@ module array_stripe_host #(
   output logic [7:0]   reg_addr,
   output logic [31:0]  reg_wdata,
   input  logic [31:0]  reg_rdata,
-  input  logic         rrst_n
+  input  logic         rrst_n,
+  input  bit           shift_done
 );
 
   localparam int DEPTH = 1 << 14;
@@ -150,8 +151,10 @@ module array_stripe_host #(
       end
     end
 
-    // acceptance
+    // acceptance, and rows that the reference host withdraws at a restart
     if (drive_valid && cand_ready === 1'b1) begin
+      if ((row_flags(row_pointer) & 2) != 0)
+        fail($sformatf("cycle %0d: row %0d accepted, reference withdraws it in cycle %0d", at, row_pointer, row_accept(row_pointer) + offset));
       if (offset < 0) begin
         offset = at - row_accept(row_pointer);
         $display("stripe %0d: first row accepted in cycle %0d, %0d cycles after its reference at the array's input", STRIPE, at, offset);
@@ -159,6 +162,10 @@ module array_stripe_host #(
       if (row_accept(row_pointer) + offset != at)
         fail($sformatf("cycle %0d: row %0d accepted, reference cycle %0d", at, row_pointer, row_accept(row_pointer) + offset));
       if ((row_flags(row_pointer) & 4) != 0) block_last_accept.push_back(at);
+      row_pointer++;
+      if (row_pointer < row_count) raise_cycle = at + 1 + row_gap(row_pointer);
+    end else if (offset >= 0 && row_pointer < row_count && (row_flags(row_pointer) & 2) != 0
+                 && row_accept(row_pointer) + offset == at) begin
       row_pointer++;
       if (row_pointer < row_count) raise_cycle = at + 1 + row_gap(row_pointer);
     end
@@ -173,7 +180,7 @@ module array_stripe_host #(
         expected = vectors[decision_base + decision_pointer];
         if (!decision_open) begin
           decision_open = 1;
-          if (expected[81 +: 32] + offset != at)
+          if (expected[113] && expected[81 +: 32] + offset != at)
             fail($sformatf("cycle %0d: decision %0d valid, reference cycle %0d", at, decision_pointer, expected[81 +: 32] + offset));
           if (decision_pointer < block_last_accept.size() && at - block_last_accept[decision_pointer] > decision_latency_max)
             decision_latency_max = at - block_last_accept[decision_pointer];
@@ -196,6 +203,28 @@ module array_stripe_host #(
     previous_fields = fields;
   endtask
 
+  // Noise on every output of the host while the array is in scan shift, then idle
+  task automatic shift_noise(input logic [319:0] junk);
+    cand_valid = junk[0];
+    cand_row = junk[160:1];
+    cand_mode = junk[166:161];
+    cand_mvx = junk[172:167];
+    cand_mvy = junk[177:173];
+    cand_rate = junk[193:178];
+    cand_last = junk[194];
+    dec_ready = junk[195];
+    reg_req = junk[196];
+    reg_we = junk[197];
+    reg_addr = junk[205:198];
+    reg_wdata = junk[237:206];
+  endtask
+
+  task automatic shift_end();
+    cand_valid = 0;
+    dec_ready = 1;
+    reg_req = 0;
+  endtask
+
   function automatic bit finished();
     return row_pointer == row_count && decision_pointer == decision_count && host_done;
   endfunction
@@ -213,6 +242,7 @@ module array_stripe_host #(
     reg_addr = 0;
     reg_wdata = 0;
     wait (host_loaded);
+    wait (shift_done);
     wait (rrst_n === 1'b1);
     for (access_pointer = 0; access_pointer < access_count; access_pointer++) begin
       logic [383:0] record;
@@ -259,6 +289,9 @@ module bothwell_array_tb;
 
   localparam int DEPTH = 1 << 15;
   localparam int FLAG_WORKLOAD_FIGURES = 8;
+  localparam int FLAG_SHIFT_FIRST = 16;
+  localparam int SHIFT_CYCLES = 96;
+  localparam real SHIFT_PERIOD = 10.0;
   logic [383:0] feed [DEPTH];
 
   logic clk = 0;
@@ -299,6 +332,7 @@ module bothwell_array_tb;
   logic [7:0] reg_addr [4];
   logic [31:0] reg_wdata [4];
   logic [31:0] reg_rdata [4];
+  logic [31:0] scan_in [4] = '{default: '0};
   logic [31:0] scan_out [4];
 
   bothwell_array dut (
@@ -310,29 +344,33 @@ module bothwell_array_tb;
     .s0_dec_valid(dec_valid[0]), .s0_dec_ready(dec_ready[0]), .s0_dec_index(dec_index[0]), .s0_dec_mode(dec_mode[0]),
     .s0_dec_mvx(dec_mvx[0]), .s0_dec_mvy(dec_mvy[0]), .s0_dec_cost(dec_cost[0]),
     .s0_reg_req(reg_req[0]), .s0_reg_ack(reg_ack[0]), .s0_reg_we(reg_we[0]), .s0_reg_addr(reg_addr[0]),
-    .s0_reg_wdata(reg_wdata[0]), .s0_reg_rdata(reg_rdata[0]), .s0_scan_in(32'b0), .s0_scan_out(scan_out[0]),
+    .s0_reg_wdata(reg_wdata[0]), .s0_reg_rdata(reg_rdata[0]), .s0_scan_in(scan_in[0]), .s0_scan_out(scan_out[0]),
     .s1_cand_valid(cand_valid[1]), .s1_cand_ready(cand_ready[1]), .s1_cand_row(cand_row[1]), .s1_cand_mode(cand_mode[1]),
     .s1_cand_mvx(cand_mvx[1]), .s1_cand_mvy(cand_mvy[1]), .s1_cand_rate(cand_rate[1]), .s1_cand_last(cand_last[1]),
     .s1_dec_valid(dec_valid[1]), .s1_dec_ready(dec_ready[1]), .s1_dec_index(dec_index[1]), .s1_dec_mode(dec_mode[1]),
     .s1_dec_mvx(dec_mvx[1]), .s1_dec_mvy(dec_mvy[1]), .s1_dec_cost(dec_cost[1]),
     .s1_reg_req(reg_req[1]), .s1_reg_ack(reg_ack[1]), .s1_reg_we(reg_we[1]), .s1_reg_addr(reg_addr[1]),
-    .s1_reg_wdata(reg_wdata[1]), .s1_reg_rdata(reg_rdata[1]), .s1_scan_in(32'b0), .s1_scan_out(scan_out[1]),
+    .s1_reg_wdata(reg_wdata[1]), .s1_reg_rdata(reg_rdata[1]), .s1_scan_in(scan_in[1]), .s1_scan_out(scan_out[1]),
     .s2_cand_valid(cand_valid[2]), .s2_cand_ready(cand_ready[2]), .s2_cand_row(cand_row[2]), .s2_cand_mode(cand_mode[2]),
     .s2_cand_mvx(cand_mvx[2]), .s2_cand_mvy(cand_mvy[2]), .s2_cand_rate(cand_rate[2]), .s2_cand_last(cand_last[2]),
     .s2_dec_valid(dec_valid[2]), .s2_dec_ready(dec_ready[2]), .s2_dec_index(dec_index[2]), .s2_dec_mode(dec_mode[2]),
     .s2_dec_mvx(dec_mvx[2]), .s2_dec_mvy(dec_mvy[2]), .s2_dec_cost(dec_cost[2]),
     .s2_reg_req(reg_req[2]), .s2_reg_ack(reg_ack[2]), .s2_reg_we(reg_we[2]), .s2_reg_addr(reg_addr[2]),
-    .s2_reg_wdata(reg_wdata[2]), .s2_reg_rdata(reg_rdata[2]), .s2_scan_in(32'b0), .s2_scan_out(scan_out[2]),
+    .s2_reg_wdata(reg_wdata[2]), .s2_reg_rdata(reg_rdata[2]), .s2_scan_in(scan_in[2]), .s2_scan_out(scan_out[2]),
     .s3_cand_valid(cand_valid[3]), .s3_cand_ready(cand_ready[3]), .s3_cand_row(cand_row[3]), .s3_cand_mode(cand_mode[3]),
     .s3_cand_mvx(cand_mvx[3]), .s3_cand_mvy(cand_mvy[3]), .s3_cand_rate(cand_rate[3]), .s3_cand_last(cand_last[3]),
     .s3_dec_valid(dec_valid[3]), .s3_dec_ready(dec_ready[3]), .s3_dec_index(dec_index[3]), .s3_dec_mode(dec_mode[3]),
     .s3_dec_mvx(dec_mvx[3]), .s3_dec_mvy(dec_mvy[3]), .s3_dec_cost(dec_cost[3]),
     .s3_reg_req(reg_req[3]), .s3_reg_ack(reg_ack[3]), .s3_reg_we(reg_we[3]), .s3_reg_addr(reg_addr[3]),
-    .s3_reg_wdata(reg_wdata[3]), .s3_reg_rdata(reg_rdata[3]), .s3_scan_in(32'b0), .s3_scan_out(scan_out[3])
+    .s3_reg_wdata(reg_wdata[3]), .s3_reg_rdata(reg_rdata[3]), .s3_scan_in(scan_in[3]), .s3_scan_out(scan_out[3])
   );
 
   string test_name;
   real clk_period = 0.8888;
+  real rclk_period = 4.0;
+  real functional_period;
+  bit shift_first;
+  bit shift_done = 0;
   real rclk_phase;
   int feed_count, start_cycle, end_cycle;
   bit running = 0;
@@ -348,7 +386,7 @@ module bothwell_array_tb;
       .dec_valid(dec_valid[stripe]), .dec_ready(dec_ready[stripe]), .dec_index(dec_index[stripe]),
       .dec_mode(dec_mode[stripe]), .dec_mvx(dec_mvx[stripe]), .dec_mvy(dec_mvy[stripe]), .dec_cost(dec_cost[stripe]),
       .reg_req(reg_req[stripe]), .reg_ack(reg_ack[stripe]), .reg_we(reg_we[stripe]), .reg_addr(reg_addr[stripe]),
-      .reg_wdata(reg_wdata[stripe]), .reg_rdata(reg_rdata[stripe]), .rrst_n(rrst_n)
+      .reg_wdata(reg_wdata[stripe]), .reg_rdata(reg_rdata[stripe]), .rrst_n(rrst_n), .shift_done(shift_done)
     );
   end
 
@@ -375,18 +413,68 @@ module bothwell_array_tb;
     g_host[1].host.load(test_name);
     g_host[2].host.load(test_name);
     g_host[3].host.load(test_name);
+    functional_period = clk_period;
+    shift_first = (g_host[0].host.run_flags & FLAG_SHIFT_FIRST) != 0;
+    if (shift_first) begin
+      clk_period = SHIFT_PERIOD;
+      rclk_period = SHIFT_PERIOD;
+    end
     fork
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(rclk_phase);
-        forever #(2.0) rclk = ~rclk;
+        forever #(rclk_period / 2.0) rclk = ~rclk;
       end
       begin
-        #(30000.0 + real'(end_cycle) * clk_period);
+        #(30000.0 + real'(end_cycle) * functional_period + (shift_first ? real'(SHIFT_CYCLES + 4) * SHIFT_PERIOD : 0.0));
         $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
         $finish;
       end
     join_none
+  end
+
+  // Scan shift ahead of the run: scan_en high, both clocks at 100 MHz, noise on every input and the
+  // resets driven straight through, as a tester does. Leaving it takes both resets, which the clock
+  // process then holds for its usual 40 edges.
+  initial begin
+    wait (g_host[0].host.host_loaded);
+    if (shift_first) begin
+      scan_en = 1;
+      for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+        logic [319:0] junk;
+        @(negedge clk);
+        junk = {10{$urandom()}};
+        {fdi_valid, fdi_stripe, fdi_kind, fdi_addr} = junk[13:0];
+        fdi_data = {10{$urandom()}};
+        scan_in[0] = $urandom();
+        scan_in[1] = $urandom();
+        scan_in[2] = $urandom();
+        scan_in[3] = $urandom();
+        g_host[0].host.shift_noise({10{$urandom()}});
+        g_host[1].host.shift_noise({10{$urandom()}});
+        g_host[2].host.shift_noise({10{$urandom()}});
+        g_host[3].host.shift_noise({10{$urandom()}});
+
+        // reset pulses in the middle of the shift
+        rst_n = shift >= 8 && !(shift >= 40 && shift < 48);
+        rrst_n = shift >= 12 && !(shift >= 56 && shift < 60);
+      end
+
+      // resets first, then functional inputs idle, scan_en low and the functional clocks
+      @(negedge clk);
+      rst_n = 0;
+      rrst_n = 0;
+      @(negedge clk);
+      fdi_valid = 0;
+      g_host[0].host.shift_end();
+      g_host[1].host.shift_end();
+      g_host[2].host.shift_end();
+      g_host[3].host.shift_end();
+      scan_en = 0;
+      clk_period = functional_period;
+      rclk_period = 4.0;
+    end
+    shift_done = 1;
   end
 
   // Feed and pass-through at the array's edges
@@ -405,7 +493,9 @@ module bothwell_array_tb;
 
   always @(posedge clk) begin
     edges++;
-    if (edges == 40) begin
+    if (!shift_done) begin
+      edges = 0;
+    end else if (edges == 40) begin
       rst_n <= 1;
       rrst_n <= 1;
     end

@@ -18,6 +18,9 @@ module bothwell_md_tb;
   localparam int FLAG_CHECK_DECISION_CYCLE = 2;
   localparam int FLAG_IDLE_NOISE = 4;
   localparam int FLAG_WORKLOAD_FIGURES = 8;
+  localparam int FLAG_SHIFT_FIRST = 16;
+  localparam int SHIFT_CYCLES = 96;
+  localparam real SHIFT_PERIOD = 10.0;
 
   logic [383:0] vectors [DEPTH];
 
@@ -119,7 +122,9 @@ module bothwell_md_tb;
   int ready_base, segment_base, access_base, event_base;
   int start_cycle, end_cycle, run_flags;
   real rclk_phase;
+  real functional_period;
   bit loaded = 0;
+  bit shift_done = 0;
 
   // Error reporting
   int errors = 0;
@@ -178,6 +183,11 @@ module bothwell_md_tb;
     end_cycle = info[63:32];
     run_flags = info[95:64];
     rclk_phase = real'(info[127:96]) / 1000.0;
+    functional_period = clk_period;
+    if ((run_flags & FLAG_SHIFT_FIRST) != 0) begin
+      clk_period = SHIFT_PERIOD;
+      rclk_period = SHIFT_PERIOD;
+    end
     feed_base = 2;
     data_base = feed_base + feed_count;
     row_base = data_base + data_count;
@@ -192,7 +202,7 @@ module bothwell_md_tb;
       $finish;
     end
     $display("test %s: cycles %0d to %0d, %0d beats, %0d rows, %0d decisions, %0d register accesses, clk %0.4f ns, rclk phase %0.3f ns",
-             test_name, start_cycle, end_cycle, feed_count, row_count, decision_count, access_count, clk_period, rclk_phase);
+             test_name, start_cycle, end_cycle, feed_count, row_count, decision_count, access_count, functional_period, rclk_phase);
     loaded = 1;
   end
 
@@ -208,11 +218,63 @@ module bothwell_md_tb;
     join_none
   end
 
+  // Scan shift ahead of the run: scan_en high, both clocks at 100 MHz, noise on every input and the
+  // resets driven straight through, as a tester does. Leaving it takes both resets, which the core
+  // process then holds for its usual 40 edges.
+  initial begin
+    wait (loaded);
+    if ((run_flags & FLAG_SHIFT_FIRST) != 0) begin
+      scan_en = 1;
+      for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+        logic [319:0] junk;
+        @(negedge clk);
+        junk = noise(shift ^ 32'h005C0000);
+        scan_in = junk[31:0];
+        fdi_valid = junk[32];
+        fdi_stripe = junk[34:33];
+        fdi_kind = junk[36:35];
+        fdi_addr = junk[45:37];
+        fdi_data = noise(shift ^ 32'h00AC0000);
+        cand_valid = junk[46];
+        cand_row = junk[239:80];
+        cand_mode = junk[52:47];
+        cand_mvx = junk[58:53];
+        cand_mvy = junk[63:59];
+        cand_rate = junk[79:64];
+        cand_last = junk[240];
+        dec_ready = junk[241];
+        reg_req = junk[242];
+        reg_we = junk[243];
+        reg_addr = junk[251:244];
+        reg_wdata = junk[283:252];
+
+        // reset pulses in the middle of the shift
+        core_rst_drive = shift >= 8 && !(shift >= 40 && shift < 48);
+        core_rrst_drive = shift >= 12 && !(shift >= 56 && shift < 60);
+      end
+
+      // resets first, then functional inputs idle, scan_en low and the functional clocks
+      @(negedge clk);
+      core_rst_drive = 0;
+      core_rrst_drive = 0;
+      @(negedge clk);
+      fdi_valid = 0;
+      cand_valid = 0;
+      dec_ready = 1;
+      reg_req = 0;
+      scan_en = 0;
+      clk_period = functional_period;
+      rclk_period = 4.0;
+    end
+    shift_done = 1;
+  end
+
   // Watchdog
   initial begin
     real limit;
     wait (loaded);
-    limit = 20000.0 + real'(access_count) * 120.0 + real'(end_cycle - start_cycle + 1000) * clk_period;
+    limit = 20000.0 + real'(access_count) * 120.0 + real'(end_cycle - start_cycle + 1000) * functional_period;
+    if ((run_flags & FLAG_SHIFT_FIRST) != 0) limit += real'(SHIFT_CYCLES + 4) * SHIFT_PERIOD;
     #(limit);
     $display("BENCH FAIL %s: watchdog after %0.0f ns at cycle %0d (phase %0d, row %0d of %0d, decision %0d of %0d, access %0d of %0d)",
              test_name, limit, cycle, phase, row_pointer, row_count, decision_pointer, decision_count,
@@ -293,7 +355,9 @@ module bothwell_md_tb;
     edges++;
     case (phase)
       0: begin
-        if (edges == 40) begin
+        if (!shift_done) begin
+          edges = 0;
+        end else if (edges == 40) begin
           core_rst_drive <= 1;
           core_rrst_drive <= 1;
           phase = 1;
@@ -562,6 +626,7 @@ module bothwell_md_tb;
 
   initial begin
     wait (loaded);
+    wait (shift_done);
     wait (rrst_n === 1'b1);
     for (access_pointer = 0; access_pointer < access_count; access_pointer++) begin
       logic [383:0] record;
@@ -711,7 +776,7 @@ module bothwell_md_tb;
   bit monitor_clean = 0;
 
   always @(posedge rclk) begin
-    if (loaded && rrst_n === 1'b1 && monitor_clean) begin
+    if (loaded && shift_done && rrst_n === 1'b1 && monitor_clean) begin
       if (reg_ack === 1'b1 && !monitor_ack && !monitor_req)
         fail($sformatf("cycle %0d: reg_ack rose without a request", cycle));
       if (reg_ack === 1'b0 && monitor_ack && monitor_req)
@@ -719,7 +784,7 @@ module bothwell_md_tb;
       if (reg_ack === 1'b0 && !monitor_ack && reg_rdata !== monitor_rdata)
         fail($sformatf("cycle %0d: reg_rdata changed while reg_ack was low", cycle));
     end
-    monitor_clean = loaded && rrst_n === 1'b1 && reg_ack !== 1'bx;
+    monitor_clean = loaded && shift_done && rrst_n === 1'b1 && reg_ack !== 1'bx;
     monitor_req = reg_req;
     monitor_ack = reg_ack === 1'b1;
     monitor_rdata = reg_rdata;

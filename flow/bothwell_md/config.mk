@@ -62,6 +62,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export SCAN_CHAINS_CLK = 31
 export SCAN_CHAIN_MAX_FLOPS = 640
 
+# Clock tree: SRAM clock pins off the net while the tree is built, then on
+# the register tree; repair after the port budgets follow the tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BOTHWELL_SDC := $(SDC_FILE)
+# One buffer size keeps the levels alike. Delay buffers are left out: the
+# builder's estimate of the gated branches put 80 ps of them on the free tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -delay_buffer_derate 0
+
 # Repair
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# Routing: every third M7 track reserved for the array
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

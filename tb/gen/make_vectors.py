@@ -10,9 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from stimulus import (  # noqa: E402
     ACCESS_CYCLES, ACCESS_READ, ACCESS_READ_EITHER, ACCESS_READ_RRST, ACCESS_WRITE, ACCESS_WRITE_RRST, CLOCK_NS,
-    CTRL, CURRENT, EVENT_BOTH_RESETS, FLAG_CHECK_ACCEPT, FLAG_CHECK_DECISION_CYCLE, FLAG_WORKLOAD_FIGURES, LAMBDA,
-    MARK, NONE, ROOT, STATUS, STRIPE, THRESH, WEIGHT, WINDOW, Access, Beat, Candidate, StripeFeed, StripeRow, Test,
-    current_block, make_candidate, merge_feeds, random_candidates, write_feed,
+    CTRL, CURRENT, EVENT_BOTH_RESETS, FLAG_CHECK_ACCEPT, FLAG_CHECK_DECISION_CYCLE, FLAG_IDLE_NOISE, FLAG_SHIFT_FIRST,
+    FLAG_WORKLOAD_FIGURES, LAMBDA, MARK, NONE, ROOT, STATUS, STRIPE, THRESH, WEIGHT, WINDOW, Access, Beat, Candidate,
+    StripeFeed, StripeRow, Test, current_block, make_candidate, merge_feeds, random_candidates, write_feed,
 )
 
 GENERATOR = "tb/gen/make_vectors.py"
@@ -1034,6 +1034,28 @@ def enable():
     return test
 
 
+def shift():
+    rng = random.Random(1313)
+    test = Test("shift", phase_ps=1450,
+                flags=FLAG_SHIFT_FIRST | FLAG_CHECK_ACCEPT | FLAG_CHECK_DECISION_CYCLE | FLAG_IDLE_NOISE)
+    stripe = Stripe(rng, 1, rows=1, blocks=3, candidates=4)
+
+    # after scan shift and both resets, every register reads its reset value, starting in the
+    # first rclk cycle after the release
+    for offset, address in enumerate((CTRL, STRIPE, THRESH, WEIGHT, LAMBDA, STATUS)):
+        test.read(-200 + offset, address, expect=0)
+    test.configure(stripe=1, thresh=45, weight=30, lam=600)
+
+    # the tile store holds no data from the shift, so the first block loads its whole window
+    horizon = 20000
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3), result, horizon)
+    fill_foreign(test, 1, test.start, max(test.beats) + 100, 0.4, rng)
+    result = staged(test, horizon)
+    finish(test, result)
+    return test
+
+
 def array_run(name, seed, phase_ps, counts, gaps=False, backpressure=False, idle=0.0):
     """Four stripes through the array: one reference per instance, all fed from the array's input."""
     rng = random.Random(seed)
@@ -1097,9 +1119,160 @@ def write_array(name, seed, phase_ps, counts, **options):
               f"status 0x{base.status:x}")
 
 
+def last_own_beat(test, stripe_number):
+    return max(cycle for cycle, beat in test.beats.items() if beat.stripe == stripe_number and beat.kind != NONE)
+
+
+def control_enable(test, rng, horizon):
+    """ENABLE cleared in the middle of block 2, while block 1's decision waits on dec_ready."""
+    test.drops_expected = True
+    stripe = Stripe(rng, 0, rows=1, blocks=5, candidates=4, first_base=0, first_slot=6)
+    test.configure(stripe=0, thresh=33, weight=70, lam=950)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, range(3), result, horizon, first_gap=30)
+    result = normal_blocks(test, stripe, [3], result, horizon, offer=False)
+    first, result = quiet_row(test, stripe, result, 2, 2, 10, 80)
+    test.dec_low.append((block_end(result, test, 1) + 5, first + 150))
+    clear = first + 4
+    test.write(clear, CTRL, 0)
+    test.read(clear + ACCESS_CYCLES, CTRL)
+    result = staged(test, horizon)
+    if not result.abandoned:
+        raise RuntimeError(f"{test.name}: block 2 was not abandoned")
+
+    # beats while ENABLE is low are not captured
+    bright = [1023] * 16
+    for offset in range(40):
+        cycle = clear + 30 + 2 * offset
+        if cycle not in test.beats:
+            test.put_beat(cycle, Beat(WINDOW, 0, rng.randrange(512), bright, bright))
+
+    # restart at block 2 with its whole window, then blocks 3 and 4
+    restart = free_cycle(test, clear + 2 * ACCESS_CYCLES + 20)
+    test.write(restart, CTRL, 1)
+    result = staged(test, horizon)
+    reload_block(test, stripe, 2, restart + ACCESS_CYCLES + 10)
+    result = staged(test, horizon)
+    return normal_blocks(test, stripe, range(3, 5), result, horizon, not_before=last_own_beat(test, 0) + 9,
+                         first_gap=30)
+
+
+def control_decisions(test, rng, horizon):
+    """dec_ready low while four one-candidate blocks fill the decision queue and four more are queued."""
+    stripe = Stripe(rng, 1, rows=1, blocks=8, candidates=1, first_base=2, first_slot=4)
+    test.configure(stripe=1, thresh=80, weight=16, lam=2000)
+    cycle = test.start
+    for number in range(8):
+        cycle = place(test, block_beats(stripe, number), cycle, step=2)[-1] + 9
+        test.offer(stripe.candidates[number])
+    result = staged(test, horizon)
+    release = queue_entry(result, stripe.base(7), stripe.slot(7)) + 60
+    test.dec_low.append((test.start, release))
+    result = staged(test, horizon)
+    started = block_start(result, test, 4)
+    if started is None or started <= release:
+        raise RuntimeError(f"{test.name}: the fifth block started in cycle {started}, before dec_ready rose")
+    return result
+
+
+def control_queue(test, rng, horizon):
+    """Four blocks queued behind a long active block, and a fifth MARK dropped."""
+    test.drops_expected = True
+    counts = [30, 2, 2, 2, 3]
+    stripe = Stripe(rng, 2, rows=1, blocks=len(counts), candidates=lambda number: counts[number], first_base=4,
+                    first_slot=2)
+    test.configure(stripe=2, thresh=120, weight=100, lam=3000)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, [0], result, horizon)
+    cycle = block_start(result, test, 0) + 2
+    for number in range(1, len(counts)):
+        cycle = place(test, block_beats(stripe, number), cycle, step=1)[-1] + 9
+        test.offer(stripe.candidates[number])
+    feed = StripeFeed(2, rng, junk_bits=True)
+    extra = place(test, [feed.mark_beat(stripe.base(4), stripe.slot(4))], cycle)[0]
+    result = staged(test, horizon)
+    dropped = [cycle for cycle, bit in result.status_events if bit == 3]
+    if dropped != [extra + 2] or block_end(result, test, 0) <= extra + 2:
+        raise RuntimeError(f"{test.name}: fifth MARK in cycle {extra} gave QUEUE at {dropped}")
+
+    # unmapped and misaligned addresses read as 0
+    cycle = free_cycle(test, block_start(result, test, 1) + 10)
+    for address in (0x18, 0x03, 0xFC):
+        test.read(cycle, address)
+        cycle += ACCESS_CYCLES
+    return result
+
+
+def control_mark_wait(test, rng, horizon):
+    """A MARK in the cycle after its block's last beat, and a second one while the first waits."""
+    test.drops_expected = True
+    stripe = Stripe(rng, 3, rows=1, blocks=4, candidates=3, first_base=6, first_slot=1)
+    test.configure(stripe=3, thresh=45, weight=200, lam=150)
+    result = staged(test, horizon)
+    result = normal_blocks(test, stripe, [0], result, horizon)
+    beats = block_beats(stripe, 1)
+    placed = place(test, beats[:-1], block_start(result, test, 0), step=2)
+    marks = place(test, [beats[-1], beats[-1]], placed[-1] + 1, step=1, mark_step=1)
+    if marks != [placed[-1] + 1, placed[-1] + 2]:
+        raise RuntimeError(f"{test.name}: MARK not right after the last beat")
+    test.offer(stripe.candidates[1])
+    result = staged(test, horizon)
+    dropped = [cycle for cycle, bit in result.status_events if bit == 3]
+    if dropped != [marks[1] + 2]:
+        raise RuntimeError(f"{test.name}: second MARK not dropped while the first waits ({dropped}, {marks})")
+    return normal_blocks(test, stripe, range(2, 4), result, horizon, not_before=marks[1] + 9)
+
+
+def array_control():
+    """Each stripe through rarer paths of its instance, after scan shift, on one feed bus."""
+    rng = random.Random(1414)
+    name = "control"
+    flags = FLAG_SHIFT_FIRST | FLAG_CHECK_ACCEPT | FLAG_CHECK_DECISION_CYCLE
+    tests = [Test(f"{name}_s{number}", 3130, flags=flags) for number in range(4)]
+    for test in tests[1:]:
+        test.beats = tests[0].beats
+        test.own_data = tests[0].own_data
+
+    # the stripes with exact beat cycles go first, while the bus is still free
+    horizon = 20000
+    results = [None] * 4
+    for number, scenario in ((3, control_mark_wait), (2, control_queue), (1, control_decisions),
+                             (0, control_enable)):
+        results[number] = scenario(tests[number], rng, horizon)
+    for number in (2, 3):
+        status_checkpoints(tests[number], results[number])
+
+    # only beats that no instance captures in the free cycles
+    beats = tests[0].beats
+    for cycle in range(tests[0].start, max(beats) + 100):
+        if cycle not in beats and rng.random() < 0.3:
+            beat = Beat(NONE, rng.randrange(4), rng.randrange(512), ZERO_ROW, ZERO_ROW, valid=rng.random() < 0.5)
+            if rng.random() < 0.5:
+                beat = Beat(rng.choice([WINDOW, CURRENT, MARK]), rng.randrange(4), rng.randrange(512), ZERO_ROW,
+                            ZERO_ROW, valid=False)
+            tests[0].put_beat(cycle, beat, own=False)
+
+    results = [staged(test, horizon) for test in tests]
+    last = max(max([d.cycle for d in result.decisions] + [c for c, _ in result.accepted]
+                   + [a.start + a.window for a in test.accesses]) for test, result in zip(tests, results))
+    last = max(last, max(beats) + 4)
+    for test in tests:
+        test.read(last + 20, STATUS)
+        test.end = last + 20 + ACCESS_CYCLES + 60
+    write_feed(os.path.join(VECTORS, f"array_{name}_feed.hex"), GENERATOR, name, beats, tests[0].start, tests[0].end,
+               tests[0].phase_ps)
+    for number, test in enumerate(tests):
+        base = test.reference()
+        test.settle_reads()
+        test.write_vectors(os.path.join(VECTORS, f"array_{name}_s{number}.hex"), GENERATOR, with_feed=False)
+        print(f"array {name} stripe {number}: rows {len(test.presented)}, decisions {len(base.decisions)}, "
+              f"status 0x{base.status:x}, abandoned {len(base.abandoned)}")
+
+
 ARRAY_RUNS = {
     "feed": lambda: write_array("feed", 1111, 420, [6, 6, 6, 6]),
     "traffic": lambda: write_array("traffic", 1212, 2870, [3, 7, 1, 5, 4], gaps=True, backpressure=True, idle=0.3),
+    "control": array_control,
 }
 
 
@@ -1114,6 +1287,7 @@ TESTS = {
     "rst_reg": rst_reg,
     "rst_both": rst_both,
     "enable": enable,
+    "shift": shift,
 }
 
 

@@ -55,6 +55,7 @@ FLAG_CHECK_ACCEPT = 1
 FLAG_CHECK_DECISION_CYCLE = 2
 FLAG_IDLE_NOISE = 4
 FLAG_WORKLOAD_FIGURES = 8
+FLAG_SHIFT_FIRST = 16
 
 # A register write that the bench starts in cycle c reaches the core about eight cycles later: up to
 # one rclk cycle until the request is raised at a falling edge, half a cycle until the front end
