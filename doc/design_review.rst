@@ -75,9 +75,12 @@ has not been made stay open.
        tree breaks the 350 ps insertion limit.
      - high
      - The block's SDC times both feed sides with 552 ps of outside delay and
-       -50 ps minimum delays, with a single register stage at the pins. The
-       block aims at 280 ps of insertion and 60 ps of skew, the array's trunk
-       at 70 ps with the instances' clock pins within 20 ps.
+       minimum delays of -25 ps in and -50 ps out (75 ps of hold margin at the
+       join), with a single register stage at the pins. The input side was
+       -50 ps until the clock tree showed that its hold buffers would not fit
+       in the 310 ps setup budget (runs/clock-tree.rst). The block aims at
+       280 ps of insertion and 60 ps of skew, the array's trunk at 70 ps with
+       the instances' clock pins within 20 ps.
      - array timing with the block's views and flat timing, in both modes at
        SS and FF, and the insertion and skew script at both levels
      - not yet run

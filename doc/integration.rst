@@ -71,10 +71,11 @@ these assumptions, and it has not yet been run.
      - block's SDC
      - what the array must provide
    * - ``fdi_``, ``fdo_`` (feed joins)
-     - 552 ps outside delay, -50 ps minimum delay, 4 fF load
+     - 552 ps outside delay, minimum delay -25 ps on ``fdi_`` and -50 ps on
+       ``fdo_``, 4 fF load
      - Each side of a join keeps within 310 ps, which leaves 242 ps for the
        gap wire, clock offset and OCV between neighbours. The join keeps
-       100 ps of hold margin for clock offset and OCV between instances.
+       75 ps of hold margin for clock offset and OCV between instances.
    * - ``cand_``, ``dec_``
      - 500 ps outside delay, where the specification's budget is 400 ps,
        0 ps minimum delay

@@ -857,10 +857,13 @@ A feed join is one instance's output path, a short wire and the next one's
 input path. Each side may use only what the other side's 310 ps budget leaves
 it. The block's SDC therefore times both feed sides with 888.8 - 27 - 310 = 552
 ps of outside delay, which keeps each side's path within 310 ps and leaves 242
-ps for the join's wire, clock offset and OCV. For hold it uses -50 ps minimum
-delays on both sides, so that the join keeps 100 ps of hold margin for clock
-offset and OCV between instances. Both feed sides are a single register stage
-at the pins. The specification's 310 ps and 0 ps remain the limits, and these
+ps for the join's wire, clock offset and OCV. For hold it uses minimum delays
+of -25 ps on the inputs and -50 ps on the outputs, so that the join keeps 75 ps
+of hold margin for clock offset and OCV between instances. The inputs take the
+smaller share because their capture registers sit at the top of the SRAM
+channels, at the end of the clock tree's longest wires, and hold buffers for
+more would not fit in their setup budget. Both feed sides are a single
+register stage at the pins. The specification's 310 ps and 0 ps remain the limits, and these
 are the block's tighter design values.
 
 The west ports reach the array's edge through the array's port buffer and a

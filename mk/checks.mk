@@ -1,0 +1,94 @@
+# Own physical checks of bothwell_md and bothwell_array that signoff does not measure
+
+CHECKS_BUILD := $(CURDIR)/build/checks
+CHECK_CASES := tests/cases/checks
+OPENROAD_PYTHON := openroad -python -exit -no_splash -threads 2
+OPENROAD_CLOCK := openroad -no_init -no_splash -threads 2 -exit checks/clock_tree.tcl
+
+.PHONY: check-clock check-clock-array check-vt check-m7 check-m7-lef check-util \
+	check-clock-bad check-vt-bad check-m7-bad check-util-bad checks checks-bad
+
+# Clock insertion delay and skew of clk from its port, at SS. The limits are
+# 350 ps and 80 ps at both levels. The block aims at 280 ps and 60 ps, and the
+# array's trunk at 70 ps with 20 ps between the instances.
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?=
+CLOCK_FIGURES := $(CHECKS_BUILD)/clock_bothwell_md.txt
+CLOCK_LIMITS := CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=80
+
+check-clock:
+	mkdir -p $(CHECKS_BUILD)
+	CLOCK_DB=$(CLOCK_ODB) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_SDC=constraints/bothwell_md_clocks_func.sdc \
+	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES=$(CLOCK_FIGURES) $(CLOCK_LIMITS) \
+	CLOCK_AIM_INSERTION=280 CLOCK_AIM_SKEW=60 $(OPENROAD_CLOCK)
+
+# The instances' own sinks come from the figures of the last check-clock, and
+# their clock pins are timed through the block's slow view from mk/array.mk.
+ARRAY_RESULTS ?= $(CURDIR)/build/flow_array/results/asap7/bothwell_array/base
+CLOCK_ARRAY_ODB ?= $(ARRAY_RESULTS)/6_final.odb
+CLOCK_ARRAY_SPEF ?=
+CLOCK_ARRAY_LIBS ?= $(BLOCK_LIB_SLOW)
+
+check-clock-array:
+	test -s $(CLOCK_FIGURES) || { echo "FAIL clock: no $(CLOCK_FIGURES), make check-clock first"; exit 1; }
+	CLOCK_DB=$(CLOCK_ARRAY_ODB) CLOCK_SPEF="$(CLOCK_ARRAY_SPEF)" CLOCK_SDC=constraints/bothwell_array_clocks_func.sdc \
+	CLOCK_LIBS="$(CLOCK_ARRAY_LIBS)" CLOCK_BLOCK_FIGURES=$(CLOCK_FIGURES) CLOCK_FIGURES= $(CLOCK_LIMITS) \
+	CLOCK_AIM_INSERTION=350 CLOCK_AIM_SKEW=80 CLOCK_AIM_TRUNK=70 CLOCK_AIM_SPREAD=20 $(OPENROAD_CLOCK)
+
+# Ten buffers in front of one of two flops give about 190 ps of skew
+check-clock-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! CLOCK_DB=$(CHECK_CASES)/clock_skewed.def CLOCK_SPEF= CLOCK_SDC=$(CHECK_CASES)/clock_skewed.sdc \
+	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES= $(CLOCK_LIMITS) \
+	CLOCK_AIM_INSERTION=280 CLOCK_AIM_SKEW=60 $(OPENROAD_CLOCK) > $(CHECKS_BUILD)/clock_bad.log 2>&1
+	grep -A1 "^skew" $(CHECKS_BUILD)/clock_bad.log
+	grep "^FAIL clock: limit" $(CHECKS_BUILD)/clock_bad.log
+
+# SLVT share of the standard cells, at most 35%
+VT_ODB ?= $(RESULTS)/6_final.odb
+
+check-vt:
+	$(OPENROAD_PYTHON) checks/vt_share.py $(VT_ODB) --limit 35
+
+# Two of the five counted cells are SLVT
+check-vt-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! $(OPENROAD_PYTHON) checks/vt_share.py $(CHECK_CASES)/vt_heavy.def --limit 35 > $(CHECKS_BUILD)/vt_bad.log 2>&1
+	grep "^FAIL vt: SLVT" $(CHECKS_BUILD)/vt_bad.log
+
+# Every third M7 track open, in the routed block and in its abstract. The bad
+# cases hold a wire, a pin and an obstruction on reserved tracks, and a grid
+# shifted by half a pitch.
+M7_ODB ?= $(RESULTS)/6_final.odb
+M7_LEF ?= $(RESULTS)/bothwell_md.lef
+
+check-m7:
+	$(OPENROAD_PYTHON) checks/m7_reservation.py $(M7_ODB)
+
+check-m7-lef:
+	$(OPENROAD_PYTHON) checks/m7_reservation.py $(M7_LEF)
+
+check-m7-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! $(OPENROAD_PYTHON) checks/m7_reservation.py $(CHECK_CASES)/m7_on_reserved.def > $(CHECKS_BUILD)/m7_bad.log 2>&1
+	grep "^FAIL m7: [0-9]* overlaps" $(CHECKS_BUILD)/m7_bad.log
+	! $(OPENROAD_PYTHON) checks/m7_reservation.py $(CHECK_CASES)/m7_reserved_obs.lef > $(CHECKS_BUILD)/m7_lef_bad.log 2>&1
+	grep "^FAIL m7: [0-9]* overlaps" $(CHECKS_BUILD)/m7_lef_bad.log
+	! $(OPENROAD_PYTHON) checks/m7_reservation.py $(CHECK_CASES)/m7_grid_shifted.def > $(CHECKS_BUILD)/m7_grid_bad.log 2>&1
+	grep "^FAIL m7: M7 tracks" $(CHECKS_BUILD)/m7_grid_bad.log
+
+# Utilization of the placed block
+UTIL_ODB ?= $(RESULTS)/3_place.odb
+
+check-util:
+	$(OPENROAD_PYTHON) checks/utilization.py $(UTIL_ODB) --limit 70
+
+# Three flops and a tap fill 77% of a two-row core
+check-util-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! $(OPENROAD_PYTHON) checks/utilization.py $(CHECK_CASES)/util_dense.def --limit 70 > $(CHECKS_BUILD)/util_bad.log 2>&1
+	grep "^FAIL utilization" $(CHECKS_BUILD)/util_bad.log
+
+checks: check-clock check-vt check-m7 check-m7-lef check-util
+
+checks-bad: check-clock-bad check-vt-bad check-m7-bad check-util-bad

@@ -1,0 +1,1 @@
+create_clock -name clk -period 888.8 [get_ports clk]
