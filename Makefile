@@ -25,7 +25,7 @@ SDC_FLOW := constraints/bothwell_md_clocks_func.sdc constraints/bothwell_md_elec
 FLOW_SDC := $(FLOW_BUILD)/constraints/bothwell_md_flow.sdc
 
 
-.PHONY: synth cells outline floorplan place-global place cts route final timing-global timing-detailed \
+.PHONY: synth cells outline floorplan place-global place cts route final eco timing-global timing-detailed \
 	check-flow check-flow-bad check-floorplan check-floorplan-bad early early-block early-array synth-array \
 	layout-image ci-flow clean-flow
 
@@ -67,6 +67,19 @@ route: $(FLOW_SDC)
 
 final: $(FLOW_SDC)
 	$(ORFS) finish
+
+# ECO on the routed database: repair with extracted parasitics and
+# incremental routing, then the flow's final report and GDS in a run folder
+# of its own
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/eco
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/bothwell_md/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Setup and hold from the placed database, judged at the slow corner
 timing-global:

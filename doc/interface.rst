@@ -568,8 +568,10 @@ Scan shift
 ----------
 
 In the shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The 32
-chains shift from ``scan_in`` to ``scan_out`` on the rising edge. The kit's
-scan flop has an inverted output, so a chain can invert the data between
-flops, and the chain list that the flow writes gives the order and inversion
-of each chain. Scan state is
-not functional state, so leaving the shift mode needs ``rst_n`` and ``rrst_n``.
+chains shift from ``scan_in`` to ``scan_out`` on the rising edge. Chains 0 to
+30 shift on ``clk`` with 267 or 268 flops each, and chain 31 on ``rclk`` with
+60. The kit's scan flop has only an inverted output, and each flop's output
+drives the next one's scan input directly, so a chain with an odd number of
+flops inverts the data. ``make netsim-trace`` writes the chain list (order,
+length and inversion of each chain) from the final netlist. Scan state is not
+functional state, so leaving the shift mode needs ``rst_n`` and ``rrst_n``.

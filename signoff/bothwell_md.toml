@@ -2,10 +2,14 @@
 include = "signoff/bothwell_md.limits.toml"
 design = "design.json"
 
+# The flow's run folder; an ECO run has a folder of its own
+[vars]
+run = "base"
+
 [files]
 synth = "build/flow/results/asap7/bothwell_md/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bothwell_md/base/6_final.odb"
-gds = "build/flow/results/asap7/bothwell_md/base/6_final.gds"
+odb = "build/flow/results/asap7/bothwell_md/$run/6_final.odb"
+gds = "build/flow/results/asap7/bothwell_md/$run/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -25,6 +29,13 @@ sdc = ["constraints/bothwell_md_clocks_func.sdc", "constraints/bothwell_md_func_
 name = "shift"
 sdc = ["constraints/bothwell_md_clocks_shift.sdc", "constraints/bothwell_md_electrical.sdc",
        "constraints/bothwell_md_ports_shift.sdc", "constraints/bothwell_md_crossings.sdc"]
+
+# No register field lies above bit 15, so the port's upper write-data bits
+# have no load
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register field lies in bits 15 to 0 of the register map; bits 31 to 16 of a write are ignored"
 
 # Resets: in shift the synchronizers pass the pins straight through, so that
 # mode gets an entry of its own ahead of the functional one

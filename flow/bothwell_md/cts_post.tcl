@@ -2,35 +2,7 @@
 # the built tree, then setup and hold repair
 
 set block [ord::get_db_block]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# A leaf net belongs to the free (ungated) tree when only clock buffers lie
-# between it and the clock port
-proc ungated_leaf {net port} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq $port}]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {![regexp {^(BUF|CKINV|INV|HB)} $master]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # The builder's delay buffers at the root of the free tree balance it against
 # its estimate of the gated branches, which came out 30 ps early. They go, and
@@ -120,50 +92,6 @@ set_propagated_clock [all_clocks]
 # free tree's root while most gated branches are later, then ahead of each
 # clock gate whose registers are early
 set gate_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-proc register_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : ""}]
-}
-proc gated_sinks {gate} {
-  set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [[$iterm getMTerm] getName]
-      if {$name eq "CLK"} {
-        lappend sinks [get_pins [$inst getName]/CLK]
-      } elseif {$name eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $sinks
-}
-proc delay_ahead {block master iterm name} {
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect [$iterm getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm disconnect
-  $iterm connect $net
-  lassign [[$iterm getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
 set gates {}
 foreach gate [$block getInsts] {
   if {[string match ICG* [[$gate getMaster] getName]] && [ungated_leaf [[$gate findITerm CLK] getNet] clk]} {

@@ -54,19 +54,24 @@ foreach column $columns {
 set channel_width [expr {($core_right - $core_left - $macro_width) / $channels}]
 utl::info FLW 903 [format "SRAM channels %.2f um wide" $channel_width]
 
+# Stacked SRAMs stand 0.96 um apart (20 M4 tracks). Abutted, the router could
+# not reach the lowest read pin of the upper one without breaking M4 spacing
+# to the lower one.
+set stack_gap 0.96
+
 set x $core_left
 foreach column $columns {
   if {$column eq "channel"} {
     set x [expr {$x + $channel_width}]
     continue
   }
-  set y $core_top
+  set y [expr {$core_top + $stack_gap}]
   foreach entry $column {
     lassign $entry name orientation
     set inst [dict get $sram $name]
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set y [expr {$y - $height}]
+    set y [expr {$y - $stack_gap - $height}]
     if {abs($y / 0.048 - round($y / 0.048)) > 1e-6} {
       utl::error FLW 904 "[$inst getName] at y = $y um would put its pins off the M4 tracks"
     }

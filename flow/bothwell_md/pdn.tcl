@@ -30,14 +30,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Mesh, also over the SRAMs' M4 supply pins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.5
 
-# Minimum-width M7 straps, 56 reserved-track periods apart
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $m7_offset
+# Minimum-width M7 straps, 14 reserved-track periods apart. A minimum-width
+# M7 strap is about 12 ohm/um, so current must not run along it: each M8
+# strap lies right over an M6 strap of its own net, and the M7 straps join
+# the two where they cross, with the V6 and V7 cuts on top of each other.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 2.688 -offset $m7_offset
 
-# Supply pins
-add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 1.04 -pitch 10.8 -offset 2.0
+# Supply pins, centred on every other M6 strap of the same net
+add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 1.74 -pitch 10.8 -offset 0.164
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
