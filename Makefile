@@ -75,8 +75,9 @@ ECO_RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/eco
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/bothwell_md/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/bothwell_md/eco.tcl flow/bothwell_md/eco_extract.tcl
 	mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco_extract.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -83,7 +83,10 @@ has not been made stay open.
        the instances' clock pins within 20 ps.
      - array timing with the block's views and flat timing, in both modes at
        SS and FF, and the insertion and skew script at both levels
-     - not yet run
+     - open: flat timing of the routed array misses hold at FF by 8.9 ps at
+       ``fdi_stripe[0]`` (the array's own feed input); the joins between
+       instances hold with +44 ps at FF on a development abstract; the block's
+       tree is 343.8 ps at SS, over its 280 ps aim
    * - R5
      - The host writes LAMBDA. The core has seen the request when ``rrst_n``
        clears the front end with its payload, one ``clk`` edge before the
@@ -117,7 +120,9 @@ has not been made stay open.
        straps and via stubs.
      - the IR check at both levels with those sources, and the M7 reservation
        script on the routed block
-     - not yet run
+     - open: block 2.01% (VDD) and 1.86% (VSS) on the first routed block
+       against 1.0%, with a stronger grid committed and not yet measured; the
+       reserved tracks are open in the routed block and its abstract
    * - R8
      - At 52% the core is about 206 x 129 um. Five bank units with separate
        14 to 18 um channels need 195 to 215 um of width, and the lanes (about
@@ -158,7 +163,8 @@ has not been made stay open.
        about 500 ps in place of 400 ps, and the register port likewise above
        2.0 ns. The specification's limits are unchanged.
      - array timing with the block's views and flat timing, after placement
-     - not yet run; the block's SDC has the allowance
+     - open: the first array run misses output setup by 29.7 ps on
+       ``s*_cand_ready``, timed against the views of the placed block
    * - C4
      - CURRENT beats at the permitted spacing overflow the four-word CUR FIFO,
        because the write cycle is decided a cycle late.

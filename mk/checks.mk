@@ -12,7 +12,7 @@ OPENROAD_CLOCK := openroad -no_init -no_splash -threads 2 -exit checks/clock_tre
 # 350 ps and 80 ps at both levels. The block aims at 280 ps and 60 ps, and the
 # array's trunk at 70 ps with 20 ps between the instances.
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
-CLOCK_SPEF ?=
+CLOCK_SPEF ?= $(CURDIR)/build/signoff/bothwell_md/parasitics/SS.spef
 CLOCK_FIGURES := $(CHECKS_BUILD)/clock_bothwell_md.txt
 CLOCK_LIMITS := CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=80
 
@@ -60,7 +60,7 @@ check-vt-bad:
 # cases hold a wire, a pin and an obstruction on reserved tracks, and a grid
 # shifted by half a pitch.
 M7_ODB ?= $(RESULTS)/6_final.odb
-M7_LEF ?= $(RESULTS)/bothwell_md.lef
+M7_LEF ?= $(CURDIR)/build/views/bothwell_md/bothwell_md.lef
 
 check-m7:
 	$(OPENROAD_PYTHON) checks/m7_reservation.py $(M7_ODB)

@@ -2,11 +2,13 @@ Runs
 ====
 
 Every flow run of ``bothwell_md`` that decided something, newest last. Setup
-is judged at SS (5% OCV, 27 ps uncertainty) and hold at SS and FF, both from
-the placed database with placement parasitics. Hold is not repaired before
-the clock tree, so the hold figures before CTS show only what is left for
-that step. Nothing has been routed yet, so routing overflow and DRC counts
-are not measured.
+is judged at SS (5% OCV, 27 ps uncertainty) and hold at SS and FF. Up to
+detailed placement the figures come from the placed database with placement
+parasitics, and hold is not repaired before the clock tree. After global
+routing they come from global-route parasitics, and after detailed routing
+from ``signoff run``. The DRC column counts the router's and sign-off's
+markers. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
+wrote.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +45,42 @@ are not measured.
      - not routed
      - not run
      - 64,113 synthesized, 65,049 placed, 54.4%
+   * - first clock tree
+     - c3c6795 RTL, working tree before c288e06
+     - global routing
+     - -14.4 / -210.2 (47 endpoints)
+     - hold FF -66.4 (326 endpoints)
+     - 0
+     - not routed
+     - 1,693 hold buffers at the tree step
+   * - c288e06 (run ``first``)
+     - c288e06
+     - GDS, ``signoff run``
+     - -53.4 / -557 (66 endpoints, signoff)
+     - SS 0 / FF -3.3 (3 endpoints)
+     - 0
+     - 2 (M4 spacing at two stacked SRAMs); signoff DRC and LVS clean
+     - 64,136 synthesized; 37.3% of the core less SRAMs
+   * - ECO on ``first`` (threshold-voltage swaps)
+     - 403e6b8 and later
+     - GDS, partial ``signoff run``
+     - -4.0 (21 endpoints, signoff)
+     - FF -2.5 (3 endpoints)
+     - 0
+     - LVS: 79 nets open
+     - 43 cells swapped; not used
+   * - second pass (SRAM gap, new grid)
+     - 403e6b8 scripts, c288e06 constraints
+     - detailed routing, stopped
+     - not measured
+     - not measured
+     - 0
+     - 2 markers after 40 iterations, then stopped by the memory limit
+     - not measured
 
 Records:
 
 - `First synthesis and the outline <first-synthesis.rst>`_
 - `Placement timing and the west-edge paths <placement-timing.rst>`_
+- `Clock tree and the feed inputs <clock-tree.rst>`_
+- `First routed block and its sign-off run <first-signoff.rst>`_

@@ -60,7 +60,7 @@ After global routing of c288e06 (global-route parasitics)::
      - -9.9 / -18.6 ps (2 feed endpoints)
    * - hold buffers, CTS stage
      - 1,693
-     - about 1,700
+     - not counted (the log's counter wraps)
    * - overflow
      - 0
      - 0

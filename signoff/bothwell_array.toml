@@ -1,13 +1,27 @@
 # bothwell_array sign-off: the implementation's part
-include = "signoff/bothwell_array.limits.toml"
+include = ["signoff/bothwell_array.limits.toml", "signoff/bothwell_array.bumps.toml"]
 design = "designs/bothwell_array.json"
+
+# The stripe's views from make views. The first array run used a development
+# abstract of the placed stripe instead (see runs/).
+[vars]
+block_lef = "build/views/bothwell_md/bothwell_md.lef"
+block_gds = "build/views/bothwell_md/bothwell_md.gds"
+lib_slow = "build/views/bothwell_md/bothwell_md_SS.lib"
+lib_typical = "build/views/bothwell_md/bothwell_md_TT.lib"
+lib_fast = "build/views/bothwell_md/bothwell_md_FF.lib"
 
 [files]
 synth = "build/flow/bothwell_array/bothwell_array.v"
+odb = "build/flow_array/results/asap7/bothwell_array/base/6_final.odb"
+gds = "build/flow_array/results/asap7/bothwell_array/base/6_final.gds"
 
 # The hardened stripe, and the SRAMs inside it
 [[macro]]
 name = "bothwell_md"
+lef = "$block_lef"
+gds = "$block_gds"
+lib = { slow = "$lib_slow", typical = "$lib_typical", fast = "$lib_fast" }
 
 [[macro]]
 name = "fakeram_256x128"

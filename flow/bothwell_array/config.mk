@@ -1,0 +1,82 @@
+# bothwell_array on ASAP7 with OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = bothwell_array
+export DESIGN_NICKNAME = bothwell_array
+
+export NUM_CORES = 4
+
+# Netlist: the four stripes as black boxes, taken as synthesized
+export SYNTH_NETLIST_FILES = $(ARRAY_NETLIST)
+export SDC_FILE = $(WORK_HOME)/constraints/bothwell_array_flow.sdc
+
+# The hardened stripe
+export ADDITIONAL_LEFS = $(BLOCK_LEF)
+export ADDITIONAL_LIBS = $(BLOCK_LIB_SLOW)
+export ADDITIONAL_GDS = $(BLOCK_GDS)
+
+# Corners: repair at slow and fast, each with the stripe's own view
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BLOCK_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BLOCK_LIB_FAST)
+
+# LVT for the port buffers, SLVT for the 15 trunk buffers, RVT for the port
+# driver that the constraints name
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Outline: four stripes of 229.824 x 143.640 um stacked 146.880 um apart
+# (3.240 um gaps), a strip 19.200 um wide on the west for the port buffers and
+# the clock trunks, 1.920 um on the east and 3.264 um above and below. Every
+# offset is a multiple of 0.192 um, so the stripes' M4, M5, M6 and reserved M7
+# tracks fall on the array's own.
+export DIE_AREA = 0 0 250.944 590.808
+export CORE_AREA = 1.080 1.080 249.864 589.728
+export ARRAY_STRIPE_X = 19.200
+export ARRAY_STRIPE_Y = 3.264
+export ARRAY_STRIPE_PITCH = 146.880
+
+# Floorplan: stripes, rows only in the west strip, grid, ports
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 3.3
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+
+# Signal and clock routing on M2 to M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement: our own port buffers and trunks in place of the flow's
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.30
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffers_place.tcl
+export ARRAY_PORT_BUFFER = BUFx6f_ASAP7_75t_L
+export ARRAY_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# Clock tree: the trunks are built already
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair. The array adds no logic, and its buffers, trunks and feed wires are
+# fixed by design. The port budgets count from the ideal clock edge here, since
+# the array has no registers of its own, while the stripes' views carry their
+# own insertion delay, so repair would chase hold misses on every west input
+# that a balanced chip clock does not have. Repair after global routing is off.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS = 1
+
+# Routing. The trunks' last nets end on the stripes' clock pins, so the router
+# counts them as leaves and keeps them off the clock layers; routing by
+# resistance lifts them to M6 and M7.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export ENABLE_RESISTANCE_AWARE = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
