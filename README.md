@@ -78,9 +78,8 @@ lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
 array, the model's unit tests, the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). Before coverage joined, it took 8 minutes 47
-seconds from a clean checkout of 9359c99 (flow on 8 threads); coverage adds
-about a minute.
+both levels (`make coverage`). It took 9 minutes 35 seconds from a clean
+checkout of 3b31441 with an empty environment (flow on 8 threads).
 
 ## Flow and checks
 
