@@ -18,10 +18,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # file leaves scan_en free.
 SDC_FUNC := constraints/bothwell_md_clocks_func.sdc constraints/bothwell_md_func_case.sdc \
 	constraints/bothwell_md_electrical.sdc constraints/bothwell_md_ports_func.sdc \
-	constraints/bothwell_md_crossings.sdc
+	constraints/bothwell_md_resets_func.sdc constraints/bothwell_md_crossings.sdc
 SDC_FLOW := constraints/bothwell_md_clocks_func.sdc constraints/bothwell_md_electrical.sdc \
 	constraints/bothwell_md_ports_func.sdc constraints/bothwell_md_scan_flow.sdc \
-	constraints/bothwell_md_crossings.sdc
+	constraints/bothwell_md_resets_func.sdc constraints/bothwell_md_crossings.sdc
 FLOW_SDC := $(FLOW_BUILD)/constraints/bothwell_md_flow.sdc
 
 
@@ -68,16 +68,16 @@ route: $(FLOW_SDC)
 final: $(FLOW_SDC)
 	$(ORFS) finish
 
-# ECO on the routed database: repair with extracted parasitics and
-# incremental routing, then the flow's final report and GDS in a run folder
-# of its own
+# ECO on the routed database: hold buffers out of the inputs that miss setup,
+# hold buffers in front of the pins that miss hold, with the flow's extracted
+# parasitics and incremental routing of the nets that change, then the flow's
+# final report and GDS in a run folder of its own
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/eco
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/bothwell_md/eco.tcl flow/bothwell_md/eco_extract.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/bothwell_md/eco.tcl
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco_extract.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
@@ -131,9 +131,11 @@ synth-array:
 	ARRAY_BUILD=$(FLOW_BUILD)/bothwell_array yosys -q -l $(FLOW_BUILD)/bothwell_array/synth.log -c flow/bothwell_array/synth.tcl
 
 # The picture needs the GUI's highlighting, so openroad runs with -gui off screen
+IMAGE_ODB ?= 6_final.odb
+IMAGE_FILE ?= $(CURDIR)/doc/images/bothwell_md_routed.png
 layout-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/layout_image.tcl \
-		IMAGE_ODB=3_5_place_dp.odb IMAGE_FILE=$(CURDIR)/doc/images/bothwell_md_placed.png RUN_LOG_NAME_STEM=layout_image
+		IMAGE_ODB=$(IMAGE_ODB) IMAGE_FILE=$(IMAGE_FILE) RUN_LOG_NAME_STEM=layout_image
 
 # CI: the block through global placement and its checks
 ci-flow: place-global check-flow check-flow-bad check-floorplan check-floorplan-bad

@@ -82,6 +82,7 @@
       "constraints/bothwell_md_func_case.sdc",
       "constraints/bothwell_md_electrical.sdc",
       "constraints/bothwell_md_ports_func.sdc",
+      "constraints/bothwell_md_resets_func.sdc",
       "constraints/bothwell_md_crossings.sdc"
     ]
   },

@@ -2,9 +2,11 @@
 
 set_load 10 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set register [at_mean_arrival rclk]
+# The reference of each clock, and the budgets moved to count from the mean
+# arrival at the stripes' registers: bothwell_array_arrival.sdc, read before
+# this file.
+set core $::bothwell::core
+set register $::bothwell::register
 
 # Every port at 40% of the 10 ns shift period
 set core_in [get_ports {fdi_* s*_cand_valid s*_cand_row* s*_cand_mode* s*_cand_mvx* s*_cand_mvy* s*_cand_rate* s*_cand_last s*_dec_ready}]
@@ -24,11 +26,11 @@ lappend core_out {*}[get_ports $core_scan_out]
 lappend register_in {*}[get_ports {s*_scan_in[31]}]
 lappend register_out {*}[get_ports {s*_scan_out[31]}]
 
-set_input_delay {*}$core -max 4000 $core_in
-set_input_delay {*}$core -min 0 $core_in
-set_output_delay {*}$core -max 4000 $core_out
-set_output_delay {*}$core -min 0 $core_out
-set_input_delay {*}$register -max 4000 $register_in
-set_input_delay {*}$register -min 0 $register_in
-set_output_delay {*}$register -max 4000 $register_out
-set_output_delay {*}$register -min 0 $register_out
+set_input_delay {*}$core -max [::bothwell::input_at core 4000] $core_in
+set_input_delay {*}$core -min [::bothwell::input_at core 0] $core_in
+set_output_delay {*}$core -max [::bothwell::output_at core 4000] $core_out
+set_output_delay {*}$core -min [::bothwell::output_at core 0] $core_out
+set_input_delay {*}$register -max [::bothwell::input_at register 4000] $register_in
+set_input_delay {*}$register -min [::bothwell::input_at register 0] $register_in
+set_output_delay {*}$register -max [::bothwell::output_at register 4000] $register_out
+set_output_delay {*}$register -min [::bothwell::output_at register 0] $register_out

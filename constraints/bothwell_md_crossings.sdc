@@ -1,15 +1,4 @@
-# bothwell_md resets and clock-domain crossings (every mode)
-
-# Resets
-# rst_n and rrst_n are asynchronous at the pins. They reach the reset
-# synchronizers' clear pins (rst_n also the front end's copy of the core reset
-# on rclk) and, in shift, the synchronizers' bypass. The bound keeps assertion
-# within one core period; release is retimed by the synchronizers. The input
-# delays only mark the pins as timed; the bound replaces them.
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock rclk [get_ports rrst_n]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n rrst_n}]
-set_false_path -hold -from [get_ports {rst_n rrst_n}]
+# bothwell_md clock-domain crossings (every mode)
 
 # Register port request, rclk to clk
 # req is a level that md_sync takes into the core. One core period bounds the

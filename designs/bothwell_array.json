@@ -57,7 +57,10 @@
     "plusargs": [
       "+test=feed",
       "+test=traffic",
-      "+test=control"
+      "+test=control",
+      "+test=registers",
+      "+test=queues",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },
@@ -75,6 +78,7 @@
       "constraints/bothwell_array_clocks_func.sdc",
       "constraints/bothwell_array_func_case.sdc",
       "constraints/bothwell_array_electrical.sdc",
+      "constraints/bothwell_array_arrival.sdc",
       "constraints/bothwell_array_ports_func.sdc",
       "constraints/bothwell_array_resets.sdc"
     ]

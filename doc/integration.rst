@@ -95,6 +95,19 @@ these assumptions, and it has not yet been run.
 The values above are those of the block's SDC. The specification's limits for
 the array are the same as for the block, counted at the array's ports.
 
+At both levels a budget counts from the mean clock arrival at the registers
+(specification, section Clocks). In the block that mean is measured over its
+own registers. In the array every register is inside a stripe, so the array's
+SDC (``constraints/bothwell_array_arrival.sdc``) counts from the north stripe's
+clock pin plus the stripe's own mean arrival from that pin at the corner, which
+``make views`` measures in the same session as each Liberty view and writes as
+``bothwell_md_CORNER_arrival.tcl``. Timed flat, the same file lets
+``at_mean_arrival`` pick a register of the stripes as the reference. A chip
+that clocks the array's neighbours at the stripes' mean arrival sees the
+budgets as written; one that clocks them at the array's clock port must take
+off the whole insertion delay (trunk and stripe) from each input's hold and
+each output's setup budget.
+
 Clocks
 ------
 

@@ -11,18 +11,19 @@ BLOCK_LEF ?= $(BLOCK_VIEWS)/bothwell_md.lef
 BLOCK_LIB_SLOW ?= $(BLOCK_VIEWS)/bothwell_md_SS.lib
 BLOCK_LIB_FAST ?= $(BLOCK_VIEWS)/bothwell_md_FF.lib
 BLOCK_GDS ?= $(BLOCK_VIEWS)/bothwell_md.gds
-BLOCK_FILES := $(BLOCK_LEF) $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST) $(BLOCK_GDS)
+BLOCK_ARRIVAL := $(BLOCK_VIEWS)/bothwell_md_SS_arrival.tcl
+BLOCK_FILES := $(BLOCK_LEF) $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST) $(BLOCK_GDS) $(BLOCK_ARRIVAL)
 
 ARRAY_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/bothwell_array/config.mk WORK_HOME=$(ARRAY_BUILD) \
 	ARRAY_NETLIST=$(abspath $(ARRAY_NETLIST)) BLOCK_LEF=$(abspath $(BLOCK_LEF)) \
 	BLOCK_LIB_SLOW=$(abspath $(BLOCK_LIB_SLOW)) BLOCK_LIB_FAST=$(abspath $(BLOCK_LIB_FAST)) \
-	BLOCK_GDS=$(abspath $(BLOCK_GDS))
+	BLOCK_GDS=$(abspath $(BLOCK_GDS)) STRIPE_VIEWS=$(abspath $(BLOCK_VIEWS))
 
 # The flow reads the functional constraints with scan_en left free, as the
 # stripe's own flow does
 ARRAY_SDC_FLOW := constraints/bothwell_array_clocks_func.sdc constraints/bothwell_array_electrical.sdc \
-	constraints/bothwell_array_ports_func.sdc constraints/bothwell_array_resets.sdc
+	constraints/bothwell_array_arrival.sdc constraints/bothwell_array_ports_func.sdc constraints/bothwell_array_resets.sdc
 ARRAY_FLOW_SDC := $(ARRAY_BUILD)/constraints/bothwell_array_flow.sdc
 
 .PHONY: array array-inputs array-floorplan array-place array-cts array-grt array-route array-final \

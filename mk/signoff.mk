@@ -12,7 +12,8 @@ signoff: signoff-block signoff-array own-checks
 signoff-block: final
 	signoff run signoff/bothwell_md.toml -j $(SIGNOFF_CORES) --record
 
-signoff-array: signoff-block array
+# The array is built on the stripe's views of the signed block
+signoff-array: signoff-block views array
 	signoff run signoff/bothwell_array.toml -j $(SIGNOFF_CORES) --record
 
 own-checks: signoff-block

@@ -91,13 +91,22 @@ $(VIEWS_SPEFS) &: $(VIEWS_ODB) flow/views/extract.tcl
 	done
 
 # Liberty, one corner a session: with several loaded, every view would get
-# the slow corner's clock-to-output
+# the slow corner's clock-to-output. The same session writes the mean clock
+# arrival at the registers, bothwell_md_CORNER_arrival.tcl, and measures the
+# derated checks and the early clock-to-output that write_timing_model leaves
+# out, which boundary_liberty.py adds to its view.
 $(VIEWS)/bothwell_md_%.lib: $(VIEWS)/bothwell_md_%.spef $(VIEWS_SDC) $(VIEWS_ODB) flow/views/write_liberty.tcl \
-		flow/views/corner_libs.tcl flow/views/annotation.tcl
-	VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$< VIEWS_LIB=$@.part \
+		flow/views/corner_libs.tcl flow/views/annotation.tcl flow/views/boundary_liberty.py
+	VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$< VIEWS_LIB=$(VIEWS_WORK)/bothwell_md_$*_model.lib \
+		VIEWS_ARRIVAL=$(VIEWS)/bothwell_md_$*_arrival.tcl \
+		VIEWS_BOUNDARY=$(VIEWS_WORK)/bothwell_md_$*_boundary.txt \
 		$(VIEWS_OPENROAD) flow/views/write_liberty.tcl $(call VIEWS_LOG,$(VIEWS_WORK)/liberty_$*.log)
+	cat $(VIEWS)/bothwell_md_$*_arrival.tcl
+	$(PYTHON) flow/views/boundary_liberty.py $(VIEWS_WORK)/bothwell_md_$*_model.lib $(VIEWS_WORK)/bothwell_md_$*_boundary.txt \
+		--out $@.part
 	mv $@.part $@
-	echo "bothwell_md_$*.lib: write_timing_model at $*, $(notdir $(VIEWS_SDC)), $(notdir $<)" > $(VIEWS_WORK)/3_liberty_$*.source
+	echo "bothwell_md_$*.lib: write_timing_model at $*, with derated checks and early clock-to-output measured beside it, $(notdir $(VIEWS_SDC)), $(notdir $<)" \
+		> $(VIEWS_WORK)/3_liberty_$*.source
 
 $(VIEWS)/bothwell_md.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -174,8 +183,9 @@ compare-arcs: $(foreach corner,$(VIEWS_CORNERS),$(ARCS_BUILD)/flat_$(corner).txt
 	exit $$status
 
 # One setup arc of the SS view moved by 20 ps must stand out against the view
-# as written
-compare-arcs-bad: $(ARCS_BUILD)/view_SS.txt
+# as written, and write_timing_model's own view, without the derated checks
+# and the early clock-to-output, must fail against flat timing
+compare-arcs-bad: $(ARCS_BUILD)/view_SS.txt $(ARCS_BUILD)/flat_SS.txt
 	$(PYTHON) tests/cases/views/shift_arc.py $(VIEWS)/bothwell_md_SS.lib $(ARCS_BUILD)/shifted_SS.lib --pin cand_valid --ps 20
 	VIEWS_CORNER=SS ARCS_LIB=$(ARCS_BUILD)/shifted_SS.lib ARCS_WRAPPER=$(ARCS_BUILD)/wrapper_SS.v ARCS_SDC="$(ARCS_VIEW_SDC)" \
 		ARCS_CROSSINGS=constraints/bothwell_md_crossings.sdc ARCS_OUT=$(ARCS_BUILD)/view_shifted_SS.txt \
@@ -184,6 +194,15 @@ compare-arcs-bad: $(ARCS_BUILD)/view_SS.txt
 		--flat $(ARCS_BUILD)/view_SS.txt --view $(ARCS_BUILD)/view_shifted_SS.txt > $(ARCS_BUILD)/compare_shifted_SS.txt
 	cat $(ARCS_BUILD)/compare_shifted_SS.txt
 	grep -q "^ *20.0 .* check cand_valid clk rise setup$$" $(ARCS_BUILD)/compare_shifted_SS.txt
+	VIEWS_CORNER=SS ARCS_LIB=$(VIEWS_WORK)/bothwell_md_SS_model.lib ARCS_WRAPPER=$(ARCS_BUILD)/wrapper_SS.v ARCS_SDC="$(ARCS_VIEW_SDC)" \
+		ARCS_CROSSINGS=constraints/bothwell_md_crossings.sdc ARCS_OUT=$(ARCS_BUILD)/view_model_SS.txt \
+		$(VIEWS_STA) flow/views/time_view.tcl $(call VIEWS_LOG,$(ARCS_BUILD)/view_model_SS.log)
+	! $(PYTHON) checks/compare_arcs.py compare --lib $(VIEWS_WORK)/bothwell_md_SS_model.lib --name model_SS \
+		--flat $(ARCS_BUILD)/flat_SS.txt --view $(ARCS_BUILD)/view_model_SS.txt > $(ARCS_BUILD)/compare_model_SS.txt
+	cat $(ARCS_BUILD)/compare_model_SS.txt
+	for class in "delay min" hold setup; do \
+	  grep -Eq "^ +[0-9]+ +[1-9][0-9]* .*  $$class$$" $(ARCS_BUILD)/compare_model_SS.txt || exit 1; \
+	done
 
 clean-views:
 	rm -rf $(VIEWS_BUILD)

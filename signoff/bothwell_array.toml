@@ -3,8 +3,11 @@ include = ["signoff/bothwell_array.limits.toml", "signoff/bothwell_array.bumps.t
 design = "designs/bothwell_array.json"
 
 # The stripe's views from make views. The first array run used a development
-# abstract of the placed stripe instead (see runs/).
+# abstract of the placed stripe instead (see runs/). The folder also holds the
+# stripe's mean clock arrival at each corner, which the port budgets count
+# from (constraints/bothwell_array_arrival.sdc).
 [vars]
+stripe_views = "build/views/bothwell_md"
 block_lef = "build/views/bothwell_md/bothwell_md.lef"
 block_gds = "build/views/bothwell_md/bothwell_md.gds"
 lib_slow = "build/views/bothwell_md/bothwell_md_SS.lib"
@@ -34,13 +37,16 @@ model = ["sim/fakeram7_256x32.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/bothwell_array_clocks_func.sdc", "constraints/bothwell_array_func_case.sdc",
-       "constraints/bothwell_array_electrical.sdc", "constraints/bothwell_array_ports_func.sdc",
-       "constraints/bothwell_array_resets.sdc"]
+       "constraints/bothwell_array_electrical.sdc", "constraints/bothwell_array_arrival.sdc",
+       "constraints/bothwell_array_ports_func.sdc", "constraints/bothwell_array_resets.sdc"]
+vars = { STRIPE_VIEWS = "$stripe_views" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bothwell_array_clocks_shift.sdc", "constraints/bothwell_array_electrical.sdc",
-       "constraints/bothwell_array_ports_shift.sdc", "constraints/bothwell_array_resets.sdc"]
+       "constraints/bothwell_array_arrival.sdc", "constraints/bothwell_array_ports_shift.sdc",
+       "constraints/bothwell_array_resets.sdc"]
+vars = { STRIPE_VIEWS = "$stripe_views" }
 
 [[crossing]]
 scheme = "other"

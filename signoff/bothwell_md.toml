@@ -23,12 +23,13 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "func"
 sdc = ["constraints/bothwell_md_clocks_func.sdc", "constraints/bothwell_md_func_case.sdc",
        "constraints/bothwell_md_electrical.sdc", "constraints/bothwell_md_ports_func.sdc",
-       "constraints/bothwell_md_crossings.sdc"]
+       "constraints/bothwell_md_resets_func.sdc", "constraints/bothwell_md_crossings.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bothwell_md_clocks_shift.sdc", "constraints/bothwell_md_electrical.sdc",
-       "constraints/bothwell_md_ports_shift.sdc", "constraints/bothwell_md_crossings.sdc"]
+       "constraints/bothwell_md_ports_shift.sdc", "constraints/bothwell_md_resets_shift.sdc",
+       "constraints/bothwell_md_crossings.sdc"]
 
 # No register field lies above bit 15, so the port's upper write-data bits
 # have no load
@@ -39,12 +40,6 @@ reason = "every register field lies in bits 15 to 0 of the register map; bits 31
 
 # Resets: in shift the synchronizers pass the pins straight through, so that
 # mode gets an entry of its own ahead of the functional one
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rrst_n"]
-modes = ["shift"]
-reason = "in scan shift md_reset_sync passes the reset pin to the flops for the tester"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rrst_n"]

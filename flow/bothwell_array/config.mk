@@ -12,6 +12,10 @@ export NUM_CORES = 4
 # Netlist: the four stripes as black boxes, taken as synthesized
 export SYNTH_NETLIST_FILES = $(ARRAY_NETLIST)
 export SDC_FILE = $(WORK_HOME)/constraints/bothwell_array_flow.sdc
+# The port budgets count from the stripes' mean clock arrival, read from the
+# views' folder (STRIPE_VIEWS, from the command line). The flow's slow and
+# fast corners share one session, so it takes the slow corner's arrival.
+export BOTHWELL_VIEW_CORNER = SS
 
 # The hardened stripe
 export ADDITIONAL_LEFS = $(BLOCK_LEF)
@@ -78,5 +82,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export ENABLE_RESISTANCE_AWARE = 1
 
-# Final report
+# Final report. The flow's own drop analysis stops on the stripes' supply
+# pins (PSM-0069, the stripes taken as unconnected although each has over
+# 500 M9 to M8 vias a rail); sign-off's ir and lvs judge the grid with the
+# bumps as sources instead.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -83,9 +83,7 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-# Port budgets follow the mean arrival at the registers once the tree exists
-set ::clock_tree_built 1
-read_sdc $::env(BOTHWELL_SDC)
+# The balancing below measures the tree with its clocks propagated
 set_propagated_clock [all_clocks]
 
 # Gated branches level with the free tree: a buffer a round ahead of the
@@ -147,6 +145,14 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 global_connect
+estimate_parasitics -placement
+
+# Port budgets follow the mean arrival at the registers once the tree exists.
+# They are read after the balancing, which moves the mean and the register
+# that at_mean_arrival picks as the reference.
+set ::clock_tree_built 1
+read_sdc $::env(BOTHWELL_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper

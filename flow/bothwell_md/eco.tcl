@@ -1,30 +1,209 @@
-# ECO on the routed block: setup repair by threshold-voltage swaps alone,
-# with extracted parasitics. A swap keeps the cell's footprint and pins, so
-# the routing stands as it is and only the GDS is written again. Reads the
-# base run's 6_final.odb and writes the ECO run's 6_1_fill.odb, from which the
-# flow's final report and GDS follow.
+# ECO on the routed block: the last setup and hold misses at the ports
+#
+# Setup misses on the feed and west inputs come from the hold buffers that
+# the -25 ps minimum input delay needs at FF. Where the endpoint has hold
+# slack to spare at FF, one of those buffers goes. Hold misses get buffers of
+# their own in front of the failing pin, where the endpoint has setup slack to
+# spare at SS. Only the nets whose pins change are routed again. Reads the
+# base run's 6_final.odb with its extracted parasitics and writes the ECO
+# run's 6_1_fill.odb, from which the flow's final report and GDS follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Parasitics of the routed wires at both corners, extracted in a session of
-# their own (eco_extract.tcl): extraction drops the router's patches, so the
-# database of this session must never see it.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_RESULTS)/6_0_eco_in.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set block [ord::get_db_block]
+set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
+
+# Targets and the cells' delays (ps): a BUFx2_ASAP7_75t_R hold buffer takes
+# about 30 ps at SS and 12 ps at FF on these nets
+set setup_target 6.0
+set hold_target 4.0
+set buffer_slow 35.0
+set buffer_fast 12.0
+set hold_cell BUFx2_ASAP7_75t_R
+
+proc worst_slack {side corner args} {
+  set path_ends [find_timing_paths {*}$args -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $path_ends] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $path_ends 0] slack]
+}
+
+proc db_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set found [get_nets -quiet $name]
+    if {[llength $found] == 1} {
+      set net [sta::sta_to_db_net $found]
+    }
+  }
+  return $net
+}
+
+# Instances and input pins along a path, from its start to its end
+proc path_points {path_end} {
+  set instances {}
+  set inputs {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]] > 0} {
+      continue
+    }
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {[lsearch -exact $instances $inst] < 0} {
+      lappend instances $inst
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $name
+    }
+  }
+  return [list $instances $inputs]
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
-# Buffers, resizing and pin swaps would move pins and need new wires. The
-# global router only has to be open for the swaps' callbacks; closing it
-# would reroute the swapped cells' nets and drop their detailed wires.
+# Setup misses at SS: drop the hold buffer nearest the endpoint where FF hold
+# allows it at every endpoint behind the buffer. The paths are read out
+# first, since each search frees the paths of the last.
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+    -group_path_count 200 -endpoint_path_count 1] {
+  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
+    [lindex [path_points $path_end] 0]]
+}
+set removals {}
+foreach miss $misses {
+  lassign $miss endpoint slack instances
+  set chosen ""
+  set hold_slack ""
+  foreach inst [lreverse $instances] {
+    if {![regexp {(^|/)hold[0-9]+$} $inst] || [lsearch -exact $removals $inst] >= 0} {
+      continue
+    }
+    set hold_slack [worst_slack min fast -through [get_pins $inst/Y]]
+    if {$hold_slack - $buffer_fast >= $hold_target} {
+      set chosen $inst
+    }
+    break
+  }
+  if {$chosen eq ""} {
+    utl::warn FLW 961 [format "setup %.1f ps at %s: no hold buffer can go (FF hold slack behind the nearest: %s ps)" \
+      $slack $endpoint $hold_slack]
+    continue
+  }
+  lappend removals $chosen
+  utl::info FLW 962 [format "setup %.1f ps at %s: removing %s (FF hold slack behind it %.1f ps)" \
+    $slack $endpoint $chosen $hold_slack]
+}
+
+# Hold misses at FF: buffers in front of the input pin nearest the endpoint,
+# along the failing path, where SS setup allows them on every path through
+# that pin
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+    -group_path_count 200 -endpoint_path_count 1] {
+  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
+    [lindex [path_points $path_end] 1]]
+}
+set insertions {}
+foreach miss $misses {
+  lassign $miss endpoint slack inputs
+  set count [expr {int(ceil(($hold_target - $slack) / $buffer_fast))}]
+  set chosen ""
+  foreach pin [lreverse $inputs] {
+    set setup_slack [worst_slack max slow -through [get_pins $pin]]
+    if {$setup_slack - $count * $buffer_slow >= $setup_target} {
+      set chosen $pin
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::warn FLW 963 [format "hold %.1f ps at %s: no pin on the path has setup slack for %d buffers" \
+      $slack $endpoint $count]
+    continue
+  }
+  lappend insertions [list $chosen $count]
+  utl::info FLW 964 [format "hold %.1f ps at %s: %d buffers at %s (SS setup slack through it %.1f ps)" \
+    $slack $endpoint $count $chosen $setup_slack]
+}
+
+if {$dry_run} {
+  utl::info FLW 965 "Dry run: [llength $removals] removals, [llength $insertions] insertions"
+  exit 0
+}
+
+# Edits, with every other cell locked in place
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence "vt_swap" -match_cell_footprint -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
-report_worst_slack -max
-report_worst_slack -min
+
+set touched {}
+foreach name $removals {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+  remove_buffers $name
+}
+
+set number 0
+foreach entry $insertions {
+  lassign $entry pin_name count
+  for {set step 0} {$step < $count} {incr step} {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    lappend touched [get_full_name $net]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold$number -net_name eco_hold_net$number
+    lappend touched eco_hold_net$number
+    incr number
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# New routes for every net whose pins changed
+set destroyed 0
+foreach name [lsort -unique $touched] {
+  set net [db_net $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 966 "[llength $removals] buffers removed, $number inserted, $destroyed wires destroyed"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

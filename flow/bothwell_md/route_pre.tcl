@@ -1,3 +1,11 @@
+# Before global routing: slew margin for the repair, reserved M7 tracks
+
+# Signoff's slews at SS came out up to 25% over the flow's estimate on long
+# nets (a scan-out port net at 400 ps against 320), so the repair after
+# global routing works to 20% under the limit. It is set here so that the
+# placement's repair keeps the flow's default.
+set ::env(SLEW_MARGIN) 20
+
 # Reserved M7 tracks
 
 # Every third M7 track (0.016 + 0.064 k um from the die origin, k a multiple

@@ -1269,10 +1269,514 @@ def array_control():
               f"status 0x{base.status:x}, abandoned {len(base.abandoned)}")
 
 
+# Array runs that take every stripe through the same scenario on one bus. Each stripe's reference
+# counts cycles as the feed enters the array. Instance k sees the bus 2k cycles later, so a shared
+# pin event in array cycle c falls in cycle c - 2k of stripe k's reference.
+
+ARRAY_FLAGS = FLAG_CHECK_ACCEPT | FLAG_CHECK_DECISION_CYCLE
+
+# rrst_n held for 4 rclk cycles, counted in clk cycles
+RRST_CYCLES = 19
+
+
+def array_tests(name, phase_ps, flags=ARRAY_FLAGS):
+    tests = [Test(f"{name}_s{number}", phase_ps, flags=flags) for number in range(4)]
+    for test in tests[1:]:
+        test.beats = tests[0].beats
+        test.own_data = tests[0].own_data
+    return tests
+
+
+def feed_paced(test, stripe, numbers, horizon, not_before=0):
+    """Feed each block once the block before has started, on the shared bus."""
+    result = staged(test, horizon)
+    for number in numbers:
+        previous = block_start(result, test, number - 1) if number > 0 else None
+        at = max(not_before, previous if previous is not None else test.start)
+        placed = place(test, block_beats(stripe, number), at, step=2)
+        not_before = placed[-1] + 9
+        result = staged(test, horizon)
+    return result
+
+
+def align_block(tests, stripes, number, horizon):
+    """Hold each stripe's block until the latest of them can start, at one array cycle."""
+    results = [staged(test, horizon) for test in tests]
+    starts = [block_start(result, test, number) for test, result in zip(tests, results)]
+    if None in starts:
+        raise RuntimeError(f"{tests[0].name}: block {number} never starts in stripe {starts.index(None)}")
+    common = max(start + 2 * index for index, start in enumerate(starts))
+    for index, (test, stripe, result) in enumerate(zip(tests, stripes, results)):
+        hold_block(test, stripe, number, common - 2 * index, result)
+    results = [staged(test, horizon) for test in tests]
+    for index, (test, result) in enumerate(zip(tests, results)):
+        if block_start(result, test, number) != common - 2 * index:
+            raise RuntimeError(f"{test.name}: block {number} starts in {block_start(result, test, number)}, "
+                               f"not {common - 2 * index}")
+    return common
+
+
+def mid_block(tests, results, number, reset, margin=60):
+    """Check that the reset falls inside `number` in every stripe, with no own beat just before it."""
+    for index, (test, result) in enumerate(zip(tests, results)):
+        cycle = reset - 2 * index
+        start = block_start(result, test, number)
+        end = block_end(result, test, number)
+        if start is None or end is None or not start + margin <= cycle <= end - margin:
+            raise RuntimeError(f"{test.name}: cycle {cycle} is not inside block {number} ({start} to {end})")
+        own = [beat_cycle for beat_cycle, beat in test.beats.items()
+               if beat.stripe == index and beat.kind != NONE and beat.valid and cycle - margin <= beat_cycle <= cycle + 4]
+        if own:
+            raise RuntimeError(f"{test.name}: own beat in cycle {own[0]}, next to the reset in {cycle}")
+
+
+def reset_recovery(test, stripe, number, cycle, config, horizon):
+    """Program the registers again and send the MARKs of the block in progress and the queued one,
+    whose data the tile store kept."""
+    cycle = reprogram(test, cycle, stripe.stripe, config)
+    feed = StripeFeed(stripe.stripe, stripe.rng, junk_bits=True)
+    marks = [feed.mark_beat(stripe.base(n), stripe.slot(n)) for n in (number, number + 1)]
+    placed = place(test, marks, cycle + 20)
+    result = staged(test, horizon)
+    for n in (number, number + 1):
+        if queue_entry(result, stripe.base(n), stripe.slot(n), after=placed[0]) is None:
+            raise RuntimeError(f"{test.name}: block {n} not queued again after the reset")
+    return result
+
+
+def write_array_tests(name, tests, rng, noise=0.3):
+    """Beats that no instance captures in the free cycles, a STATUS read at the end, the vectors."""
+    beats = tests[0].beats
+    for cycle in range(tests[0].start, max(beats) + 100):
+        if cycle not in beats and rng.random() < noise:
+            beat = Beat(NONE, rng.randrange(4), rng.randrange(512), ZERO_ROW, ZERO_ROW, valid=rng.random() < 0.5)
+            if rng.random() < 0.5:
+                beat = Beat(rng.choice([WINDOW, CURRENT, MARK]), rng.randrange(4), rng.randrange(512), ZERO_ROW,
+                            ZERO_ROW, valid=False)
+            tests[0].put_beat(cycle, beat, own=False)
+    horizon = max(test.end for test in tests)
+    results = [staged(test, horizon) for test in tests]
+    last = max(max([d.cycle for d in result.decisions] + [c for c, _ in result.accepted]
+                   + [a.start + a.window for a in test.accesses]) for test, result in zip(tests, results))
+    last = max(last, max(beats) + 4)
+    for test in tests:
+        test.read(last + 20, STATUS)
+        test.end = last + 20 + ACCESS_CYCLES + 60
+    write_feed(os.path.join(VECTORS, f"array_{name}_feed.hex"), GENERATOR, name, beats, tests[0].start, tests[0].end,
+               tests[0].phase_ps)
+    for number, test in enumerate(tests):
+        base = test.reference()
+        test.settle_reads()
+        test.write_vectors(os.path.join(VECTORS, f"array_{name}_s{number}.hex"), GENERATOR, with_feed=False)
+        print(f"array {name} stripe {number}: rows {len(test.presented)}, decisions {len(base.decisions)}, "
+              f"accesses {len(test.accesses)}, resets {len(test.reset_events())}, status 0x{base.status:x}, "
+              f"abandoned {len(base.abandoned)}")
+
+
+def array_resets():
+    """rst_n alone, rrst_n alone and both, each in mid-traffic of every stripe, with register
+    transfers in flight and accesses in the first cycle after the release."""
+    rng = random.Random(1515)
+    name = "resets"
+    tests = array_tests(name, 1890)
+    counts = [3, 3, 16, 3, 10, 16, 3, 16, 3, 3]
+    configs = [(40 + 25 * number, 16 + 50 * number, 300 + 900 * number) for number in range(4)]
+    stripes = []
+    for number, test in enumerate(tests):
+        stripe = Stripe(rng, number, rows=1, blocks=len(counts), candidates=lambda block: counts[block],
+                        first_base=2 * number, first_slot=3 * number)
+        stripes.append(stripe)
+        test.configure(stripe=number, thresh=configs[number][0], weight=configs[number][1], lam=configs[number][2])
+        test.offer(stripe.stream())
+    horizon = 40000
+    fed = 0
+
+    def feed_to(number):
+        """Every stripe's blocks up to `number`, each fed once the block before has started."""
+        nonlocal fed
+        for test, stripe in zip(tests, stripes):
+            feed_paced(test, stripe, range(fed, number + 1), horizon)
+        fed = max(fed, number + 1)
+
+    def core_reset(number, length, lag, access, both=False):
+        """A core reset inside `number` in every stripe, with the next block queued, then the recovery."""
+        feed_to(number)
+        common = align_block(tests, stripes, number, horizon)
+        feed_to(number + 1)
+        reset = common + lag
+        results = [staged(test, horizon) for test in tests]
+        mid_block(tests, results, number, reset)
+        for index, (test, stripe, result) in enumerate(zip(tests, stripes, results)):
+            local = reset - 2 * index
+            queued = queue_entry(result, stripe.base(number + 1), stripe.slot(number + 1))
+            if queued is None or queued > local - 10:
+                raise RuntimeError(f"{test.name}: block {number + 1} queued in {queued}, reset in {local}")
+            test.resets.append((local, length))
+            if both:
+                test.reset_kinds[local] = EVENT_BOTH_RESETS
+            cycle = access(test, local)
+            reset_recovery(test, stripe, number, cycle, configs[index], horizon)
+
+    # rst_n alone at its minimum length, with a THRESH read whose acknowledge is crossing when the
+    # reset asserts: the core performs it again after the reset and returns the reset value
+    def read_in_flight(test, local):
+        test.accesses.append(Access(local - 13, ACCESS_READ, THRESH, expect=0, window=2 * ACCESS_CYCLES))
+        return local + 200
+
+    core_reset(2, 4, 400, read_in_flight)
+
+    # rrst_n alone inside block 4, once with a LAMBDA write and once with a WEIGHT read in flight
+    # after E0: the write is performed exactly once, and a read in the first rclk cycle after the
+    # release sees it
+    feed_to(4)
+    common = align_block(tests, stripes, 4, horizon)
+    for pulse, kind in enumerate(("write", "read")):
+        reset = common + 60 + 140 * pulse
+        for index, test in enumerate(tests):
+            local = reset - 2 * index
+            if any(access.start >= 0 and local - 15 < access.start + access.window and access.start < local + 100
+                   for access in test.accesses):
+                raise RuntimeError(f"{test.name}: register port busy at the rrst_n pulse in {local}")
+            test.reg_resets.append((local, RRST_CYCLES))
+            if kind == "write":
+                value = (configs[index][2] * 3 + 0x2A5) & 0xFFFF
+                test.write(local - 12, LAMBDA, value)
+                configs[index] = (configs[index][0], configs[index][1], value)
+                test.read(local + RRST_CYCLES, LAMBDA)
+            else:
+                test.read(local - 12, WEIGHT)
+                test.read(local + RRST_CYCLES, WEIGHT)
+    results = [staged(test, horizon) for test in tests]
+    for index, (test, result) in enumerate(zip(tests, results)):
+        if block_end(result, test, 4) < common - 2 * index + 140 + 60 + 40:
+            raise RuntimeError(f"{test.name}: block 4 ends before the second rrst_n pulse")
+
+    # both resets at the minimum length of rrst_n, then every register read from the first rclk
+    # cycle after the release
+    def read_all(test, local):
+        cycle = local + RRST_CYCLES
+        for address in (CTRL, STRIPE, THRESH, WEIGHT, LAMBDA, STATUS):
+            test.read(cycle, address, expect=0)
+            cycle += ACCESS_CYCLES
+        return cycle
+
+    core_reset(5, RRST_CYCLES, 400, read_all, both=True)
+
+    # rst_n alone again, with a CTRL read that starts in the first rclk cycle after the release
+    def read_after(test, local):
+        test.read(local + 4, CTRL, expect=0)
+        return local + 4 + ACCESS_CYCLES
+
+    core_reset(7, 4, 440, read_after)
+    feed_to(len(counts) - 1)
+    for test in tests:
+        result = staged(test, horizon)
+        if len(result.decisions) != len(counts):
+            raise RuntimeError(f"{test.name}: {len(result.decisions)} decisions of {len(counts)}")
+        test.end = horizon
+    write_array_tests(name, tests, rng)
+    write_resets_bad(tests[2], configs[2])
+
+
+def write_resets_bad(test, config):
+    """Stripe 2 of the resets run with wrong expectations, for the bench's bad case: the first
+    reset one cycle late, the read in flight at it returning the value from before the reset, the
+    LAMBDA write abandoned by rrst_n not performed, and one decision's cost one higher."""
+    first = test.resets[0]
+    test.resets[0] = (first[0] + 1, first[1])
+    thresh = [access for access in test.accesses if access.address == THRESH and access.kind == ACCESS_READ]
+    thresh[0].expect = 40 + 25 * 2
+    lam = [access for access in test.accesses if access.address == LAMBDA and access.kind == ACCESS_READ
+           and access.expect == config[2]]
+    lam[0].expect = 300 + 900 * 2
+    decisions = test.results[0].decisions
+    decisions[4] = decisions[4]._replace(cost=decisions[4].cost + 1)
+    test.write_vectors(os.path.join(VECTORS, "array_resets_bad_s2.hex"),
+                       f"{GENERATOR} with wrong expectations on purpose", with_feed=False)
+
+
+def feed_lead(test, stripe, numbers, horizon, lead=4, not_before=0):
+    """Feed block n once block n - lead has started, which keeps up to four blocks queued."""
+    result = staged(test, horizon)
+    for number in numbers:
+        at = max(not_before, test.start)
+        if number >= lead:
+            started = block_start(result, test, number - lead)
+            if started is None:
+                raise RuntimeError(f"{test.name}: block {number - lead} never starts")
+            at = max(at, started)
+        placed = place(test, block_beats(stripe, number), at, step=2)
+        not_before = placed[-1] + 9
+        result = staged(test, horizon)
+    return result, not_before
+
+
+def new_events(result, bit, after):
+    return [cycle for cycle, event in result.status_events if event == bit and cycle >= after]
+
+
+def queues_scenario(test, stripe, rng, horizon, config):
+    """One stripe's part of the queues run, the same for every stripe."""
+    test.drops_expected = True
+    test.configure(stripe=stripe.stripe, thresh=config[0], weight=config[1], lam=config[2])
+    test.offer(stripe.stream())
+
+    # the feed up to four blocks ahead, with short random dec_ready lows
+    cycle = test.start + 100
+    while cycle < test.start + 12000:
+        low = rng.randint(1, 30)
+        test.dec_low.append((cycle, cycle + low - 1))
+        cycle += low + rng.randint(5, 80)
+    result, not_before = feed_lead(test, stripe, range(14), horizon)
+    taken = [cycle for cycle, block in result.dec_taken if block == 9]
+    if not taken:
+        raise RuntimeError(f"{test.name}: block 9's decision is never taken")
+    test.dec_low = [(low, high) for low, high in test.dec_low if high < taken[0]]
+
+    # dec_ready low until blocks 10 to 13 hold every decision-queue place, with block 14 queued
+    # when the last row of block 13 is taken; four blocks then fill the block queue and a fifth
+    # MARK is dropped, which is sent again once a place is free
+    test.dec_low.append((taken[0] + 1, taken[0] + 20000))
+    result, not_before = feed_lead(test, stripe, [14], horizon, not_before=not_before)
+    queued = queue_entry(result, stripe.base(14), stripe.slot(14), after=block_start(result, test, 10))
+    ended = block_end(result, test, 13)
+    if queued is not None and ended is not None and queued + 20 > ended:
+        hold_block(test, stripe, 13, block_start(result, test, 13) + queued + 20 - ended, result)
+        result = staged(test, horizon)
+    ended = block_end(result, test, 13)
+    held = block_start(result, test, 14)
+    if ended is None or (held is not None and held <= taken[0] + 20000):
+        raise RuntimeError(f"{test.name}: block 13 does not end, or block 14 starts, with dec_ready low")
+    writes = [cycle for cycle, words in result.write_log if ended - 2 <= cycle <= ended + 3]
+    if queued is None or queued >= ended - 4 or writes:
+        raise RuntimeError(f"{test.name}: block 14 queued in {queued}, block 13 ended in {ended}, writes {writes}")
+
+    # Row 0 of block 14 waits from the cycle after block 13's last row. No write cycle falls
+    # there, so only the full decision queue keeps cand_ready low.
+    result, not_before = feed_lead(test, stripe, range(15, 18), horizon, not_before=max(not_before, ended + 5))
+    beats = block_beats(stripe, 18)
+    placed = place(test, beats, max(not_before, ended + 10), step=2)
+    result = staged(test, horizon)
+    dropped = new_events(result, 3, placed[-1])
+    if not dropped:
+        raise RuntimeError(f"{test.name}: the MARK of block 18 was not dropped")
+    test.dec_low[-1] = (taken[0] + 1, dropped[0] + 100)
+    result = staged(test, horizon)
+    started = block_start(result, test, 14)
+    if started is None or started <= dropped[0] + 100:
+        raise RuntimeError(f"{test.name}: block 14 started in {started}, before dec_ready rose")
+    again = place(test, [beats[-1]], max(started + 20, placed[-1] + 9))[0]
+
+    # a MARK in the cycle after its block's last beat, and a second one while the first waits
+    result = staged(test, horizon)
+    beats = block_beats(stripe, 19)
+    placed = place(test, beats[:-2], max(block_start(result, test, 15), again + 9), step=2)
+    last = placed[-1] + 2
+    while any(last + offset in test.beats for offset in range(3)):
+        last += 1
+    test.put_beat(last, beats[-2])
+    marks = [last + 1, last + 2]
+    for cycle in marks:
+        test.put_beat(cycle, beats[-1])
+    result = staged(test, horizon)
+    if new_events(result, 3, marks[0]) != [marks[1] + 2]:
+        raise RuntimeError(f"{test.name}: second MARK not dropped while the first waits")
+
+    # beats to a queued block's slice and slot, and to the active block's window, are dropped
+    result, not_before = feed_lead(test, stripe, [20], horizon, not_before=marks[1] + 9)
+    queued = queue_entry(result, stripe.base(20), stripe.slot(20), after=marks[1])
+    bright = [1023] * 16
+    busy = [Beat(WINDOW, stripe.stripe, (((stripe.base(20) + 1) % 8) << 6) | 9, bright, bright),
+            Beat(CURRENT, stripe.stripe, (stripe.slot(20) << 6) | (3 << 1), bright, bright)]
+    busy_at = place(test, busy, queued + 6, step=3)
+    result = staged(test, horizon)
+    started = block_start(result, test, 20)
+    active = place(test, [Beat(WINDOW, stripe.stripe, ((stripe.base(20) + 2) % 8) << 6 | 20, bright, bright)],
+                   started + 4)
+    result = staged(test, horizon)
+    if len(new_events(result, 2, busy_at[0])) != 3:
+        raise RuntimeError(f"{test.name}: busy-block beats gave OVERRUN at {new_events(result, 2, busy_at[0])}")
+
+    # three CURRENT beats of block 22 back to back into empty staging: the third is dropped, and
+    # the block's own feed sends them all again later
+    result, not_before = feed_lead(test, stripe, [21], horizon, not_before=max(active[0], busy_at[-1]) + 9)
+    currents = [beat for beat in block_beats(stripe, 22) if beat.kind == CURRENT][:3]
+    at = not_before + 20
+    while any(at + offset in test.beats for offset in range(3)):
+        at += 1
+    triple = place(test, currents, at, step=1, current_step=1)
+    result = staged(test, horizon)
+    if new_events(result, 2, triple[0]) != [triple[2] + 2]:
+        raise RuntimeError(f"{test.name}: back-to-back CURRENT beats gave OVERRUN at {new_events(result, 2, triple[0])}")
+    result, not_before = feed_lead(test, stripe, [22, 23], horizon, not_before=triple[2] + 9)
+
+    # ENABLE cleared in the middle of block 23, with block 22's decision waiting on dec_ready
+    first, result = quiet_row(test, stripe, result, 23, 2, 10, 80)
+    test.dec_low.append((block_end(result, test, 22) + 5, first + 150))
+    clear = free_cycle(test, first + 4)
+    if clear != first + 4:
+        raise RuntimeError(f"{test.name}: register port busy when ENABLE is cleared")
+    test.write(clear, CTRL, 0)
+    test.read(clear + ACCESS_CYCLES, CTRL)
+    result = staged(test, horizon)
+    if not result.abandoned:
+        raise RuntimeError(f"{test.name}: block 23 was not abandoned")
+    for offset in range(40):
+        cycle = clear + 30 + 2 * offset
+        if cycle not in test.beats:
+            test.put_beat(cycle, Beat(WINDOW, stripe.stripe, rng.randrange(512), bright, bright))
+    restart = free_cycle(test, clear + 2 * ACCESS_CYCLES + 20)
+    test.write(restart, CTRL, 1)
+    result = staged(test, horizon)
+    reload_block(test, stripe, 23, restart + ACCESS_CYCLES + 10)
+    result = staged(test, horizon)
+    result, _ = feed_lead(test, stripe, [24], horizon, lead=1, not_before=last_own_beat(test, stripe.stripe) + 9)
+    if len(result.drops) != 6:
+        raise RuntimeError(f"{test.name}: {len(result.drops)} beats dropped, 6 planned: {result.drops}")
+    status_checkpoints(test, result)
+    return result
+
+
+def array_queues():
+    """Every stripe with its block queue and decision queue full, MARKs dropped, busy-block and
+    overflowing beats, and ENABLE cleared in mid-block, on one bus."""
+    rng = random.Random(1616)
+    name = "queues"
+    tests = array_tests(name, 2470)
+    counts = [3, 4, 65, 6, 8, 10, 4, 6, 8, 4] + [4] * 4 + [1] * 6 + [3, 3, 3, 4, 3]
+    horizon = 40000
+    results = []
+    for number, test in enumerate(tests):
+        stripe = Stripe(rng, number, rows=1, blocks=len(counts), candidates=lambda block: counts[block],
+                        first_base=(5 * number + 1) % 8, first_slot=(3 * number + 2) % 8)
+        for block, index, mvx, mvy in ((5, 3, 27, 0), (7, 1, 0, -12), (15, 0, -30, 9)):
+            stripe.candidates[block][index] = stripe.candidates[block][index]._replace(mvx=mvx, mvy=mvy)
+        config = (30 + 70 * number, 200 - 45 * number, 2500 - 500 * number)
+        results.append(queues_scenario(test, stripe, rng, horizon, config))
+        if len(results[-1].decisions) != len(counts):
+            raise RuntimeError(f"{test.name}: {len(results[-1].decisions)} decisions of {len(counts)}")
+        test.end = horizon
+    write_array_tests(name, tests, rng)
+
+
+
+def registers_scenario(test, stripe, rng, horizon, configs):
+    """One stripe's part of the registers run, the same for every stripe."""
+    number = stripe.stripe
+    blocks = len(configs)
+    test.configure(stripe=number, thresh=configs[0][0], weight=configs[0][1], lam=configs[0][2])
+    test.offer(stripe.stream())
+
+    # every register, unused bits, unmapped and misaligned addresses, before the traffic
+    cycle = test.start
+    script = [("read", address, None) for address in (CTRL, STRIPE, THRESH, WEIGHT, LAMBDA, STATUS)]
+    script += [("write", STRIPE, 0xFFFFFFFC | number), ("read", STRIPE, None), ("write", CTRL, 0xFFFFFFFF),
+               ("read", CTRL, None), ("write", THRESH, 0xFFFFFC00 | configs[0][0]), ("read", THRESH, None)]
+    script += [("read", address, None) for address in (0x18, 0x1C, 0x40, 0xFC, 0x01, 0x02, 0x03, 0x0A, 0x13)]
+    for kind, address, value in script:
+        if kind == "write":
+            test.write(cycle, address, value)
+        else:
+            test.read(cycle, address)
+        cycle += ACCESS_CYCLES
+
+    # each block's configuration written during the block before, the rows of the next block held
+    # back where the block is too short for the three writes, and one register read back per block
+    result = feed_paced(test, stripe, range(blocks), horizon, not_before=cycle + 20)
+    for block in range(1, blocks):
+        start = block_start(result, test, block - 1)
+        cycle = free_cycle(test, start + 30)
+        if block > 1:
+            test.read(cycle, (THRESH, WEIGHT, LAMBDA)[block % 3])
+            cycle += ACCESS_CYCLES
+        for address, value in zip((THRESH, WEIGHT, LAMBDA), configs[block]):
+            cycle = free_cycle(test, cycle)
+            test.write(cycle, address, value)
+            cycle += ACCESS_CYCLES
+        if block_start(result, test, block) < cycle - ACCESS_CYCLES + 40:
+            hold_block(test, stripe, block, cycle - ACCESS_CYCLES + 40, result)
+            result = staged(test, horizon)
+    result = staged(test, horizon)
+
+    # writes to misaligned addresses of registers in mid-traffic must change nothing
+    middle = block_start(result, test, 2) + 10
+    for address in (0x01, 0x05, 0x0A, 0x0F, 0x11, 0x16):
+        middle = free_cycle(test, middle)
+        test.write(middle, address, 0)
+        middle += ACCESS_CYCLES
+    for address in (CTRL, STRIPE):
+        middle = free_cycle(test, middle)
+        test.read(middle, address)
+        middle += ACCESS_CYCLES
+
+    # STATUS read and cleared after the vector errors
+    status_checkpoints(test, result)
+
+    # An OVERRUN set while a STATUS clear is still requested must stay set. The clear lands 3 to 14
+    # cycles after the write starts, and the third of three back-to-back CURRENT beats is dropped
+    # 15 cycles after the start, while the core still sees the request.
+    result = staged(test, horizon)
+    cycle = free_cycle(test, block_end(result, test, blocks - 1) + 40, 3 * ACCESS_CYCLES)
+    while any(cycle + offset in test.beats for offset in (11, 12, 13)):
+        cycle = free_cycle(test, cycle + 1, 3 * ACCESS_CYCLES)
+    test.write(cycle, STATUS, 0xFFFFFFFF)
+    feed = StripeFeed(number)
+    rows = [[1023 - 60 * pair] * 16 for pair in range(6)]
+    currents = [feed.current_beat(stripe.slot(blocks - 1), pair, rows) for pair in range(3)]
+    place(test, currents, cycle + 11, step=1, current_step=1)
+    test.read(cycle + ACCESS_CYCLES, STATUS)
+    result = staged(test, horizon)
+    if [event for event in result.status_events if event[0] > cycle] != [(cycle + 15, 2)]:
+        raise RuntimeError(f"{test.name}: no OVERRUN in cycle {cycle + 15}: {result.status_events[-2:]}")
+    test.write(cycle + 2 * ACCESS_CYCLES, STATUS, 0x4)
+    test.read(cycle + 3 * ACCESS_CYCLES, STATUS)
+    result = staged(test, horizon)
+    if len(result.drops) != 1:
+        raise RuntimeError(f"{test.name}: {len(result.drops)} beats dropped, 1 planned: {result.drops}")
+    return result
+
+
+def array_registers():
+    """Register traffic in every stripe during its blocks, with read-back, configurations at their
+    range ends and samples that reach the ends of every lane's arithmetic."""
+    rng = random.Random(1717)
+    name = "registers"
+    tests = array_tests(name, 3350)
+    counts = [10, 12, 10, 12, 10, 12]
+    horizon = 40000
+    for number, test in enumerate(tests):
+        test.drops_expected = True
+        stripe = Stripe(rng, number, rows=1, blocks=len(counts), candidates=lambda block: counts[block],
+                        first_base=(3 * number + 2) % 8, first_slot=(5 * number + 1) % 8)
+        for block, index, mvx, mvy in ((1, 4, 25, 0), (3, 7, -3, -9), (4, 2, -31, 14)):
+            stripe.candidates[block][index] = stripe.candidates[block][index]._replace(mvx=mvx, mvy=mvy)
+        stripe.candidates[2][5] = stripe.candidates[2][5]._replace(rate=65535)
+
+        # three one-candidate blocks at the sample range ends, scored with T at 1023, 0 and 300
+        picture = stripe.pictures[0]
+        for part in range(2):
+            for y in range(32):
+                picture.source[part][y] += [rng.randint(0, 1023) for _ in range(48)]
+                picture.recon[part][y] += [rng.randint(0, 1023) for _ in range(48)]
+        picture.width += 48
+        stripe.blocks += 3
+        for offset, thresh in enumerate((1023, 0, 300)):
+            extreme_block(rng, stripe, len(counts) + offset, thresh)
+        configs = [(60 + 20 * number, 24 + 8 * number, 700 + 100 * number), (0, 255, 65535), (1023, 0, 0),
+                   (512, 128, 12345), (37, 200, 640), (800, 17, 40000), (1023, 255, 65535), (0, 255, 65534),
+                   (300, 254, 1)]
+        registers_scenario(test, stripe, rng, horizon, configs)
+        test.end = horizon
+    write_array_tests(name, tests, rng)
+
+
 ARRAY_RUNS = {
     "feed": lambda: write_array("feed", 1111, 420, [6, 6, 6, 6]),
     "traffic": lambda: write_array("traffic", 1212, 2870, [3, 7, 1, 5, 4], gaps=True, backpressure=True, idle=0.3),
     "control": array_control,
+    "resets": array_resets,
+    "queues": array_queues,
+    "registers": array_registers,
 }
 
 

@@ -50,6 +50,7 @@ ACCESS_READ_RRST = 5
 
 EVENT_CORE_RESET = 1
 EVENT_BOTH_RESETS = 2
+EVENT_REG_RESET = 3
 
 FLAG_CHECK_ACCEPT = 1
 FLAG_CHECK_DECISION_CYCLE = 2
@@ -342,6 +343,7 @@ class Test:
         self.accesses = []
         self.resets = []
         self.reset_kinds = {}
+        self.reg_resets = []
         self.shifts = SHIFTS
 
     # stimulus
@@ -583,7 +585,9 @@ class Test:
         return counts
 
     def reset_events(self):
-        return [(cycle, length, self.reset_kinds.get(cycle, EVENT_CORE_RESET)) for cycle, length in self.resets]
+        events = [(cycle, length, self.reset_kinds.get(cycle, EVENT_CORE_RESET)) for cycle, length in self.resets]
+        events += [(cycle, length, EVENT_REG_RESET) for cycle, length in self.reg_resets]
+        return sorted(events)
 
     def block_last_items(self, result):
         """Presented items that end a block with a decision: one per decision, in order."""
