@@ -83,10 +83,12 @@ has not been made stay open.
        the instances' clock pins within 20 ps.
      - array timing with the block's views and flat timing, in both modes at
        SS and FF, and the insertion and skew script at both levels
-     - open: flat timing of the routed array misses hold at FF by 8.9 ps at
-       ``fdi_stripe[0]`` (the array's own feed input); the joins between
-       instances hold with +44 ps at FF on a development abstract; the block's
-       tree is 343.8 ps at SS, over its 280 ps aim
+     - open: on the routed array built on the block's final views, flat
+       timing meets setup at SS (+6.5 ps) and misses hold at FF by 8.9 ps only
+       at ``fdi_stripe[0]`` (the array's own feed input, which reaches its
+       stripe with no delay); the joins between instances hold. The block's
+       tree is 357.6 ps at SS and the array's 469.4 ps, over the 350 ps limit
+       (run ``base``)
    * - R5
      - The host writes LAMBDA. The core has seen the request when ``rrst_n``
        clears the front end with its payload, one ``clk`` edge before the
@@ -98,7 +100,8 @@ has not been made stay open.
      - ``+test=rst_reg`` (``rrst_n`` in each cycle of a write and of a read,
        over the phases of the two clocks, and an access in the first cycle
        after), ``+test=rst_both``
-     - passed at c3c6795
+     - passed at c3c6795, and on the routed netlist of run ``base``
+       (signoff ``gatesim``)
    * - R6
      - A block has 65 candidates. The 65th becomes a separate block against
        the next block's descriptor, each later block is scored against the
@@ -120,9 +123,9 @@ has not been made stay open.
        straps and via stubs.
      - the IR check at both levels with those sources, and the M7 reservation
        script on the routed block
-     - open: block 2.01% (VDD) and 1.86% (VSS) on the first routed block
-       against 1.0%, with a stronger grid committed and not yet measured; the
-       reserved tracks are open in the routed block and its abstract
+     - block passes: 0.51% (VDD) and 0.46% (VSS) on run ``base`` with M8 over
+       M6 and M7 joins every 2.688 um; array ARRAY_IR_REVIEW; the reserved
+       tracks are open in the routed block and its abstract
    * - R8
      - At 52% the core is about 206 x 129 um. Five bank units with separate
        14 to 18 um channels need 195 to 215 um of width, and the lanes (about

@@ -9,9 +9,9 @@ power and program the array. The ports and registers are specified in
 specification*.
 
 The hand-off views are the GDS, the abstract LEF, Liberty at SS, TT and FF, the
-netlist, the SPEF, the SDC and the pin order. None of them has been produced
-yet, and the outline, pin coordinates and figures below that depend on a run
-are not yet measured.
+netlist, the SPEF, the SDC by mode and the pin order, all written by ``make
+views`` into ``build/views/bothwell_md``. The figures below name the run that
+measured them (see ``runs/``).
 
 Stacking
 --------
@@ -60,8 +60,9 @@ separately would cut the feed to all instances south of the one in reset.
 Port budgets
 ------------
 
-The block's SDC assumes the following of the array. The array timing run checks
-these assumptions, and it has not yet been run.
+The block's SDC assumes the following of the array. The array's own sign-off
+run and the flat timing of the array (``make flat-timing``) check these
+assumptions.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +134,31 @@ views. The budget is:
      - 80 ps
 
 The block's views are written with one corner per session, so that each view
-has its corner's clock-to-output. The block's figures are not yet measured.
+has its corner's clock-to-output.
+
+Timing views
+------------
+
+Each Liberty view starts from OpenSTA's ``write_timing_model``, which leaves
+out the derates and gives each output one clock-to-output, the late one. The
+same session therefore measures the setup and hold values with the block's 5%
+on-chip variation and the early clock-to-output without it, and
+``flow/views/boundary_liberty.py`` puts both into the view:
+
+- Setup and hold values already hold the block's own variation, so the chip
+  must not derate the block's checks again (``set_timing_derate
+  -cell_check``).
+- Clock-to-output arcs are nominal, and the chip derates them as those of any
+  cell. Each output has a late and an early arc, under ``mode(clock_to_output,
+  late)`` and ``mode(clock_to_output, early)``. OpenSTA keeps only the first
+  of two identical arcs between the same pins, which is why they sit in modes;
+  both are active while no mode is set.
+- The checks assume ideal input slews. At the array's port buffers the pins
+  see 8 to 15 ps, which moves the checks by up to about 6 ps at SS.
+
+A chip that uses another derate needs new views. ``make compare-arcs`` times
+every boundary arc through the view and on the routed netlist with its SPEF
+and compares them (within 10 ps).
 
 Resets
 ------
@@ -161,17 +186,21 @@ Scan
 Each instance has ``scan_en``, ``scan_in[31:0]`` and ``scan_out[31:0]``, with
 chains 0 to 30 on ``clk`` and chain 31 on ``rclk``. The array shares
 ``scan_en`` and brings each instance's chains out under its prefix, so the
-array has 128 chains. In shift both clocks run at 100 MHz. The chain lengths
-and order come with the netlist and are not yet produced.
+array has 128 chains. In shift both clocks run at 100 MHz, and the tester
+holds ``rst_n`` and ``rrst_n`` inactive, since each instance passes its reset
+pins straight to the flops in shift. Chains 0 to 30 hold 267 or 268 flops and
+chain 31 holds 60; ``tb/netlist/scan_chains.py`` lists each chain's order from
+the final netlist, and ``make netsim-scan`` shifts through every chain.
 
 Reserved M7 tracks
 ------------------
 
 One vertical M7 track in three is kept free of any shape of the block, for the
 chip's reference-fetch buses crossing the array from north to south. The
-reserved tracks are 0.192 um apart, on the block's M7 track grid, at the same
-positions in all instances. The abstract LEF leaves them open. Their x offset
-from the block's origin is given by the routed block and is not yet measured.
+reserved tracks are 0.192 um apart, on the block's M7 track grid, at x =
+0.016 + 0.192 k um from the block's origin (1,197 tracks), at the same
+positions in all instances. The abstract LEF leaves them open, and ``make
+check-m7`` and ``make check-m7-lef`` check the routed block and the abstract.
 The chip may route minimum-width M7 wires on these tracks over all four
 instances.
 

@@ -1019,34 +1019,34 @@ The flow has these runs and scripts:
      - status
    * - placed timing at SS
      - stage S and stage A margins, west-port paths
-     - placed at c3c6795, WNS -8.7 ps; not yet routed
+     - routed (run ``base``): signoff WNS -4.1 ps on four feed inputs
    * - array timing with the block's views, and flat timing
      - feed joins and west ports at SS and FF in both modes, views against
        flat timing within 10 ps
-     - not yet run
+     - views pass (0 of 4,227 arcs over 10 ps); array flat hold at FF
+       -8.9 ps at ``fdi_stripe[0]``
    * - insertion and skew script
      - insertion delay and skew over all ``clk`` sinks at both levels
-     - not yet run
+     - block 357.6 ps and 88.0 ps, array 469.4 ps and 88.2 ps at SS (missed)
    * - IR check
      - static drop at both levels against their shares
-     - not yet run
+     - block 0.51% and 0.46% (passes); array ARRAY_IR_SPEC
    * - M7 reservation script
      - no block shape on a reserved M7 track
-     - not yet run
+     - passes on the routed block and its abstract
    * - ``tests/check_floorplan.py``
      - utilization, keep-outs, pin sides and layers, macro orientation, scan
        chains, routing layers
      - passes at c3c6795 after detailed placement
    * - SLVT share script
      - SLVT cells at or below 35%
-     - 0.0% at c3c6795 after detailed placement (report_timing.tcl);
-       routed netlist not yet
+     - 0.4% on the routed block (run ``base``)
    * - scan shift simulation
      - a pattern through each chain
-     - not yet run
+     - passes on the routed netlist
    * - four-state reset simulation
      - no unknown control output after reset
-     - not yet run
+     - passes on the routed netlist
 
 Targets and results
 -------------------

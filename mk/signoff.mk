@@ -8,7 +8,8 @@ SIGNED := $(RESULTS)
 
 signoff: signoff-block signoff-array own-checks
 
-# The ECO run (make eco) is left out: its database opened 79 nets in LVS
+# The ECO run (make eco) is left out: its incremental routing stopped at 178
+# markers (see runs/)
 signoff-block: final
 	signoff run signoff/bothwell_md.toml -j $(SIGNOFF_CORES) --record
 

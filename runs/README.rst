@@ -69,7 +69,7 @@ wrote.
      - 0
      - LVS: 79 nets open
      - 43 cells swapped; not used
-   * - second pass (SRAM gap, new grid)
+   * - second pass, stopped (SRAM gap, new grid)
      - 403e6b8 scripts, c288e06 constraints
      - detailed routing, stopped
      - not measured
@@ -77,6 +77,30 @@ wrote.
      - 0
      - 2 markers after 40 iterations, then stopped by the memory limit
      - not measured
+   * - 617d838 (run ``base``)
+     - 617d838
+     - GDS, ``signoff run --record``
+     - -4.1 / -7.9 (4 endpoints, signoff)
+     - SS +6.6 / FF -11.1 (2 endpoints); output hold FF -2.6
+     - 0
+     - 0; signoff DRC and LVS clean
+     - 81,856 placed standard cells; IR 0.51% / 0.46%
+   * - ECO on ``base`` (buffers out and in)
+     - 617d838 and later
+     - incremental detailed routing, stopped
+     - flow: -4.8 before the edits
+     - flow: -11.2 before the edits
+     - 0
+     - 178 markers after 64 iterations
+     - 14 buffers removed, 12 inserted; not used
+   * - array on the views of ``base``
+     - this commit
+     - GDS, ``signoff run --record``
+     - ARRAY_SETUP
+     - ARRAY_HOLD
+     - 0
+     - ARRAY_DRC_ROW
+     - ARRAY_CELLS
 
 Records:
 
@@ -84,3 +108,4 @@ Records:
 - `Placement timing and the west-edge paths <placement-timing.rst>`_
 - `Clock tree and the feed inputs <clock-tree.rst>`_
 - `First routed block and its sign-off run <first-signoff.rst>`_
+- `Second pass of both levels <second-pass.rst>`_

@@ -49,7 +49,7 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 3.3
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 
 # Signal and clock routing on M2 to M7
 export MIN_ROUTING_LAYER = M2
@@ -82,10 +82,5 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export ENABLE_RESISTANCE_AWARE = 1
 
-# Final report. The flow's own drop analysis stops on the stripes' supply
-# pins (PSM-0069, the stripes taken as unconnected although each has over
-# 500 M9 to M8 vias a rail); sign-off's ir and lvs judge the grid with the
-# bumps as sources instead.
+# Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =

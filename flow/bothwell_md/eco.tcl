@@ -18,8 +18,12 @@ set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
 
 # Targets and the cells' delays (ps): a BUFx2_ASAP7_75t_R hold buffer takes
 # about 30 ps at SS and 12 ps at FF on these nets
+# Endpoints within the margins are left alone, so that as few nets as
+# possible are routed again.
 set setup_target 6.0
 set hold_target 4.0
+set setup_margin 3.0
+set hold_margin 1.0
 set buffer_slow 35.0
 set buffer_fast 12.0
 set hold_cell BUFx2_ASAP7_75t_R
@@ -30,6 +34,32 @@ proc worst_slack {side corner args} {
     return 1e6
   }
   return [get_property [lindex $path_ends 0] slack]
+}
+
+# Names of the signal nets of the cells within reach (um) of any of the boxes
+proc nets_near {boxes reach} {
+  set block [ord::get_db_block]
+  set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set names {}
+  foreach box $boxes {
+    set x_low [expr {[$box xMin] - $margin}]
+    set x_high [expr {[$box xMax] + $margin}]
+    set y_low [expr {[$box yMin] - $margin}]
+    set y_high [expr {[$box yMax] + $margin}]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMax] < $x_low || [$cell xMin] > $x_high || [$cell yMax] < $y_low || [$cell yMin] > $y_high} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
 }
 
 proc db_net {name} {
@@ -71,7 +101,7 @@ report_worst_slack -min
 # allows it at every endpoint behind the buffer. The paths are read out
 # first, since each search frees the paths of the last.
 set misses {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
     -group_path_count 200 -endpoint_path_count 1] {
   lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
     [lindex [path_points $path_end] 0]]
@@ -105,7 +135,7 @@ foreach miss $misses {
 # along the failing path, where SS setup allows them on every path through
 # that pin
 set misses {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
     -group_path_count 200 -endpoint_path_count 1] {
   lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
     [lindex [path_points $path_end] 1]]
@@ -150,8 +180,10 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 set touched {}
+set edit_points {}
 foreach name $removals {
   set inst [sta::sta_to_db_inst [get_cells $name]]
+  lappend edit_points [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -162,6 +194,7 @@ foreach name $removals {
 }
 
 set number 0
+set new_buffers {}
 foreach entry $insertions {
   lassign $entry pin_name count
   for {set step 0} {$step < $count} {incr step} {
@@ -170,18 +203,31 @@ foreach entry $insertions {
     lappend touched [get_full_name $net]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
+    set new_buffer eco_hold$number
     insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold$number -net_name eco_hold_net$number
     lappend touched eco_hold_net$number
+    lappend new_buffers $new_buffer
     incr number
   }
 }
+# A site of padding each side keeps the new buffers off their neighbours'
+# pin access
+set_placement_padding -instances [get_cells $new_buffers] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Signal nets of every cell within 3 um of an edit are routed again too.
+# With their old wires in place the router found no access to a scan input
+# beside a removed buffer (DRT-1231) and stopped.
+foreach name $new_buffers {
+  lappend edit_points [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+}
+lappend touched {*}[nets_near $edit_points 3.0]
 
 # New routes for every net whose pins changed
 set destroyed 0
@@ -199,7 +245,37 @@ foreach name [lsort -unique $touched] {
 utl::info FLW 966 "[llength $removals] buffers removed, $number inserted, $destroyed wires destroyed"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Should the router still stop on a pin that it finds no access to, the nets
+# around that pin lose their wires too, and it runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set log [open $::env(LOG_DIR)/eco.log]
+  set text [read $log]
+  close $log
+  set names {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not} $text] {
+    lappend names [string map {\\ {}} $pin]
+  }
+  set names [lsort -unique $names]
+  if {$attempt > 3 || [llength $names] == 0} {
+    error "detailed_route failed: $message"
+  }
+  set boxes {}
+  foreach name $names {
+    lappend boxes [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getBBox]
+  }
+  foreach net_name [nets_near $boxes 3.0] {
+    set net [db_net $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach name $names {
+    utl::warn FLW 967 "No access to $name: the nets within 3 um are routed again"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

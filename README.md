@@ -12,40 +12,44 @@ block.
 
 ![bothwell_md after routing, cells coloured by unit](doc/images/bothwell_md_routed.png)
 
-The picture shows the routed block (run `first`, flow of c288e06): the SRAM
-row along the north edge with the fill port's staging (green) in the channels
-between the macros, the fetch (yellow), the 16 lanes (cyan), reduction
-(magenta), cost (red) and the sequencer and registers at the west edge.
+The picture shows the routed block (run `base`, the flow of 617d838): the
+SRAM row along the north edge with the fill port's staging (green) in the
+channels between the macros, the fetch (yellow), the 16 lanes (cyan),
+reduction (magenta), cost (red) and the sequencer and registers at the west
+edge.
 
-The design is **not signed off**. The block has been taken to GDS once and
-through a whole `signoff run` (SIGNOFF FAIL: routing, ir, slack, clocks,
-electrical). The array has been routed to GDS and run through `signoff run`
-(SIGNOFF FAIL: mutants, crossings, lvs, slack, electrical, sdc), but only on a
-development abstract of the placed block with an empty GDS cell, not on the
-final views. Every miss stands in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to GDS and
+through a whole `signoff run` in both modes at every corner. The block misses
+by a few picoseconds at its ports (SIGNOFF FAIL: slack, clocks) and misses the
+clock insertion and skew limits by 7.6 ps and 8.0 ps; the array, built on the
+block's final views, fails ARRAY_VERDICT. Every miss stands in
+`signoff/pending`.
 
 ## Targets
 
 Figures name the run that made them (see [runs/](runs/)). The block's run
-`first` is the flow of c288e06 to GDS; its sign-off figures come from
-`signoff run signoff/bothwell_md.toml -D run=first` with the configuration
-and constraints of the commit that adds this table.
+`base` is the flow of 617d838 to GDS, judged by `signoff run
+signoff/bothwell_md.toml --record`; the array's run is `make array` on that
+block's views, judged by `signoff run signoff/bothwell_array.toml --record`,
+both with the configuration of the commit that adds this table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, and signoff's goal on run `first` |
+| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `base` |
 | decision latency | at most 15 cycles | 13 cycles | bench, every run |
 | feed latency, identical in every instance | at most 3 cycles | 2 cycles in every run and every instance | bench, block and array |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | -53.4 ps, TNS -557 ps, 66 endpoints (func); shift passes except `rst_n` to `cand_ready` (-3.4 ns) | signoff, run `first` |
-| hold at SS and FF, 10 ps uncertainty | WNS >= 0 | SS met; FF -3.3 ps on 3 endpoints (func), -0.7 ps on 1 (shift) | signoff, run `first` |
-| SLVT share | at most 35% of cells | 0.4% (338 of 83,516 cells) | `make check-vt`, run `first` |
-| clock insertion delay, skew (block) | 350 ps, 80 ps (aim 280 ps, 60 ps) | insertion 343.8 ps max, 297.5 ps mean, skew 68.3 ps (limit met, aim missed) | `make check-clock` with signoff's SS parasitics, run `first` |
-| static IR drop (block) | 1.0% of the 3% per rail | VDD 2.01%, VSS 1.86% (missed) | signoff `ir`, run `first` |
-| timing views against flat timing | within 10 ps | missed: setup and hold arcs 2 to 28 ps optimistic, minimum clock-to-output up to 156 ps late | `make compare-arcs`, views of run `first` |
-| DRC, LVS (block) | clean | DRC and LVS clean; 2 router markers (M4 spacing at two stacked SRAMs) | signoff `drc`, `lvs`, `routing`, run `first` |
-| cells | ceiling 100,000 (plan about 50,000) | 63,876 at first synthesis, 64,136 synthesized, 83,516 placed standard cells with repair, tree and hold buffers | signoff `size`, run `first` |
-| outline | 1.6:1, 52% utilization at first synthesis | 229.824 x 143.640 um (33,012 um2 die), 37.3% of the core less SRAMs after placement (54.4% with them) | `make check-util`, run `first` |
-| power (TT, workload) | none | 78.3 mW | signoff `power`, run `first` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func -4.1 ps, TNS -7.9 ps (4 endpoints, `fdi_data` into `u_fill/in_data`); shift +547 ps | signoff, run `base` |
+| hold at SS and FF, 10 ps uncertainty | WNS >= 0 | func: SS +6.6 ps, FF -11.1 ps (2 endpoints on `fdi_kind`), output hold FF -2.6 ps (5 `fdo_data` ports); shift: SS +6.6 ps, FF +1.0 ps | signoff, run `base` |
+| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 52.5 ps at SS on one register (`u_fill/cap_data[5]`), 38.5 ps at TT, 32.0 ps at FF | signoff `clocks`, run `base` |
+| SLVT share | at most 35% of cells | 0.4% (326 of 81,856 cells) | `make check-vt`, run `base` |
+| clock insertion delay, skew (block, SS) | 350 ps, 80 ps (aim 280 ps, 60 ps) | 269.6 to 357.6 ps, mean 302.8 ps, skew 88.0 ps (missed) | `make check-clock` with signoff's SS parasitics, run `base` |
+| clock insertion delay, skew (array, SS) | 350 ps, 80 ps from the array's port | ARRAY_CLOCK | `make check-clock-array` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block VDD 0.51%, VSS 0.46%; array ARRAY_IR | signoff `ir` |
+| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF | `make compare-arcs`, views of run `base` |
+| DRC, LVS | clean | block: DRC and LVS clean, 0 router markers; array: ARRAY_DRC | signoff `drc`, `lvs`, `routing` |
+| cells | ceiling 100,000 (plan about 50,000) | 64,136 synthesized; 61,877 in signoff's count (buffers and ties aside); 81,856 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `base` |
+| outline | 1.6:1, 52% utilization at first synthesis | 229.824 x 143.640 um (die_area_um2 33,012), 37.3% of the core less SRAMs after placement (54.4% with them) | `make check-util`, run `base` |
+| power (TT, workload) | none | 78.4 mW a block | signoff `power`, run `base` |
 
 ## Layout of the repository
 
@@ -86,8 +90,8 @@ checkout of 3b31441 with an empty environment (flow on 8 threads).
 | target | what it does |
 |---|---|
 | `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, clock tree with the SRAM and gate levelling of `cts_post.tcl`, routing with every third M7 track reserved, fill, GDS |
-| `make eco` | threshold-voltage swaps on the routed block in a run folder of its own (not used for sign-off, see open items) |
-| `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells), netlists, SPEF, SDC by mode, GDS, in `build/views/bothwell_md` |
+| `make eco` | hold buffers out of the inputs that miss setup and into the pins that miss hold on the routed block, with incremental routing, in a run folder of its own (not used for sign-off: its routing did not converge, see open items) |
+| `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells, derated checks and early clock-to-output added), the mean clock arrival at each corner, netlists, SPEF, SDC by mode, GDS, in `build/views/bothwell_md` |
 | `make array` | the array from its netlist to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
 | `make checks` | clock insertion delay and skew, SLVT share, reserved M7 tracks on the routed block and on the abstract, utilization |
@@ -98,19 +102,20 @@ Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `flat-timing-bad`, `compare-arcs-bad`)
 that runs it on a bad input and expects it to fail.
 
-Results of the checks on run `first` (the block routed by the flow of
-c288e06):
+Results of the checks on run `base` (the block routed by the flow of 617d838)
+and the array built on its views:
 
 | check | result |
 |---|---|
-| `check-clock` (SS, signoff's SS parasitics, clock-gate pins not counted as sinks) | PASS: insertion 275.5 to 343.8 ps, mean 297.5 ps, skew 68.3 ps; the aim of 280 ps and 60 ps is not met |
-| `check-vt` | PASS: SLVT 338 of 83,516 cells (0.4%) |
+| `check-clock` (SS, signoff's SS parasitics, clock-gate pins not counted as sinks) | FAIL: insertion 269.6 to 357.6 ps, mean 302.8 ps, skew 88.0 ps against 350 ps and 80 ps; the latest sinks are the 330 registers behind `u_fill/u_capture_gate` |
+| `check-clock-array` | ARRAY_CLOCKCHECK |
+| `check-vt` | PASS: SLVT 326 of 81,856 cells (0.4%) |
 | `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block and in the abstract |
 | `check-util` | PASS: 37.3% of the core less the SRAMs, 54.4% with the SRAMs, after placement |
 | `netsim-scan` | PASS: 32 chains (31 of 267 or 268 flops on `clk`, one of 60 on `rclk`) shift with the right length and inversion |
-| `netsim-xprop` | PASS: `cand_ready`, `dec_valid`, `fdo_valid` and `reg_ack` known from the end of reset |
-| `flat-timing` | FAIL: hold at FF -8.9 ps (func) and -10.4 ps (shift) at `fdi_stripe[0]` into `u_stripe0`; setup passes at SS |
-| `compare-arcs` | FAIL at every corner: `write_timing_model` ignores the 5% derates, so setup and hold arcs are 2 to 28 ps optimistic, and it writes only the late clock-to-output, up to 156 ps late for hold |
+| `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of `cand_ready`, `dec_valid`, `fdo_valid` and `reg_ack` after reset, none unknown |
+| `flat-timing` | ARRAY_FLAT |
+| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.4 ps) |
 
 RTL freeze: the RTL is frozen at the commit that adds this line. Its logic is
 that of c3c6795 (4c34ea6 moved one module into a file of its own), and the
@@ -122,32 +127,32 @@ a reason from a report, a review or a failing test.
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
 
-- Block, run `first`: setup at SS misses by 53.4 ps on 66 endpoints (west
-  inputs into `u_seq/a_rec` and feed inputs into `u_fill/in_data`, whose
-  registers sit up to 40 ps from the mean clock arrival and carry hold
-  buffers); hold at FF by 3.3 ps on three `fdi_kind` endpoints and by 0.7 ps
-  in shift; `rst_n` to `cand_ready` in shift misses the one-period reset bound
-  against the 4 ns output budget by 3.4 ns (a test-mode path through the reset
-  synchronizers' bypass); five pins over the 320 ps slew limit (the scan-out
-  port buffers); one clock pin at 60.09 ps against 60 ps at TT; IR drop 2.0%
-  on VDD and 1.9% on VSS against the block's 1.0%; two M4 spacing markers at
-  the stacked SRAMs.
-- The committed flow already holds the fixes for the last two (0.96 um
-  between stacked SRAMs, M8 over M6 with dense M7 joins, denser M5), but the
-  run that carries them was stopped twice by the memory limit before its
-  detailed routing ended, so they are not measured.
-- The ECO stage (threshold-voltage swaps) left 79 nets open in LVS and is not
-  used (runs record *First routed block and its sign-off run*).
-- Clock: 343.8 ps insertion and 68.3 ps skew at SS meet the specification's
-  350 ps and 80 ps, but not the block's aim of 280 ps and 60 ps, which leaves
-  the array no room for its trunk under 350 ps at SS.
-- The views miss the 10 ps match with flat timing: `write_timing_model`
-  drops the 5% derates and writes only the late clock-to-output. Flat timing
-  of the array misses hold at FF by 8.9 ps at `fdi_stripe[0]`.
-- Array: laid out and routed on a development abstract of the placed block
-  (its LEF from `3_place.odb` and an empty GDS), not on the final views, and
-  its `signoff run` (`-D` pointing the views at `build/flow_array/abstract`) fails hold by 91.4 ps on 1,348 endpoints, because its ports are timed from the ideal edge while the stripe's views include the stripe's insertion delay; its trunk reaches the four `clk` pins at 96.1 to 96.3 ps at SS against the 70 ps aim. Its IR drop, bumps and the
-  levels check are not measured against the real block.
+- Block, run `base`: setup at SS misses by 4.1 ps on four `fdi_data` inputs
+  into `u_fill/in_data`, whose registers clock up to 40 ps after the
+  reference register, so that the -25 ps minimum input delay needs seven hold
+  buffers on each; hold at FF misses by 11.1 ps on `fdi_kind` into
+  `u_fill/in_kind[0]` and `u_fill/mark_q`, and output hold at FF by 2.6 ps on
+  five `fdo_data` ports; one register of the capture branch
+  (`u_fill/cap_data[5]`) is clocked 52.5 ps after the mean at SS against
+  44.4 ps.
+- The ECO stage (`make eco`) picks the edits for these from the timing, but
+  its incremental routing stopped first on a pin without access and then at
+  178 markers between untouched clock nets and the rails; its database is not
+  used (runs record *Second pass of both levels*).
+- Clock: the block's insertion is 357.6 ps and its skew 88.0 ps at SS, over
+  the specification's 350 ps and 80 ps (the first run met them at 343.8 ps
+  and 68.3 ps). The capture gate's branch of 330 registers is the latest. With
+  the array's trunk of 111.7 ps, the array reaches 469.4 ps. SLVT tree buffers
+  took about 35 ps off at the placement estimate but are not yet routed.
+- Array: ARRAY_OPEN
+- Sign-off at the array counts the port budgets from the stripes' clock pins,
+  since it does not see the registers inside the stripes, while the array's
+  SDC counts them from the stripes' mean register arrival as the
+  specification asks (`constraints/bothwell_array_arrival.sdc`). Its `sdc`
+  check therefore reads every minimum port delay as 276 ps off; these rows
+  are listed as the tool's, and flat timing of the array (`make flat-timing`)
+  stands in for them. Flat timing misses hold at FF by 8.9 ps (func) and
+  10.4 ps (shift) at `fdi_stripe[0]`, which reaches its stripe with no delay.
 - One mutant survives: the reset of the sequencer's `active` flag stuck
   inactive. CTRL.ENABLE resets to 0 and clearing it clears `active` in the
   next cycle, before any row can be accepted, so no port shows the mutant.
