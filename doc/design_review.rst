@@ -124,7 +124,7 @@ has not been made stay open.
      - the IR check at both levels with those sources, and the M7 reservation
        script on the routed block
      - block passes: 0.51% (VDD) and 0.46% (VSS) on run ``base`` with M8 over
-       M6 and M7 joins every 2.688 um; array ARRAY_IR_REVIEW; the reserved
+       M6 and M7 joins every 2.688 um; array 2.30% and 2.61% against its 2.0% (missed); the reserved
        tracks are open in the routed block and its abstract
    * - R8
      - At 52% the core is about 206 x 129 um. Five bank units with separate

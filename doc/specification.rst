@@ -1030,7 +1030,7 @@ The flow has these runs and scripts:
      - block 357.6 ps and 88.0 ps, array 469.4 ps and 88.2 ps at SS (missed)
    * - IR check
      - static drop at both levels against their shares
-     - block 0.51% and 0.46% (passes); array ARRAY_IR_SPEC
+     - block 0.51% and 0.46% (passes); array 2.30% and 2.61% against 2.0% (missed)
    * - M7 reservation script
      - no block shape on a reserved M7 track
      - passes on the routed block and its abstract

@@ -96,11 +96,11 @@ wrote.
    * - array on the views of ``base``
      - this commit
      - GDS, ``signoff run --record``
-     - ARRAY_SETUP
-     - ARRAY_HOLD
+     - +73.6 (views)
+     - +18.9 (views); flat FF -8.9
      - 0
-     - ARRAY_DRC_ROW
-     - ARRAY_CELLS
+     - 0; LVS clean; DRC 210 V8 spacing
+     - IR 2.30% / 2.61%
 
 Records:
 

@@ -122,4 +122,39 @@ run. The ECO's database is not used, and the four block misses stay open.
 Array on the final views
 ------------------------
 
-ARRAY_RESULTS_PLACEHOLDER
+The array was built again on the views of run ``base``. Its port budgets
+now count from the stripes' mean clock arrival (276 ps at SS from each clock
+pin, written by ``make views``), which took array hold from -259 ps to met.
+The first routed array on these views left the stripes' supply pins cut off
+from the west strip's grid, since the core grid stays out of the halos that
+hold the gaps; ``pdn_gaps.tcl`` adds M8 straps of both rails along each gap.
+A via of those straps on an M9 strap cut short by a halo shorted VDD to VSS
+once; such straps are now skipped.
+
+``signoff run signoff/bothwell_array.toml -j 8 --record``::
+
+    SIGNOFF FAIL bothwell_array (not signed off): 23 passed; failed: ir, drc;
+    open: crossings, electrical, sdc, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack (views)
+     - passes in both modes at every corner, setup +73.6 ps, hold +18.9 ps
+   * - ir
+     - VDD 2.30%, VSS 2.61% against 2.0% (3.0% and 3.4% with 1.6 um M9)
+   * - drc
+     - 210 V8.S.1-2 markers where the gap straps' vias meet the west strip's
+   * - lvs, routing, grid, mutants
+     - pass (mutants 30 of 30)
+   * - sdc
+     - minimum port delays read 276 ps off, since the check counts from the
+       stripes' clock pins (a tool row; flat timing stands in)
+
+Flat timing of the array (``make flat-timing``) meets setup (+6.5 ps at SS)
+and misses hold at FF by 8.9 ps (func) and 10.4 ps (shift) at
+``fdi_stripe[0]``. ``make check-clock-array``: trunk 111.7 ps, 469.4 ps and
+88.2 ps from the array's port. The ECO script's rerouting of the nets near
+each edit has not been run.

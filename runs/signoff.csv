@@ -7,14 +7,14 @@ bothwell_array,die_area_um2,148260
 bothwell_array,excepted_endpoints,32
 bothwell_array,exceptions,4
 bothwell_array,feed_latency_spread,0
-bothwell_array,hold_slack_ns,-0.09137
+bothwell_array,hold_slack_ns,0.018938
 bothwell_array,max_delays_ns,0.8888
 bothwell_array,period_ns,0.8888
-bothwell_array,power_mw,0.253108
-bothwell_array,setup_slack_ns,-0.029659
+bothwell_array,power_mw,313.913
+bothwell_array,setup_slack_ns,0.073634
 bothwell_array,synth_cells,0
 bothwell_array,timed_endpoints,6444
-bothwell_array,wire_length_um,39558.1
+bothwell_array,wire_length_um,39546.4
 bothwell_md,bench_cand_cycles_x1000,34039
 bothwell_md,bench_decision_latency,13
 bothwell_md,bench_feed_latency,2

@@ -22,7 +22,7 @@ The design is **not signed off**. Both levels have been taken to GDS and
 through a whole `signoff run` in both modes at every corner. The block misses
 by a few picoseconds at its ports (SIGNOFF FAIL: slack, clocks) and misses the
 clock insertion and skew limits by 7.6 ps and 8.0 ps; the array, built on the
-block's final views, fails ARRAY_VERDICT. Every miss stands in
+block's final views, fails on IR drop and 210 V8 spacing markers (SIGNOFF FAIL: ir, drc; open: crossings, electrical, sdc, levels). Every miss stands in
 `signoff/pending`.
 
 ## Targets
@@ -43,10 +43,10 @@ both with the configuration of the commit that adds this table.
 | port registers within 5% of the period of the mean clock arrival | 44.4 ps | 52.5 ps at SS on one register (`u_fill/cap_data[5]`), 38.5 ps at TT, 32.0 ps at FF | signoff `clocks`, run `base` |
 | SLVT share | at most 35% of cells | 0.4% (326 of 81,856 cells) | `make check-vt`, run `base` |
 | clock insertion delay, skew (block, SS) | 350 ps, 80 ps (aim 280 ps, 60 ps) | 269.6 to 357.6 ps, mean 302.8 ps, skew 88.0 ps (missed) | `make check-clock` with signoff's SS parasitics, run `base` |
-| clock insertion delay, skew (array, SS) | 350 ps, 80 ps from the array's port | ARRAY_CLOCK | `make check-clock-array` |
-| static IR drop | 3% per rail: block 1.0%, array 2.0% | block VDD 0.51%, VSS 0.46%; array ARRAY_IR | signoff `ir` |
+| clock insertion delay, skew (array, SS) | 350 ps, 80 ps from the array's port | trunk 111.7 to 111.8 ps (0.2 ps spread); 381.3 to 469.4 ps to the stripes' registers, skew 88.2 ps (missed) | `make check-clock-array` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block VDD 0.51%, VSS 0.46%; array VDD 2.30%, VSS 2.61% (missed) | signoff `ir` |
 | timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF | `make compare-arcs`, views of run `base` |
-| DRC, LVS | clean | block: DRC and LVS clean, 0 router markers; array: ARRAY_DRC | signoff `drc`, `lvs`, `routing` |
+| DRC, LVS | clean | block: DRC and LVS clean, 0 router markers; array: LVS clean, 0 router markers, DRC 210 V8 spacing markers at the stripe gaps | signoff `drc`, `lvs`, `routing` |
 | cells | ceiling 100,000 (plan about 50,000) | 64,136 synthesized; 61,877 in signoff's count (buffers and ties aside); 81,856 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `base` |
 | outline | 1.6:1, 52% utilization at first synthesis | 229.824 x 143.640 um (die_area_um2 33,012), 37.3% of the core less SRAMs after placement (54.4% with them) | `make check-util`, run `base` |
 | power (TT, workload) | none | 78.4 mW a block | signoff `power`, run `base` |
@@ -82,8 +82,8 @@ lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
 array, the model's unit tests, the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It took 9 minutes 35 seconds from a clean
-checkout of 3b31441 with an empty environment (flow on 8 threads).
+both levels (`make coverage`). It took 11 minutes 9 seconds from a clean
+clone with an empty environment (flow on 8 threads, beside other runs).
 
 ## Flow and checks
 
@@ -108,13 +108,13 @@ and the array built on its views:
 | check | result |
 |---|---|
 | `check-clock` (SS, signoff's SS parasitics, clock-gate pins not counted as sinks) | FAIL: insertion 269.6 to 357.6 ps, mean 302.8 ps, skew 88.0 ps against 350 ps and 80 ps; the latest sinks are the 330 registers behind `u_fill/u_capture_gate` |
-| `check-clock-array` | ARRAY_CLOCKCHECK |
+| `check-clock-array` | FAIL: trunk 111.7 ps against the 70 ps aim; 469.4 ps and 88.2 ps from the array's port against 350 ps and 80 ps |
 | `check-vt` | PASS: SLVT 326 of 81,856 cells (0.4%) |
 | `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block and in the abstract |
 | `check-util` | PASS: 37.3% of the core less the SRAMs, 54.4% with the SRAMs, after placement |
 | `netsim-scan` | PASS: 32 chains (31 of 267 or 268 flops on `clk`, one of 60 on `rclk`) shift with the right length and inversion |
 | `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of `cand_ready`, `dec_valid`, `fdo_valid` and `reg_ack` after reset, none unknown |
-| `flat-timing` | ARRAY_FLAT |
+| `flat-timing` | FAIL: setup met at SS (+6.5 ps func); hold at FF -8.9 ps (func) and -10.4 ps (shift), at TT -3.5 and -4.7 ps, all at `fdi_stripe[0]` |
 | `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.4 ps) |
 
 RTL freeze: the RTL is frozen at the commit that adds this line. Its logic is
@@ -144,7 +144,7 @@ the misses of our own checks under keys without a colon.
   and 68.3 ps). The capture gate's branch of 330 registers is the latest. With
   the array's trunk of 111.7 ps, the array reaches 469.4 ps. SLVT tree buffers
   took about 35 ps off at the placement estimate but are not yet routed.
-- Array: ARRAY_OPEN
+- Array (on the views of run `base`): IR drop 2.30% (VDD) and 2.61% (VSS) against its 2.0% share, after the M9 straps were widened from 1.6 to 2.4 um (3.0% and 3.4% before); 210 V8 spacing markers where the M8 straps added along the stripe gaps meet the west strip's vias; the levels check stays open while the block is open. Setup and hold through the views pass in both modes at every corner (setup +73.6 ps, hold +18.9 ps), LVS is clean, and signoff's mutants catch 30 of 30.
 - Sign-off at the array counts the port budgets from the stripes' clock pins,
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
