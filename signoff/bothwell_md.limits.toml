@@ -1,5 +1,5 @@
 # bothwell-md hard macro: the specification's limits (requirements: Clocks, modes,
-# interfaces; Floorplan; Targets). The outline joins them at RTL freeze.
+# interfaces; Floorplan; Targets), with the outline fixed at RTL freeze.
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling: twice the planned 50,000 placed cells
@@ -91,3 +91,10 @@ max = 3
 figure = "feed_latency_spread"
 value = "bench_max_feed_latency - bench_min_feed_latency"
 max = 0
+
+# Outline fixed at RTL freeze: 229.824 x 143.640 um (1.6:1), sized for 52%
+# utilization from the first synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 33011.0
+max = 33013.0
