@@ -12,3 +12,4 @@ ASAP7 hard macro used four times in ``bothwell_array``.
   needs to place, connect, clock, power and program the array.
 - `bothwell-md design review <design_review.html>`_ lists the faults found in
   the plan, their fixes and the runs that cover them.
+- `bothwell-md test plan <test_plan.html>`_ maps the reset cases to the bench runs.

@@ -13,14 +13,26 @@ module bothwell_md_tb;
   localparam int REG_READ_EITHER = 3;
   localparam int REG_WRITE_RRST = 4;
   localparam int REG_READ_RRST = 5;
+  localparam int REG_WRITE_CORE_RESET = 6;
+  localparam int REG_READ_CORE_RESET = 7;
+  localparam int REG_WRITE_BOTH_RESETS = 8;
+  localparam int REG_READ_BOTH_RESETS = 9;
   localparam int EVENT_BOTH_RESETS = 2;
   localparam int FLAG_CHECK_ACCEPT = 1;
   localparam int FLAG_CHECK_DECISION_CYCLE = 2;
   localparam int FLAG_IDLE_NOISE = 4;
   localparam int FLAG_WORKLOAD_FIGURES = 8;
   localparam int FLAG_SHIFT_FIRST = 16;
+  localparam int FLAG_SHORT_POWER_UP = 32;
+  localparam int FLAG_ALONE_POWER_UP = 64;
   localparam int SHIFT_CYCLES = 96;
   localparam real SHIFT_PERIOD = 10.0;
+
+  // Power-up resets at their minimum lengths, in clk edges from time 0: 19 edges (16.4 ns) give
+  // 4 rclk cycles, and rst_n alone starts once the front end is out of reset
+  localparam int SHORT_POWER_UP_EDGES = 19;
+  localparam int CORE_POWER_UP_EDGE = 30;
+  localparam int PIN_HELD = 32'h3FFF_FFFF;
 
   logic [383:0] vectors [DEPTH];
 
@@ -64,11 +76,13 @@ module bothwell_md_tb;
   logic [31:0] scan_in = 0;
   logic [31:0] scan_out;
 
-  // Reset drivers: the core process owns one set, the register host the other
-  logic core_rst_drive = 0;
+  // Reset drivers: the core process owns one set, the register host the other. The core's pin
+  // gets its start value from the run's flags at time 0.
+  logic core_rst_drive;
   logic core_rrst_drive = 0;
+  logic host_rst_drive = 1;
   logic host_rrst_drive = 1;
-  assign rst_n = core_rst_drive;
+  assign rst_n = core_rst_drive & host_rst_drive;
   assign rrst_n = core_rrst_drive & host_rrst_drive;
 
   bothwell_md dut (
@@ -184,6 +198,7 @@ module bothwell_md_tb;
     run_flags = info[95:64];
     rclk_phase = real'(info[127:96]) / 1000.0;
     functional_period = clk_period;
+    core_rst_drive = (run_flags & FLAG_ALONE_POWER_UP) != 0;
     if ((run_flags & FLAG_SHIFT_FIRST) != 0) begin
       clk_period = SHIFT_PERIOD;
       rclk_period = SHIFT_PERIOD;
@@ -287,6 +302,7 @@ module bothwell_md_tb;
   int edges = 0;
   int cycle = 0;
   bit config_done = 0;
+  bit power_up_done = 0;
   bit running = 0;
   bit host_done = 0;
 
@@ -357,10 +373,20 @@ module bothwell_md_tb;
       0: begin
         if (!shift_done) begin
           edges = 0;
-        end else if (edges == 40) begin
+        end else if ((run_flags & FLAG_ALONE_POWER_UP) != 0) begin
+          // rrst_n alone, then rst_n alone, each from the state that the run starts in
+          if (edges == SHORT_POWER_UP_EDGES) core_rrst_drive <= 1;
+          if (edges == CORE_POWER_UP_EDGE) core_rst_drive <= 0;
+          if (edges == CORE_POWER_UP_EDGE + 4) core_rst_drive <= 1;
+          if (edges == 40) begin
+            phase = 1;
+            power_up_done = 1;
+          end
+        end else if (edges == 40 || (edges == SHORT_POWER_UP_EDGES && (run_flags & FLAG_SHORT_POWER_UP) != 0)) begin
           core_rst_drive <= 1;
           core_rrst_drive <= 1;
           phase = 1;
+          power_up_done = 1;
         end
       end
       1: begin
@@ -373,6 +399,7 @@ module bothwell_md_tb;
         end
       end
       2: begin
+        follow_pin_reset(cycle);
         check_cycle(cycle);
         if (cycle >= end_cycle) begin
           phase = 3;
@@ -385,6 +412,20 @@ module bothwell_md_tb;
       default: ;
     endcase
   end
+
+  // The register host asserts rst_n itself in a transfer, at a falling clk edge. The core is in reset
+  // from that cycle to the one after the first edge that sees the pin high again.
+  task automatic follow_pin_reset(input int at);
+    if (rst_n === 1'b0 && !in_core_reset(at)) begin
+      reset_from = at;
+      reset_to = PIN_HELD;
+      core_resets++;
+      host_enable = 0;
+      decision_open = 0;
+    end else if (rst_n === 1'b1 && reset_to == PIN_HELD) begin
+      reset_to = at + 1;
+    end
+  endtask
 
   // Drive the inputs of one cycle
   task automatic drive_cycle(input int at);
@@ -613,6 +654,9 @@ module bothwell_md_tb;
         $display("FIGURE cand_cycles_x1000 %0d", ((longint'(last_accept - first_accept + 1) * 1000) + accepted_candidates / 2) / accepted_candidates);
       if (decision_latency_max >= 0) $display("FIGURE decision_latency %0d", decision_latency_max);
     end
+    if (cases_held + cases_complete + cases_abandoned > 0)
+      $display("test %s: resets in register transfers: %0d held, %0d complete, %0d abandoned",
+               test_name, cases_held, cases_complete, cases_abandoned);
     $display("test %s: %0d rows, %0d candidates, %0d decisions, %0d register accesses checked, %0d errors",
              test_name, row_pointer, accepted_candidates, decision_pointer, access_pointer, errors);
     if (errors == 0) $display("BENCH PASS");
@@ -627,6 +671,7 @@ module bothwell_md_tb;
   initial begin
     wait (loaded);
     wait (shift_done);
+    wait (power_up_done);
     wait (rrst_n === 1'b1);
     for (access_pointer = 0; access_pointer < access_count; access_pointer++) begin
       logic [383:0] record;
@@ -635,7 +680,8 @@ module bothwell_md_tb;
         config_done = 1;
         wait (running);
       end
-      run_access(record);
+      if (int'(record[71:64]) >= REG_WRITE_CORE_RESET) run_reset_case(record);
+      else run_access(record);
     end
     if (!config_done) begin
       config_done = 1;
@@ -769,6 +815,173 @@ module bothwell_md_tb;
     pulse_done = 1;
   endtask
 
+  // Resets inside a register transfer
+  //
+  // rst_n alone holds a transfer whose reg_ack is still low when it asserts, even if the core's
+  // acknowledge is already crossing: reg_ack stays low through the reset, and the core performs
+  // the access after it. Once reg_ack has risen the transfer is complete. Both resets abandon the
+  // transfer and leave every register at its reset value.
+  bit ack_forbidden = 0;
+  bit case_active = 0;
+  bit case_ack_seen = 0;
+  bit reset_held = 0;
+  int cases_held = 0;
+  int cases_complete = 0;
+  int cases_abandoned = 0;
+
+  always @(posedge reg_ack) begin
+    if (ack_forbidden)
+      fail($sformatf("cycle %0d: reg_ack rose while the core was in reset, for a transfer it held", cycle));
+    if (case_active) case_ack_seen = 1;
+  end
+
+  // Keep the reset away from rclk edges, where its order against the front end's sampling is not
+  // defined
+  function automatic bit near_rclk_edge();
+    real since;
+    since = $realtime - rclk_phase;
+    since = since - (rclk_period / 2.0) * $floor(since / (rclk_period / 2.0));
+    return since < 0.05 || since > rclk_period / 2.0 - 0.05;
+  endfunction
+
+  task automatic reset_in_transfer(input bit both, input int falls);
+    repeat (falls + 1) @(negedge clk);
+    while (near_rclk_edge()) @(negedge clk);
+    reset_held = reg_ack !== 1'b1 && !case_ack_seen;
+    host_rst_drive = 0;
+    ack_forbidden = !both && reset_held;
+    if (both) begin
+      host_rrst_drive = 0;
+      aborted = 1;
+      reg_req = 0;
+      fork
+        begin
+          @(posedge rclk);
+          @(posedge rclk);
+          @(negedge rclk);
+          if (reg_ack !== 1'b0) fail("reg_ack still high two rclk cycles into both resets");
+        end
+      join_none
+      #(4.0 * rclk_period);
+      host_rrst_drive = 1;
+    end else begin
+      repeat (4) @(negedge clk);
+    end
+    host_rst_drive = 1;
+    @(posedge clk);
+    @(posedge clk);
+    ack_forbidden = 0;
+    pulse_done = 1;
+  endtask
+
+  task automatic plain_read(input logic [7:0] address, output logic [31:0] value, output bit acked);
+    int wait_edges;
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = address;
+    acked = 0;
+    for (wait_edges = 0; wait_edges <= 40 && !acked; wait_edges++) begin
+      @(negedge rclk);
+      if (reg_ack === 1'b1) acked = 1;
+    end
+    value = reg_rdata;
+    reg_req = 0;
+    for (wait_edges = 0; wait_edges <= 12 && reg_ack !== 1'b0; wait_edges++) @(negedge rclk);
+    if (!acked) fail($sformatf("read of 0x%02h after a reset never acknowledged", address));
+    else if (reg_ack !== 1'b0) fail($sformatf("reg_ack of the read of 0x%02h after a reset did not fall", address));
+  endtask
+
+  task automatic run_reset_case(input logic [383:0] record);
+    int start;
+    int deadline;
+    int operation;
+    int falls;
+    int wait_edges;
+    bit write;
+    bit both;
+    bit acked;
+    logic [7:0] address;
+    logic [31:0] mask;
+    logic [31:0] written;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] readback;
+    string name;
+    start = record[31:0];
+    deadline = record[63:32];
+    operation = record[71:64];
+    address = record[79:72];
+    written = record[111:80];
+    previous = record[143:112];
+    mask = record[175:144];
+    falls = record[215:208];
+    write = operation == REG_WRITE_CORE_RESET || operation == REG_WRITE_BOTH_RESETS;
+    both = operation == REG_WRITE_BOTH_RESETS || operation == REG_READ_BOTH_RESETS;
+    if (both) name = $sformatf("both resets at clk fall %0d in a ", falls);
+    else name = $sformatf("rst_n at clk fall %0d in a ", falls);
+    if (write) name = {name, $sformatf("write of 0x%02h", address)};
+    else name = {name, $sformatf("read of 0x%02h", address)};
+
+    @(negedge rclk);
+    while ((running && cycle < start) || rrst_n !== 1'b1) @(negedge rclk);
+
+    // request, with the reset on its way
+    reg_req = 1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = written;
+    aborted = 0;
+    pulse_done = 0;
+    case_ack_seen = 0;
+    case_active = 1;
+    fork
+      reset_in_transfer(both, falls);
+    join_none
+
+    // rst_n alone holds the transfer, both resets abandon it
+    acked = 0;
+    for (wait_edges = 0; wait_edges <= 60 && !acked && !aborted; wait_edges++) begin
+      @(negedge rclk);
+      if (!aborted && reg_ack === 1'b1) acked = 1;
+    end
+    data = reg_rdata;
+    if (!both && !acked) fail($sformatf("%s: never acknowledged", name));
+    if (acked) begin
+      reg_req = 0;
+      for (wait_edges = 0; wait_edges <= 12 && !aborted && reg_ack !== 1'b0; wait_edges++) @(negedge rclk);
+      if (!aborted && reg_ack !== 1'b0) fail($sformatf("%s: reg_ack did not fall", name));
+    end
+    reg_req = 0;
+    wait (pulse_done);
+    wait (rrst_n === 1'b1);
+    case_active = 0;
+    if (both) cases_abandoned++;
+    else if (reset_held) cases_held++;
+    else cases_complete++;
+
+    // read data of the transfer itself
+    if (!both && !write && acked) begin
+      if (reset_held && (data & mask) !== 0)
+        fail($sformatf("%s: 0x%08h, the reset value 0", name, data & mask));
+      else if (!reset_held && (data & mask) !== (previous & mask))
+        fail($sformatf("%s: 0x%08h, the value before the reset 0x%08h", name, data & mask, previous & mask));
+    end
+
+    // read-back in the first rclk cycle after the reset
+    @(negedge rclk);
+    plain_read(address, readback, acked);
+    readback = readback & mask;
+    if (!both && write && reset_held) begin
+      if (readback !== (written & mask))
+        fail($sformatf("%s: read-back 0x%08h, the written 0x%08h", name, readback, written & mask));
+    end else if (readback !== 0) begin
+      fail($sformatf("%s: read-back 0x%08h, the reset value 0", name, readback));
+    end
+
+    if (running && cycle > deadline && deadline != 0)
+      fail($sformatf("%s: finished in cycle %0d, after its window closed in cycle %0d", name, cycle, deadline));
+  endtask
+
   // Register port protocol, sampled at the front end's own edge
   bit monitor_req = 0;
   bit monitor_ack = 0;
@@ -776,7 +989,7 @@ module bothwell_md_tb;
   bit monitor_clean = 0;
 
   always @(posedge rclk) begin
-    if (loaded && shift_done && rrst_n === 1'b1 && monitor_clean) begin
+    if (loaded && power_up_done && rrst_n === 1'b1 && monitor_clean) begin
       if (reg_ack === 1'b1 && !monitor_ack && !monitor_req)
         fail($sformatf("cycle %0d: reg_ack rose without a request", cycle));
       if (reg_ack === 1'b0 && monitor_ack && monitor_req)
@@ -784,7 +997,7 @@ module bothwell_md_tb;
       if (reg_ack === 1'b0 && !monitor_ack && reg_rdata !== monitor_rdata)
         fail($sformatf("cycle %0d: reg_rdata changed while reg_ack was low", cycle));
     end
-    monitor_clean = loaded && shift_done && rrst_n === 1'b1 && reg_ack !== 1'bx;
+    monitor_clean = loaded && power_up_done && rrst_n === 1'b1 && reg_ack !== 1'bx;
     monitor_req = reg_req;
     monitor_ack = reg_ack === 1'b1;
     monitor_rdata = reg_rdata;

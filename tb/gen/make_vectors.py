@@ -9,10 +9,12 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from stimulus import (  # noqa: E402
-    ACCESS_CYCLES, ACCESS_READ, ACCESS_READ_EITHER, ACCESS_READ_RRST, ACCESS_WRITE, ACCESS_WRITE_RRST, CLOCK_NS,
-    CTRL, CURRENT, EVENT_BOTH_RESETS, FLAG_CHECK_ACCEPT, FLAG_CHECK_DECISION_CYCLE, FLAG_IDLE_NOISE, FLAG_SHIFT_FIRST,
-    FLAG_WORKLOAD_FIGURES, LAMBDA, MARK, NONE, ROOT, STATUS, STRIPE, THRESH, WEIGHT, WINDOW, Access, Beat, Candidate,
-    StripeFeed, StripeRow, Test, current_block, make_candidate, merge_feeds, random_candidates, write_feed,
+    ACCESS_CYCLES, ACCESS_READ, ACCESS_READ_BOTH_RESETS, ACCESS_READ_CORE_RESET, ACCESS_READ_EITHER, ACCESS_READ_RRST,
+    ACCESS_WRITE, ACCESS_WRITE_BOTH_RESETS, ACCESS_WRITE_CORE_RESET, ACCESS_WRITE_RRST, CTRL, CURRENT,
+    EVENT_BOTH_RESETS, FLAG_ALONE_POWER_UP, FLAG_CHECK_ACCEPT, FLAG_CHECK_DECISION_CYCLE, FLAG_IDLE_NOISE,
+    FLAG_SHIFT_FIRST, FLAG_SHORT_POWER_UP, FLAG_WORKLOAD_FIGURES, LAMBDA, MARK, NONE, ROOT, STATUS, STRIPE, THRESH,
+    WEIGHT, WINDOW, Access, Beat, Candidate, StripeFeed, StripeRow, Test, current_block, make_candidate, merge_feeds,
+    random_candidates, write_feed,
 )
 
 GENERATOR = "tb/gen/make_vectors.py"
@@ -819,6 +821,40 @@ def quiet_row(test, stripe, result, number, candidate, row, hold):
     return accept_cycle(result, stream_row - 1) + 1, result
 
 
+# A register transfer runs about 20 clk cycles from the rise of reg_req to the fall of reg_ack, and a
+# held one about 8 more
+TRANSFER_FALLS = 28
+CASE_CYCLES = 160
+SETUP_CYCLES = 60
+
+
+def transfer_resets(test, cycle, both, rng):
+    """A reset in every clk cycle of a write and of a read, each followed by a read-back.
+
+    The bench asserts the reset at the given falling clk edge after the request rises and decides
+    the outcome from what reg_ack showed then. The reference model is not told of these resets, so
+    they run with the stream idle and end with a reset that it does know of.
+    """
+    write_kind = ACCESS_WRITE_BOTH_RESETS if both else ACCESS_WRITE_CORE_RESET
+    read_kind = ACCESS_READ_BOTH_RESETS if both else ACCESS_READ_CORE_RESET
+    masks = {THRESH: 0x3FF, WEIGHT: 0xFF, LAMBDA: 0xFFFF}
+    for falls in range(TRANSFER_FALLS):
+        for number, kind in enumerate((write_kind, read_kind)):
+            address = (THRESH, WEIGHT, LAMBDA)[(falls + number) % 3]
+            value = rng.randrange(1, masks[address] + 1)
+            if kind == read_kind:
+                test.accesses.append(Access(cycle, ACCESS_WRITE, address, value, performed=False,
+                                            window=SETUP_CYCLES))
+                cycle += SETUP_CYCLES
+                test.accesses.append(Access(cycle, kind, address, expect=value, mask=masks[address], edge=falls,
+                                            performed=False, window=CASE_CYCLES))
+            else:
+                test.accesses.append(Access(cycle, kind, address, value, mask=masks[address], edge=falls,
+                                            performed=False, window=CASE_CYCLES))
+            cycle += CASE_CYCLES
+    return cycle
+
+
 def rst_core():
     rng = random.Random(707)
     test = Test("rst_core", phase_ps=2930)
@@ -832,7 +868,7 @@ def rst_core():
     result = normal_blocks(test, stripe, range(3), result, horizon)
     result = normal_blocks(test, stripe, [3], result, horizon, offer=False)
 
-    # reset 1 in block 2, with a write that the reset holds: LAMBDA, which the later blocks then use
+    # reset 1 in block 2, with a LAMBDA write raised just after the release, which the later blocks use
     first, result = quiet_row(test, stripe, result, 2, 3, 5, 4)
     reset = first + 1
     test.resets.append((reset, 4))
@@ -849,7 +885,8 @@ def rst_core():
     result = normal_blocks(test, stripe, range(3, 5), result, horizon, not_before=max(test.beats) + 9)
     result = normal_blocks(test, stripe, [5], result, horizon, offer=False)
 
-    # reset 2 in block 4, with a read that the reset holds, and only the MARK sent again since the store keeps the window
+    # reset 2 in block 4, with a read raised just after the release, and only the MARK sent again since the
+    # store keeps the window
     first, result = quiet_row(test, stripe, result, 4, 2, 17, 4)
     reset = first + 1
     test.resets.append((reset, 4))
@@ -872,21 +909,31 @@ def rst_core():
     result = staged(test, horizon)
     result = normal_blocks(test, stripe, range(7, 10), result, horizon, not_before=max(test.beats) + 9)
 
-    # own beats while the core is in reset are neither captured nor passed on
+    # own beats while the core is in reset are neither captured nor passed on, and those of its
+    # first two cycles out of reset are passed on
     for reset, length in test.resets:
-        for cycle in range(reset, reset + length + 2):
+        for cycle in range(reset, reset + length + 4):
             if cycle not in test.beats:
                 test.put_beat(cycle, Beat(CURRENT, 1, rng.randrange(512), [1023] * 16, [0] * 16), own=False)
     fill_foreign(test, 1, test.start, max(test.beats) + 100, 0.4, rng)
     result = staged(test, horizon)
     status_checkpoints(test, result, clear=False)
+
+    # rst_n alone in every cycle of a register transfer, once the last decision has left
+    quiet = max([d.cycle for d in result.decisions] + [a.start + a.window for a in test.accesses]
+                + [max(test.beats)]) + 40
+    cycle = transfer_resets(test, quiet, False, rng)
+    test.resets.append((cycle + 40, 4))
+    test.read(cycle + 60, CTRL)
+    result = staged(test, horizon)
     finish(test, result)
     return test
 
 
 def rst_both():
     rng = random.Random(808)
-    test = Test("rst_both", phase_ps=3310)
+    test = Test("rst_both", phase_ps=3310,
+                flags=FLAG_CHECK_ACCEPT | FLAG_CHECK_DECISION_CYCLE | FLAG_IDLE_NOISE | FLAG_SHORT_POWER_UP)
     test.drops_expected = True
     stripe = Stripe(rng, 2, rows=1, blocks=8, candidates=5)
     config = (70, 20, 1500)
@@ -920,13 +967,23 @@ def rst_both():
     result = normal_blocks(test, stripe, range(3, 8), result, horizon, not_before=max(test.beats) + 9)
     fill_foreign(test, 2, test.start, max(test.beats) + 100, 0.4, rng)
     result = staged(test, horizon)
+
+    # both resets in every cycle of a register transfer, once the last decision has left
+    quiet = max([d.cycle for d in result.decisions] + [a.start + a.window for a in test.accesses]
+                + [max(test.beats)]) + 40
+    cycle = transfer_resets(test, quiet, True, rng)
+    test.resets.append((cycle + 40, length))
+    test.reset_kinds[cycle + 40] = EVENT_BOTH_RESETS
+    test.read(cycle + 40 + length, CTRL)
+    result = staged(test, horizon)
     finish(test, result)
     return test
 
 
 def rst_reg():
     rng = random.Random(909)
-    test = Test("rst_reg", phase_ps=350)
+    test = Test("rst_reg", phase_ps=350,
+                flags=FLAG_CHECK_ACCEPT | FLAG_CHECK_DECISION_CYCLE | FLAG_IDLE_NOISE | FLAG_ALONE_POWER_UP)
     stripe = Stripe(rng, 0, rows=1, blocks=4, candidates=5)
     config = (90, 60, 2200)
     test.configure(stripe=0, thresh=config[0], weight=config[1], lam=config[2])
@@ -939,7 +996,6 @@ def rst_reg():
     test.gaps[row_number(stripe, 2)] = 9000
     result = staged(test, horizon)
     cycle = free_cycle(test, end + 40)
-    clk_ps = int(CLOCK_NS * 1000)
     cases = [("write", -1, 700), ("write", 0, 300), ("write", 0, 1200), ("write", 0, 2000), ("write", 0, 3000),
              ("write", 0, 3700)] + [("write", edge, 1500) for edge in range(1, 9)]
     cases += [("read", -1, 700), ("read", 0, 500), ("read", 0, 3200)] + [("read", edge, 2500) for edge in range(1, 9)]
@@ -953,8 +1009,6 @@ def rst_reg():
             new = (old * 7 + 0x155 + number) & masks[address]
             if edge < 0:
                 expect, alternative = old, old
-            elif edge == 0 and offset < 3 * clk_ps:
-                expect, alternative = new, old
             else:
                 expect, alternative = new, new
             test.accesses.append(Access(cycle, ACCESS_WRITE_RRST, address, new, edge=edge, offset_ps=offset,
@@ -986,6 +1040,19 @@ def rst_reg():
     test.gaps[row_number(stripe, 2)] = cycle + 20 - block_end(result, test, 1)
     result = staged(test, horizon)
     result = normal_blocks(test, stripe, range(3, 4), result, horizon)
+
+    # rrst_n alone while blocks 2 and 3 are scored, with a read in flight: acceptance and decisions
+    # stay exact, so the core is not reset
+    cycle = block_start(result, test, 2) + 20
+    for edge, offset in ((1, 1500), (3, 700), (0, 2600)):
+        cycle = free_cycle(test, cycle, 100)
+        test.accesses.append(Access(cycle, ACCESS_READ_RRST, THRESH, expect=0, mask=0, edge=edge, offset_ps=offset,
+                                    window=100))
+        test.accesses.append(Access(cycle, ACCESS_READ_EITHER, THRESH, expect=config[0], alternative=config[0],
+                                    window=100))
+        cycle += 100
+    if cycle > block_end(result, test, 3):
+        raise RuntimeError(f"rst_reg: the register resets run past block 3 ({cycle})")
     fill_foreign(test, 0, test.start, max(test.beats) + 100, 0.4, rng)
     result = staged(test, horizon)
     finish(test, result)

@@ -47,6 +47,11 @@ ACCESS_READ = 2
 ACCESS_READ_EITHER = 3
 ACCESS_WRITE_RRST = 4
 ACCESS_READ_RRST = 5
+ACCESS_WRITE_CORE_RESET = 6
+ACCESS_READ_CORE_RESET = 7
+ACCESS_WRITE_BOTH_RESETS = 8
+ACCESS_READ_BOTH_RESETS = 9
+RESET_CASES = (ACCESS_WRITE_CORE_RESET, ACCESS_READ_CORE_RESET, ACCESS_WRITE_BOTH_RESETS, ACCESS_READ_BOTH_RESETS)
 
 EVENT_CORE_RESET = 1
 EVENT_BOTH_RESETS = 2
@@ -57,6 +62,8 @@ FLAG_CHECK_DECISION_CYCLE = 2
 FLAG_IDLE_NOISE = 4
 FLAG_WORKLOAD_FIGURES = 8
 FLAG_SHIFT_FIRST = 16
+FLAG_SHORT_POWER_UP = 32
+FLAG_ALONE_POWER_UP = 64
 
 # A register write that the bench starts in cycle c reaches the core about eight cycles later: up to
 # one rclk cycle until the request is raised at a falling edge, half a cycle until the front end
@@ -556,7 +563,8 @@ class Test:
             start = access.start if access.start >= 0 else 0
             deadline = access.start + access.window if access.start >= 0 else 0
             expect = access.expect if access.expect is not None else 0
-            mask = access.mask if access.kind in (ACCESS_READ, ACCESS_READ_EITHER, ACCESS_READ_RRST) else 0
+            reads = (ACCESS_READ, ACCESS_READ_EITHER, ACCESS_READ_RRST) + RESET_CASES
+            mask = access.mask if access.kind in reads else 0
             alternative = access.alternative if access.alternative is not None else expect
             word = (start & 0xFFFFFFFF) | ((deadline & 0xFFFFFFFF) << 32) | (access.kind << 64)
             word |= access.address << 72
