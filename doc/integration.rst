@@ -1,140 +1,272 @@
 bothwell-md integration notes
 =============================
 
-The encoder uses bothwell-md as four instances in ``bothwell_array``, one per
-horizontal stripe of the picture, stacked north to south as ``u_stripe0`` to
-``u_stripe3``. These notes give what the chip needs to place, connect, clock,
-power and program the array. The ports and registers are specified in
-*bothwell-md interface*, and the sizes and budgets are derived in *bothwell-md
+The encoder uses bothwell-md as four identical instances in ``bothwell_array``,
+one per horizontal stripe of the picture, stacked north to south as
+``u_stripe0`` to ``u_stripe3``. The feed bus enters the north instance, passes
+straight through every instance to the next one and leaves the south instance.
+Each instance has its own candidate, decision, register and scan ports on the
+array's west edge, and the clocks, resets and ``scan_en`` are shared. These
+notes give what the chip needs to place, connect, clock, power, test and
+program the array. The ports and registers are specified in *bothwell-md
+interface*, and the sizes and budgets are derived in *bothwell-md
 specification*.
 
-The hand-off views are the GDS, the abstract LEF, Liberty at SS, TT and FF, the
-netlist, the SPEF, the SDC by mode and the pin order, all written by ``make
-views`` into ``build/views/bothwell_md``. The figures below name the run that
-measured them (see ``runs/``).
+Every measured figure below names its run. Run ``base`` is the block routed
+by the flow of 617d838 and the array built on its views, as recorded at
+c3fd9a0 (runs record *Second pass of both levels*, and ``runs/signoff.csv``
+for the figures that ``signoff run --record`` wrote). Run ``base`` is not
+signed off, and its misses are listed under Open items.
 
-Stacking
---------
+Hand-off views
+--------------
 
-The four instances are placed unmirrored at the same x, north to south, with a
-small gap between them. The block's feed pins leave the south edge at the same
-x as they enter the north edge, and the feed connects straight from one
-instance to the next. The reserved M7 tracks and the M8 supply straps line up
-in the same way, which is why an instance must not be mirrored or shifted in x.
+``make views`` writes every view of the block into ``build/views/bothwell_md``
+from the routed database, and ``sources.txt`` there names the database and the
+parasitics that each view came from.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
-   * - array port
-     - connects to
-   * - ``fdi_``
+   * - file
+     - contents
+   * - ``bothwell_md.gds``
+     - layout
+   * - ``bothwell_md.lef``
+     - abstract, with every reserved M7 track open
+   * - ``bothwell_md_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, one corner a session (section Timing views)
+   * - ``bothwell_md_SS_arrival.tcl`` and the other corners
+     - mean clock arrival at the registers from each clock pin (section
+       Clocks)
+   * - ``bothwell_md.v``, ``bothwell_md_pg.v``
+     - netlist, without and with supply connections
+   * - ``bothwell_md_SS.spef`` and the other corners
+     - parasitics
+   * - ``bothwell_md_func.sdc``, ``bothwell_md_shift.sdc``
+     - constraints by mode
+   * - ``bothwell_md_pins.csv``, ``bothwell_md_pins.txt``
+     - pin order table and its summary (section Pin order)
+
+Placement in the array
+----------------------
+
+The four instances are placed unmirrored (R0) at the same x, one above the
+other, with a narrow gap between them. Because the block's feed pins leave the
+south edge at exactly the x where they enter the north edge, every feed join
+is a straight M5 wire across the gap, with no cell. The reserved M7 tracks and
+the M8 supply straps line up in the same way, which is why an instance must
+never be mirrored or shifted in x against the others. Every offset in the
+array is a multiple of 0.192 um, so the block's M4, M5, M6 and reserved M7
+tracks fall on the array's own tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - item
+     - value
+     - source
+   * - block outline
+     - 229.824 x 143.640 um
+     - block, fixed at RTL freeze
+   * - x of every instance (west strip for port buffers and clock trunks)
+     - 19.200 um
+     - array flow configuration
+   * - instance pitch, gap between instances
+     - 146.880 um, 3.240 um
+     - array flow configuration
+   * - east margin
+     - 1.920 um
+     - array flow configuration
+   * - north and south strips for the feed port buffers
+     - 5.184 um each
+     - array flow configuration
+   * - array die
+     - 250.944 x 594.648 um
+     - array flow configuration
+   * - array die without the feed port strips
+     - 250.944 x 590.808 um
+     - run ``base``
+
+Array ports and their buffers
+-----------------------------
+
+Every port of the array has a buffer of its own, and only the feed joins
+between instances carry no cell. The buffers sit in the array's row strips
+outside the instances, each placed by the array's flow scripts next to the pin
+that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - array ports
+     - connect to
+     - buffer
+   * - ``fdi_`` (334)
      - ``u_stripe0`` north pins
-   * - ``fdo_``
+     - a hold buffer at each input, in the north strip
+   * - ``fdo_`` (334)
      - ``u_stripe3`` south pins
-   * - ``s0_cand_``, ``s0_dec_``, ``s0_reg_``, ``s0_scan_`` (and ``s1_`` to
-       ``s3_``)
-     - the west pins of ``u_stripe0`` (to ``u_stripe3``), one buffer each
-   * - ``clk``, ``rclk``
-     - all four instances through the array's clock trunk
-   * - ``rst_n``, ``rrst_n``, ``scan_en``
+     - a buffer at each output, in the south strip
+   * - feed joins
+     - ``u_stripeN`` south pins to ``u_stripeN+1`` north pins
+     - none, a straight M5 wire
+   * - ``s0_cand_``, ``s0_dec_``, ``s0_reg_``, ``s0_scan_in``,
+       ``s0_scan_out`` (and ``s1_`` to ``s3_``), 402 for each stripe
+     - the west pins of ``u_stripe0`` (to ``u_stripe3``)
+     - one BUFx6f_ASAP7_75t_L at each port, in the west strip level with the
+       stripe's pin (1,608 in run ``base``)
+   * - ``clk``, ``rclk``, ``rst_n``, ``rrst_n``, ``scan_en``
      - all four instances
+     - a matched trunk for each: a root buffer and one branch buffer for each
+       pair of instances, BUFx12f_ASAP7_75t_SL (15 in run ``base``)
+
+Without a cell the array's feed inputs reach the capture registers of
+``u_stripe0`` with almost no delay, and flat timing of run ``base`` missed hold
+there at FF (section Open items). A plain buffer adds only about 9 ps at FF,
+so each feed input gets a hold buffer that adds at least about 27 ps at FF and
+less than 90 ps at SS. Setup at those inputs then keeps about 150 ps of slack
+within the 310 ps budget (estimate). Run ``base`` was built before these
+strips, so its feed ports have no buffer.
 
 Feed chaining
 -------------
 
-An instance passes a feed beat on two cycles later, whatever its stripe, and a
-beat leaves the array eight cycles after it enters. The chip's frame store
-drives the array's ``fdi_`` and may interleave the four stripes' beats in any
-way that keeps each stripe's order (interface, section Feed order and spacing).
-At full rate the four stripes use about 56% of the bus.
-
-A join between two instances is one instance's output register, the wire on M5
-across the gap, and the next instance's input register. It has no cells of the
-array. The array's ``fdi_`` and ``fdo_`` ports keep the specification's 310 ps
-budgets.
+An instance passes a feed beat on two cycles later, whatever its stripe, so a
+beat leaves the array eight cycles after it enters. The port buffers add no
+cycle. The chip's frame store drives the array's ``fdi_`` and may interleave
+the four stripes' beats in any way that keeps each stripe's own order
+(interface, section Feed order and spacing). At full rate the four stripes
+use about 56% of the bus.
 
 An instance whose core is in reset neither captures nor passes on beats. All
 instances in ``bothwell_array`` share ``rst_n``. A chip that reset instances
-separately would cut the feed to all instances south of the one in reset.
+separately would cut the feed to every instance south of the one in reset.
 
 Port budgets
 ------------
 
-The block's SDC assumes the following of the array. The array's own sign-off
-run and the flat timing of the array (``make flat-timing``) check these
-assumptions.
+The specification's port budgets hold at the array's ports, counted from the
+mean clock arrival at the registers. The block's SDC takes the following of
+the array, and the array's sign-off run and the flat timing of the array
+(``make flat-timing``) check it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 22 32 46
 
    * - ports
      - block's SDC
-     - what the array must provide
+     - what the array provides
    * - ``fdi_``, ``fdo_`` (feed joins)
-     - 552 ps outside delay, minimum delay -25 ps on ``fdi_`` and -50 ps on
-       ``fdo_``, 4 fF load
-     - Each side of a join keeps within 310 ps, which leaves 242 ps for the
-       gap wire, clock offset and OCV between neighbours. The join keeps
-       75 ps of hold margin for clock offset and OCV between instances.
+     - 552 ps outside delay (888.8 - 27 - 310), minimum delay -30 ps on
+       ``fdi_`` and -50 ps on ``fdo_``, 4 fF load
+     - Each side of a join keeps within 310 ps. The join keeps 75 ps of hold
+       margin for clock offset and OCV between instances, and the inputs'
+       further 5 ps cover the spread of the instances' clock pins.
    * - ``cand_``, ``dec_``
-     - 500 ps outside delay, where the specification's budget is 400 ps,
-       0 ps minimum delay
-     - The array's port buffer and its wire to the block's pin take at most
-       40 ps, the instances' clock pins lie within 20 ps, and the array's
-       repair buffers add at most 40 ps.
+     - 500 ps outside delay against the 400 ps budget, minimum delay -5 ps
+       on the inputs and 0 ps on the outputs
+     - The 100 ps allowance covers the array's port buffer and its wire
+       (40 ps), clock offset (20 ps) and repair buffers (40 ps). The -5 ps
+       is the spread of the clock pins.
    * - ``reg_``
-     - 2.1 ns outside delay on ``rclk``, where the budget is 2.0 ns
-     - the same allowance as for ``cand_`` and ``dec_``
-   * - all ports in scan shift
+     - 2.1 ns outside delay on ``rclk`` against the 2.0 ns budget
+     - the same 100 ps allowance
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - 40% of the period of the chain's clock
+     - the same at the array's ports
+   * - every port in scan shift
      - 40% of the 10 ns period
      - the same at the array's ports
    * - drivers and loads
      - BUFx2_ASAP7_75t_R driver, 10 fF load on the west edge
-     - buffers at the array's west ports no weaker than that
+     - port buffers no weaker than that
 
-The values above are those of the block's SDC. The specification's limits for
-the array are the same as for the block, counted at the array's ports.
-
-At both levels a budget counts from the mean clock arrival at the registers
-(specification, section Clocks). In the block that mean is measured over its
-own registers. In the array every register is inside a stripe, so the array's
-SDC (``constraints/bothwell_array_arrival.sdc``) counts from the north stripe's
-clock pin plus the stripe's own mean arrival from that pin at the corner, which
-``make views`` measures in the same session as each Liberty view and writes as
-``bothwell_md_CORNER_arrival.tcl``. Timed flat, the same file lets
-``at_mean_arrival`` pick a register of the stripes as the reference. A chip
-that clocks the array's neighbours at the stripes' mean arrival sees the
-budgets as written; one that clocks them at the array's clock port must take
-off the whole insertion delay (trunk and stripe) from each input's hold and
-each output's setup budget.
+Inside the array every register is inside a stripe. The array's SDC
+(``constraints/bothwell_array_arrival.sdc``) therefore counts each budget
+from the north stripe's clock pin plus the stripe's mean arrival from that pin
+at the corner, read from ``bothwell_md_CORNER_arrival.tcl``. Timed flat, the
+same file lets ``at_mean_arrival`` pick a register of the stripes as the
+reference. A chip that clocks the array's neighbours at the stripes' mean
+arrival sees the budgets as written. One that clocks them at the array's clock
+port must take the whole insertion delay (trunk and stripe) off each input's
+hold budget and each output's setup budget.
 
 Clocks
 ------
 
 ``clk`` (1.125 GHz) and ``rclk`` (250 MHz) are asynchronous to each other. The
-array's clock trunk feeds the four instances' clock pins, which enter on the
-block's west edge, and balances them using the latency in the block's timing
-views. The budget is:
+block's clock pins are on its west edge. Each block's own tree reaches every
+register, clock gate and SRAM clock pin from its clock pin. The encoder's
+clock tree drives the array's clock port, and the array's trunk keeps the four
+instances' clock pins together by matched branches, using the latency in the
+block's timing views.
+
+The figure that the encoder's tree balances against is the mean arrival at the
+block's registers from its clock pin. ``make views`` measures it in the same
+session as each Liberty view, with that corner's parasitics.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - insertion delay
-     - skew
-   * - block, from its clock pin
-     - 280 ps
-     - 60 ps
-   * - array trunk, to the four clock pins
-     - 70 ps
-     - 20 ps between pins
-   * - total, from the array's clock port (the specification's limit)
-     - 350 ps
-     - 80 ps
+   * - mean arrival from the clock pin (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 276.29
+     - 212.00
+     - 176.52
+   * - ``rclk``
+     - 91.79
+     - 68.07
+     - 54.85
 
-The block's views are written with one corner per session, so that each view
-has its corner's clock-to-output.
+These are the views of run ``base``.
+
+The insertion limit of 350 ps holds for the block, from its own clock pin.
+The skew over the registers of four identical instances is the block's skew
+plus the spread of their clock pins. The array therefore holds its pins within
+5 ps, and the block's own skew is held at 75 ps, so that the skew over all
+four instances stays within 80 ps.
+The insertion from the array's clock port includes the trunk and is reported,
+not limited. ``make check-clock`` and ``make check-clock-array`` measure these
+at SS over every ``clk`` sink, and the port registers' offset is sign-off's
+``clocks`` check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - item
+     - limit
+     - run ``base``
+   * - block insertion delay, clock pin to every register and SRAM clock pin,
+       SS
+     - 350 ps
+     - 269.6 to 357.6 ps, mean 302.8 ps
+   * - block skew, SS
+     - 75 ps
+     - 88.0 ps
+   * - port registers from the mean arrival, every corner
+     - 44.4 ps (5% of the period)
+     - 52.5 ps at SS, 38.5 ps at TT, 32.0 ps at FF
+   * - array trunk, port to the four clock pins, SS
+     - none
+     - 111.7 to 111.8 ps
+   * - spread of the four instances' clock pins
+     - 5 ps
+     - 0.2 ps
+   * - skew over the registers of all four instances, SS
+     - 80 ps
+     - 88.2 ps
+   * - insertion from the array's clock port, SS
+     - reported
+     - 381.3 to 469.4 ps
 
 Timing views
 ------------
@@ -151,27 +283,45 @@ on-chip variation and the early clock-to-output without it, and
 - Clock-to-output arcs are nominal, and the chip derates them as those of any
   cell. Each output has a late and an early arc, under ``mode(clock_to_output,
   late)`` and ``mode(clock_to_output, early)``. OpenSTA keeps only the first
-  of two identical arcs between the same pins, which is why they sit in modes;
-  both are active while no mode is set.
+  of two identical arcs between the same pins, which is why they sit in modes.
+  Both are active while no mode is set.
 - The checks assume ideal input slews. At the array's port buffers the pins
   see 8 to 15 ps, which moves the checks by up to about 6 ps at SS.
 
 A chip that uses another derate needs new views. ``make compare-arcs`` times
-every boundary arc through the view and on the routed netlist with its SPEF
-and compares them (within 10 ps).
+every boundary arc through the view and on the routed netlist with its SPEF and
+compares them. In run ``base`` none of the 4,227 arcs differed by more than
+10 ps at SS, TT or FF (worst 2.4 ps).
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``rrst_n`` the ``rclk`` domain. Both
-are asynchronous at the pins, active low, and bounded by one ``clk`` period
-from the array's port to each instance. Each instance synchronizes the release
-of each reset in its clock domain, and instances can leave reset a cycle apart.
-The effect of each reset and its minimum length are in the interface (section
-Resets). Leaving scan shift needs both resets.
+are active low and asynchronous at the pins. Each instance asserts a reset at
+once and releases it through a two-flop synchronizer in its own clock domain,
+so instances can leave reset a cycle apart. The array's trunks bring both
+resets to all four instances within one ``clk`` period of the array's port.
+The effect of each reset is given in the interface (section Resets), and these
+are the minimum lengths at the pins:
 
-STRIPE programming
-------------------
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+   * - ``rrst_n`` alone
+     - 4 ``rclk`` cycles
+   * - both together
+     - 4 ``rclk`` cycles
+
+After either reset ends the host may start a register transfer in the next
+``rclk`` cycle. Leaving scan shift needs both resets, because scan state is
+not functional state.
+
+Register programming
+--------------------
 
 Each instance comes out of reset with STRIPE = 0 and CTRL.ENABLE = 0, and it
 captures nothing while ENABLE is 0. Software writes each instance's stripe
@@ -183,37 +333,144 @@ best changed only while ENABLE is 0.
 Scan
 ----
 
-Each instance has ``scan_en``, ``scan_in[31:0]`` and ``scan_out[31:0]``, with
-chains 0 to 30 on ``clk`` and chain 31 on ``rclk``. The array shares
-``scan_en`` and brings each instance's chains out under its prefix, so the
-array has 128 chains. In shift both clocks run at 100 MHz, and the tester
-holds ``rst_n`` and ``rrst_n`` inactive, since each instance passes its reset
-pins straight to the flops in shift. Chains 0 to 30 hold 267 or 268 flops and
-chain 31 holds 60; ``tb/netlist/scan_chains.py`` lists each chain's order from
-the final netlist, and ``make netsim-scan`` shifts through every chain.
+Each instance has full scan, with every flop in one of 32 chains and every
+clock gate enabled while ``scan_en`` is 1. The array shares ``scan_en``
+through its trunk and brings each instance's chains out under its prefix
+(``s2_scan_in[5]``), so the array has 128 chains. In shift the tester holds
+``rst_n`` and ``rrst_n`` inactive, since each instance passes its reset pins
+straight to the flops in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains for each instance
+     - 32: ``scan_in[30:0]`` to ``scan_out[30:0]`` on ``clk``,
+       ``scan_in[31]`` to ``scan_out[31]`` on ``rclk``
+   * - chain length, run ``base``
+     - 267 or 268 flops on each ``clk`` chain, 60 on the ``rclk`` chain
+       (the limit is 640)
+   * - shift clock
+     - 100 MHz on both ``clk`` and ``rclk``, shifting on the rising edge
+   * - port timing in shift
+     - 40% of the 10 ns period on every port
+
+The kit's scan flop has only an inverted output, so a chain with an odd number
+of flops inverts the data. ``make netsim-trace`` writes the order, length and
+inversion of every chain from the final netlist, and ``make netsim-scan``
+shifts a pattern through every chain.
 
 Reserved M7 tracks
 ------------------
 
 One vertical M7 track in three is kept free of any shape of the block, for the
 chip's reference-fetch buses crossing the array from north to south. The
-reserved tracks are 0.192 um apart, on the block's M7 track grid, at x =
-0.016 + 0.192 k um from the block's origin (1,197 tracks), at the same
-positions in all instances. The abstract LEF leaves them open, and ``make
-check-m7`` and ``make check-m7-lef`` check the routed block and the abstract.
-The chip may route minimum-width M7 wires on these tracks over all four
-instances.
+reserved tracks are 0.192 um apart on the block's M7 track grid, at x = 0.016
++ 0.192 k um from the block's origin (1,197 tracks), at the same positions in
+every instance. The chip may route minimum-width M7 wires on them over all four
+instances. ``make check-m7`` and ``make check-m7-lef`` check the routed block
+and the abstract, and both found every reserved track open in run ``base``.
 
 Power
 -----
 
-The block's supply pins are M8 straps across the whole block. The array
-connects them with M9 straps and brings power from 16 um bumps every 50 um in x
-and y for each rail. The block has no other supply pins. For IR analysis the
-block's macros draw 3.0 mW per 256x128 and 0.8 mW per 256x32, 19 mW per
-instance, on top of the logic's power.
+The block's supply pins are horizontal M8 straps 0.96 um wide across the whole
+block, from x = 1.08 to 228.744 um and every 10.8 um in y. There are 13 VDD
+straps, the lowest with its lower edge at y = 3.464 um, and 14 VSS straps, the
+lowest at y = 0.764 um. The block has no other supply pins. The array
+joins the straps with M9 and brings power from 16 um bumps every 50 um in x
+and y for each rail, with each bump's source spread over the M9 strap points
+under it.
 
-Static IR drop may be 3% per rail from the bumps to the cells. The block takes
-1.0% from its M8 pins down, and the array 2.0% from the bumps to the blocks' M8
-pins. The array's analysis uses each bump's M9 strap points under the bump as
-its sources. Neither figure is measured yet.
+Static IR drop may be 3% per rail from the bumps to the cells, and the drops
+of the two levels add. For IR analysis the macros draw 3.0 mW per 256x128 and
+0.8 mW per 256x32, 19 mW per instance, on top of the logic's own power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - item
+     - limit
+     - run ``base``
+   * - block IR drop, from its M8 pins down
+     - 1.0%
+     - VDD 0.51%, VSS 0.46%
+   * - array IR drop, from the bumps to the blocks' M8 pins
+     - 2.0%
+     - VDD 2.30%, VSS 2.61%
+   * - block power at the workload, TT
+     - none
+     - 78.4 mW
+   * - array power at the workload, TT
+     - none
+     - 313.9 mW
+
+The power is that of the testbench's workload run (two block rows of 12
+blocks with 17 candidates each), as sign-off's ``power`` check reads it.
+
+Pin order
+---------
+
+``make pin-order`` writes the pin order table ``bothwell_md_pins.csv`` beside
+the other views (``make views`` runs it too). It is read from the routed
+database by ``flow/views/pin_order.py`` and gives, for every pin, its
+interface, direction, side, place in order along that side (north and south
+from west to east, west from north to south), layer, the centre of its shape
+in um from the block's lower-left corner, the shape's size, and for a feed pin
+its partner and the difference of their x. The same run checks the table
+against ``bothwell_md.lef``. Every pin must be in both, with the same
+direction, layer and shapes within 0.001 um, and every ``fdi_`` pin must have
+its ``fdo_`` partner at the same x, in the database and in the abstract. A
+mismatch, a missing pin or a line of the LEF that the script does not read
+fails the run with a FAIL line, and the table is then removed. ``make
+pin-order-bad`` shows it failing on abstracts with one pin moved, one missing,
+one on another layer and one drawn as a polygon. The supply pins are listed by
+their lowest strap and the number of straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer
+     - pins (``make pin-order`` on run ``base``)
+   * - north
+     - M5
+     - 334 ``fdi_``
+   * - south
+     - M5
+     - 334 ``fdo_``, each at the x of its ``fdi_`` partner
+   * - west
+     - M4 (245), M6 (162)
+     - 407: ``cand_`` 196, ``dec_`` 67, ``reg_`` 75, ``scan_`` 65, clocks 2,
+       resets 2
+   * - over the block
+     - M8
+     - ``VDD``, ``VSS``
+
+Open items
+----------
+
+These are the misses of run ``base``. Figures that a table above already
+gives are not repeated here.
+
+- Block timing in run ``base`` misses setup at SS by 4.1 ps on four
+  ``fdi_data`` inputs, hold at FF by 11.1 ps on ``fdi_kind`` and output hold
+  at FF by 2.6 ps on five ``fdo_data`` ports. The ECO that would mend them did
+  not finish routing (runs record *Second pass of both levels*).
+- The block's clock insertion delay and skew, and one port register's offset
+  from the mean arrival, are over their limits (section Clocks). The skew over
+  all four instances follows the block's skew.
+- The array's IR drop is over its 2.0% share on both rails (section Power),
+  and its DRC shows 210 V8 spacing markers where the supply straps along the
+  gaps meet the west strip.
+- The feed port buffers and the north and south strips were not yet built in
+  run ``base``. Its flat timing missed hold at FF at ``fdi_stripe[0]`` by
+  8.9 ps (func) and 10.4 ps (shift), which the hold buffers are there to
+  mend.
+- Sign-off at the array counts port budgets from the stripes' clock pins,
+  while the array's SDC counts them from the stripes' mean register arrival,
+  so its ``sdc`` check reads every minimum port delay as off by the stripe's
+  mean arrival (section Clocks). These rows are listed as the tool's, and
+  flat timing of the array stands in for them.

@@ -12,9 +12,10 @@ decision. The current source and the two prior planes reach the block over a
 feed bus from the encoder's frame store.
 
 The block is an ASAP7 hard macro that closes at 1.125 GHz (888.8 ps) at SS
-(0.63 V, 100 C). It contains ten SRAM macros and about 50,000 placed cells
-(estimate). The encoder uses four instances, stacked north to south in
-``bothwell_array`` as ``u_stripe0`` (north) to ``u_stripe3`` (south), one per
+(0.63 V, 100 C). It contains ten SRAM macros and about 65,000 placed cells
+before the clock tree, a size taken from the first synthesis of the full
+design (section Size). The encoder uses four instances, stacked north to south
+in ``bothwell_array`` as ``u_stripe0`` (north) to ``u_stripe3`` (south), one per
 stripe of the picture. The feed enters the north instance and passes through
 each instance to the next, and each instance has separate candidate, decision
 and register ports on the array's west edge.
@@ -109,8 +110,8 @@ The number of lanes is the parameter ``LANES`` of ``bothwell_md``. It is 16 and
 is not overridden. With 16 lanes a candidate row takes one cycle. Eight lanes
 would take 64 cycles per candidate, which gives 1125 / 64 = 17.6 M candidates/s
 before any write cycle. The lane count is therefore fixed by throughput and not
-by area. If synthesis gives a cell count far from the estimate, the planned
-size is corrected, not the lane count.
+by area. When the first synthesis came out well above the estimate, the
+planned size was corrected and the lane count stayed (section Size).
 
 Tile store
 ----------
@@ -906,37 +907,81 @@ feed latency of at most three cycles, and that the block's timing views at SS,
 TT and FF match flat timing of the four routed instances within 10 ps at each
 boundary arc.
 
-Size estimate
--------------
+Size
+----
+
+The size was first estimated unit by unit from the plan. The first synthesis
+of the full design (run record *First synthesis and the outline*, ``make
+synth`` on the tree that became 39ba41f) gave 63,876 cells, 36% more, and the
+planned size now follows that run. The lane count is not a size setting here,
+because only 16 lanes meet the throughput (section Data flow and units), and
+no function was added or left out to reach either figure.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells (estimate)
+     - plan (estimate)
+     - first synthesis
    * - 16 lanes
      - 29,000
-   * - fetch, two planes
-     - 4,300
-   * - reduction and cost
-     - 7,800
+     - 34,176
    * - fill port
      - 3,000
-   * - tile store glue
-     - 600
+     - 8,714
+   * - fetch, two planes
+     - 4,300
+     - 6,906
+   * - reduction and cost
+     - 7,800
+     - 12,316
    * - sequencer and registers
      - 1,500
-   * - clock gates, synchronizers
+     - 1,548
+   * - tile store glue
+     - 600
+     - 117
+   * - clock gates, synchronizers and top level
      - 800
+     - 99
    * - total
      - about 47,000
-   * - first synthesis
      - 63,876
 
-The first synthesis gave 36% more cells than planned, mostly in the lanes and
-in the fill port's staging FIFOs (the run record *First synthesis and the
-outline* has the table by unit), and 65,049 cells after detailed placement. The limits carry a ceiling of 100,000 cells for synthesis settings
-to move within.
+Most of the difference is in the fill port and the lanes. The five four-word
+staging FIFOs alone hold about 3,400 flops (5 * 4 * 160 = 3,200 of them
+data), more than the whole fill port's estimate. The two squarers of each lane
+came out larger than estimated.
+
+The cell count through the flow is shown below. The rows after the first
+come from the RTL of c3c6795, whose logic is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - stage
+     - cells
+     - run
+   * - synthesis, first full design
+     - 63,876
+     - *First synthesis and the outline*
+   * - synthesis, RTL of c3c6795 (the frozen logic)
+     - 64,113
+     - *First synthesis and the outline*
+   * - detailed placement, with scan flops and port buffers
+     - 65,049
+     - placement of c3c6795 (runs table)
+   * - routed, with the clock tree, timing repair and hold buffers (fillers,
+       decaps and taps not counted)
+     - 81,856
+     - run ``base``
+
+The planned size is therefore about 64,000 cells from synthesis and about
+65,000 placed cells before the clock tree. The routed block of run ``base``
+has 81,856 standard cells, since the clock tree, timing repair and hold
+buffers are added after placement. The ceiling stays at 100,000 cells, for
+synthesis settings to move within.
 
 Verification
 ------------

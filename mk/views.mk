@@ -35,9 +35,9 @@ VIEWS_ABSTRACT := $(VIEWS)/bothwell_md.lef $(VIEWS)/bothwell_md.v $(VIEWS)/bothw
 VIEWS_TRACKS := $(PYTHON) flow/views/check_lef_tracks.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	--macro bothwell_md --layer M7 --origin 0.016 --pitch 0.064 --every 3
 
-.PHONY: views views-lef-bad flat-timing flat-timing-bad compare-arcs compare-arcs-bad clean-views
+.PHONY: views views-lef-bad pin-order pin-order-bad flat-timing flat-timing-bad compare-arcs compare-arcs-bad clean-views
 
-views: $(VIEWS_ABSTRACT) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_MODE_SDCS) $(VIEWS)/bothwell_md.gds
+views: $(VIEWS_ABSTRACT) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_MODE_SDCS) $(VIEWS)/bothwell_md.gds pin-order
 	cat $(VIEWS_WORK)/*.source > $(VIEWS)/sources.txt
 	cat $(VIEWS)/sources.txt
 
@@ -67,6 +67,37 @@ $(VIEWS_ABSTRACT) &: $(VIEWS_ODB) flow/views/write_abstract.tcl flow/views/corne
 # The checker must find a reserved track closed in a bad abstract
 views-lef-bad:
 	! $(VIEWS_TRACKS) tests/cases/views/reserved_track_closed.lef
+
+# Pin order: every pin's side, layer, centre and interface from the database,
+# with the table kept only when the abstract agrees pin by pin
+PIN_ORDER_LEF ?= $(VIEWS)/bothwell_md.lef
+PIN_ORDER_TABLE ?= $(VIEWS)/bothwell_md_pins.csv
+PIN_ORDER_BAD ?= $(VIEWS_WORK)/pin_order_bad
+PIN_ORDER = openroad -python -exit -no_splash -threads 2 flow/views/pin_order.py $(VIEWS_ODB)
+PIN_ORDER_EDIT = $(PYTHON) tests/cases/views/edit_lef.py $(PIN_ORDER_LEF)
+
+pin-order: $(PIN_ORDER_LEF) $(VIEWS_ODB)
+	mkdir -p $(dir $(PIN_ORDER_TABLE))
+	$(PIN_ORDER) --lef $(PIN_ORDER_LEF) --out $(PIN_ORDER_TABLE) || { rm -f $(PIN_ORDER_TABLE); exit 1; }
+
+# The check must fail on an abstract with a feed-out pin moved one reserved
+# track east, a pin missing, a pin on the wrong layer, and a pin drawn as a
+# polygon, which it does not read
+pin-order-bad: $(PIN_ORDER_LEF) $(VIEWS_ODB)
+	mkdir -p $(PIN_ORDER_BAD)
+	$(PIN_ORDER_EDIT) $(PIN_ORDER_BAD)/moved.lef --pin "fdo_data[100]" --move 0.192 0
+	! $(PIN_ORDER) --lef $(PIN_ORDER_BAD)/moved.lef --out $(PIN_ORDER_BAD)/moved.csv > $(PIN_ORDER_BAD)/moved.log 2>&1
+	grep "^FAIL pin order: fdo_data\[100\]: shape at" $(PIN_ORDER_BAD)/moved.log
+	grep "^FAIL pin order: LEF: fdi_data\[100\] at x" $(PIN_ORDER_BAD)/moved.log
+	$(PIN_ORDER_EDIT) $(PIN_ORDER_BAD)/missing.lef --pin cand_valid --drop
+	! $(PIN_ORDER) --lef $(PIN_ORDER_BAD)/missing.lef --out $(PIN_ORDER_BAD)/missing.csv > $(PIN_ORDER_BAD)/missing.log 2>&1
+	grep "^FAIL pin order: cand_valid: in the database, missing from the LEF" $(PIN_ORDER_BAD)/missing.log
+	$(PIN_ORDER_EDIT) $(PIN_ORDER_BAD)/layer.lef --pin "dec_cost[0]" --layer M2
+	! $(PIN_ORDER) --lef $(PIN_ORDER_BAD)/layer.lef --out $(PIN_ORDER_BAD)/layer.csv > $(PIN_ORDER_BAD)/layer.log 2>&1
+	grep "^FAIL pin order: dec_cost\[0\]: layer M[46] in the database, M2 in the LEF" $(PIN_ORDER_BAD)/layer.log
+	$(PIN_ORDER_EDIT) $(PIN_ORDER_BAD)/polygon.lef --pin reg_req --polygon
+	! $(PIN_ORDER) --lef $(PIN_ORDER_BAD)/polygon.lef --out $(PIN_ORDER_BAD)/polygon.csv > $(PIN_ORDER_BAD)/polygon.log 2>&1
+	grep "^FAIL pin order: polygon.lef line [0-9]* not parsed: POLYGON" $(PIN_ORDER_BAD)/polygon.log
 
 # Parasitics: sign-off's own SPEF first, then the flow's, each only when newer
 # than the database, else an extraction of our own. ASAP7 has one set of
