@@ -13,25 +13,26 @@ set register [at_mean_arrival rclk]
 # 888.8 - 27 - 310 = 552 ps as outside delay. The minimum delays of -25 ps in
 # and -50 ps out leave 75 ps of hold margin at the join for clock offset and
 # OCV. The input side takes the smaller share because its capture registers
-# sit at the top of the SRAM channels, where the tree's long last wires put
-# them up to 50 ps after the mean at FF, and hold buffers for -50 ps there
-# would not fit in the 310 ps setup budget at SS.
+# sit at the top of the SRAM channels, and hold buffers for -50 ps there would
+# not fit in the 310 ps setup budget at SS. The inputs take a further 5 ps
+# for the spread of the instances' clock pins in the array.
 set feed_in [get_ports {fdi_*}]
 set feed_out [get_ports {fdo_*}]
 set_input_delay {*}$core -max 552 $feed_in
-set_input_delay {*}$core -min -25 $feed_in
+set_input_delay {*}$core -min -30 $feed_in
 set_output_delay {*}$core -max 552 $feed_out
 set_output_delay {*}$core -min -50 $feed_out
 
 # Candidate stream and decisions, west edge
 # The array drives these pins through its own port buffer and a short wire, and
-# its instances' clock pins may lie 20 ps apart. Over the array's 400 ps that is
-# 40 ps for the buffer and wire (BUFx4 at SS with 5% derate), 20 ps of clock
-# offset and 40 ps for the array's repair buffers, so 500 ps outside.
+# its instances' clock pins lie within 5 ps of each other. Over the array's
+# 400 ps we keep 40 ps for the buffer and wire (BUFx4 at SS with 5% derate),
+# 20 ps of clock offset and 40 ps for the array's repair buffers, so 500 ps
+# outside. The minimum input delay of -5 ps is that pin spread.
 set west_in [get_ports {cand_valid cand_row* cand_mode* cand_mvx* cand_mvy* cand_rate* cand_last dec_ready}]
 set west_out [get_ports {cand_ready dec_valid dec_index* dec_mode* dec_mvx* dec_mvy* dec_cost*}]
 set_input_delay {*}$core -max 500 $west_in
-set_input_delay {*}$core -min 0 $west_in
+set_input_delay {*}$core -min -5 $west_in
 set_output_delay {*}$core -max 500 $west_out
 set_output_delay {*}$core -min 0 $west_out
 
@@ -45,7 +46,8 @@ set_output_delay {*}$register -max 2100 $register_out
 set_output_delay {*}$register -min 0 $register_out
 
 # Scan ports, 40% of the period of the chain's clock
-# Chains 0 to 30 shift on clk and chain 31 on rclk.
+# Chains 0 to 30 shift on clk and chain 31 on rclk. The clk chains' inputs
+# allow the 5 ps pin spread, as the west inputs do.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 31} {incr chain} {
@@ -53,7 +55,7 @@ for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core -max 356 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -min -5 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 356 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register -max 1600 [get_ports {scan_in[31]}]

@@ -22,8 +22,10 @@ lappend core_out {*}[get_ports $core_scan_out]
 lappend register_in {*}[get_ports {scan_in[31]}]
 lappend register_out {*}[get_ports {scan_out[31]}]
 
+# The feed and west inputs allow 5 ps for the spread of the instances' clock
+# pins in the array, as in the functional mode
 set_input_delay {*}$core -max 4000 $core_in
-set_input_delay {*}$core -min 0 $core_in
+set_input_delay {*}$core -min -5 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 set_input_delay {*}$register -max 4000 $register_in

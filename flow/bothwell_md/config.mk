@@ -62,15 +62,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export SCAN_CHAINS_CLK = 31
 export SCAN_CHAIN_MAX_FLOPS = 640
 
-# Clock tree: SRAM clock pins off the net while the tree is built, then on
-# the register tree; repair after the port budgets follow the tree
+# Clock tree. Clock gates are copied so that each serves at most
+# CLOCK_GATE_SINKS registers near it, and the SRAM clock pins come off the net
+# while the tree is built. After it, each SRAM gets a buffer beside the nearest
+# leaf, clusters that arrive early are delayed to the median, and the port
+# budgets are read against the tree before repair.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BOTHWELL_SDC := $(SDC_FILE)
-# One buffer size keeps the levels alike. Delay buffers are left out: the
-# builder's estimate of the gated branches put 80 ps of them on the free tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -delay_buffer_derate 0
+export CLOCK_GATE_SINKS = 24
+export CLOCK_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_TRIM_TOLERANCE = 8
+# SLVT buffers took about 30 ps off the insertion delay at SS, and one size
+# keeps the levels alike
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CLOCK_TREE_BUFFER)
 
 # Repair
 export HOLD_SLACK_MARGIN = 10

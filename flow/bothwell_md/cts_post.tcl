@@ -4,20 +4,6 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_procs.tcl]
 
-# The builder's delay buffers at the root of the free tree balance it against
-# its estimate of the gated branches, which came out 30 ps early. They go, and
-# the gated branches are delayed at their clock gates below instead.
-set delay_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]]} {
-    lappend delay_buffers [$inst getName]
-  }
-}
-if {[llength $delay_buffers] > 0} {
-  remove_buffers {*}$delay_buffers
-}
-utl::info FLW 944 "Removed [llength $delay_buffers] tree delay buffers"
-
 # Leaf nets of the free tree: driven by a tree buffer and loading flops
 set leaves {}
 foreach net [$block getNets] {
@@ -51,7 +37,7 @@ if {[llength $leaves] == 0} {
 # Each SRAM gets a clock buffer of its own beside the nearest leaf buffer,
 # fed from the same net, so that it sits level with the flops around it. The
 # SRAM clock pin is 25 fF, as much as 40 flops, and would slow a shared leaf.
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set master [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
   lassign $entry pin net_name
@@ -83,63 +69,77 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-# The balancing below measures the tree with its clocks propagated
+# Leaf clusters
+
+# A cluster is the set of register and SRAM clock pins on one net of the
+# tree, with the input pin of the buffer or clock gate that drives it
 set_propagated_clock [all_clocks]
-
-# Gated branches level with the free tree: a buffer a round ahead of the
-# free tree's root while most gated branches are later, then ahead of each
-# clock gate whose registers are early
-set gate_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set gates {}
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]] && [ungated_leaf [[$gate findITerm CLK] getNet] clk]} {
-    lappend gates $gate
+proc clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return [expr {$name eq "clk"}]
   }
+  return [expr {$name eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]}]
 }
-set free_root [$block findInst clkbuf_regs_0_clk]
-if {$free_root eq "NULL"} {
-  utl::error FLW 947 "No root buffer of the free clk tree"
-}
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set free {}
-  foreach leaf $leaves {
-    foreach iterm [[lindex $leaf 0] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend free [get_pins [[$iterm getInst] getName]/CLK]
-      }
+set clusters {}
+foreach net [$block getNets] {
+  set driver NULL
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[clock_sink $iterm]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set target [register_arrival $free]
-
-  # The free tree first, while most gated branches come later than it
-  set gated {}
-  foreach gate $gates {
-    set arrival [register_arrival [gated_sinks $gate]]
-    if {$arrival ne ""} {
-      lappend gated $arrival
-    }
-  }
-  set gated [lsort -real $gated]
-  set gated_median [lindex $gated [expr {[llength $gated] / 2}]]
-  set delayed 0
-  if {$gated_median > $target + 12.0} {
-    delay_ahead $block $gate_buffer [$free_root findITerm A] "clock_free_delay$round"
-    utl::info FLW 946 [format "Clock balance round %d: free tree %.1f ps, gated median %.1f ps, free tree delayed" \
-      $round $target $gated_median]
+  if {$driver eq "NULL" || $pins eq ""} {
     continue
   }
+  if {"clk" ni [get_property [get_property [lindex $pins 0] clocks] name]} {
+    continue
+  }
+  set driver_master [[[$driver getInst] getMaster] getName]
+  if {[string match ICG* $driver_master]} {
+    lappend clusters [list [[$driver getInst] findITerm CLK] $pins]
+  } elseif {[string match BUF* $driver_master]} {
+    lappend clusters [list [[$driver getInst] findITerm A] $pins]
+  }
+}
 
-  foreach gate $gates {
-    set arrival [register_arrival [gated_sinks $gate]]
-    if {$arrival eq "" || $arrival > $target - 12.0} {
+proc cluster_arrivals {clusters} {
+  estimate_parasitics -placement
+  set means {}
+  set arrivals {}
+  foreach cluster $clusters {
+    set pins [lindex $cluster 1]
+    lappend means [register_arrival $pins]
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list $means [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Early clusters up to the median
+
+# Only early clusters are delayed, so the latest arrival, which sets the
+# insertion delay, does not move
+set trim_buffer [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)]
+for {set round 1} {$round <= 5} {incr round} {
+  lassign [cluster_arrivals $clusters] means median earliest latest
+  set delayed 0
+  foreach cluster $clusters mean $means {
+    set input [lindex $cluster 0]
+    if {$mean eq "" || $mean >= $median - $::env(CLOCK_TRIM_TOLERANCE)} {
       continue
     }
-    delay_ahead $block $gate_buffer [$gate findITerm CLK] "[$gate getName]_delay$round"
+    delay_ahead $block $trim_buffer $input "[[$input getInst] getName]_trim$round"
     incr delayed
   }
-  utl::info FLW 946 [format "Clock balance round %d: free tree %.1f ps, gated median %.1f ps, %d clock gates delayed" \
-    $round $target $gated_median $delayed]
+  utl::info FLW 946 [format "Clock trim round %d: %.1f to %.1f ps, median %.1f ps, %d clusters delayed" \
+    $round $earliest $latest $median $delayed]
   if {$delayed == 0} {
     break
   }
