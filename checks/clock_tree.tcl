@@ -1,6 +1,8 @@
 # Clock insertion delay and skew over every clk sink, at the slow corner
 set database $::env(CLOCK_DB)
 set clock_name clk
+
+# An empty insertion limit or aim leaves insertion reported only
 set max_insertion $::env(CLOCK_MAX_INSERTION)
 set max_skew $::env(CLOCK_MAX_SKEW)
 set aim_insertion $::env(CLOCK_AIM_INSERTION)
@@ -164,9 +166,7 @@ if {$trunk ne ""} {
     puts [format "  trunk %7.1f ps at %s" {*}$entry]
   }
   set spread [expr {[lindex $trunk end 0] - [lindex $trunk 0 0]}]
-  set trunk_aim [expr {[lindex $trunk end 0] <= $::env(CLOCK_AIM_TRUNK) && $spread <= $::env(CLOCK_AIM_SPREAD) ? "met" : "not met"}]
-  puts [format "  trunk spread %.1f ps (aim %s ps trunk, %s ps spread: %s)" $spread $::env(CLOCK_AIM_TRUNK) \
-    $::env(CLOCK_AIM_SPREAD) $trunk_aim]
+  puts [format "  pin spread %.1f ps (limit %s ps)" $spread $::env(CLOCK_MAX_SPREAD)]
 }
 foreach {kind label} {flop flops gate "clock gates" sram SRAMs} {
   set arrivals [lsort -real -index 0 [lsearch -all -inline -index 2 [concat $sinks $gates] $kind]]
@@ -188,10 +188,38 @@ if {$::env(CLOCK_FIGURES) ne ""} {
 }
 
 # Verdict against the specification, and the aim beside it
-set aim [expr {$latest <= $aim_insertion && $skew <= $aim_skew ? "met" : "not met"}]
-puts "aim $aim_insertion ps insertion, $aim_skew ps skew: $aim"
-if {$latest > $max_insertion || $skew > $max_skew} {
-  puts "FAIL clock: limit $max_insertion ps insertion, $max_skew ps skew"
+if {$aim_skew ne ""} {
+  set aims {}
+  if {$aim_insertion ne ""} {
+    lappend aims "$aim_insertion ps insertion"
+  }
+  lappend aims "$aim_skew ps skew"
+  set aim [expr {($aim_insertion eq "" || $latest <= $aim_insertion) && $skew <= $aim_skew ? "met" : "not met"}]
+  puts "aim [join $aims {, }]: $aim"
+}
+
+set limits {}
+set missed {}
+if {$max_insertion ne ""} {
+  lappend limits "$max_insertion ps insertion"
+  if {$latest > $max_insertion} {
+    lappend missed insertion
+  }
+} else {
+  lappend limits "insertion reported only"
+}
+lappend limits "$max_skew ps skew"
+if {$skew > $max_skew} {
+  lappend missed skew
+}
+if {$trunk ne ""} {
+  lappend limits "$::env(CLOCK_MAX_SPREAD) ps pin spread"
+  if {$spread > $::env(CLOCK_MAX_SPREAD)} {
+    lappend missed "pin spread"
+  }
+}
+if {$missed ne ""} {
+  puts "FAIL clock: [join $missed {, }] over the limit ([join $limits {, }])"
   exit 1
 }
-puts "PASS clock: limit $max_insertion ps insertion, $max_skew ps skew"
+puts "PASS clock: limit [join $limits {, }]"

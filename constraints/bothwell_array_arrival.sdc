@@ -10,8 +10,10 @@
 #   the stripes' clock pins and include the stripe's own clock tree (about
 #   300 ps at SS). The reference is then the north stripe's clock pin, and
 #   each budget is moved by the stripe's mean arrival from that pin, which
-#   make views measures at each corner beside the Liberty view. The four
-#   clock pins are within 1 ps of each other (the trunk is balanced).
+#   make views measures at each corner beside the Liberty view. The trunk
+#   keeps the four clock pins within 5 ps of each other (make
+#   check-clock-array holds it), and the stripe's own minimum input delays
+#   allow for those 5 ps.
 # - With no view of the stripe loaded (early sign-off of the array's netlist,
 #   the stripes as black boxes), no path goes through a stripe, and the
 #   budgets count from the ideal edge.

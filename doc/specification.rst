@@ -863,7 +863,9 @@ of -25 ps on the inputs and -50 ps on the outputs, so that the join keeps 75 ps
 of hold margin for clock offset and OCV between instances. The inputs take the
 smaller share because their capture registers sit at the top of the SRAM
 channels, at the end of the clock tree's longest wires, and hold buffers for
-more would not fit in their setup budget. Both feed sides are a single
+more would not fit in their setup budget. The inputs' minimum delay is then
+moved 5 ps further, to -30 ps, for the spread of the instances' clock pins in
+the array. Both feed sides are a single
 register stage at the pins. The specification's 310 ps and 0 ps remain the limits, and these
 are the block's tighter design values.
 
@@ -891,16 +893,20 @@ allowance of 100 ps to the specification's budgets:
 The candidate and decision ports are then timed with 500 ps of outside delay,
 and the block keeps 888.8 - 27 - 500 = 362 ps inside for each such path. The
 register port is timed with 2.1 ns on ``rclk``. The west ports keep 0 ps
-minimum delays, and hold through the array's buffers is checked in the array's
-timing. The specification's limits are unchanged.
+minimum delays less the 5 ps spread of the instances' clock pins (-5 ps), and
+hold through the array's buffers is checked in the array's timing. The feed
+inputs take -30 ps for the same reason. The specification's limits are
+unchanged.
 
-The array's clock trunk balances the four instances' clock pins, using the
-latency that the block's timing views give. The block aims at 280 ps of
-insertion delay and 60 ps of skew, and the trunk at 70 ps with the four clock
-pins within 20 ps of each other. That gives 350 ps and 80 ps from the array's
-clock port, which is the requirement. The SRAM clock pins hang on the register
-tree, not on a separate tree. A script of ours measures insertion and skew over
-all ``clk`` sinks at both levels.
+The block's insertion delay is held at or below 350 ps from its ``clk`` pin
+and its skew at or below 75 ps at SS, aiming at 300 ps and 60 ps. The insertion
+limit is the macro's own, which the encoder's tree balances against. The
+array's trunk belongs to the encoder's tree: matched branches keep the four
+``clk`` pins within 5 ps, and the skew over the registers of all four
+instances (the block's skew plus that spread) stays at or below 80 ps. The
+array's insertion from its own clock port is reported, not limited. The SRAM
+clock pins hang on the register tree, not on a separate tree. A script of ours
+measures insertion and skew over all ``clk`` sinks at both levels.
 
 The array proves that the instances connect straight, that each has the same
 feed latency of at most three cycles, and that the block's timing views at SS,

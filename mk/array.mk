@@ -1,7 +1,10 @@
 # bothwell_array layout: four hardened stripes, port buffers, trunks and M9 grid
 
 ARRAY_BUILD := $(CURDIR)/build/flow_array
+# ARRAY_RESULTS is set again by other makefiles; the array's own targets
+# read ARRAY_FLOW_RESULTS, which follows ARRAY_BUILD
 ARRAY_RESULTS := $(ARRAY_BUILD)/results/asap7/bothwell_array/base
+ARRAY_FLOW_RESULTS := $(ARRAY_BUILD)/results/asap7/bothwell_array/base
 ARRAY_NETLIST ?= $(FLOW_BUILD)/bothwell_array/bothwell_array.v
 
 # Views of the hardened stripe. BLOCK_VIEWS names the folder that holds them;
@@ -67,7 +70,7 @@ array: array-final
 # Feed points of the bumps for the ir check, from the grid as built. The
 # output is committed; run this after a change to the grid or the outline.
 array-bumps:
-	BUMPS_ODB=$(ARRAY_RESULTS)/2_floorplan.odb BUMPS_TOML=signoff/bothwell_array.bumps.toml \
+	BUMPS_ODB=$(ARRAY_FLOW_RESULTS)/2_floorplan.odb BUMPS_TOML=signoff/bothwell_array.bumps.toml \
 		openroad -exit -no_init -no_splash flow/bothwell_array/bumps.tcl
 
 clean-array:

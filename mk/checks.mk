@@ -6,43 +6,55 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads 2
 OPENROAD_CLOCK := openroad -no_init -no_splash -threads 2 -exit checks/clock_tree.tcl
 
 .PHONY: check-clock check-clock-array check-vt check-m7 check-m7-lef check-util \
-	check-clock-bad check-vt-bad check-m7-bad check-util-bad checks checks-bad
+	check-clock-bad check-clock-spread-bad check-vt-bad check-m7-bad check-util-bad checks checks-bad
 
-# Clock insertion delay and skew of clk from its port, at SS. The limits are
-# 350 ps and 80 ps at both levels. The block aims at 280 ps and 60 ps, and the
-# array's trunk at 70 ps with 20 ps between the instances.
+# Clock insertion delay and skew of clk from its port, at SS. The block is
+# held to 350 ps of insertion and 75 ps of skew and aims at 300 ps and 60 ps.
+# Four identical instances whose clock pins lie within 5 ps of each other
+# then keep the array's skew over all their registers within 80 ps; the
+# array's own insertion from its port is reported only.
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(CURDIR)/build/signoff/bothwell_md/parasitics/SS.spef
 CLOCK_FIGURES := $(CHECKS_BUILD)/clock_bothwell_md.txt
-CLOCK_LIMITS := CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=80
+CLOCK_BLOCK_LIMITS := CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=75 CLOCK_AIM_INSERTION=300 CLOCK_AIM_SKEW=60
+CLOCK_ARRAY_LIMITS := CLOCK_MAX_INSERTION= CLOCK_MAX_SKEW=80 CLOCK_MAX_SPREAD=5 CLOCK_AIM_INSERTION= CLOCK_AIM_SKEW=
 
 check-clock:
 	mkdir -p $(CHECKS_BUILD)
 	CLOCK_DB=$(CLOCK_ODB) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_SDC=constraints/bothwell_md_clocks_func.sdc \
-	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES=$(CLOCK_FIGURES) $(CLOCK_LIMITS) \
-	CLOCK_AIM_INSERTION=280 CLOCK_AIM_SKEW=60 $(OPENROAD_CLOCK)
+	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES=$(CLOCK_FIGURES) $(CLOCK_BLOCK_LIMITS) $(OPENROAD_CLOCK)
 
 # The instances' own sinks come from the figures of the last check-clock, and
 # their clock pins are timed through the block's slow view from mk/array.mk.
-ARRAY_RESULTS ?= $(CURDIR)/build/flow_array/results/asap7/bothwell_array/base
-CLOCK_ARRAY_ODB ?= $(ARRAY_RESULTS)/6_final.odb
+CLOCK_ARRAY_ODB ?= $(ARRAY_FLOW_RESULTS)/6_final.odb
 CLOCK_ARRAY_SPEF ?=
 CLOCK_ARRAY_LIBS ?= $(BLOCK_LIB_SLOW)
 
 check-clock-array:
 	test -s $(CLOCK_FIGURES) || { echo "FAIL clock: no $(CLOCK_FIGURES), make check-clock first"; exit 1; }
 	CLOCK_DB=$(CLOCK_ARRAY_ODB) CLOCK_SPEF="$(CLOCK_ARRAY_SPEF)" CLOCK_SDC=constraints/bothwell_array_clocks_func.sdc \
-	CLOCK_LIBS="$(CLOCK_ARRAY_LIBS)" CLOCK_BLOCK_FIGURES=$(CLOCK_FIGURES) CLOCK_FIGURES= $(CLOCK_LIMITS) \
-	CLOCK_AIM_INSERTION=350 CLOCK_AIM_SKEW=80 CLOCK_AIM_TRUNK=70 CLOCK_AIM_SPREAD=20 $(OPENROAD_CLOCK)
+	CLOCK_LIBS="$(CLOCK_ARRAY_LIBS)" CLOCK_BLOCK_FIGURES=$(CLOCK_FIGURES) CLOCK_FIGURES= $(CLOCK_ARRAY_LIMITS) \
+	$(OPENROAD_CLOCK)
 
 # Ten buffers in front of one of two flops give about 190 ps of skew
 check-clock-bad:
 	mkdir -p $(CHECKS_BUILD)
 	! CLOCK_DB=$(CHECK_CASES)/clock_skewed.def CLOCK_SPEF= CLOCK_SDC=$(CHECK_CASES)/clock_skewed.sdc \
-	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES= $(CLOCK_LIMITS) \
-	CLOCK_AIM_INSERTION=280 CLOCK_AIM_SKEW=60 $(OPENROAD_CLOCK) > $(CHECKS_BUILD)/clock_bad.log 2>&1
+	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES= $(CLOCK_BLOCK_LIMITS) $(OPENROAD_CLOCK) \
+	> $(CHECKS_BUILD)/clock_bad.log 2>&1
 	grep -A1 "^skew" $(CHECKS_BUILD)/clock_bad.log
-	grep "^FAIL clock: limit" $(CHECKS_BUILD)/clock_bad.log
+	grep "^FAIL clock: skew over the limit" $(CHECKS_BUILD)/clock_bad.log
+
+# Two macros stand in for hardened blocks whose own sinks spread over 20 ps.
+# One more buffer in front of the south one puts their clock pins about
+# 25 ps apart, while the skew over all sinks stays within 80 ps.
+check-clock-spread-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! CLOCK_DB=$(CHECK_CASES)/clock_spread.def CLOCK_SPEF= CLOCK_SDC=$(CHECK_CASES)/clock_skewed.sdc \
+	CLOCK_LIBS= CLOCK_BLOCK_FIGURES=$(CHECK_CASES)/clock_spread_block.txt CLOCK_FIGURES= $(CLOCK_ARRAY_LIMITS) \
+	$(OPENROAD_CLOCK) > $(CHECKS_BUILD)/clock_spread_bad.log 2>&1
+	grep "pin spread\|^skew" $(CHECKS_BUILD)/clock_spread_bad.log
+	grep "^FAIL clock: pin spread over the limit" $(CHECKS_BUILD)/clock_spread_bad.log
 
 # SLVT share of the standard cells, at most 35%
 VT_ODB ?= $(RESULTS)/6_final.odb
@@ -91,4 +103,4 @@ check-util-bad:
 
 checks: check-clock check-vt check-m7 check-m7-lef check-util
 
-checks-bad: check-clock-bad check-vt-bad check-m7-bad check-util-bad
+checks-bad: check-clock-bad check-clock-spread-bad check-vt-bad check-m7-bad check-util-bad

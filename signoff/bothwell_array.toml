@@ -7,6 +7,8 @@ design = "designs/bothwell_array.json"
 # stripe's mean clock arrival at each corner, which the port budgets count
 # from (constraints/bothwell_array_arrival.sdc).
 [vars]
+array_results = "build/flow_array/results/asap7/bothwell_array/base"
+array_netlist = "build/flow/bothwell_array/bothwell_array.v"
 stripe_views = "build/views/bothwell_md"
 block_lef = "build/views/bothwell_md/bothwell_md.lef"
 block_gds = "build/views/bothwell_md/bothwell_md.gds"
@@ -15,9 +17,9 @@ lib_typical = "build/views/bothwell_md/bothwell_md_TT.lib"
 lib_fast = "build/views/bothwell_md/bothwell_md_FF.lib"
 
 [files]
-synth = "build/flow/bothwell_array/bothwell_array.v"
-odb = "build/flow_array/results/asap7/bothwell_array/base/6_final.odb"
-gds = "build/flow_array/results/asap7/bothwell_array/base/6_final.gds"
+synth = "$array_netlist"
+odb = "$array_results/6_final.odb"
+gds = "$array_results/6_final.gds"
 
 # The hardened stripe, and the SRAMs inside it
 [[macro]]
@@ -45,17 +47,15 @@ vars = { STRIPE_VIEWS = "$stripe_views" }
 name = "shift"
 sdc = ["constraints/bothwell_array_clocks_shift.sdc", "constraints/bothwell_array_electrical.sdc",
        "constraints/bothwell_array_arrival.sdc", "constraints/bothwell_array_ports_shift.sdc",
-       "constraints/bothwell_array_resets.sdc"]
+       "constraints/bothwell_array_resets_shift.sdc"]
 vars = { STRIPE_VIEWS = "$stripe_views" }
 
+# The resets reach only the stripes' reset pins, through the trunk buffers.
+# Inside each stripe they are released by its own md_reset_sync, which the
+# stripe's own sign-off judges as a reset crossing; in scan shift the tester
+# holds them inactive. The array's search stops at the stripes' pins, so the
+# entry rests on that reason.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rrst_n"]
-modes = ["shift"]
-reason = "in scan shift each instance passes the reset pins to its flops for the tester"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rrst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, released by each instance's own synchronizers"
+reason = "asynchronous reset pins that go through buffers to the stripes only, each released by the stripe's own reset synchronizers, which the stripe's crossings check judges"

@@ -21,18 +21,66 @@ proc centre_y {object} {
   return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The strip's east edge, where the rows end beside the stripes
+# The west strip's east edge, where its rows end beside the stripes
+set stripes_left [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bothwell_md"} {
+    set stripes_left [expr {min($stripes_left, [[$inst getBBox] xMin])}]
+  }
+}
 set strip_right 0
 foreach row [$block getRows] {
-  set strip_right [expr {max($strip_right, [[$row getBBox] xMax])}]
+  if {[[$row getBBox] xMax] <= $stripes_left} {
+    set strip_right [expr {max($strip_right, [[$row getBBox] xMax])}]
+  }
 }
 set strip_right [microns $strip_right]
 
-# The feed runs straight between the stripes and to its own ports, unbuffered
+# Inputs that take a hold buffer in place of the plain one. The feed inputs
+# have no outside register offset to absorb: with no cell, flat timing at FF
+# missed hold at fdi_stripe[0] by up to 10.4 ps. The rclk scan chain's
+# inputs lose their margin to the rclk trunk's derate between the stripes
+# (-0.3 ps flat at FF in shift with a plain buffer).
+set ::array_hold_inputs {fdi_* {s[0-3]_scan_in\[31\]}}
+
+proc buffer_cell {bterm} {
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach pattern $::array_hold_inputs {
+      if {[string match $pattern [$bterm getName]]} {
+        return $::env(ARRAY_HOLD_BUFFER)
+      }
+    }
+  } elseif {[string match fdo_* [$bterm getName]]} {
+    return $::env(ARRAY_FEED_OUT_BUFFER)
+  }
+  return $::env(ARRAY_PORT_BUFFER)
+}
+
+# The array's own feed ports get a buffer each. The joins between the
+# stripes stay straight wires with no cell.
+set kept {}
+set feed_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match fd* $port]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -buffer_cell [buffer_cell $bterm] \
+    -buffer_name feed]]
+  $buffer rename feed_$name
+  set inner [expr {[$bterm getIoType] eq "INPUT" ? [[$buffer findITerm Y] getNet] : [[$buffer findITerm A] getNet]}]
+  $inner rename ${name}_stripe
+  lappend kept $buffer
+  incr feed_buffers
+}
+utl::info FLW 825 "Inserted $feed_buffers feed port buffers"
+
 set feed 0
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
-    if {[string match fd* [[$iterm getMTerm] getName]]} {
+    if {[string match fd* [[$iterm getMTerm] getName]] || [string match feed_* [[$iterm getInst] getName]]} {
       $net setDoNotTouch 1
       incr feed
       break
@@ -43,7 +91,6 @@ utl::info FLW 820 "Kept $feed feed nets as they are"
 
 # A buffer at every port of one stripe, level with the pin that it serves and
 # close to it
-set kept {}
 set buffers 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -52,7 +99,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] {}} $port]
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(ARRAY_PORT_BUFFER) -buffer_name buffer \
+  set buffer [insert_buffer -net [$net getName] -buffer_cell [buffer_cell $bterm] -buffer_name buffer \
     -location [list [expr {$strip_right - 2.0}] [centre_y $bterm]]]
   set buffer [sta::sta_to_db_inst $buffer]
   $buffer rename buffer_$name

@@ -1,10 +1,11 @@
 # Bump feed points for the static IR check, from the M9 straps of a database
 #
-# Each rail has a 16 um bump every 50 um in x and y. The VDD and VSS patterns
-# are offset by 25 um in both directions and centred on the stripes, which
-# draw nearly all the current. A bump feeds
-# its rail's M9 straps where they pass under it, so its feed points are taken
-# every 2 um along each such strap inside the bump.
+# Each rail has a 16 um bump every 50 um in x and y. One column of each rail
+# sits over that rail's group of wide M9 straps beside the stripes' centre
+# line, where the stripes draw their current, and the VSS rows lie 25 um
+# from the VDD rows. A bump feeds its rail's M9 straps where they pass under
+# it, so its feed points are taken every 2 um along each such strap inside
+# the bump.
 
 set pitch 50.0
 set size 16.0
@@ -36,18 +37,37 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# M9 straps of a rail as {x_low x_high y_low y_high}
+# M9 straps of a rail as {x_low x_high y_low y_high}, without the bridges
 proc straps {net_name} {
   set found {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box getDY] < [$box getDX]} {
         continue
       }
       lappend found [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]]
     }
   }
   return $found
+}
+
+# The widest straps of a rail as one span: its group by the centre line
+proc group_centre {net_name} {
+  set rail_straps [straps $net_name]
+  set widest 0
+  foreach strap $rail_straps {
+    set widest [expr {max($widest, [lindex $strap 1] - [lindex $strap 0])}]
+  }
+  set low ""
+  set high ""
+  foreach strap $rail_straps {
+    lassign $strap x_low x_high
+    if {$x_high - $x_low > $widest - 0.001} {
+      set low [expr {$low eq "" ? $x_low : min($low, $x_low)}]
+      set high [expr {$high eq "" ? $x_high : max($high, $x_high)}]
+    }
+  }
+  return [expr {($low + $high) / 2}]
 }
 
 set lines [list "# Written by flow/bothwell_array/bumps.tcl from [file tail $::env(BUMPS_ODB)]; do not edit." \
@@ -60,7 +80,9 @@ foreach net {VDD VSS} offset {-12.5 12.5} {
   }
   set points {}
   set bumps 0
-  set first_x [expr {$centre_x + $offset - floor(($centre_x + $offset) / $pitch) * $pitch}]
+  set column [group_centre $net]
+  utl::info FLW 864 [format "%s bump column at x = %.3f" $net $column]
+  set first_x [expr {$column - floor($column / $pitch) * $pitch}]
   set first_y [expr {$centre_y + $offset - floor(($centre_y + $offset) / $pitch) * $pitch}]
   for {set x $first_x} {$x < $width} {set x [expr {$x + $pitch}]} {
     for {set y $first_y} {$y < $height} {set y [expr {$y + $pitch}]} {

@@ -34,20 +34,22 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # Outline: four stripes of 229.824 x 143.640 um stacked 146.880 um apart
 # (3.240 um gaps), a strip 19.200 um wide on the west for the port buffers and
-# the clock trunks, 1.920 um on the east and 3.264 um above and below. Every
-# offset is a multiple of 0.192 um, so the stripes' M4, M5, M6 and reserved M7
-# tracks fall on the array's own.
-export DIE_AREA = 0 0 250.944 590.808
-export CORE_AREA = 1.080 1.080 249.864 589.728
+# the clock trunks, 1.920 um on the east, and strips of 5.184 um above and
+# below for the feed port buffers. Every offset is a multiple of 0.192 um, so
+# the stripes' M4, M5, M6 and reserved M7 tracks fall on the array's own.
+export DIE_AREA = 0 0 250.944 594.648
+export CORE_AREA = 1.080 1.080 249.864 593.568
 export ARRAY_STRIPE_X = 19.200
-export ARRAY_STRIPE_Y = 3.264
+export ARRAY_STRIPE_Y = 5.184
 export ARRAY_STRIPE_PITCH = 146.880
 
 # Floorplan: stripes, rows only in the west strip, grid, ports
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 2.0
-export MACRO_ROWS_HALO_Y = 3.3
+# Rows stop 1.7 um from the stripes: none fit in the 3.24 um gaps, and eight
+# remain in each of the north and south strips.
+export MACRO_ROWS_HALO_Y = 1.7
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 
@@ -62,6 +64,16 @@ export PLACE_DENSITY = 0.30
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffers_place.tcl
 export ARRAY_PORT_BUFFER = BUFx6f_ASAP7_75t_L
+# Hold buffer for the feed inputs and the stripes' rclk scan inputs
+# (buffers.tcl), about 38 ps at FF and 88 ps at SS. On the block's views of
+# 17:32, flat timing with HB1xp67 missed hold at fdi_addr[6] by 5.1 ps at FF.
+# The platform's DONT_USE_CELLS bars *xp* cells from synthesis and repair,
+# not from an insertion by name.
+export ARRAY_HOLD_BUFFER = HB2xp67_ASAP7_75t_L
+# The feed outputs' buffers sit in the south strip, whose rails reach the
+# grid only between the feed columns, so they are small: with BUFx6f there
+# the static drop reached 1.68% at a feed output buffer.
+export ARRAY_FEED_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export ARRAY_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # Clock tree: the trunks are built already

@@ -1,3 +1,2 @@
-# After the grid: straps along the gaps between the stripes, then the ports
-source [file join [file dirname [info script]] pdn_gaps.tcl]
+# After the grid: the ports
 source [file join [file dirname [info script]] pins.tcl]
