@@ -68,19 +68,7 @@ route: $(FLOW_SDC)
 final: $(FLOW_SDC)
 	$(ORFS) finish
 
-# ECO on the routed database: hold buffers out of the inputs that miss setup,
-# hold buffers in front of the pins that miss hold, with the flow's extracted
-# parasitics and incremental routing of the nets that change, then the flow's
-# final report and GDS in a run folder of its own
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/eco
-eco: final
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/bothwell_md/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl ECO_RESULTS=$(ECO_RESULTS) RUN_LOG_NAME_STEM=eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+# The ECO on the routed database is in mk/eco.mk
 
 # Setup and hold from the placed database, judged at the slow corner
 timing-global:

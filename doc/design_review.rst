@@ -7,7 +7,8 @@ across boundaries and corners, the clock and power plans, and the design's
 hazards. Each fault below was shown with a failing case and has been fixed in
 the specification and in *bothwell-md interface*. Findings R1 to R8 were found
 in the plan. C1 to C6 were found on a second reading, once the interface had
-been written, and C1 replaces the MARK rule of R1.
+been written, and C1 replaces the MARK rule of R1. R9 to R12 were found in a
+third reading of the plan against the routed array of run ``base``.
 
 Bench runs are named by their plusargs (``+test=order``). Flow runs are named
 by what they check. The status gives the commit of the run. Items whose run
@@ -83,12 +84,12 @@ has not been made stay open.
        the instances' clock pins within 20 ps.
      - array timing with the block's views and flat timing, in both modes at
        SS and FF, and the insertion and skew script at both levels
-     - open: on the routed array built on the block's final views, flat
-       timing meets setup at SS (+6.5 ps) and misses hold at FF by 8.9 ps only
-       at ``fdi_stripe[0]`` (the array's own feed input, which reaches its
-       stripe with no delay); the joins between instances hold. The block's
-       tree is 357.6 ps at SS and the array's 469.4 ps, over the 350 ps limit
-       (run ``base``)
+     - passed for timing: flat timing of the array on the views of run
+       ``tree`` meets setup (+25.1 ps at SS) and hold (+2.4 ps at FF) in both
+       modes, joins included. The block's tree is 303.9 to 348.6 ps at SS with
+       44.7 ps of skew (run ``eco``); the limits now hold the block to 350 ps
+       and the array's pins to 5 ps, and the 300 ps aim is missed (this
+       commit)
    * - R5
      - The host writes LAMBDA. The core has seen the request when ``rrst_n``
        clears the front end with its payload, one ``clk`` edge before the
@@ -123,9 +124,11 @@ has not been made stay open.
        straps and via stubs.
      - the IR check at both levels with those sources, and the M7 reservation
        script on the routed block
-     - block passes: 0.51% (VDD) and 0.46% (VSS) on run ``base`` with M8 over
-       M6 and M7 joins every 2.688 um; array 2.30% and 2.61% against its 2.0% (missed); the reserved
-       tracks are open in the routed block and its abstract
+     - block passes: 0.57% on run ``eco``; the array's grid was rebuilt
+       around the stripes' supply pins (1.19% and 0.92% on the earlier array
+       database), but the array's last IR run counted no stripe power and is
+       not a result; the reserved tracks are open in the routed block and its
+       abstract
    * - R8
      - At 52% the core is about 206 x 129 um. Five bank units with separate
        14 to 18 um channels need 195 to 215 um of width, and the lanes (about
@@ -195,3 +198,48 @@ has not been made stay open.
        and the held access is performed once the core is out of reset.
      - ``+test=rst_core``
      - passed at c3c6795
+   * - R9
+     - Flat timing of the array misses hold at FF by 8.9 ps (func) and
+       10.4 ps (shift) at ``fdi_stripe[0]``. A plain BUFx6f at the array's
+       feed input adds only about 9 to 10 ps at FF after the early derate,
+       which leaves shift about 1 ps short.
+     - medium
+     - Each array feed input gets a hold buffer of at least about 27 ps at FF
+       and under 90 ps at SS, so that setup keeps about 150 ps of the 310 ps
+       budget.
+     - flat timing of the array at FF in both modes (``make flat-timing``),
+       and signoff's electrical check at the array
+     - passed: flat timing of the array on the views of run ``tree`` meets hold at FF in both modes (worst +2.4 ps func, +6.5 ps shift) with an HB2xp67 at each feed input; signoff's electrical check finds no unbuffered port (this commit)
+   * - R10
+     - With ``u_stripe0``'s clock pin 20 ps after the other three, the mean
+       over four instances lies 15 ps before that stripe's own mean, and its
+       feed input hold at FF becomes about -24 ps (func) and -25 ps (shift).
+       The west inputs of a late stripe lose up to 20 ps of hold.
+     - medium
+     - The array's trunk keeps the four clock pins within 5 ps by matched
+       branches, and the block's minimum input delays on the feed and west
+       inputs include those 5 ps (-30 ps on the feed, -5 ps on the west
+       inputs and the clk chains' scan inputs).
+     - the array clock script (``make check-clock-array``, pin spread) and
+       flat timing of the array at FF in both modes
+     - passed: pin spread 0.2 ps (``make check-clock-array``), flat timing passes at every corner in both modes (this commit)
+   * - R11
+     - The skew over four identical instances is the block's own skew plus
+       the spread of their clock pins (88.0 + 0.2 = 88.2 ps in run
+       ``base``). A block at 80 ps with pins 20 ps apart gives 100 ps over
+       the array.
+     - medium
+     - The block's own skew is held at or below 75 ps, with the pins within
+       5 ps, so the array stays within 80 ps.
+     - the block's and the array's clock scripts (``make check-clock``,
+       ``make check-clock-array``)
+     - passed: block skew 44.7 ps at SS (run ``eco``), 44.9 ps over the array's four instances (this commit)
+   * - R12
+     - The plan gave -50 ps minimum delays on both feed sides (100 ps of hold
+       margin at the join), while the block's SDC uses -25 ps in and -50 ps
+       out (75 ps).
+     - low
+     - The plan states the SDC's values and why the inputs take the smaller
+       share. The inputs now carry -30 ps with the pin spread of R10.
+     - flat timing of the array at the joins between instances
+     - passed: the joins hold in flat timing of the array at FF (this commit)

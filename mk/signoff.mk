@@ -2,16 +2,16 @@
 # on each, and the project's own checks
 
 SIGNOFF_CORES ?= 8
-SIGNED := $(RESULTS)
+SIGNED := $(ECO_RESULTS)
+VIEWS_RESULTS ?= $(SIGNED)
 
 .PHONY: signoff signoff-block signoff-array own-checks
 
 signoff: signoff-block signoff-array own-checks
 
-# The ECO run (make eco) is left out: its incremental routing stopped at 178
-# markers (see runs/)
-signoff-block: final
-	signoff run signoff/bothwell_md.toml -j $(SIGNOFF_CORES) --record
+# The block is signed as the ECO stage leaves it
+signoff-block: eco
+	signoff run signoff/bothwell_md.toml -D run=eco -j $(SIGNOFF_CORES) --record
 
 # The array is built on the stripe's views of the signed block
 signoff-array: signoff-block views array

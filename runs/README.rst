@@ -94,13 +94,46 @@ wrote.
      - 178 markers after 64 iterations
      - 14 buffers removed, 12 inserted; not used
    * - array on the views of ``base``
-     - this commit
+     - c3fd9a0
      - GDS, ``signoff run --record``
      - +73.6 (views)
      - +18.9 (views); flat FF -8.9
      - 0
      - 0; LVS clean; DRC 210 V8 spacing
      - IR 2.30% / 2.61%
+
+   * - clock-tree trials A to I (tree step and global route from ``base``)
+     - 4f43af8 working tree
+     - global routing, no repair
+     - not judged
+     - not judged
+     - not measured
+     - not routed
+     - SS skew 48.2 to 126.9 ps (global-route estimate); trial F chosen
+   * - run ``tree`` (gate copies, SLVT tree, trim)
+     - 8a15748
+     - GDS, ``signoff run --record``
+     - -4.2 (2 endpoints, signoff)
+     - FF -31.8 (50 endpoints), TT -14.0, shift FF -6.8
+     - 0
+     - 0; signoff DRC and LVS clean
+     - 83,743 placed standard cells; clock 316.5 to 352.0 ps, skew 35.5 ps
+   * - run ``eco`` (ECO stage on ``tree``)
+     - this commit
+     - GDS, ``signoff run --record``
+     - -18.5 (2 endpoints, signoff)
+     - FF -30.5 (60 endpoints), TT -13.4, shift FF -5.5
+     - 0
+     - 0; signoff DRC and LVS clean
+     - 6 trim buffers out, 2 leaf buffers upsized, 4 hold buffers out, 21 in; clock 303.9 to 348.6 ps, skew 44.7 ps
+   * - array on the views of ``tree``
+     - this commit
+     - GDS, ``signoff run --record``
+     - +74.1 (views); flat SS +25.1
+     - flat FF +2.4 (func), +6.5 (shift)
+     - 0
+     - 0; LVS clean; DRC clean
+     - IR not judged (stripes drew no power, see record); pin spread 0.2 ps, skew 44.9 ps
 
 Records:
 
@@ -109,3 +142,6 @@ Records:
 - `Clock tree and the feed inputs <clock-tree.rst>`_
 - `First routed block and its sign-off run <first-signoff.rst>`_
 - `Second pass of both levels <second-pass.rst>`_
+- `Clock tree designed for its gates <clock-tree-design.rst>`_
+- `ECO on the routed block <eco.rst>`_
+- `Array ports, grid and clock on the views of run tree <array-closure.rst>`_

@@ -1,35 +1,35 @@
 name,figure,value
 bothwell_array,bench_decision_latency,13
 bothwell_array,bench_feed_latency,2
-bothwell_array,cell_area_um2,238.383
-bothwell_array,core_area_um2,146431
-bothwell_array,die_area_um2,148260
-bothwell_array,excepted_endpoints,32
-bothwell_array,exceptions,4
+bothwell_array,cell_area_um2,286.789
+bothwell_array,core_area_um2,147371
+bothwell_array,die_area_um2,149223
+bothwell_array,excepted_endpoints,16
+bothwell_array,exceptions,5
 bothwell_array,feed_latency_spread,0
-bothwell_array,hold_slack_ns,0.018938
+bothwell_array,hold_slack_ns,0.025231
 bothwell_array,max_delays_ns,0.8888
 bothwell_array,period_ns,0.8888
-bothwell_array,power_mw,313.913
-bothwell_array,setup_slack_ns,0.073634
+bothwell_array,power_mw,0.731621
+bothwell_array,setup_slack_ns,0.090886
 bothwell_array,synth_cells,0
-bothwell_array,timed_endpoints,6444
-bothwell_array,wire_length_um,39546.4
+bothwell_array,timed_endpoints,6436
+bothwell_array,wire_length_um,40951.1
 bothwell_md,bench_cand_cycles_x1000,34039
 bothwell_md,bench_decision_latency,13
 bothwell_md,bench_feed_latency,2
-bothwell_md,cell_area_um2,10041.7
+bothwell_md,cell_area_um2,10238.6
 bothwell_md,core_area_um2,32209.9
 bothwell_md,die_area_um2,33011.9
 bothwell_md,excepted_endpoints,334
 bothwell_md,exceptions,13
 bothwell_md,feed_latency_spread,0
-bothwell_md,hold_slack_ns,-0.011116
+bothwell_md,hold_slack_ns,-0.030496
 bothwell_md,max_delays_ns,0.8888
 bothwell_md,period_ns,0.8888
-bothwell_md,power_mw,78.3842
-bothwell_md,setup_slack_ns,-0.004124
+bothwell_md,power_mw,80.3298
+bothwell_md,setup_slack_ns,-0.018534
 bothwell_md,synth_cells,64136
 bothwell_md,throughput_mcand_per_s,33.0503
-bothwell_md,timed_endpoints,36200
-bothwell_md,wire_length_um,423453
+bothwell_md,timed_endpoints,36518
+bothwell_md,wire_length_um,425588
