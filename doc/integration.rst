@@ -13,10 +13,13 @@ interface*, and the sizes and budgets are derived in *bothwell-md
 specification*.
 
 Every measured figure below names its run. Run ``base`` is the block routed
-by the flow of 617d838 and the array built on its views, as recorded at
-c3fd9a0 (runs record *Second pass of both levels*, and ``runs/signoff.csv``
-for the figures that ``signoff run --record`` wrote). Run ``base`` is not
-signed off, and its misses are listed under Open items.
+by the flow of 617d838, as recorded at c3fd9a0 (runs record *Second pass of
+both levels*). Run ``tree`` is the block with the clock tree of 8a15748, run
+``eco`` is the ECO stage on it, and the array of 4639c19 is built on the views
+of run ``tree`` (runs records *Clock tree designed for its gates*, *ECO on the
+routed block* and *Array ports, grid and clock on the views of run tree*, and
+``runs/signoff.csv``). No run is signed off, and the misses are listed under
+Open items.
 
 Hand-off views
 --------------
@@ -86,7 +89,7 @@ tracks fall on the array's own tracks.
    * - array die
      - 250.944 x 594.648 um
      - array flow configuration
-   * - array die without the feed port strips
+   * - array die before the feed port strips
      - 250.944 x 590.808 um
      - run ``base``
 
@@ -107,10 +110,11 @@ that it serves.
      - buffer
    * - ``fdi_`` (334)
      - ``u_stripe0`` north pins
-     - a hold buffer at each input, in the north strip
+     - an HB2xp67_ASAP7_75t_L hold buffer at each input (and at each
+       stripe's ``scan_in[31]``), in the north strip
    * - ``fdo_`` (334)
      - ``u_stripe3`` south pins
-     - a buffer at each output, in the south strip
+     - a BUFx2_ASAP7_75t_L at each output, in the south strip
    * - feed joins
      - ``u_stripeN`` south pins to ``u_stripeN+1`` north pins
      - none, a straight M5 wire
@@ -118,19 +122,20 @@ that it serves.
        ``s0_scan_out`` (and ``s1_`` to ``s3_``), 402 for each stripe
      - the west pins of ``u_stripe0`` (to ``u_stripe3``)
      - one BUFx6f_ASAP7_75t_L at each port, in the west strip level with the
-       stripe's pin (1,608 in run ``base``)
+       stripe's pin (1,608)
    * - ``clk``, ``rclk``, ``rst_n``, ``rrst_n``, ``scan_en``
      - all four instances
      - a matched trunk for each: a root buffer and one branch buffer for each
-       pair of instances, BUFx12f_ASAP7_75t_SL (15 in run ``base``)
+       pair of instances, BUFx12f_ASAP7_75t_SL
 
 Without a cell the array's feed inputs reach the capture registers of
 ``u_stripe0`` with almost no delay, and flat timing of run ``base`` missed hold
 there at FF (section Open items). A plain buffer adds only about 9 ps at FF,
 so each feed input gets a hold buffer that adds at least about 27 ps at FF and
-less than 90 ps at SS. Setup at those inputs then keeps about 150 ps of slack
-within the 310 ps budget (estimate). Run ``base`` was built before these
-strips, so its feed ports have no buffer.
+less than 90 ps at SS. On the views of run ``tree`` an HB1xp67 left
+``fdi_addr[6]`` 5.1 ps short at FF, so the HB2 class is used (about 38 ps at
+FF). Flat timing of the array then passes hold at FF in both modes (+2.4 ps
+func, +6.5 ps shift) and keeps +25.1 ps of setup at SS.
 
 Feed chaining
 -------------
@@ -218,15 +223,17 @@ session as each Liberty view, with that corner's parasitics.
      - TT
      - FF
    * - ``clk``
-     - 276.29
-     - 212.00
-     - 176.52
+     - 306.44
+     - 239.67
+     - 204.81
    * - ``rclk``
-     - 91.79
-     - 68.07
-     - 54.85
+     - 85.96
+     - 65.61
+     - 54.94
 
-These are the views of run ``base``.
+These are the views of run ``tree``. The ECO of run ``eco`` moved the block's
+mean arrival at SS by under 1 ps (322.4 ps to 322.2 ps in signoff's own
+measure, which includes the port's driver).
 
 The insertion limit of 350 ps holds for the block, from its own clock pin.
 The skew over the registers of four identical instances is the block's skew
@@ -244,29 +251,29 @@ at SS over every ``clk`` sink, and the port registers' offset is sign-off's
 
    * - item
      - limit
-     - run ``base``
+     - run ``eco`` and the array on the views of run ``tree``
    * - block insertion delay, clock pin to every register and SRAM clock pin,
        SS
      - 350 ps
-     - 269.6 to 357.6 ps, mean 302.8 ps
+     - 303.9 to 348.6 ps, mean 330.1 ps
    * - block skew, SS
      - 75 ps
-     - 88.0 ps
-   * - port registers from the mean arrival, every corner
+     - 44.7 ps
+   * - port registers from the mean arrival, worst corner
      - 44.4 ps (5% of the period)
-     - 52.5 ps at SS, 38.5 ps at TT, 32.0 ps at FF
+     - 24.2 ps
    * - array trunk, port to the four clock pins, SS
      - none
-     - 111.7 to 111.8 ps
+     - 111.3 to 111.5 ps
    * - spread of the four instances' clock pins
      - 5 ps
      - 0.2 ps
    * - skew over the registers of all four instances, SS
      - 80 ps
-     - 88.2 ps
+     - 44.9 ps
    * - insertion from the array's clock port, SS
      - reported
-     - 381.3 to 469.4 ps
+     - 415.2 to 460.1 ps
 
 Timing views
 ------------
@@ -290,8 +297,8 @@ on-chip variation and the early clock-to-output without it, and
 
 A chip that uses another derate needs new views. ``make compare-arcs`` times
 every boundary arc through the view and on the routed netlist with its SPEF and
-compares them. In run ``base`` none of the 4,227 arcs differed by more than
-10 ps at SS, TT or FF (worst 2.4 ps).
+compares them. In run ``tree`` none of the 4,227 arcs differed by more than
+10 ps at SS, TT or FF (worst 1.9 ps).
 
 Resets
 ------
@@ -370,7 +377,7 @@ reserved tracks are 0.192 um apart on the block's M7 track grid, at x = 0.016
 + 0.192 k um from the block's origin (1,197 tracks), at the same positions in
 every instance. The chip may route minimum-width M7 wires on them over all four
 instances. ``make check-m7`` and ``make check-m7-lef`` check the routed block
-and the abstract, and both found every reserved track open in run ``base``.
+and the abstract, and both found every reserved track open in run ``tree``.
 
 Power
 -----
@@ -393,16 +400,17 @@ of the two levels add. For IR analysis the macros draw 3.0 mW per 256x128 and
 
    * - item
      - limit
-     - run ``base``
+     - run ``eco``
    * - block IR drop, from its M8 pins down
      - 1.0%
-     - VDD 0.51%, VSS 0.46%
+     - 0.57%
    * - array IR drop, from the bumps to the blocks' M8 pins
      - 2.0%
-     - VDD 2.30%, VSS 2.61%
+     - not judged with the stripes' power on the array of 4639c19 (1.19% and
+       0.92% on the earlier array database with the new grid)
    * - block power at the workload, TT
      - none
-     - 78.4 mW
+     - 80.3 mW
    * - array power at the workload, TT
      - none
      - 313.9 mW
@@ -434,7 +442,7 @@ their lowest strap and the number of straps.
 
    * - side
      - layer
-     - pins (``make pin-order`` on run ``base``)
+     - pins (``make pin-order`` on run ``tree``)
    * - north
      - M5
      - 334 ``fdi_``
@@ -452,25 +460,22 @@ their lowest strap and the number of straps.
 Open items
 ----------
 
-These are the misses of run ``base``. Figures that a table above already
-gives are not repeated here.
+These are the misses of runs ``eco`` and the array of 4639c19. Figures that a
+table above already gives are not repeated here.
 
-- Block timing in run ``base`` misses setup at SS by 4.1 ps on four
-  ``fdi_data`` inputs, hold at FF by 11.1 ps on ``fdi_kind`` and output hold
-  at FF by 2.6 ps on five ``fdo_data`` ports. The ECO that would mend them did
-  not finish routing (runs record *Second pass of both levels*).
-- The block's clock insertion delay and skew, and one port register's offset
-  from the mean arrival, are over their limits (section Clocks). The skew over
-  all four instances follows the block's skew.
-- The array's IR drop is over its 2.0% share on both rails (section Power),
-  and its DRC shows 210 V8 spacing markers where the supply straps along the
-  gaps meet the west strip.
-- The feed port buffers and the north and south strips were not yet built in
-  run ``base``. Its flat timing missed hold at FF at ``fdi_stripe[0]`` by
-  8.9 ps (func) and 10.4 ps (shift), which the hold buffers are there to
-  mend.
+- Block timing in run ``eco`` misses setup at SS by 18.5 ps on two
+  ``fdi_data`` inputs and hold by 30.5 ps at FF, 13.4 ps at TT and 5.5 ps in
+  shift at FF, all at the feed input registers and the feed decode registers.
+  The hold buffers that the -30 ps minimum input delay needs spend the setup
+  budget first (runs record *ECO on the routed block*).
+- The block's views and the array come from run ``tree``, one step before the
+  ECO. The ECO changes only the clock tree's leaves and buffers inside the
+  block.
+- The array's ``levels`` check fails while the block is not signed off, and
+  its power and IR checks then count no power in the stripes, so the rebuilt
+  grid has no IR figure on this build.
 - Sign-off at the array counts port budgets from the stripes' clock pins,
   while the array's SDC counts them from the stripes' mean register arrival,
   so its ``sdc`` check reads every minimum port delay as off by the stripe's
   mean arrival (section Clocks). These rows are listed as the tool's, and
-  flat timing of the array stands in for them.
+  flat timing of the array stands in for them and passes.
