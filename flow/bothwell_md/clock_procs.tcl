@@ -1,4 +1,4 @@
-# Clock tree helpers shared by the tree step and the ECO
+# Clock tree helpers of the tree step
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -40,27 +40,6 @@ proc register_arrival {pins} {
     }
   }
   return [expr {$count ? $sum / $count : ""}]
-}
-
-proc gated_sinks {gate} {
-  set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [[$iterm getMTerm] getName]
-      if {$name eq "CLK"} {
-        lappend sinks [get_pins [$inst getName]/CLK]
-      } elseif {$name eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $sinks
 }
 
 proc delay_ahead {block master iterm name} {
