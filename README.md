@@ -87,8 +87,8 @@ lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
 array, the model's unit tests, the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It took 11 minutes 9 seconds from a clean
-clone with an empty environment (flow on 8 threads, beside other runs).
+both levels (`make coverage`). It took 10 minutes 16 seconds from a clean
+clone of 4639c19 with an empty environment (flow on 8 threads, beside other runs).
 
 ## Flow and checks
 
