@@ -1,17 +1,36 @@
 # ECO on the routed database: trim buffers out of the latest clock clusters,
 # stronger leaf buffers where a clock pin's slew is high, hold buffers out of
-# the inputs that miss setup and in front of the pins that miss hold, chosen
-# with the flow's extracted parasitics, and incremental routing of the nets
-# that change. The
-# flow's final report and GDS follow in a run folder of its own, which
+# the inputs that miss setup and hold cells in front of the pins that miss
+# hold, and incremental routing of the nets that change. The flow's final
+# report and GDS follow in a run folder of its own, which
 # 'signoff run signoff/bothwell_md.toml -D run=eco' reads.
+#
+# The edits are planned from sign-off's parasitics of the start database at
+# SS, TT and FF, timed one corner and one mode a session
+# (flow/bothwell_md/eco_timing.tcl), and chosen by flow/bothwell_md/eco_plan.py.
 
 ECO_START ?= $(RESULTS)
 ECO_WORK ?= $(FLOW_BUILD)
 ECO_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco
 ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco
+# The start database lies in a run folder of the flow, which signoff/bothwell_md.toml names by its variant
+ECO_START_RUN = $(notdir $(ECO_START))
+ECO_PLAN := $(ECO_WORK)/eco_plan
+ECO_PARASITICS := $(CURDIR)/build/signoff/eco_start_$(ECO_START_RUN)
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_SDC_func := $(SDC_FUNC)
+ECO_SDC_shift := constraints/bothwell_md_clocks_shift.sdc constraints/bothwell_md_electrical.sdc \
+	constraints/bothwell_md_ports_shift.sdc constraints/bothwell_md_resets_shift.sdc constraints/bothwell_md_crossings.sdc
+# The corner's Liberty as sign-off reads it: RVT, LVT and SLVT, the SRAMs'
+# typical view, and the clock gate mended. An ICG cell held open by SE passes
+# no rising edge in OpenSTA while a falling arc's condition disables its
+# default arc, which would leave the registers behind it untimed in shift.
+eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
+	OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(NLDM)/asap7sc7p5t_$(part).lib.gz) \
+	$(ECO_PLAN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib
 
-.PHONY: eco eco-only
+.PHONY: eco eco-only eco-plan
 
 eco: final
 	$(MAKE) --no-print-directory eco-only
@@ -19,10 +38,48 @@ eco: final
 # The block's database as it stands, without the flow's dependencies
 eco-only: $(ECO_RESULTS)/6_final.gds
 
+eco-plan: $(ECO_PLAN)/port_plan.txt
+
+$(ECO_PLAN)/liberty/%.lib: $(NLDM)/%.lib
+	mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+
+# Sign-off's parasitics of the start database, at each corner
+$(ECO_PLAN)/parasitics.done: $(ECO_START)/6_final.odb
+	mkdir -p $(@D)
+	test "$(ECO_START)" = "$(CURDIR)/build/flow/results/asap7/bothwell_md/$(ECO_START_RUN)"
+	signoff run signoff/bothwell_md.toml -D run=$(ECO_START_RUN) --only parasitics -j $(SIGNOFF_CORES) \
+		--out $(ECO_PARASITICS) | tee $(ECO_PLAN)/parasitics.log
+	for corner in SS TT FF; do test -s $(ECO_PARASITICS)/parasitics/$$corner.spef; done
+	touch $@
+
+# One corner and one mode a session; the clock plan comes from SS in the
+# functional mode, and the other sessions apply it
+eco_session = ECO_CORNER=$(1) ECO_MODE=$(2) ECO_ODB=$(ECO_START)/6_final.odb \
+	ECO_SPEF=$(ECO_PARASITICS)/parasitics/$(1).spef ECO_LIBS="$(call eco_libs,$(1))" \
+	ECO_SDC="$(ECO_SDC_$(2))" ECO_CLOCKS=$(ECO_PLAN)/clock_plan.txt ECO_OUT=$(ECO_PLAN)/timing_$(1)_$(2).tsv \
+	openroad -exit -no_init -no_splash -log $(ECO_PLAN)/timing_$(1)_$(2).log flow/bothwell_md/eco_timing.tcl > /dev/null
+
+$(ECO_PLAN)/port_plan.txt: $(ECO_PLAN)/parasitics.done flow/bothwell_md/eco_timing.tcl flow/bothwell_md/eco_plan.py \
+		$(ECO_SDC_func) $(ECO_SDC_shift) $(foreach c,SS TT FF,$(filter $(ECO_PLAN)/%,$(call eco_libs,$(c))))
+	ECO_CLOCK_DECIDE=1 $(call eco_session,SS,func)
+	pids=""; \
+	for session in TT:func FF:func SS:shift TT:shift FF:shift; do \
+		$(MAKE) --no-print-directory eco-session ECO_SESSION=$$session & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt \
+		$(foreach s,SS:func TT:func FF:func SS:shift TT:shift FF:shift,$(s)=$(ECO_PLAN)/timing_$(subst :,_,$(s)).tsv)
+
+.PHONY: eco-session
+eco-session:
+	$(call eco_session,$(word 1,$(subst :, ,$(ECO_SESSION))),$(word 2,$(subst :, ,$(ECO_SESSION))))
+
 $(ECO_RESULTS)/6_final.gds: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(ECO_START)/6_final.spef \
-		flow/bothwell_md/eco.tcl
+		flow/bothwell_md/eco.tcl $(ECO_PLAN)/port_plan.txt
 	mkdir -p $(ECO_RESULTS)
 	for kind in odb sdc spef; do cp $(ECO_START)/6_final.$$kind $(ECO_RESULTS)/eco_start.$$kind; done
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl RUN_LOG_NAME_STEM=eco
+	ECO_CLOCK_PLAN=$(ECO_PLAN)/clock_plan.txt ECO_PORT_PLAN=$(ECO_PLAN)/port_plan.txt \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -1,141 +1,70 @@
 # ECO on the routed block: the clock's latest clusters and the last setup and
 # hold misses at the ports
 #
-# The clock edits come first (see below). Setup misses on the feed and west
-# inputs come from the hold buffers that the negative minimum input delays
-# need at FF. Where the endpoint has hold slack to spare at FF, one of those
-# buffers goes. Hold misses get buffers of their own in front of the failing
-# pin, where the endpoint has setup slack to spare at SS. The nets whose pins
-# change, and the clock nets under the tree's non-default rule, are routed
-# again with the routing set-up that the flow's database carries. Every other
-# wire stays as it is.
+# The edits are planned ahead of this session, from sign-off's parasitics
+# of the routed database at each corner, one corner a session
+# (eco_timing.tcl, eco_plan.py):
+#   ECO_CLOCK_PLAN  trim buffers that go from the latest clock clusters, and
+#                   leaf buffers that become BUFx16f where clock slew is high
+#   ECO_PORT_PLAN   hold buffers that go where setup misses, and hold cells
+#                   that go in front of pins where hold misses
+# This session makes the edits, legalizes only the new and resized cells,
+# and routes again the nets whose pins change, and the clock nets under the
+# tree's non-default rule, with the routing set-up that the flow's database
+# carries. Every other wire stays as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
-}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
+
+proc plan_lines {path} {
+  set lines {}
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend lines [split $line "\t"]
+    }
+  }
+  close $handle
+  return $lines
+}
 
 # Clock edits
-# The tree step delays early leaf clusters with BUFx2 trim buffers, judged on
-# placement parasitics. Where routing left a trimmed cluster among the latest
-# sinks, one trim buffer in front of it goes, which takes about 20 ps off
-# those sinks. A leaf buffer whose sinks see more than the slew target at SS
-# becomes a BUFx16f. A cluster counts as late when its latest sink is within
-# 5 ps of the latest sink of the tree.
-set clock_slew 60.0
-set clock_port [sta::get_port_pin [get_ports clk]]
-sta::find_timing
-set clock_origin [get_property $clock_port arrival_max_rise]
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    set name [[$iterm getMTerm] getName]
-    if {[$master isBlock] && $name eq "clk"} {
-      lappend sinks $iterm
-    } elseif {$name eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-proc sinks_below {net} {
-  set sinks [clock_sinks $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-      lappend sinks {*}[sinks_below [[$inst findITerm Y] getNet]]
-    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks {*}[sinks_below [[$inst findITerm GCLK] getNet]]
-    }
-  }
-  return $sinks
-}
-set clock_latest 0.0
-foreach pin [get_pins -hierarchical * -filter "is_clock"] {
-  if {"clk" ni [get_property [get_property $pin clocks] name]} {
-    continue
-  }
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set clock_latest [expr {max($clock_latest, [get_property $pin arrival_max_rise] - $clock_origin)}]
-}
-set clock_late [expr {$clock_latest - 5.0}]
-utl::info FLW 970 [format "Latest clock sink %.1f ps after the port, late from %.1f ps" $clock_latest $clock_late]
-set untrimmed {}
-set upsized {}
+# A trim buffer that goes is the last of its chain: its output feeds the
+# leaf buffer, which takes its input net.
 set clock_nets {}
-foreach inst [$block getInsts] {
-  if {![regexp {_trim[0-9]+$} [$inst getName]]} {
-    continue
-  }
-  set latest 0.0
-  foreach iterm [sinks_below [[$inst findITerm Y] getNet]] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise] - $clock_origin)}]
-  }
-  if {$latest > $clock_late} {
-    lappend untrimmed [list $inst $latest]
-  }
-}
-# one trim buffer a cluster: the chain's last, whose output feeds the leaf
-set seen {}
-foreach entry $untrimmed {
-  lassign $entry inst latest
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set last 1
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [regexp {_trim[0-9]+$} [[$iterm getInst] getName]]} {
-      set last 0
-    }
-  }
-  if {!$last} {
-    continue
-  }
-  utl::info FLW 967 [format "Trim buffer %s out, latest sink behind it %.1f ps" [$inst getName] $latest]
-  if {$dry_run} {
-    continue
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  [$inst findITerm A] disconnect
-  [$inst findITerm Y] disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  lappend clock_nets $input
-  lappend seen $inst
-}
+set untrimmed 0
+set upsized {}
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"} {
-    continue
+foreach entry [plan_lines $::env(ECO_CLOCK_PLAN)] {
+  lassign $entry kind name figure
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the clock plan"
   }
-  set worst 0.0
-  foreach iterm [clock_sinks [[$inst findITerm Y] getNet]] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst > $clock_slew} {
-    utl::info FLW 968 [format "Leaf buffer %s to BUFx16f, clock pin slew %.1f ps at SS" [$inst getName] $worst]
-    if {!$dry_run} {
-      $inst swapMaster $strong
-      lappend clock_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
-      lappend upsized $inst
+  if {$kind eq "untrim"} {
+    utl::info FLW 967 [format "Trim buffer %s out, latest sink behind it %.1f ps at SS" $name $figure]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
     }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend clock_nets $input
+    incr untrimmed
+  } elseif {$kind eq "upsize"} {
+    utl::info FLW 968 [format "Leaf buffer %s to BUFx16f, clock pin slew %.1f ps at SS" $name $figure]
+    $inst swapMaster $strong
+    lappend clock_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    lappend upsized $inst
+  } else {
+    error "eco: unknown clock plan line: $entry"
   }
 }
 foreach net [lsort -unique $clock_nets] {
@@ -143,40 +72,20 @@ foreach net [lsort -unique $clock_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 969 "[llength $seen] trim buffers out, [llength $upsized] leaf buffers upsized"
+utl::info FLW 969 "$untrimmed trim buffers out, [llength $upsized] leaf buffers upsized"
 
-# Targets and the cells' delays (ps): a BUFx2_ASAP7_75t_R hold buffer takes
-# about 30 ps at SS and 12 ps at FF on these nets. Endpoints within the
-# margins are left alone, so that few nets are routed again. Misses beyond
-# the last limit belong to the flow, not to this script.
-set setup_target 6.0
-set hold_target 4.0
-set setup_margin 3.0
-set hold_margin 1.0
-set buffer_slow 35.0
-set buffer_fast 12.0
-set largest_fix 40.0
-set hold_cell BUFx2_ASAP7_75t_R
-
-# Instances and input pins along a path, from its start to its end
-proc path_points {path_end} {
-  set instances {}
-  set inputs {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set name [get_full_name $pin]
-    if {[llength [get_ports -quiet $name]] > 0} {
-      continue
-    }
-    set inst [get_full_name [get_cells -of_objects $pin]]
-    if {[lsearch -exact $instances $inst] < 0} {
-      lappend instances $inst
-    }
-    if {[get_property $pin direction] eq "input"} {
-      lappend inputs $name
-    }
+# Port edits
+set removals {}
+set insertions {}
+foreach entry [plan_lines $::env(ECO_PORT_PLAN)] {
+  lassign $entry kind name count cell
+  if {$kind eq "remove"} {
+    lappend removals $name
+  } elseif {$kind eq "insert"} {
+    lappend insertions [list $name $count $cell]
+  } else {
+    error "eco: unknown port plan line: $entry"
   }
-  return [list $instances $inputs]
 }
 
 # Names of an instance's signal nets, as the timer gives them
@@ -190,93 +99,6 @@ proc signal_nets {inst_name} {
   return $names
 }
 
-report_worst_slack -max
-report_worst_slack -min
-
-# Setup misses at SS: drop the hold buffer nearest the endpoint where FF hold
-# allows it at every endpoint behind the buffer. The paths are read out
-# first, since each search frees the paths of the last. Slack through a pin
-# is read as the pin's own slack: a search with -through leaves the pin
-# marked as constrained, and remove_buffers then refuses it (RSZ-0097).
-set misses {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
-    -group_path_count 200 -endpoint_path_count 1] {
-  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
-    [lindex [path_points $path_end] 0]]
-}
-set removals {}
-foreach miss $misses {
-  lassign $miss endpoint slack instances
-  if {$slack < -$largest_fix} {
-    utl::warn FLW 960 [format "setup %.1f ps at %s: beyond the ECO's reach" $slack $endpoint]
-    continue
-  }
-  set chosen ""
-  set hold_slack ""
-  foreach inst [lreverse $instances] {
-    if {![regexp {(^|/)hold[0-9]+$} $inst] || ![get_property [get_lib_cells -of_objects [get_cells $inst]] is_buffer]} {
-      continue
-    }
-    if {[lsearch -exact $removals $inst] >= 0} {
-      set chosen $inst
-      break
-    }
-    set hold_slack [get_property [get_pins $inst/Y] slack_min]
-    if {$hold_slack - $buffer_fast >= $hold_target} {
-      set chosen $inst
-      lappend removals $inst
-    }
-    break
-  }
-  if {$chosen eq ""} {
-    utl::warn FLW 961 [format "setup %.1f ps at %s: no hold buffer can go (FF hold slack behind the nearest: %s ps)" \
-      $slack $endpoint $hold_slack]
-    continue
-  }
-  utl::info FLW 962 [format "setup %.1f ps at %s: removing %s (FF hold slack behind it %.1f ps)" \
-    $slack $endpoint $chosen $hold_slack]
-}
-
-# Hold misses at FF: buffers in front of the input pin nearest the endpoint,
-# along the failing path, where SS setup allows them on every path through
-# that pin
-set misses {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
-    -group_path_count 200 -endpoint_path_count 1] {
-  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
-    [lindex [path_points $path_end] 1]]
-}
-set insertions {}
-foreach miss $misses {
-  lassign $miss endpoint slack inputs
-  if {$slack < -$largest_fix} {
-    utl::warn FLW 960 [format "hold %.1f ps at %s: beyond the ECO's reach" $slack $endpoint]
-    continue
-  }
-  set count [expr {int(ceil(($hold_target - $slack) / $buffer_fast))}]
-  set chosen ""
-  foreach pin [lreverse $inputs] {
-    set setup_slack [get_property [get_pins $pin] slack_max]
-    if {$setup_slack - $count * $buffer_slow >= $setup_target} {
-      set chosen $pin
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    utl::warn FLW 963 [format "hold %.1f ps at %s: no pin on the path has setup slack for %d buffers" \
-      $slack $endpoint $count]
-    continue
-  }
-  lappend insertions [list $chosen $count]
-  utl::info FLW 964 [format "hold %.1f ps at %s: %d buffers at %s (SS setup slack through it %.1f ps)" \
-    $slack $endpoint $count $chosen $setup_slack]
-}
-
-if {$dry_run} {
-  utl::info FLW 965 "Dry run: [llength $removals] removals, [llength $insertions] insertions"
-  exit 0
-}
-
 # Netlist edits
 # The flow routed before its fillers went in, and so does the ECO.
 remove_fillers
@@ -285,6 +107,7 @@ set touched {}
 foreach name $removals {
   lappend touched {*}[signal_nets $name]
 }
+# remove_buffers with no names would strip every buffer, the tree too
 if {[llength $removals] > 0} {
   remove_buffers {*}$removals
 }
@@ -294,7 +117,7 @@ if {[llength $removals] > 0} {
 # Upsized leaf buffers are legalized with the new buffers
 set new_buffers $upsized
 foreach entry $insertions {
-  lassign $entry pin_name count
+  lassign $entry pin_name count hold_cell
   for {set step 0} {$step < $count} {incr step} {
     set pin [get_pins $pin_name]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y

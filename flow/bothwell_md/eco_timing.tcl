@@ -1,0 +1,226 @@
+# Timing tables for the ECO stage: one corner and one mode a session
+#
+# openroad -exit eco_timing.tcl, with the environment:
+#   ECO_CORNER   SS, TT or FF
+#   ECO_MODE     func or shift
+#   ECO_ODB      the routed database
+#   ECO_SPEF     the corner's parasitics, extracted from that database
+#   ECO_LIBS     the corner's Liberty files
+#   ECO_SDC      the mode's constraint files, in order
+#   ECO_CLOCKS   the clock plan: read, or written when ECO_CLOCK_DECIDE is 1
+#   ECO_OUT      the table this session writes
+#
+# The session is set up as a sign-off timing session is: the corner's
+# Liberty, the database, the corner's extracted parasitics, the mode's
+# constraints, propagated clocks, on-chip variation. Several corners in one
+# session would mix their clock latencies, so each corner has a session of
+# its own.
+#
+# The clock plan is decided at SS in the functional mode and applied here as
+# the timer sees it: a trim buffer that goes gets a zero cell delay, and a
+# leaf buffer that is upsized gets its new cell. The port edits are then
+# planned against the clock as the ECO will leave it.
+#
+# The table has one line a record, fields separated by tabs:
+#   path  min|max  endpoint  slack  pin:arrival ...   worst path from an input
+#                                                     port or to an output port
+#   pin   name  slack_max  slack_min                  every pin of those paths
+#   cell  instance  master                            every cell of those paths
+#   clock_sinks  latest_ps  mean_ps                   clock sinks after the plan
+
+foreach name {ECO_CORNER ECO_MODE ECO_ODB ECO_SPEF ECO_LIBS ECO_SDC ECO_CLOCKS ECO_OUT} {
+  if {![info exists ::env($name)]} {
+    error "eco_timing: $name is not set"
+  }
+}
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+
+suppress_message STA 1212
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ECO_ODB)
+set divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
+sta::set_path_divider $divider
+read_spef $::env(ECO_SPEF)
+sta::set_path_divider /
+set ::clock_tree_built 1
+foreach file $::env(ECO_SDC) {
+  source $file
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+set block [ord::get_db_block]
+set clock_port [get_ports clk]
+
+# Clock sinks of clk: register and SRAM clock pins, clock gates left out
+proc clock_sink_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical * -filter "is_clock"] {
+    if {"clk" ni [get_property [get_property $pin clocks] name]} {
+      continue
+    }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Registers and SRAM clock pins below a net, through buffers and clock gates
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$master isBlock] && $pin_name eq "clk"} {
+      lappend sinks "[$inst getName]/$pin_name"
+    } elseif {[string match BUF* [$master getName]] && $pin_name eq "A"} {
+      lappend sinks {*}[sinks_below [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* [$master getName]] && $pin_name eq "CLK"} {
+      lappend sinks {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+    } elseif {$pin_name eq "CLK" && [$master isSequential]} {
+      lappend sinks "[$inst getName]/$pin_name"
+    }
+  }
+  return $sinks
+}
+
+proc arrival_from_port {pin origin} {
+  return [expr {[get_property $pin arrival_max_rise] - $origin}]
+}
+
+sta::find_timing
+set origin [get_property [sta::get_port_pin $clock_port] arrival_max_rise]
+
+# The clock plan, decided at SS in the functional mode
+# A trim buffer goes where the latest sink behind it is within 5 ps of the
+# latest sink of the tree: it is the last of its chain, in front of the leaf
+# buffer. A leaf buffer whose clock pins see more than 60 ps of slew becomes
+# a BUFx16f.
+if {[info exists ::env(ECO_CLOCK_DECIDE)] && $::env(ECO_CLOCK_DECIDE)} {
+  set latest 0.0
+  foreach pin [clock_sink_pins] {
+    set latest [expr {max($latest, [arrival_from_port $pin $origin])}]
+  }
+  set plan [open $::env(ECO_CLOCKS) w]
+  puts $plan "# Clock plan at $corner, $mode: latest sink [format %.1f $latest] ps after the port"
+  foreach inst [$block getInsts] {
+    if {![regexp {_trim[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set last 1
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [regexp {_trim[0-9]+$} [[$iterm getInst] getName]]} {
+        set last 0
+      }
+    }
+    if {!$last} {
+      continue
+    }
+    set behind 0.0
+    foreach name [sinks_below $output] {
+      set behind [expr {max($behind, [arrival_from_port [get_pins $name] $origin])}]
+    }
+    if {$behind > $latest - 5.0} {
+      puts $plan [format "untrim\t%s\t%.1f" [$inst getName] $behind]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"} {
+      continue
+    }
+    set worst 0.0
+    foreach name [sinks_below [[$inst findITerm Y] getNet]] {
+      set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+    }
+    if {$worst > 60.0} {
+      puts $plan [format "upsize\t%s\t%.1f" [$inst getName] $worst]
+    }
+  }
+  close $plan
+}
+
+# The plan as the timer sees it
+set plan [open $::env(ECO_CLOCKS)]
+foreach line [split [read $plan] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] kind name
+  if {$kind eq "untrim"} {
+    sta::set_assigned_delay -cell -from [get_pins $name/A] -to [get_pins $name/Y] 0
+  } elseif {$kind eq "upsize"} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx16f_ASAP7_75t_SL] 0]
+  } else {
+    error "eco_timing: unknown clock plan line: $line"
+  }
+}
+close $plan
+sta::find_timing
+
+# Paths from the inputs and to the outputs, the worst for each endpoint
+set clocks [get_ports {clk rclk}]
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk rclk scan_en}} {
+    continue
+  }
+  lappend inputs $port
+}
+set out [open $::env(ECO_OUT) w]
+set pins {}
+set cells {}
+foreach delay {min max} {
+  foreach {way objects} [list -from $inputs -to [all_outputs]] {
+    foreach path_end [find_timing_paths $way $objects -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 1e6] {
+      set fields [list path $delay [get_full_name [get_property $path_end endpoint]] \
+        [format %.2f [get_property $path_end slack]]]
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        lappend fields [format "%s:%.2f" $name [get_property $point arrival]]
+        if {[llength [get_ports -quiet $name]] == 0} {
+          dict set pins $name 1
+          dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+      puts $out [join $fields "\t"]
+    }
+  }
+}
+foreach name [dict keys $pins] {
+  set pin [get_pins $name]
+  puts $out [join [list pin $name [get_property $pin slack_max] [get_property $pin slack_min]] "\t"]
+}
+foreach name [dict keys $cells] {
+  puts $out [join [list cell $name [get_property [get_cells $name] ref_name]] "\t"]
+}
+set latest 0.0
+set sum 0.0
+set count 0
+foreach pin [clock_sink_pins] {
+  set arrival [arrival_from_port $pin $origin]
+  set latest [expr {max($latest, $arrival)}]
+  set sum [expr {$sum + $arrival}]
+  incr count
+}
+puts $out [join [list clock_sinks [format %.1f $latest] [format %.1f [expr {$sum / max($count, 1)}]]] "\t"]
+close $out
+utl::info FLW 950 "eco_timing $corner $mode: [dict size $pins] pins written to $::env(ECO_OUT)"
