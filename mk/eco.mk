@@ -12,7 +12,9 @@
 ECO_START ?= $(RESULTS)
 ECO_WORK ?= $(FLOW_BUILD)
 ECO_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco
-ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco
+# The stage runs alone, so it takes 14 threads, fixed so that it repeats
+ECO_CORES ?= 14
+ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 # The start database lies in a run folder of the flow, which signoff/bothwell_md.toml names by its variant
 ECO_START_RUN = $(notdir $(ECO_START))
 ECO_PLAN := $(ECO_WORK)/eco_plan

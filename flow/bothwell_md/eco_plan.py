@@ -24,8 +24,15 @@ import statistics
 import sys
 
 HOLD_CELL = "BUFx2_ASAP7_75t_R"
-SETUP_TARGET = 5.0      # ps, sign-off's bar is 0; the new wires take some of it
-HOLD_TARGET = 4.0
+# Where the RVT cell's setup cost is too high, an SLVT buffer of the same
+# size. Its delay is the RVT cell's, measured on the paths, scaled by the two
+# cells' Liberty delay at 10 ps slew and 2.88 fF: 20.8 / 31.6 ps at SS and
+# 12.5 / 16.7 ps at FF. TT takes the FF scale, the smaller gain. The scaled
+# figures are estimates; sign-off's timing of the result is the judge.
+SMALL_CELL = "BUFx2_ASAP7_75t_SL"
+SMALL_SCALE = {"SS": 0.66, "TT": 0.75, "FF": 0.75}
+SETUP_TARGET = 1.5      # ps; sign-off's bar is 0, and the tables are sign-off's own timing
+HOLD_TARGET = 1.5
 LARGEST_FIX = 80.0      # ps; a miss beyond it is the flow's, not the ECO's
 HOLD_BUFFER = re.compile(r"(^|/)hold[0-9]+$")
 
@@ -117,7 +124,9 @@ def main():
             if len(delays) < 5:
                 sys.exit(f"eco_plan: {table.key}: only {len(delays)} {HOLD_CELL} on the paths to measure")
             median = statistics.median(delays)
-            cell_cost[(table.key, delay)] = 0.85 * median if delay == "min" else 1.15 * median + 2.0
+            # a new cell's short wires: a little less than the median for
+            # hold, a little more for setup
+            cell_cost[(table.key, delay)] = 0.97 * median if delay == "min" else 1.05 * median + 0.5
     removal = {}
     for table in tables:
         for delay in ("min", "max"):
@@ -214,43 +223,48 @@ def main():
         if max(needs.values()) > LARGEST_FIX:
             report.append(f"hold at {endpoint}: needs {max(needs.values()):.1f} ps, beyond the ECO's reach")
             continue
-        count = max(math.ceil(need / cell_cost[(key, "min")]) for key, need in needs.items() if need > 0)
         table = min((t for t in hold_tables if endpoint in t.paths["min"]), key=lambda t: slack[(t.key, "min", endpoint)])
         points = table.paths["min"][endpoint][1]
         chosen = None
-        for name, _ in reversed(points):
-            if name.rpartition("/")[1] == "" or name == points[0][0]:
-                continue
-            inst = instance_of(name)
-            if table.cells.get(inst) is None:
-                continue
-            # input pins only: a pin that is followed by its own cell's output
-            index = [n for n, _ in points].index(name)
-            if index + 1 < len(points) and instance_of(points[index + 1][0]) != inst:
-                continue
-            shift = {(t.key, d): count * cell_cost[(t.key, d)] for t in tables for d in ("min", "max")}
-            ok = True
-            for key in affected([name]):
-                table_key, delay, other = key
-                if delay == "max" and table_key[0] == "SS" and slack[key] - shift[(table_key, "max")] < SETUP_TARGET:
-                    ok = False
-            for t in setup_tables:
-                value = pin_slack(t, name, "max")
-                if value is None or value - shift[(t.key, "max")] < SETUP_TARGET:
-                    ok = False
-            if ok:
-                chosen = name
+        for cell in (HOLD_CELL, SMALL_CELL):
+            scale = {key: 1.0 if cell == HOLD_CELL else SMALL_SCALE[key[0]] for key in needs}
+            count = max(math.ceil(need / (scale[key] * cell_cost[(key, "min")])) for key, need in needs.items() if need > 0)
+            shift = {(t.key, d): count * cell_cost[(t.key, d)] * (1.0 if cell == HOLD_CELL else SMALL_SCALE[t.key[0]])
+                     for t in tables for d in ("min", "max")}
+            for name, _ in reversed(points):
+                if name.rpartition("/")[1] == "" or name == points[0][0]:
+                    continue
+                inst = instance_of(name)
+                if table.cells.get(inst) is None:
+                    continue
+                # input pins only: a pin that is followed by its own cell's output
+                index = [n for n, _ in points].index(name)
+                if index + 1 < len(points) and instance_of(points[index + 1][0]) != inst:
+                    continue
+                ok = True
+                for key in affected([name]):
+                    table_key, delay, other = key
+                    if delay == "max" and table_key[0] == "SS" and slack[key] - shift[(table_key, "max")] < SETUP_TARGET:
+                        ok = False
+                for t in setup_tables:
+                    value = pin_slack(t, name, "max")
+                    if value is None or value - shift[(t.key, "max")] < SETUP_TARGET:
+                        ok = False
+                if ok:
+                    chosen = name
+                    break
+            if chosen is not None:
                 break
         if chosen is None:
             report.append(f"hold {min(-n + HOLD_TARGET for n in needs.values()):.1f} ps at {endpoint}: "
                           f"no pin on its path has setup room for {count} cells")
             continue
-        plan.append(f"insert\t{chosen}\t{count}\t{HOLD_CELL}")
+        plan.append(f"insert\t{chosen}\t{count}\t{cell}")
         apply([chosen], shift)
         for t in tables:
             for d in ("min", "max"):
                 pin_shift[(chosen, t.key, d)] = pin_shift.get((chosen, t.key, d), 0.0) + shift[(t.key, d)]
-        report.append(f"hold at {endpoint}: {count} x {HOLD_CELL} at {chosen}")
+        report.append(f"hold at {endpoint}: {count} x {cell} at {chosen}")
 
     # Predicted worst slacks after the plan
     for t in tables:

@@ -110,7 +110,7 @@ set origin [get_property [sta::get_port_pin $clock_port] arrival_max_rise]
 # A trim buffer goes where the latest sink behind it is within 5 ps of the
 # latest sink of the tree: it is the last of its chain, in front of the leaf
 # buffer. A leaf buffer whose clock pins see more than 60 ps of slew becomes
-# a BUFx16f.
+# a BUFx16f; trim buffers are not leaf buffers.
 if {[info exists ::env(ECO_CLOCK_DECIDE)] && $::env(ECO_CLOCK_DECIDE)} {
   set latest 0.0
   foreach pin [clock_sink_pins] {
@@ -141,7 +141,8 @@ if {[info exists ::env(ECO_CLOCK_DECIDE)] && $::env(ECO_CLOCK_DECIDE)} {
     }
   }
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"} {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [regexp {_trim[0-9]+$} [$inst getName]]
+        || [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"} {
       continue
     }
     set worst 0.0
