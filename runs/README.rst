@@ -119,7 +119,7 @@ wrote.
      - 0; signoff DRC and LVS clean
      - 83,743 placed standard cells; clock 316.5 to 352.0 ps, skew 35.5 ps
    * - run ``eco`` (ECO stage on ``tree``)
-     - this commit
+     - 4639c19
      - GDS, ``signoff run --record``
      - -18.5 (2 endpoints, signoff)
      - FF -30.5 (60 endpoints), TT -13.4, shift FF -5.5
@@ -127,13 +127,29 @@ wrote.
      - 0; signoff DRC and LVS clean
      - 6 trim buffers out, 2 leaf buffers upsized, 4 hold buffers out, 21 in; clock 303.9 to 348.6 ps, skew 44.7 ps
    * - array on the views of ``tree``
-     - this commit
+     - 4639c19
      - GDS, ``signoff run --record``
      - +74.1 (views); flat SS +25.1
      - flat FF +2.4 (func), +6.5 (shift)
      - 0
      - 0; LVS clean; DRC clean
      - IR not judged (stripes drew no power, see record); pin spread 0.2 ps, skew 44.9 ps
+   * - run ``base`` of 5362c09 (the whole flow on a new machine)
+     - 5362c09
+     - GDS; ``signoff run --only parasitics`` and the ECO's timing tables
+     - -14.7 (2 endpoints, tables with the clock plan applied)
+     - FF -32.2 (60 endpoints), TT -15.5, shift FF -7.2 (tables)
+     - 0
+     - 0 router markers
+     - 83,743 placed standard cells, as run ``tree``; detailed routing took about 2 h 35 min on 8 threads
+   * - run ``eco`` of 93d8a1a (ECO planned per corner, on ``base``)
+     - 93d8a1a
+     - GDS, ``signoff run --only slack,clocks``, then ``signoff run --record``
+     - -15.3 (1 endpoint, signoff)
+     - FF -10.6 (58 endpoints), TT met, shift FF -5.0 (3 endpoints)
+     - 0
+     - 0 router markers
+     - 3 trim buffers out, 2 leaf buffers upsized, 3 hold buffers out, 72 hold cells in (22 RVT, 50 SLVT)
 
 Records:
 

@@ -103,3 +103,152 @@ is a larger share of their slow-corner delay.
 Not run: the block's views and the array were built from run ``tree``, not
 from this database (the edits touch only the block's inside and the clock
 tree below its pin).
+
+ECO planned from sign-off's parasitics, one corner a session
+=============================================================
+
+The ECO above read the flow's single SPEF for both corners, in one session
+with the slow and fast corners loaded, and judged each hold insertion
+against a fixed 35 ps of setup cost. Its choices were therefore not
+sign-off's: it removed a hold buffer from ``fdi_data[311]`` that sign-off
+then missed by 18.5 ps, and found no room for the feed inputs' hold cells.
+
+The stage now plans its edits before it opens the database
+(``make eco-plan``):
+
+- ``signoff run signoff/bothwell_md.toml -D run=base --only parasitics``
+  extracts the start database at SS, TT and FF (``--out
+  build/signoff/eco_start_base``).
+- ``flow/bothwell_md/eco_timing.tcl`` times the start database once for
+  each corner and mode (six sessions), each with that corner's Liberty and
+  parasitics and the mode's constraints, as a sign-off session is set up.
+  The SS functional session decides the clock edits (trim buffers out where
+  the latest sink behind them is within 5 ps of the tree's latest, BUFx16f
+  leaf buffers where clock pins see over 60 ps of slew), and every session
+  applies them as the timer sees them (zero delay through a trim buffer that
+  goes, the new cell for an upsized one). Each session writes the worst path
+  of every endpoint from an input or to an output, with the arrival at each
+  pin, and the setup and hold slack of every pin on those paths.
+- ``flow/bothwell_md/eco_plan.py`` removes hold buffers where setup misses
+  and every endpoint behind the buffer keeps 1.5 ps of hold at every corner,
+  and inserts hold cells at the input pin nearest a hold miss where every
+  path through the pin keeps 1.5 ps of setup at SS. Each edit is charged to
+  every endpoint whose worst path runs through it, at every corner. The
+  delay of an RVT BUFx2 is the median of the 3,554 already on these paths
+  (SS max 29.4 ps, FF min 11.9 ps); where it costs too much setup, an SLVT
+  BUFx2 is taken, its delay scaled from the RVT one by the Liberty tables
+  (0.66 at SS, 0.75 at TT and FF, an estimate).
+- ``flow/bothwell_md/eco.tcl`` makes the edits and routes as before, on 14
+  threads.
+
+Start database and plan
+-----------------------
+
+Run ``base`` of 5362c09 (the flow from RTL, on this machine) reproduced run
+``tree`` cell for cell (83,743 placed standard cells, 9,084 hold buffers
+after the tree step). Its timing tables, with the clock plan applied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - worst setup (ps)
+     - worst hold (ps)
+     - hold endpoints below 0
+   * - SS func
+     - -14.7 (``u_fill/in_data[311]``, 2 endpoints)
+     - +10.4
+     - 0
+   * - TT func
+     - +97.2
+     - -15.5 (``u_fill/in_addr[6]``)
+     - 3
+   * - FF func
+     - +148.8
+     - -32.2 (``u_fill/in_addr[6]``)
+     - 60
+   * - SS, TT, FF shift
+     - over +5,600
+     - +35.4, +9.5, -7.2 (``u_fill/in_addr[6]``)
+     - 0, 0, 3
+
+The clock plan: three trim buffers out (``clkbuf_leaf_100_clk_regs_trim2``,
+``clkbuf_leaf_64_clk_regs_trim4``, ``clkbuf_leaf_65_clk_regs_trim5``) and two
+leaf buffers to BUFx16f (``clkbuf_leaf_98_clk_regs``, 63.3 ps of slew, and
+``clkbuf_leaf_100_clk_regs``, 87.6 ps). The port plan: three hold buffers out
+(at ``in_data[296]``, ``[311]``, ``[65]``) and 72 cells at 63 pins (22 RVT
+BUFx2 at 16 pins, 50 SLVT BUFx2 at 47 pins), which the plan predicts to leave
+setup at SS at +1.8 ps and hold at FF at -9.7 ps (``u_fill/odd_q``), with
+22 endpoints that it could not mend::
+
+    hold -9.7 ps at u_fill/odd_q$_DFF_P_/D: no pin on its path has setup room for 2 cells
+    hold -1.2 ps at u_fill/in_data[118]$_DFF_P_/D: no pin on its path has setup room for 1 cells
+    hold -0.5 ps at u_fill/in_data[84]$_DFF_P_/D: no pin on its path has setup room for 1 cells
+
+These are feed input registers whose window is closed for any buffer that
+the kit has: with 18 ps of setup at SS, even an SLVT BUFx2 (about 19 ps at
+SS) is too slow, and ``odd_q`` (17 ps of setup, -9.7 ps of hold at FF)
+would need a delay whose FF share is above 0.57 of its SS share.
+
+Result (run ``eco`` of 93d8a1a on run ``base`` of 5362c09)
+----------------------------------------------------------
+
+The edits routed clean: 420 clock nets under the non-default rule and 65
+touched nets routed again, 797 markers after the first pass, 0 after the
+third (about 35 minutes on 14 threads). ``signoff run
+signoff/bothwell_md.toml -D run=eco --only slack,clocks`` (``--out
+build/signoff/eco_slack``) then read::
+
+    fail setup/func/SS: -0.015347 ns (at least 0), fdi_data[311] to u_fill/in_data[311]$_DFF_P_/D; 1 of 17792 endpoints miss
+    fail hold/func/FF: -0.010562 ns (at least 0), fdi_kind[1] to u_fill/odd_q$_DFF_P_/D; 58 of 17772 endpoints miss, by 0.1786 ns in all
+    fail hold/shift/FF: -0.004987 ns (at least 0), u_fill/in_data[65]$_DFF_P_/QN to u_fill/in_data[66]$_DFF_P_/SI; 3 of 17736 endpoints miss
+    fail pending/hold/func/TT: nothing fails under the pending row bothwell_md:slack:hold/func/TT: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack (ps)
+     - run ``eco`` of 4639c19 (on run ``tree``)
+     - run ``eco`` of 93d8a1a (on run ``base``)
+   * - setup func SS
+     - -18.5, 2 endpoints
+     - -15.3, 1 endpoint (``fdi_data[311]``)
+   * - hold func FF
+     - -30.5, 60 endpoints
+     - -10.6, 58 endpoints (179 ps in all; next -7.6 at ``even_q``, -5.8 at ``in_data[127]``)
+   * - hold func TT
+     - -13.4, 3 endpoints
+     - met
+   * - hold shift FF
+     - -5.5, 3 endpoints
+     - -5.0, 3 endpoints (a scan shift path, ``in_data[65]`` to ``in_data[66]``)
+
+The worst hold miss moved from -30.5 to -10.6 ps and TT hold is met, but
+the block still fails on slack, and the plan's predictions (setup +1.8 ps,
+hold -9.7 ps at ``odd_q`` and 22 endpoints within 1.5 ps of zero) held only
+for the registers whose clock the ECO did not touch. Read from the reports:
+
+- ``u_fill/in_data[311]``: the removed hold buffer took 25 ps off the data
+  path, as planned (arrival 1171.96 ps in the SS table, 1146.6 ps at
+  sign-off), but its clock now arrives 26 ps earlier than the table had it
+  (required time 1157.3 ps in the table, 1131.3 ps at sign-off). The
+  register hangs on ``clkbuf_leaf_100_clk_regs``, whose trim buffer went.
+  The tables apply a trim buffer's removal as a zero delay through it
+  (``sta::set_assigned_delay``), and the SS table's latest sink fell only
+  3.4 ps (369.6 to 366.2 ps) where the edit took about 26 ps off that leaf:
+  the zero delay did not reach the clock arrivals. Every register below the
+  three edited leaves was therefore planned against the clock as it was.
+- The shift-mode miss is a scan path between two feed input registers on
+  edited leaves. The tables hold paths from inputs and to outputs only, so
+  register-to-register paths that a clock edit moves were not checked.
+- ``in_data[127]``, ``[128]`` and ``[148]`` were above their 1.5 ps target
+  in the tables (+1.5 ps and +1.8 ps for the first two) and miss by 5 to 6
+  ps now. Whether their clocks moved with the edits, the mean arrival and
+  reference register of the feed budgets moved, or the SLVT cells' FF delay
+  was estimated high, was not read in this session.
+
+Next: make the clock edits a round of their own (edit, route, extract) and
+plan the port edits on that database, or apply the clock edits in the
+timing sessions by editing the netlist rather than by annotation; add the
+register-to-register paths of registers on edited leaves to the tables; and
+measure the SLVT hold cell on the routed result before it is used again.

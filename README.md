@@ -12,7 +12,7 @@ block.
 
 ![bothwell_md after routing, cells coloured by unit](doc/images/bothwell_md_routed.png)
 
-The picture shows the routed block after its ECO stage (run `eco`): the
+The picture shows the routed block after its ECO stage (run `eco` of 93d8a1a): the
 SRAM row along the north edge with the fill port's staging (green) in the
 channels between the macros, the fetch (yellow), the 16 lanes (cyan),
 reduction (magenta), cost (red) and the sequencer and registers at the west
@@ -20,41 +20,49 @@ edge.
 
 The design is **not signed off**. Both levels have been taken to GDS and
 through a whole `signoff run` in both modes at every corner. The block meets
-every check but slack (SIGNOFF FAIL: slack). Its misses are all at the feed
-input registers, whose hold buffers run out of setup budget before the -30 ps
-minimum input delay is met at FF. The array fails only on levels, since the
-block is not signed off, and keeps two sdc rows open as the tool's. Every miss
-stands in `signoff/pending`.
+every check of signoff but slack (SIGNOFF FAIL: slack). After the ECO stage
+planned from sign-off's parasitics at each corner (run `eco` of 93d8a1a),
+its misses are setup at SS -15.3 ps at one feed input register, hold at FF
+-10.6 ps at 58 feed input and feed decode registers (179 ps in all), and hold
+in scan shift at FF -5.0 ps on three scan paths between feed input
+registers; TT hold is met. The ECO's clock edits were planned against
+timing that did not show them (see [runs/eco.rst](runs/eco.rst)), and the
+clock's insertion delay ends 1.6 ps over its 350 ps limit in our own
+`check-clock`. The array fails only on levels, since the block is not signed
+off, keeps two sdc rows open as the tool's, and was not rebuilt on the block
+of run `eco` of 93d8a1a. Every miss stands in `signoff/pending`.
 
 ## Targets
 
-Figures name the run that made them (see [runs/](runs/)). Run `tree` is the
-flow of 8a15748 from the placed database of run `base` (the clock tree step
-onwards, same RTL and placement scripts); run `eco` is the ECO stage of this
-commit on run `tree`, judged by `signoff run signoff/bothwell_md.toml -D
-run=eco --record`. The array is `make array` on the views of run `tree`, judged
-by `signoff run signoff/bothwell_array.toml --record`. A clean `make signoff`
-from this commit has not been run.
+Figures name the run that made them (see [runs/](runs/)). Run `base` of
+5362c09 is the whole flow from RTL on a new machine; it reproduced run `tree`
+(8a15748) cell for cell. Run `eco` of 93d8a1a is the ECO stage of that commit
+on it, judged by `signoff run signoff/bothwell_md.toml -D run=eco --record`
+and, first, by `--only slack,clocks`. Rows marked run `eco` of 4639c19 or
+run `tree` come from the previous session's runs, which this one did not
+repeat at the block's level. The array is `make array` on the views of run
+`tree`, judged by `signoff run signoff/bothwell_array.toml --record`. A clean
+`make signoff` of both levels from one commit has not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco` |
+| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco` of 4639c19 |
 | decision latency | at most 15 cycles | 13 cycles | bench, every run |
 | feed latency, identical in every instance | at most 3 cycles | 2 cycles in every run and every instance | bench, block and array |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func -18.5 ps (2 endpoints, `fdi_data[311]` and `fdi_data[87]` into `u_fill/in_data`); shift +550 ps | signoff, run `eco` |
-| hold at SS and FF, 10 ps uncertainty | WNS >= 0 | func: SS +10.3 ps, TT -13.4 ps, FF -30.5 ps (60 feed input registers); shift: FF -5.5 ps (3 endpoints) | signoff, run `eco` |
-| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.2 ps (worst corner) | signoff `clocks`, run `eco` |
-| clock pin slew at TT | 60 ps | 35.0 ps | signoff `clocks`, run `eco` |
-| SLVT share | at most 35% of cells | 1.6% (1,349 of 83,743 cells, run `tree`) | `make check-vt` |
-| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 303.9 to 348.6 ps, mean 330.1 ps, skew 44.7 ps | `make check-clock` with signoff's SS parasitics, run `eco` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func -15.3 ps (1 endpoint, `fdi_data[311]` into `u_fill/in_data[311]`); shift over +5,600 ps (ECO tables) | signoff `slack`, run `eco` of 93d8a1a |
+| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func: TT met, FF -10.6 ps (58 endpoints: feed decode registers `odd_q`, `even_q` and feed input registers, 179 ps in all); shift: FF -5.0 ps (3 scan paths) | signoff `slack`, run `eco` of 93d8a1a |
+| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.2 ps (worst corner) | signoff `clocks`, run `eco` of 4639c19 |
+| clock pin slew at TT | 60 ps | 35.0 ps | signoff `clocks`, run `eco` of 4639c19 |
+| SLVT share | at most 35% of cells | 1.7% (1,399 of 83,809 cells) | `make check-vt`, run `eco` of 93d8a1a |
+| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 351.6 ps (over, at `u_fill/g_prior[1].g_entry[0].data_q[44]`), mean 330.3 ps, skew 46.9 ps | `make check-clock` with signoff's SS parasitics, run `eco` of 93d8a1a (run `eco` of 4639c19: 303.9 to 348.6 ps, skew 44.7 ps) |
 | clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 44.9 ps, 415.2 to 460.1 ps from the array's port | `make check-clock-array` |
-| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% (run `eco`); array not judged with the stripes' power (see open items) | signoff `ir` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% (run `eco` of 4639c19); array not judged with the stripes' power (see open items) | signoff `ir` |
 | timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.9 ps) | `make compare-arcs`, views of run `tree` |
 | flat timing of the array | WNS >= 0 | setup +25.1 ps (SS), hold +2.4 ps (func FF), +6.5 ps (shift FF) | `make flat-timing`, array on the views of run `tree` |
-| DRC, LVS | clean | block: clean, 0 router markers (run `eco`); array: clean, 0 router markers | signoff `drc`, `lvs`, `routing` |
-| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 61,877 in signoff's count (buffers and ties aside); 83,752 placed standard cells with repair, tree and hold buffers | signoff `size`, run `eco` |
+| DRC, LVS | clean | block: clean, 0 router markers (run `eco` of 4639c19); array: clean, 0 router markers | signoff `drc`, `lvs`, `routing` |
+| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 61,877 in signoff's count (buffers and ties aside); 83,752 placed standard cells with repair, tree and hold buffers | signoff `size`, run `eco` of 4639c19 |
 | outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals` |
-| power (TT, workload) | none | 80.3 mW a block | signoff `power`, run `eco` |
+| power (TT, workload) | none | 80.3 mW a block | signoff `power`, run `eco` of 4639c19 |
 
 ## Layout of the repository
 
@@ -95,7 +103,7 @@ clone of 4639c19 with an empty environment (flow on 8 threads, beside other runs
 | target | what it does |
 |---|---|
 | `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, clock tree with clock gates copied by location, SLVT buffers and early leaf clusters trimmed (`cts_pre.tcl`, `cts_post.tcl`), routing with every third M7 track reserved, fill, GDS |
-| `make eco` | the scripted ECO stage on the routed block: trim buffers out of the latest clock clusters, stronger leaf buffers where clock slew is high, hold buffers out of inputs that miss setup and into pins that miss hold, routed with the flow's set-up in a run folder of its own (`eco`), which `make signoff` signs |
+| `make eco` | the scripted ECO stage on the routed block. `make eco-plan` first extracts the start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`); the clock plan (trim buffers out of the latest clusters, BUFx16f leaf buffers where clock slew is high) is decided at SS and applied in every session, and `eco_plan.py` chooses hold buffers to remove where setup misses and hold cells (RVT, or SLVT where setup is short) to insert where hold misses. `eco.tcl` then makes the edits and routes them with the flow's set-up on 14 threads, in a run folder of its own (`eco`), which `make signoff` signs |
 | `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells, derated checks and early clock-to-output added), the mean clock arrival at each corner, netlists, SPEF, SDC by mode, GDS and the pin order table checked against the abstract (`make pin-order`), in `build/views/bothwell_md` |
 | `make array` | the array from its netlist to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
@@ -107,15 +115,16 @@ Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
 that runs it on a bad input and expects it to fail.
 
-Results of the checks on run `eco` (clock), run `tree` (the rest of the
-block's checks; the ECO changes only the clock tree's leaves and port buffers)
-and the array built on the views of run `tree`:
+Results of the checks on run `eco` of 93d8a1a (`check-clock`, `check-vt`),
+run `tree` (the rest of the block's checks; the ECO changes only the clock
+tree's leaves and port buffers, and these were not run again on it) and the
+array built on the views of run `tree`:
 
 | check | result |
 |---|---|
-| `check-clock` (SS, signoff's SS parasitics, clock-gate pins not counted as sinks) | PASS: 303.9 to 348.6 ps, mean 330.1 ps, skew 44.7 ps (run `eco`; run `tree` was 352.0 ps and 35.5 ps, FAIL); aim of 300 ps missed |
+| `check-clock` (SS, signoff's SS parasitics, clock-gate pins not counted as sinks) | FAIL: 304.7 to 351.6 ps, mean 330.3 ps, skew 46.9 ps (run `eco` of 93d8a1a; run `eco` of 4639c19 passed at 348.6 ps and 44.7 ps, run `tree` was 352.0 ps and 35.5 ps, FAIL); aim of 300 ps missed |
 | `check-clock-array` | PASS: pin spread 0.2 ps, skew 44.9 ps over the four instances; 415.2 to 460.1 ps from the array's port (reported) |
-| `check-vt` | PASS: SLVT 1,349 of 83,743 cells (1.6%) |
+| `check-vt` | PASS: SLVT 1,399 of 83,809 cells (1.7%, run `eco` of 93d8a1a) |
 | `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block and in the abstract |
 | `check-util` | PASS: 37.3% of the core less the SRAMs |
 | `netsim-scan` | PASS: 32 chains shift with the right length and inversion |
@@ -134,19 +143,26 @@ a reason from a report, a review or a failing test.
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
 
-- Block, run `eco`: setup at SS misses by 18.5 ps on two feed inputs, and
-  hold by 30.5 ps at FF (60 endpoints), 13.4 ps at TT and 5.5 ps in shift at
-  FF, all at the feed input registers (`u_fill/in_*`) and the feed decode
-  registers. The -30 ps minimum input delay needs about 60 ps of path at FF,
-  while a BUFx2 hold buffer gives about 10 ps at FF for 28 ps at SS, so the
-  310 ps setup budget runs out first. Next: an early clock branch for these
-  registers, and delay cells with a larger fast-corner share (runs record
-  *ECO on the routed block*).
-- Clock: the limits are met, but the 300 ps aim is not (mean 330.1 ps). The
+- Block, run `eco` of 93d8a1a: setup at SS misses by 15.3 ps at
+  `fdi_data[311]`, hold at FF by 10.6 ps (58 endpoints, 179 ps in all) and
+  hold in shift at FF by 5.0 ps (3 scan paths). The ECO planned its port
+  edits from per-corner timing tables, but its three clock edits reached
+  those tables as a zero delay that did not move the clock arrivals, so the
+  registers on the edited leaves were planned against the old clock; the
+  tables also held no register-to-register paths. `u_fill/odd_q` (17 ps of
+  setup at SS for 10.6 ps of hold at FF) and many feed input registers with
+  18 to 35 ps of setup fit no buffer of the kit. Next: the clock edits as a
+  routed round of their own ahead of the port plan, register-to-register
+  paths in the tables, and an early clock branch for the feed decode
+  registers (runs record *ECO on the routed block*).
+- Clock: after run `eco` of 93d8a1a the latest register is 351.6 ps from
+  the port, 1.6 ps over the 350 ps limit, since that ECO took three trim
+  buffers out where run `eco` of 4639c19 took six; the 300 ps aim is not met
+  (mean 330.3 ps). The
   builder puts six delay buffers (about 80 ps) ahead of the register tree to
   match the clock-gate tree (runs record *Clock tree designed for its gates*).
-- Array: the block views and the array come from run `tree`, not from run
-  `eco`, and the array's `levels` check fails because the block is not signed
+- Array: the block views and the array come from run `tree`, not from
+  either ECO run, and the array's `levels` check fails because the block is not signed
   off. For the same reason the stripes drew no power in the array's power and
   IR checks, so the rebuilt grid has no IR figure on this build (1.19% and
   0.92% on the earlier array database with the stripes at full power).
@@ -157,8 +173,11 @@ the misses of our own checks under keys without a colon.
   check therefore reads every minimum port delay as 306 ps off; these rows
   are listed as the tool's, and flat timing of the array (`make flat-timing`)
   stands in for them and passes.
-- `make signoff` from a clean checkout has not been run on this commit; the
-  block's figures come from runs `tree` and `eco` as described above.
+- `make signoff` from a clean checkout has not been run on this commit. The
+  block's figures come from run `base` of 5362c09 (the flow from RTL in a
+  fresh checkout, `make final`) and the ECO stage of 93d8a1a on it, run as
+  `make eco-only` and `make signoff-block -o eco`; the array's from the
+  previous session.
 - One mutant survives: the reset of the sequencer's `active` flag stuck
   inactive. CTRL.ENABLE resets to 0 and clearing it clears `active` in the
   next cycle, before any row can be accepted, so no port shows the mutant.
