@@ -230,22 +230,38 @@ for the registers whose clock the ECO did not touch. Read from the reports:
 
 - ``u_fill/in_data[311]``: the removed hold buffer took 25 ps off the data
   path, as planned (arrival 1171.96 ps in the SS table, 1146.6 ps at
-  sign-off), but its clock now arrives 26 ps earlier than the table had it
-  (required time 1157.3 ps in the table, 1131.3 ps at sign-off). The
-  register hangs on ``clkbuf_leaf_100_clk_regs``, whose trim buffer went.
-  The tables apply a trim buffer's removal as a zero delay through it
-  (``sta::set_assigned_delay``), and the SS table's latest sink fell only
-  3.4 ps (369.6 to 366.2 ps) where the edit took about 26 ps off that leaf:
-  the zero delay did not reach the clock arrivals. Every register below the
-  three edited leaves was therefore planned against the clock as it was.
-- The shift-mode miss is a scan path between two feed input registers on
-  edited leaves. The tables hold paths from inputs and to outputs only, so
-  register-to-register paths that a clock edit moves were not checked.
+  sign-off), but its required time is 26 ps earlier than the table had it
+  (1157.3 ps in the table, 1131.3 ps at sign-off). The
+  register hangs on ``clkbuf_leaf_100_clk_regs``, whose trim buffer went and
+  which became a BUFx16f. A probe session set up as the SS table's (same
+  script, printing the arrival at ``u_fill/in_data[311]$_DFF_P_/CLK``) shows
+  the plan reaching the timer: the early arrival fell from 320.6 to 299.3 ps
+  and the late one from 369.6 to 344.0 ps once the clock plan was applied.
+  Sign-off's report has the capture clock at 283.9 ps, 15 ps earlier still,
+  and its reference register (the budgets' mean) 2.7 ps later than the
+  table's. Where the remaining difference comes from (the upsized leaf
+  buffer timed with the old wires and pin positions, the merged net after
+  the trim buffer, or the moved mean) was not separated in this session.
+- The shift-mode misses are scan paths between feed input registers
+  (``in_data[65]`` to ``in_data[66]`` the worst), register-to-register
+  paths, which the tables do not hold; so no edit was checked against them.
+  Which edit moved them was not read.
 - ``in_data[127]``, ``[128]`` and ``[148]`` were above their 1.5 ps target
   in the tables (+1.5 ps and +1.8 ps for the first two) and miss by 5 to 6
   ps now. Whether their clocks moved with the edits, the mean arrival and
   reference register of the feed budgets moved, or the SLVT cells' FF delay
   was estimated high, was not read in this session.
+
+The whole run, ``signoff run signoff/bothwell_md.toml -D run=eco -j 8
+--record`` (``make signoff-block -o eco``), ended::
+
+    SIGNOFF FAIL bothwell_md (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same slack items as above; clocks (port registers within 24.3 ps
+of the mean, at FF), DRC, LVS, routing, IR (0.51% VDD, 0.57% VSS), power
+(80.35 mW) and the rest passed. ``make check-clock`` with its SS parasitics:
+304.7 to 351.6 ps, skew 46.9 ps, FAIL on the 350 ps limit (three trim
+buffers out here, six in run ``eco`` of 4639c19).
 
 Next: make the clock edits a round of their own (edit, route, extract) and
 plan the port edits on that database, or apply the clock edits in the

@@ -25,8 +25,8 @@ planned from sign-off's parasitics at each corner (run `eco` of 93d8a1a),
 its misses are setup at SS -15.3 ps at one feed input register, hold at FF
 -10.6 ps at 58 feed input and feed decode registers (179 ps in all), and hold
 in scan shift at FF -5.0 ps on three scan paths between feed input
-registers; TT hold is met. The ECO's clock edits were planned against
-timing that did not show them (see [runs/eco.rst](runs/eco.rst)), and the
+registers; TT hold is met. The ECO's timing tables did not foresee the
+clock edits' effect at those registers (see [runs/eco.rst](runs/eco.rst)), and the
 clock's insertion delay ends 1.6 ps over its 350 ps limit in our own
 `check-clock`. The array fails only on levels, since the block is not signed
 off, keeps two sdc rows open as the tool's, and was not rebuilt on the block
@@ -46,23 +46,23 @@ repeat at the block's level. The array is `make array` on the views of run
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco` of 4639c19 |
+| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco` of 93d8a1a |
 | decision latency | at most 15 cycles | 13 cycles | bench, every run |
 | feed latency, identical in every instance | at most 3 cycles | 2 cycles in every run and every instance | bench, block and array |
 | setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func -15.3 ps (1 endpoint, `fdi_data[311]` into `u_fill/in_data[311]`); shift over +5,600 ps (ECO tables) | signoff `slack`, run `eco` of 93d8a1a |
 | hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func: TT met, FF -10.6 ps (58 endpoints: feed decode registers `odd_q`, `even_q` and feed input registers, 179 ps in all); shift: FF -5.0 ps (3 scan paths) | signoff `slack`, run `eco` of 93d8a1a |
-| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.2 ps (worst corner) | signoff `clocks`, run `eco` of 4639c19 |
-| clock pin slew at TT | 60 ps | 35.0 ps | signoff `clocks`, run `eco` of 4639c19 |
+| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.3 ps (FF, `u_fill/in_data[76]`; 0 of 1,120 port registers over) | signoff `clocks`, run `eco` of 93d8a1a |
+| clock pin slew at TT | 60 ps | passed (35.0 ps in run `eco` of 4639c19) | signoff `clocks`, run `eco` of 93d8a1a |
 | SLVT share | at most 35% of cells | 1.7% (1,399 of 83,809 cells) | `make check-vt`, run `eco` of 93d8a1a |
 | clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 351.6 ps (over, at `u_fill/g_prior[1].g_entry[0].data_q[44]`), mean 330.3 ps, skew 46.9 ps | `make check-clock` with signoff's SS parasitics, run `eco` of 93d8a1a (run `eco` of 4639c19: 303.9 to 348.6 ps, skew 44.7 ps) |
 | clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 44.9 ps, 415.2 to 460.1 ps from the array's port | `make check-clock-array` |
-| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% (run `eco` of 4639c19); array not judged with the stripes' power (see open items) | signoff `ir` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.51% VDD, 0.57% VSS (run `eco` of 93d8a1a); array not judged with the stripes' power (see open items) | signoff `ir` |
 | timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.9 ps) | `make compare-arcs`, views of run `tree` |
 | flat timing of the array | WNS >= 0 | setup +25.1 ps (SS), hold +2.4 ps (func FF), +6.5 ps (shift FF) | `make flat-timing`, array on the views of run `tree` |
-| DRC, LVS | clean | block: clean, 0 router markers (run `eco` of 4639c19); array: clean, 0 router markers | signoff `drc`, `lvs`, `routing` |
-| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 61,877 in signoff's count (buffers and ties aside); 83,752 placed standard cells with repair, tree and hold buffers | signoff `size`, run `eco` of 4639c19 |
+| DRC, LVS | clean | block: clean, 0 router markers (run `eco` of 93d8a1a); array: clean, 0 router markers | signoff `drc`, `lvs`, `routing` |
+| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 61,877 in signoff's count (buffers and ties aside); 83,809 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco` of 93d8a1a |
 | outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals` |
-| power (TT, workload) | none | 80.3 mW a block | signoff `power`, run `eco` of 4639c19 |
+| power (TT, workload) | none | 80.35 mW a block | signoff `power`, run `eco` of 93d8a1a |
 
 ## Layout of the repository
 
@@ -95,8 +95,10 @@ lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
 array, the model's unit tests, the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It took 10 minutes 16 seconds from a clean
-clone of 4639c19 with an empty environment (flow on 8 threads, beside other runs).
+both levels (`make coverage`). It passed in 21 minutes 45 seconds from a
+clean clone of b8424a4 with an empty environment, run at the lowest
+priority beside an 8-thread detailed route (10 minutes 16 seconds from
+4639c19 beside lighter runs).
 
 ## Flow and checks
 
@@ -146,10 +148,10 @@ the misses of our own checks under keys without a colon.
 - Block, run `eco` of 93d8a1a: setup at SS misses by 15.3 ps at
   `fdi_data[311]`, hold at FF by 10.6 ps (58 endpoints, 179 ps in all) and
   hold in shift at FF by 5.0 ps (3 scan paths). The ECO planned its port
-  edits from per-corner timing tables, but its three clock edits reached
-  those tables as a zero delay that did not move the clock arrivals, so the
-  registers on the edited leaves were planned against the old clock; the
-  tables also held no register-to-register paths. `u_fill/odd_q` (17 ps of
+  edits from per-corner timing tables with its clock edits applied, but at
+  `fdi_data[311]` sign-off's required time came out 26 ps earlier than the
+  table's, for reasons not yet separated, and the tables held no
+  register-to-register paths, where the shift misses are. `u_fill/odd_q` (17 ps of
   setup at SS for 10.6 ps of hold at FF) and many feed input registers with
   18 to 35 ps of setup fit no buffer of the kit. Next: the clock edits as a
   routed round of their own ahead of the port plan, register-to-register
