@@ -1,9 +1,13 @@
-# ECO on the routed database: trim buffers out of the latest clock clusters,
-# stronger leaf buffers where a clock pin's slew is high, hold buffers out of
-# the inputs that miss setup and hold cells in front of the pins that miss
-# hold, and incremental routing of the nets that change. The flow's final
-# report and GDS follow in a run folder of its own, which
-# 'signoff run signoff/bothwell_md.toml -D run=eco' reads.
+# ECO on the routed database, in two rounds. Round 1 (variant eco) takes
+# trim buffers out of the latest clock clusters, makes leaf buffers stronger
+# where a clock pin's slew is high, takes hold buffers out of the inputs that
+# miss setup and puts hold cells in front of the pins that miss hold. Round 2
+# (variant eco2) starts from round 1's routed database and plans clock and
+# port edits together: trim buffers out or made SLVT where the latest sinks
+# lie, hold buffers out and in, and clock pins moved to a nearby leaf where
+# no buffer fits. Each round routes only what changed and runs the flow's
+# final report and GDS in its own run folder, which
+# 'signoff run signoff/bothwell_md.toml -D run=VARIANT' reads.
 #
 # The edits are planned from sign-off's parasitics of the start database at
 # SS, TT and FF, timed one corner and one mode a session
@@ -11,13 +15,16 @@
 
 ECO_START ?= $(RESULTS)
 ECO_WORK ?= $(FLOW_BUILD)
-ECO_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco
+ECO_VARIANT ?= eco
+ECO_ROUND ?= 1
+ECO_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/$(ECO_VARIANT)
+ECO2_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco2
 # The stage runs alone, so it takes 14 threads, fixed so that it repeats
 ECO_CORES ?= 14
-ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
+ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 # The start database lies in a run folder of the flow, which signoff/bothwell_md.toml names by its variant
 ECO_START_RUN = $(notdir $(ECO_START))
-ECO_PLAN := $(ECO_WORK)/eco_plan
+ECO_PLAN := $(ECO_WORK)/$(ECO_VARIANT)_plan
 ECO_PARASITICS := $(CURDIR)/build/signoff/eco_start_$(ECO_START_RUN)
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_SDC_func := $(SDC_FUNC)
@@ -32,10 +39,14 @@ eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120 IN
 	$(ECO_PLAN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib
 
-.PHONY: eco eco-only eco-plan
+.PHONY: eco eco2 eco-only eco-plan
 
 eco: final
 	$(MAKE) --no-print-directory eco-only
+
+# Round 2 on round 1's routed database
+eco2: eco
+	$(MAKE) --no-print-directory eco-only ECO_ROUND=2 ECO_VARIANT=eco2 ECO_START=$(ECO_RESULTS)
 
 # The block's database as it stands, without the flow's dependencies
 eco-only: $(ECO_RESULTS)/6_final.gds
@@ -55,23 +66,42 @@ $(ECO_PLAN)/parasitics.done: $(ECO_START)/6_final.odb
 	for corner in SS TT FF; do test -s $(ECO_PARASITICS)/parasitics/$$corner.spef; done
 	touch $@
 
-# One corner and one mode a session; the clock plan comes from SS in the
-# functional mode, and the other sessions apply it
-eco_session = ECO_CORNER=$(1) ECO_MODE=$(2) ECO_ODB=$(ECO_START)/6_final.odb \
-	ECO_SPEF=$(ECO_PARASITICS)/parasitics/$(1).spef ECO_LIBS="$(call eco_libs,$(1))" \
-	ECO_SDC="$(ECO_SDC_$(2))" ECO_CLOCKS=$(ECO_PLAN)/clock_plan.txt ECO_OUT=$(ECO_PLAN)/timing_$(1)_$(2).tsv \
+# One corner and one mode a session. In round 1 the clock plan comes from SS
+# in the functional mode and the other sessions apply it. Round 2 starts
+# from round 1's routed database, times every endpoint within 40 ps of its
+# limit, and plans its clock edits together with the port edits. It reads
+# the layout as sign-off exports it, flat and with plain names: in the flow's
+# database over a thousand nets under kept modules are named with escaped
+# slashes, and their parasitics are not found (STA-1650), which left the
+# gated branches of round 1's tables unannotated.
+ECO_WINDOW := 40
+# The table's late arrival at SS carries the 5% derate and the clock port's
+# own delay: 364 ps there is about 347 ps of the clock check (350 ps limit)
+ECO_LATEST_LIMIT := 364
+eco_session = ECO_ROUND=$(ECO_ROUND) ECO_REGISTER_WINDOW=$(ECO_WINDOW) ECO_CORNER=$(1) ECO_MODE=$(2) \
+	ECO_ODB=$(if $(filter 1,$(ECO_ROUND)),$(ECO_START)/6_final.odb,$(ECO_PARASITICS)/layout/final.odb) ECO_SPEF=$(ECO_PARASITICS)/parasitics/$(1).spef ECO_LIBS="$(call eco_libs,$(1))" \
+	ECO_SDC="$(ECO_SDC_$(2))" ECO_CLOCKS=$(if $(filter 1,$(ECO_ROUND)),$(ECO_PLAN)/clock_plan.txt,/dev/null) \
+	ECO_OUT=$(ECO_PLAN)/timing_$(1)_$(2).tsv \
 	openroad -exit -no_init -no_splash -log $(ECO_PLAN)/timing_$(1)_$(2).log flow/bothwell_md/eco_timing.tcl > /dev/null
+eco_tables = $(foreach s,SS:func TT:func FF:func SS:shift TT:shift FF:shift,$(s)=$(ECO_PLAN)/timing_$(subst :,_,$(s)).tsv)
 
 $(ECO_PLAN)/port_plan.txt: $(ECO_PLAN)/parasitics.done flow/bothwell_md/eco_timing.tcl flow/bothwell_md/eco_plan.py \
 		$(ECO_SDC_func) $(ECO_SDC_shift) $(foreach c,SS TT FF,$(filter $(ECO_PLAN)/%,$(call eco_libs,$(c))))
+ifeq ($(ECO_ROUND),1)
 	ECO_CLOCK_DECIDE=1 $(call eco_session,SS,func)
-	pids=""; \
-	for session in TT:func FF:func SS:shift TT:shift FF:shift; do \
+	$(call eco_parallel,TT:func FF:func SS:shift TT:shift FF:shift)
+	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt $(eco_tables)
+else
+	$(call eco_parallel,SS:func TT:func FF:func SS:shift TT:shift FF:shift)
+	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt \
+		--clock-out $(ECO_PLAN)/clock_plan.txt --latest-limit $(ECO_LATEST_LIMIT) --window $(ECO_WINDOW) $(eco_tables)
+endif
+
+eco_parallel = pids=""; \
+	for session in $(1); do \
 		$(MAKE) --no-print-directory eco-session ECO_SESSION=$$session & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
-	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt \
-		$(foreach s,SS:func TT:func FF:func SS:shift TT:shift FF:shift,$(s)=$(ECO_PLAN)/timing_$(subst :,_,$(s)).tsv)
 
 .PHONY: eco-session
 eco-session:

@@ -4,8 +4,10 @@
 # The edits are planned ahead of this session, from sign-off's parasitics
 # of the routed database at each corner, one corner a session
 # (eco_timing.tcl, eco_plan.py):
-#   ECO_CLOCK_PLAN  trim buffers that go from the latest clock clusters, and
-#                   leaf buffers that become BUFx16f where clock slew is high
+#   ECO_CLOCK_PLAN  trim buffers that go from the latest clock clusters,
+#                   leaf buffers that become BUFx16f where clock slew is high,
+#                   trim buffers made SLVT, and clock pins that move to
+#                   another leaf net
 #   ECO_PORT_PLAN   hold buffers that go where setup misses, and hold cells
 #                   that go in front of pins where hold misses
 # This session makes the edits, legalizes only the new and resized cells,
@@ -36,9 +38,28 @@ set clock_nets {}
 set untrimmed 0
 set upsized {}
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set moved 0
 foreach entry [plan_lines $::env(ECO_CLOCK_PLAN)] {
   lassign $entry kind name figure
+  if {$kind eq "move"} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set target [$block findNet $figure]
+    if {$target eq "NULL"} {
+      error "eco: no net $figure in the clock plan"
+    }
+    utl::info FLW 965 "Clock pin $name from [[$iterm getNet] getName] to $figure"
+    lappend clock_nets [$iterm getNet] $target
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+    continue
+  }
+  # The plan names gated branches' buffers as sign-off's flat export does;
+  # this database escapes the slash
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {/ \\/} $name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name in the clock plan"
   }
@@ -58,6 +79,10 @@ foreach entry [plan_lines $::env(ECO_CLOCK_PLAN)] {
     odb::dbNet_destroy $output
     lappend clock_nets $input
     incr untrimmed
+  } elseif {$kind eq "speed"} {
+    utl::info FLW 964 "Trim buffer $name to $figure"
+    $inst swapMaster [[ord::get_db] findMaster $figure]
+    lappend clock_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
   } elseif {$kind eq "upsize"} {
     utl::info FLW 968 [format "Leaf buffer %s to BUFx16f, clock pin slew %.1f ps at SS" $name $figure]
     $inst swapMaster $strong
@@ -72,7 +97,7 @@ foreach net [lsort -unique $clock_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 969 "$untrimmed trim buffers out, [llength $upsized] leaf buffers upsized"
+utl::info FLW 969 "$untrimmed trim buffers out, [llength $upsized] leaf buffers upsized, $moved clock pins moved"
 
 # Port edits
 set removals {}

@@ -35,6 +35,25 @@ SETUP_TARGET = 1.5      # ps; sign-off's bar is 0, and the tables are sign-off's
 HOLD_TARGET = 1.5
 LARGEST_FIX = 80.0      # ps; a miss beyond it is the flow's, not the ECO's
 HOLD_BUFFER = re.compile(r"(^|/)hold[0-9]+$")
+# Clock edits of round 2
+CLOCK_MARGIN = 1.0      # ps kept beyond the target where a clock edit costs slack
+SPREAD_LIMIT = 40.0     # ps from the mean late arrival; the port registers' limit is 44.4
+LEAF_NET = re.compile(r"^clknet_leaf_[0-9]+_clk_regs$")
+LEAF_FANOUT = 28
+MOVE_DISTANCE = 25.0    # um, to the nearest sink of the new leaf
+MOVE_WIRE = 0.15        # ps a um of that distance, added to the late arrival
+FAST_TRIM = "BUFx2_ASAP7_75t_SL"   # a trim buffer that can't go is made faster
+
+
+class Sink:
+    """A clock pin: early and late arrival, net, place (um), and the worst
+    setup and hold slack through its cell's data inputs and outputs"""
+
+    def __init__(self, early, late, net, x, y, bounds):
+        self.early, self.late, self.net, self.x, self.y = early, late, net, x, y
+        if len(bounds) != 4:
+            raise ValueError("sink bounds")
+        self.bounds = bounds
 
 
 class Table:
@@ -43,6 +62,8 @@ class Table:
         self.paths = {"min": {}, "max": {}}
         self.pins = {}
         self.cells = {}
+        self.sinks = {}
+        self.trims = {}
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
@@ -61,6 +82,13 @@ class Table:
                         self.cells[fields[1]] = fields[2]
                     elif kind == "clock_sinks":
                         self.clock = (float(fields[1]), float(fields[2]))
+                    elif kind == "sink":
+                        name = fields[1].replace("\\", "")
+                        self.sinks[name] = Sink(float(fields[2]), float(fields[3]), fields[4].replace("\\", ""),
+                                                float(fields[5]), float(fields[6]), [float(f) for f in fields[7:11]])
+                    elif kind == "trim":
+                        self.trims[fields[1]] = ([float(f) for f in fields[3:7]],
+                                                 [f.replace("\\", "") for f in fields[7:]], fields[2])
                     else:
                         raise ValueError(kind)
                 except (ValueError, IndexError):
@@ -89,6 +117,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--clock-out", help="round 2: write the clock edits (trim buffers out, sinks moved)")
+    parser.add_argument("--latest-limit", type=float, default=None,
+                        help="round 2: latest late clock arrival at SS in the functional table, ps")
+    parser.add_argument("--window", type=float, default=None,
+                        help="round 2: the tables hold every endpoint within this many ps of its limit")
     parser.add_argument("tables", nargs="+")
     args = parser.parse_args()
     tables = []
@@ -153,12 +186,146 @@ def main():
     report = []
     removed = set()
     pin_shift = {}   # ps added in front of a pin, by (table, delay)
+    clock_plan = []
+
+    # Clock edits (round 2). A clock pin that moves by (early, late) ps at a
+    # corner moves its cell's capture and launch alike: paths into the cell
+    # gain the early shift in setup and lose the late one in hold, paths out
+    # of it the reverse. The worst slack through the cell's pins bounds the
+    # paths that the tables leave out.
+    if args.clock_out:
+        if args.latest_limit is None or args.window is None:
+            sys.exit("eco_plan: --clock-out needs --latest-limit and --window")
+        reference = next((t for t in tables if t.key == ("SS", "func")), None)
+        if reference is None or not reference.sinks:
+            sys.exit("eco_plan: no clock sinks in the SS functional table")
+        for t in tables:
+            if not t.sinks:
+                sys.exit(f"eco_plan: {t.key}: no clock sinks")
+        ends_at = {}
+        starts_at = {}
+        for t in tables:
+            for delay in ("min", "max"):
+                for endpoint, (_, points) in t.paths[delay].items():
+                    key = (t.key, delay, endpoint)
+                    if "/" in endpoint:
+                        ends_at.setdefault(instance_of(endpoint), set()).add(key)
+                    if points and "/" in points[0][0]:
+                        starts_at.setdefault(instance_of(points[0][0]), set()).add(key)
+        bounds = {(t.key, instance_of(pin)): list(sink.bounds) for t in tables for pin, sink in t.sinks.items()}
+        arrival = {(t.key, pin): [sink.early, sink.late] for t in tables for pin, sink in t.sinks.items()}
+        means = {t.key: statistics.mean(sink.late for sink in t.sinks.values()) for t in tables}
+
+    def clock_shift_check(pin, deltas, fixing=None):
+        """Worst margin over the bounds and paths of the cell at pin, for
+        deltas {table key: (early, late)}; fixing names the endpoint whose
+        miss the shift mends, which may stay below its target if it gains"""
+        inst = instance_of(pin)
+        worst = math.inf
+        for t in tables:
+            early, late = deltas[t.key]
+            old = bounds[(t.key, inst)]
+            new = [old[0] + early, old[1] - late, old[2] - late, old[3] + early]
+            for index, (before, after) in enumerate(zip(old, new)):
+                target = SETUP_TARGET if index in (0, 2) else HOLD_TARGET
+                if after < before - 1e-9:
+                    # made worse: keep a margin for the new arrival's error
+                    worst = min(worst, after - target - CLOCK_MARGIN)
+            # the cell stays within the port registers' spread of the mean
+            if abs(arrival[(t.key, pin)][1] + late - means[t.key]) > SPREAD_LIMIT:
+                worst = min(worst, -1.0)
+        for key in ends_at.get(inst, set()) | starts_at.get(inst, set()):
+            table_key, delay, endpoint = key
+            early, late = deltas[table_key]
+            change = 0.0
+            if key in ends_at.get(inst, ()):
+                change += early if delay == "max" else -late
+            if key in starts_at.get(inst, ()):
+                change += -late if delay == "max" else early
+            target = SETUP_TARGET if delay == "max" else HOLD_TARGET
+            after = slack[key] + change
+            if change < 0 and endpoint != fixing:
+                worst = min(worst, after - target - CLOCK_MARGIN)
+        return worst
+
+    def clock_shift_apply(pin, deltas):
+        inst = instance_of(pin)
+        for t in tables:
+            early, late = deltas[t.key]
+            old = bounds[(t.key, inst)]
+            bounds[(t.key, inst)] = [old[0] + early, old[1] - late, old[2] - late, old[3] + early]
+            arrival[(t.key, pin)] = [arrival[(t.key, pin)][0] + early, arrival[(t.key, pin)][1] + late]
+        for key in ends_at.get(inst, ()):
+            early, late = deltas[key[0]]
+            slack[key] += early if key[1] == "max" else -late
+            mark_setup_loss(key, -early)
+        for key in starts_at.get(inst, ()):
+            early, late = deltas[key[0]]
+            slack[key] += -late if key[1] == "max" else early
+            mark_setup_loss(key, late)
+
+    # The pins' own setup slack predates the clock edits: the pins on the
+    # paths of a cell whose clock moved carry its setup loss
+    pin_setup_loss = {}
+
+    def mark_setup_loss(key, loss):
+        if loss <= 0:
+            return
+        table_key, delay, endpoint = key
+        table = next(t for t in tables if t.key == table_key)
+        for name, _ in table.paths[delay][endpoint][1]:
+            pin_setup_loss[(name, table_key)] = max(pin_setup_loss.get((name, table_key), 0.0), loss)
+
+    # Trim buffers out of the latest clusters, where every sink behind the
+    # buffer keeps its margins
+    if args.clock_out:
+        latest = max(arrival[(("SS", "func"), pin)][1] for pin in reference.sinks)
+        report.append(f"latest clock arrival at SS {latest:.1f} ps in the table, limit {args.latest_limit:.1f} ps")
+        for name, (_, sinks, _) in sorted(reference.trims.items()):
+            behind = max((arrival[(("SS", "func"), pin)][1] for pin in sinks if (("SS", "func"), pin) in arrival),
+                         default=0.0)
+            if behind <= args.latest_limit:
+                continue
+            deltas = {}
+            for t in tables:
+                a_early, a_late, y_early, y_late = t.trims[name][0]
+                deltas[t.key] = (a_early - y_early, a_late - y_late)
+            margin = min((clock_shift_check(pin, deltas) for pin in sinks if pin in reference.sinks),
+                         default=math.inf)
+            if margin < 0:
+                # an SLVT cell of the same size instead, its delay scaled as
+                # the hold cell's
+                master = reference.trims[name][2]
+                fast = {key: tuple(d * (1.0 - SMALL_SCALE[key[0]]) for d in value) for key, value in deltas.items()}
+                fast_margin = min((clock_shift_check(pin, fast) for pin in sinks if pin in reference.sinks),
+                                  default=math.inf)
+                if master.endswith("_L") and master.replace("_L", "_SL") == FAST_TRIM and fast_margin >= 0:
+                    for pin in sinks:
+                        if pin in reference.sinks:
+                            clock_shift_apply(pin, fast)
+                    clock_plan.append(f"speed\t{name}\t{FAST_TRIM}")
+                    report.append(f"clock: {name} to {FAST_TRIM}, latest sink behind it {behind:.1f} ps, "
+                                  f"{-fast[('SS', 'func')][1]:.1f} ps earlier at SS")
+                    continue
+                report.append(f"clock: {name} stays, latest sink behind it {behind:.1f} ps; "
+                              f"a sink would keep {margin:.1f} ps less than its target")
+                continue
+            for pin in sinks:
+                if pin in reference.sinks:
+                    clock_shift_apply(pin, deltas)
+            clock_plan.append(f"untrim\t{name}\t{behind:.1f}")
+            report.append(f"clock: {name} out, latest sink behind it {behind:.1f} ps, "
+                          f"{-deltas[('SS', 'func')][1]:.1f} ps earlier at SS")
+        latest, pin = max((arrival[(("SS", "func"), pin)][1], pin) for pin in reference.sinks)
+        report.append(f"latest clock arrival at SS after the trims {latest:.1f} ps in the table, at {pin}")
 
     def pin_slack(table, pin, delay):
         value = table.pins.get(pin)
         if value is None:
             return None
         raw = value[0] if delay == "max" else value[1]
+        if delay == "max":
+            raw -= pin_setup_loss.get((pin, table.key), 0.0)
         shift = pin_shift.get((pin, table.key, delay), 0.0)
         return raw - shift if delay == "max" else raw + shift
 
@@ -217,54 +384,124 @@ def main():
 
     # Hold misses: hold cells in front of the pin nearest the endpoint whose
     # every path keeps its setup target at SS
-    misses = sorted({e for t in hold_tables for e, (s, _) in t.paths["min"].items() if slack[(t.key, "min", e)] < HOLD_TARGET})
-    for endpoint in misses:
-        needs = {t.key: HOLD_TARGET - slack[(t.key, "min", endpoint)] for t in hold_tables if endpoint in t.paths["min"]}
-        if max(needs.values()) > LARGEST_FIX:
-            report.append(f"hold at {endpoint}: needs {max(needs.values()):.1f} ps, beyond the ECO's reach")
-            continue
-        table = min((t for t in hold_tables if endpoint in t.paths["min"]), key=lambda t: slack[(t.key, "min", endpoint)])
-        points = table.paths["min"][endpoint][1]
-        chosen = None
-        for cell in (HOLD_CELL, SMALL_CELL):
-            scale = {key: 1.0 if cell == HOLD_CELL else SMALL_SCALE[key[0]] for key in needs}
-            count = max(math.ceil(need / (scale[key] * cell_cost[(key, "min")])) for key, need in needs.items() if need > 0)
-            shift = {(t.key, d): count * cell_cost[(t.key, d)] * (1.0 if cell == HOLD_CELL else SMALL_SCALE[t.key[0]])
-                     for t in tables for d in ("min", "max")}
-            for name, _ in reversed(points):
-                if name.rpartition("/")[1] == "" or name == points[0][0]:
-                    continue
-                inst = instance_of(name)
-                if table.cells.get(inst) is None:
-                    continue
-                # input pins only: a pin that is followed by its own cell's output
-                index = [n for n, _ in points].index(name)
-                if index + 1 < len(points) and instance_of(points[index + 1][0]) != inst:
-                    continue
-                ok = True
-                for key in affected([name]):
-                    table_key, delay, other = key
-                    if delay == "max" and table_key[0] == "SS" and slack[key] - shift[(table_key, "max")] < SETUP_TARGET:
-                        ok = False
-                for t in setup_tables:
-                    value = pin_slack(t, name, "max")
-                    if value is None or value - shift[(t.key, "max")] < SETUP_TARGET:
-                        ok = False
-                if ok:
-                    chosen = name
+    def fix_hold():
+        misses = sorted({e for t in hold_tables for e, (s, _) in t.paths["min"].items() if slack[(t.key, "min", e)] < HOLD_TARGET})
+        for endpoint in misses:
+            needs = {t.key: HOLD_TARGET - slack[(t.key, "min", endpoint)] for t in hold_tables if endpoint in t.paths["min"]}
+            if max(needs.values()) > LARGEST_FIX:
+                report.append(f"hold at {endpoint}: needs {max(needs.values()):.1f} ps, beyond the ECO's reach")
+                continue
+            table = min((t for t in hold_tables if endpoint in t.paths["min"]), key=lambda t: slack[(t.key, "min", endpoint)])
+            points = table.paths["min"][endpoint][1]
+            chosen = None
+            for cell in (HOLD_CELL, SMALL_CELL):
+                scale = {key: 1.0 if cell == HOLD_CELL else SMALL_SCALE[key[0]] for key in needs}
+                count = max(math.ceil(need / (scale[key] * cell_cost[(key, "min")])) for key, need in needs.items() if need > 0)
+                shift = {(t.key, d): count * cell_cost[(t.key, d)] * (1.0 if cell == HOLD_CELL else SMALL_SCALE[t.key[0]])
+                         for t in tables for d in ("min", "max")}
+                for name, _ in reversed(points):
+                    if name.rpartition("/")[1] == "" or name == points[0][0]:
+                        continue
+                    inst = instance_of(name)
+                    if table.cells.get(inst) is None:
+                        continue
+                    # input pins only: a pin that is followed by its own cell's output
+                    index = [n for n, _ in points].index(name)
+                    if index + 1 < len(points) and instance_of(points[index + 1][0]) != inst:
+                        continue
+                    ok = True
+                    for key in affected([name]):
+                        table_key, delay, other = key
+                        if delay == "max" and table_key[0] == "SS" and slack[key] - shift[(table_key, "max")] < SETUP_TARGET:
+                            ok = False
+                    for t in setup_tables:
+                        value = pin_slack(t, name, "max")
+                        if value is None or value - shift[(t.key, "max")] < SETUP_TARGET:
+                            ok = False
+                    if ok:
+                        chosen = name
+                        break
+                if chosen is not None:
                     break
-            if chosen is not None:
-                break
-        if chosen is None:
-            report.append(f"hold {min(-n + HOLD_TARGET for n in needs.values()):.1f} ps at {endpoint}: "
-                          f"no pin on its path has setup room for {count} cells")
-            continue
-        plan.append(f"insert\t{chosen}\t{count}\t{cell}")
-        apply([chosen], shift)
-        for t in tables:
-            for d in ("min", "max"):
-                pin_shift[(chosen, t.key, d)] = pin_shift.get((chosen, t.key, d), 0.0) + shift[(t.key, d)]
-        report.append(f"hold at {endpoint}: {count} x {cell} at {chosen}")
+            if chosen is None:
+                report.append(f"hold {min(-n + HOLD_TARGET for n in needs.values()):.1f} ps at {endpoint}: "
+                              f"no pin on its path has setup room for {count} cells")
+                continue
+            plan.append(f"insert\t{chosen}\t{count}\t{cell}")
+            apply([chosen], shift)
+            for t in tables:
+                for d in ("min", "max"):
+                    pin_shift[(chosen, t.key, d)] = pin_shift.get((chosen, t.key, d), 0.0) + shift[(t.key, d)]
+            report.append(f"hold at {endpoint}: {count} x {cell} at {chosen}")
+
+    fix_hold()
+
+    # Sinks moved to a nearby leaf of the register tree that clocks them
+    # early enough for hold or late enough for setup, where no buffer fits
+    if args.clock_out:
+        by_net = {}
+        for pin, sink in reference.sinks.items():
+            by_net.setdefault(sink.net, []).append(pin)
+        moved = set()
+        left = []
+        for t in hold_tables:
+            for endpoint in t.paths["min"]:
+                if slack[(t.key, "min", endpoint)] < HOLD_TARGET and "/" in endpoint:
+                    left.append((endpoint, "min"))
+        for t in setup_tables:
+            for endpoint in t.paths["max"]:
+                if slack[(t.key, "max", endpoint)] < SETUP_TARGET and "/" in endpoint:
+                    left.append((endpoint, "max"))
+        for endpoint, delay in sorted(set(left)):
+            inst = instance_of(endpoint)
+            pin = next((p for p in reference.sinks if instance_of(p) == inst), None)
+            if pin is None or pin in moved:
+                continue
+            sink = reference.sinks[pin]
+            if not LEAF_NET.match(sink.net):
+                report.append(f"move: {pin} is not on a leaf of the register tree")
+                continue
+            keys = [(t.key, delay, endpoint) for t in tables if (t.key, delay, endpoint) in slack]
+            target = HOLD_TARGET if delay == "min" else SETUP_TARGET
+            best = None
+            for net, pins in by_net.items():
+                if net == sink.net or not LEAF_NET.match(net) or len(pins) >= LEAF_FANOUT:
+                    continue
+                distance = min(abs(reference.sinks[p].x - sink.x) + abs(reference.sinks[p].y - sink.y) for p in pins)
+                if distance > MOVE_DISTANCE:
+                    continue
+                deltas = {}
+                for t in tables:
+                    # the net's earliest early and latest late arrival: the
+                    # side that each check dislikes
+                    early = min(arrival[(t.key, p)][0] for p in pins)
+                    late = max(arrival[(t.key, p)][1] for p in pins)
+                    deltas[t.key] = (early - arrival[(t.key, pin)][0],
+                                     late + MOVE_WIRE * distance - arrival[(t.key, pin)][1])
+                gain = min(slack[k] + (deltas[k[0]][0] if delay == "max" else -deltas[k[0]][1]) for k in keys)
+                if gain <= min(slack[k] for k in keys) + 0.5:
+                    continue
+                margin = clock_shift_check(pin, deltas, fixing=endpoint)
+                if margin < 0:
+                    continue
+                score = (min(gain, target + 3.0), -distance)
+                if best is None or score > best[0]:
+                    best = (score, net, deltas, distance, gain)
+            if best is None:
+                report.append(f"move: no leaf near {pin} mends {'hold' if delay == 'min' else 'setup'} "
+                              f"at {endpoint} ({min(slack[k] for k in keys):.1f} ps)")
+                continue
+            _, net, deltas, distance, gain = best
+            before = min(slack[k] for k in keys)
+            clock_shift_apply(pin, deltas)
+            moved.add(pin)
+            clock_plan.append(f"move\t{pin}\t{net}\t{distance:.1f}")
+            report.append(f"move: {pin} to {net} ({distance:.1f} um), "
+                          f"{'hold' if delay == 'min' else 'setup'} at {endpoint} {before:.1f} -> {gain:.1f} ps")
+
+    # Hold cells where a move left a miss and some setup room
+    if args.clock_out:
+        fix_hold()
 
     # Predicted worst slacks after the plan
     for t in tables:
@@ -276,6 +513,10 @@ def main():
                               f"{value:.1f} ps at {endpoint}")
     with open(args.out, "w") as handle:
         handle.write("".join(line + "\n" for line in plan))
+    if args.clock_out:
+        with open(args.clock_out, "w") as handle:
+            handle.write("# Clock edits planned with the port edits\n")
+            handle.write("".join(line + "\n" for line in clock_plan))
     with open(args.report, "w") as handle:
         handle.write(f"{sum(1 for l in plan if l.startswith('remove'))} removals, "
                      f"{sum(1 for l in plan if l.startswith('insert'))} insertions\n")

@@ -9,6 +9,9 @@
 #   ECO_SDC      the mode's constraint files, in order
 #   ECO_CLOCKS   the clock plan: read, or written when ECO_CLOCK_DECIDE is 1
 #   ECO_OUT      the table this session writes
+#   ECO_ROUND    1 or 2 (1 if unset)
+#   ECO_REGISTER_WINDOW  round 2 (ps): also every endpoint within it of its
+#                limit, and the clock sinks and trim buffers
 #
 # The session is set up as a sign-off timing session is: the corner's
 # Liberty, the database, the corner's extracted parasitics, the mode's
@@ -26,6 +29,10 @@
 #                                                     port or to an output port
 #   pin   name  slack_max  slack_min                  every pin of those paths
 #   cell  instance  master                            every cell of those paths
+#   sink  pin  early  late  net  x  y  bounds         clock sinks (window only), with the
+#                                                     worst setup and hold slack through
+#                                                     the cell's data inputs and outputs
+#   trim  instance  master  A early, late  Y early, late  sinks...   last trim buffers
 #   clock_sinks  latest_ps  mean_ps                   clock sinks after the plan
 
 foreach name {ECO_CORNER ECO_MODE ECO_ODB ECO_SPEF ECO_LIBS ECO_SDC ECO_CLOCKS ECO_OUT} {
@@ -57,6 +64,17 @@ foreach clock [all_clocks] {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+# The constraints ask for clock arrivals before they set port loads and
+# drivers, and the timer keeps the nets' reduced models from then on. Sign-off
+# reads the parasitics again after its constraints, and so does round 2.
+# Round 1 ran without this and keeps its set-up so that it rebuilds as run.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round >= 2} {
+  sta::set_path_divider $divider
+  read_spef $::env(ECO_SPEF)
+  sta::set_path_divider /
+}
 
 set block [ord::get_db_block]
 set clock_port [get_ports clk]
@@ -185,6 +203,7 @@ foreach port [all_inputs] {
   lappend inputs $port
 }
 set out [open $::env(ECO_OUT) w]
+set written {}
 set pins {}
 set cells {}
 foreach delay {min max} {
@@ -203,9 +222,38 @@ foreach delay {min max} {
         }
       }
       puts $out [join $fields "\t"]
+      dict set written $delay [lindex $fields 2] 1
     }
   }
 }
+
+# Later rounds also take the worst path of every endpoint within
+# ECO_REGISTER_WINDOW ps of its limit, register-to-register paths included,
+# since their clock edits move launch and capture alike
+if {$round >= 2} {
+  foreach delay {min max} {
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10000000 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_REGISTER_WINDOW)] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {[dict exists $written $delay $endpoint]} {
+        continue
+      }
+      dict set written $delay $endpoint 1
+      set fields [list path $delay $endpoint [format %.2f [get_property $path_end slack]]]
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        lappend fields [format "%s:%.2f" $name [get_property $point arrival]]
+        if {[llength [get_ports -quiet $name]] == 0} {
+          dict set pins $name 1
+          dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+      puts $out [join $fields "\t"]
+    }
+  }
+}
+
 foreach name [dict keys $pins] {
   set pin [get_pins $name]
   puts $out [join [list pin $name [get_property $pin slack_max] [get_property $pin slack_min]] "\t"]
@@ -221,6 +269,59 @@ foreach pin [clock_sink_pins] {
   set latest [expr {max($latest, $arrival)}]
   set sum [expr {$sum + $arrival}]
   incr count
+}
+
+# Each clock sink's early and late arrival, its net and place, and each
+# last trim buffer with its arrivals and the sinks behind it, for the clock
+# edits that later rounds plan
+if {$round >= 2} {
+  foreach pin [clock_sink_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    # worst setup and hold slack through the cell's data inputs and outputs
+    set bounds [dict create input_max 1e6 input_min 1e6 output_max 1e6 output_min 1e6]
+    foreach other [get_pins -of_objects $cell] {
+      if {[get_property $other is_clock]} {
+        continue
+      }
+      set side [expr {[get_property $other direction] eq "output" ? "output" : "input"}]
+      foreach delay {max min} {
+        set value [get_property $other slack_$delay]
+        if {[string is double -strict $value] && $value < [dict get $bounds ${side}_$delay]} {
+          dict set bounds ${side}_$delay $value
+        }
+      }
+    }
+    puts $out [join [list sink $name [format %.2f [get_property $pin arrival_min_rise]] \
+      [format %.2f [get_property $pin arrival_max_rise]] [$net getName] \
+      [format %.2f [expr {double($x) / [$block getDbUnitsPerMicron]}]] \
+      [format %.2f [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      {*}[lmap key {input_max input_min output_max output_min} {format %.2f [dict get $bounds $key]}]] "\t"]
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {_trim[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set last 1
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [regexp {_trim[0-9]+$} [[$iterm getInst] getName]]} {
+        set last 0
+      }
+    }
+    if {!$last} {
+      continue
+    }
+    set input [get_pins [$inst getName]/A]
+    set output_pin [get_pins [$inst getName]/Y]
+    puts $out [join [list trim [$inst getName] [[$inst getMaster] getName] \
+      [format %.2f [get_property $input arrival_min_rise]] [format %.2f [get_property $input arrival_max_rise]] \
+      [format %.2f [get_property $output_pin arrival_min_rise]] [format %.2f [get_property $output_pin arrival_max_rise]] \
+      {*}[sinks_below $output]] "\t"]
+  }
 }
 puts $out [join [list clock_sinks [format %.1f $latest] [format %.1f [expr {$sum / max($count, 1)}]]] "\t"]
 close $out
