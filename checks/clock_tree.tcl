@@ -49,7 +49,11 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set spef $::env(CLOCK_SPEF)
 if {$spef ne ""} {
+  # The SPEF's divider, as sign-off reads it: instance names under kept
+  # modules hold slashes of their own
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
+  sta::set_path_divider /
   set parasitics "SPEF [file tail $spef]"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing

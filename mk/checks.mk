@@ -6,23 +6,30 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads 2
 OPENROAD_CLOCK := openroad -no_init -no_splash -threads 2 -exit checks/clock_tree.tcl
 
 .PHONY: check-clock check-clock-array check-vt check-m7 check-m7-lef check-util \
-	check-clock-bad check-clock-spread-bad check-vt-bad check-m7-bad check-util-bad checks checks-bad
+	check-clock-bad check-clock-names-bad check-clock-spread-bad check-vt-bad check-m7-bad check-util-bad checks checks-bad
 
 # Clock insertion delay and skew of clk from its port, at SS. The block is
 # held to 350 ps of insertion and 75 ps of skew and aims at 300 ps and 60 ps.
 # Four identical instances whose clock pins lie within 5 ps of each other
 # then keep the array's skew over all their registers within 80 ps; the
 # array's own insertion from its port is reported only.
-CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_ODB ?= $(CURDIR)/build/signoff/bothwell_md/layout/final.odb
 CLOCK_SPEF ?= $(CURDIR)/build/signoff/bothwell_md/parasitics/SS.spef
 CLOCK_FIGURES := $(CHECKS_BUILD)/clock_bothwell_md.txt
 CLOCK_BLOCK_LIMITS := CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=75 CLOCK_AIM_INSERTION=300 CLOCK_AIM_SKEW=60
 CLOCK_ARRAY_LIMITS := CLOCK_MAX_INSERTION= CLOCK_MAX_SKEW=80 CLOCK_MAX_SPREAD=5 CLOCK_AIM_INSERTION= CLOCK_AIM_SKEW=
 
+# The parasitics must name only what the database holds: a net that they
+# miss is timed without wires. Sign-off's layout export goes with its SPEF.
+clock_names = if grep -q "STA-1648\|STA-1650" $(1); then \
+	grep -m3 "STA-1648\|STA-1650" $(1); echo "FAIL clock: the parasitics name nets or pins missing from the database"; exit 1; fi
+
 check-clock:
 	mkdir -p $(CHECKS_BUILD)
 	CLOCK_DB=$(CLOCK_ODB) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_SDC=constraints/bothwell_md_clocks_func.sdc \
-	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES=$(CLOCK_FIGURES) $(CLOCK_BLOCK_LIMITS) $(OPENROAD_CLOCK)
+	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES=$(CLOCK_FIGURES) $(CLOCK_BLOCK_LIMITS) $(OPENROAD_CLOCK) \
+	> $(CHECKS_BUILD)/clock.log 2>&1; status=$$?; grep -v "^\[" $(CHECKS_BUILD)/clock.log; \
+	$(call clock_names,$(CHECKS_BUILD)/clock.log); exit $$status
 
 # The instances' own sinks come from the figures of the last check-clock, and
 # their clock pins are timed through the block's slow view from mk/array.mk.
@@ -44,6 +51,13 @@ check-clock-bad:
 	> $(CHECKS_BUILD)/clock_bad.log 2>&1
 	grep -A1 "^skew" $(CHECKS_BUILD)/clock_bad.log
 	grep "^FAIL clock: skew over the limit" $(CHECKS_BUILD)/clock_bad.log
+
+# Parasitics of a net that the layout lacks
+check-clock-names-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! ( CLOCK_DB=$(CHECK_CASES)/clock_skewed.def CLOCK_SPEF=$(CHECK_CASES)/clock_unknown_net.spef \
+	CLOCK_SDC=$(CHECK_CASES)/clock_skewed.sdc CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES= $(CLOCK_ARRAY_LIMITS) \
+	$(OPENROAD_CLOCK) > $(CHECKS_BUILD)/clock_names_bad.log 2>&1; $(call clock_names,$(CHECKS_BUILD)/clock_names_bad.log) )
 
 # Two macros stand in for hardened blocks whose own sinks spread over 20 ps.
 # One more buffer in front of the south one puts their clock pins about
@@ -103,4 +117,4 @@ check-util-bad:
 
 checks: check-clock check-vt check-m7 check-m7-lef check-util
 
-checks-bad: check-clock-bad check-clock-spread-bad check-vt-bad check-m7-bad check-util-bad
+checks-bad: check-clock-bad check-clock-names-bad check-clock-spread-bad check-vt-bad check-m7-bad check-util-bad

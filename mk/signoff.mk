@@ -19,5 +19,5 @@ signoff-array: signoff-block views array
 
 own-checks: signoff-block
 	$(MAKE) --no-print-directory checks check-clock-array flat-timing compare-arcs netsim-scan netsim-xprop \
-		VIEWS_RESULTS=$(SIGNED) CLOCK_ODB=$(SIGNED)/6_final.odb VT_ODB=$(SIGNED)/6_final.odb \
+		VIEWS_RESULTS=$(SIGNED) VT_ODB=$(SIGNED)/6_final.odb \
 		M7_ODB=$(SIGNED)/6_final.odb NETSIM_NETLIST=$(SIGNED)/6_final.v
