@@ -19,6 +19,7 @@ ECO_VARIANT ?= eco
 ECO_ROUND ?= 1
 ECO_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/$(ECO_VARIANT)
 ECO2_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco2
+ECO3_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco3
 # The stage runs alone, so it takes 14 threads, fixed so that it repeats
 ECO_CORES ?= 14
 ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
@@ -39,14 +40,19 @@ eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120 IN
 	$(ECO_PLAN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib
 
-.PHONY: eco eco2 eco-only eco-plan
+.PHONY: eco eco2 eco3 eco-only eco-plan
 
 eco: final
 	$(MAKE) --no-print-directory eco-only
 
-# Round 2 on round 1's routed database
+# Later rounds, each on the routed database of the one before
 eco2: eco
-	$(MAKE) --no-print-directory eco-only ECO_ROUND=2 ECO_VARIANT=eco2 ECO_START=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory eco-only ECO_ROUND=2 ECO_VARIANT=eco2 ECO_START=$(ECO_RESULTS) \
+		ECO_PLAN_ARGS="$(ECO2_PLAN_ARGS)"
+
+eco3: eco2
+	$(MAKE) --no-print-directory eco-only ECO_ROUND=2 ECO_VARIANT=eco3 ECO_START=$(ECO2_RESULTS) \
+		ECO_PLAN_ARGS="$(ECO3_PLAN_ARGS)"
 
 # The block's database as it stands, without the flow's dependencies
 eco-only: $(ECO_RESULTS)/6_final.gds
@@ -75,9 +81,14 @@ $(ECO_PLAN)/parasitics.done: $(ECO_START)/6_final.odb
 # slashes, and their parasitics are not found (STA-1650), which left the
 # gated branches of round 1's tables unannotated.
 ECO_WINDOW := 40
-# The table's late arrival at SS carries the 5% derate and the clock port's
-# own delay: 364 ps there is about 347 ps of the clock check (350 ps limit)
-ECO_LATEST_LIMIT := 364
+# Each later round keeps the settings it ran with, so that it rebuilds as
+# run. The latest-arrival limit is in the table's terms, which carry the 5%
+# derate and the clock port's own delay: 364 ps there is about 347 ps of the
+# clock check (350 ps limit). Round 3 measures the moves' wire and the
+# leaves' load from round 2 and leaves the clock alone below 366 ps, since an
+# SRAM clock pin at 367 ps sets the latest arrival then.
+ECO2_PLAN_ARGS := --latest-limit 364 --move-wire 0.15 --leaf-load 0 --moves-per-leaf 0
+ECO3_PLAN_ARGS := --latest-limit 366 --move-wire 0.45 --leaf-load 1.0 --moves-per-leaf 3
 eco_session = ECO_ROUND=$(ECO_ROUND) ECO_REGISTER_WINDOW=$(ECO_WINDOW) ECO_CORNER=$(1) ECO_MODE=$(2) \
 	ECO_ODB=$(if $(filter 1,$(ECO_ROUND)),$(ECO_START)/6_final.odb,$(ECO_PARASITICS)/layout/final.odb) ECO_SPEF=$(ECO_PARASITICS)/parasitics/$(1).spef ECO_LIBS="$(call eco_libs,$(1))" \
 	ECO_SDC="$(ECO_SDC_$(2))" ECO_CLOCKS=$(if $(filter 1,$(ECO_ROUND)),$(ECO_PLAN)/clock_plan.txt,/dev/null) \
@@ -94,7 +105,7 @@ ifeq ($(ECO_ROUND),1)
 else
 	$(call eco_parallel,SS:func TT:func FF:func SS:shift TT:shift FF:shift)
 	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt \
-		--clock-out $(ECO_PLAN)/clock_plan.txt --latest-limit $(ECO_LATEST_LIMIT) --window $(ECO_WINDOW) $(eco_tables)
+		--clock-out $(ECO_PLAN)/clock_plan.txt --window $(ECO_WINDOW) $(ECO_PLAN_ARGS) $(eco_tables)
 endif
 
 eco_parallel = pids=""; \

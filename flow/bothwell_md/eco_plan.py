@@ -41,7 +41,15 @@ SPREAD_LIMIT = 40.0     # ps from the mean late arrival; the port registers' lim
 LEAF_NET = re.compile(r"^clknet_leaf_[0-9]+_clk_regs$")
 LEAF_FANOUT = 28
 MOVE_DISTANCE = 25.0    # um, to the nearest sink of the new leaf
-MOVE_WIRE = 0.15        # ps a um of that distance, added to the late arrival
+# ps a um of that distance, added to the late arrival only, which errs on
+# the safe side of every check; run eco2 moved clock pins 16 um from a
+# leaf's nearest sink and found them 6.6 ps later at FF than its sinks, where
+# it had planned with 0.15 ps a um and no load
+MOVE_WIRE = 0.45
+MOVES_PER_LEAF = 3
+# ps a sink added to or taken from a leaf, at its other sinks; run eco2
+# measured 0.1 to 0.5 ps a sink for several and 1 to 2 ps for one far sink
+LEAF_LOAD = 1.0
 FAST_TRIM = "BUFx2_ASAP7_75t_SL"   # a trim buffer that can't go is made faster
 
 
@@ -122,6 +130,11 @@ def main():
                         help="round 2: latest late clock arrival at SS in the functional table, ps")
     parser.add_argument("--window", type=float, default=None,
                         help="round 2: the tables hold every endpoint within this many ps of its limit")
+    parser.add_argument("--move-wire", type=float, default=MOVE_WIRE,
+                        help="ps a um from a leaf's nearest sink, added to a moved pin's late arrival")
+    parser.add_argument("--leaf-load", type=float, default=LEAF_LOAD,
+                        help="ps a sink more or less on a leaf, for the leaves' other sinks (0: not modelled)")
+    parser.add_argument("--moves-per-leaf", type=int, default=MOVES_PER_LEAF, help="0: no limit")
     parser.add_argument("tables", nargs="+")
     args = parser.parse_args()
     tables = []
@@ -216,7 +229,7 @@ def main():
         arrival = {(t.key, pin): [sink.early, sink.late] for t in tables for pin, sink in t.sinks.items()}
         means = {t.key: statistics.mean(sink.late for sink in t.sinks.values()) for t in tables}
 
-    def clock_shift_check(pin, deltas, fixing=None):
+    def clock_shift_check(pin, deltas, fixing=None, keep=CLOCK_MARGIN):
         """Worst margin over the bounds and paths of the cell at pin, for
         deltas {table key: (early, late)}; fixing names the endpoint whose
         miss the shift mends, which may stay below its target if it gains"""
@@ -230,7 +243,7 @@ def main():
                 target = SETUP_TARGET if index in (0, 2) else HOLD_TARGET
                 if after < before - 1e-9:
                     # made worse: keep a margin for the new arrival's error
-                    worst = min(worst, after - target - CLOCK_MARGIN)
+                    worst = min(worst, after - target - keep)
             # the cell stays within the port registers' spread of the mean
             if abs(arrival[(t.key, pin)][1] + late - means[t.key]) > SPREAD_LIMIT:
                 worst = min(worst, -1.0)
@@ -245,7 +258,7 @@ def main():
             target = SETUP_TARGET if delay == "max" else HOLD_TARGET
             after = slack[key] + change
             if change < 0 and endpoint != fixing:
-                worst = min(worst, after - target - CLOCK_MARGIN)
+                worst = min(worst, after - target - keep)
         return worst
 
     def clock_shift_apply(pin, deltas):
@@ -442,6 +455,7 @@ def main():
         by_net = {}
         for pin, sink in reference.sinks.items():
             by_net.setdefault(sink.net, []).append(pin)
+        added = {}
         moved = set()
         left = []
         for t in hold_tables:
@@ -464,36 +478,56 @@ def main():
             keys = [(t.key, delay, endpoint) for t in tables if (t.key, delay, endpoint) in slack]
             target = HOLD_TARGET if delay == "min" else SETUP_TARGET
             best = None
+            source = next(net for net, pins in by_net.items() if pin in pins)
             for net, pins in by_net.items():
-                if net == sink.net or not LEAF_NET.match(net) or len(pins) >= LEAF_FANOUT:
+                if net == source or not LEAF_NET.match(net) or len(pins) >= LEAF_FANOUT:
+                    continue
+                if args.moves_per_leaf and added.get(net, 0) >= args.moves_per_leaf:
                     continue
                 distance = min(abs(reference.sinks[p].x - sink.x) + abs(reference.sinks[p].y - sink.y) for p in pins)
                 if distance > MOVE_DISTANCE:
                     continue
                 deltas = {}
+                load = {t.key: (args.leaf_load, args.leaf_load) for t in tables}
+                lighter = {key: (-early, -late) for key, (early, late) in load.items()}
                 for t in tables:
-                    # the net's earliest early and latest late arrival: the
-                    # side that each check dislikes
-                    early = min(arrival[(t.key, p)][0] for p in pins)
-                    late = max(arrival[(t.key, p)][1] for p in pins)
+                    # the net's earliest early and latest late arrival, the
+                    # side that each check dislikes, with one sink more
+                    early = min(arrival[(t.key, p)][0] for p in pins) + load[t.key][0]
+                    late = max(arrival[(t.key, p)][1] for p in pins) + load[t.key][1]
                     deltas[t.key] = (early - arrival[(t.key, pin)][0],
-                                     late + MOVE_WIRE * distance - arrival[(t.key, pin)][1])
+                                     late + args.move_wire * distance - arrival[(t.key, pin)][1])
                 gain = min(slack[k] + (deltas[k[0]][0] if delay == "max" else -deltas[k[0]][1]) for k in keys)
                 if gain <= min(slack[k] for k in keys) + 0.5:
                     continue
                 margin = clock_shift_check(pin, deltas, fixing=endpoint)
+                # the sinks of both leaves: later on the new one, earlier on the old
+                for other in pins:
+                    margin = min(margin, clock_shift_check(other, load, keep=0.0))
+                for other in by_net[source]:
+                    if other != pin:
+                        margin = min(margin, clock_shift_check(other, lighter, keep=0.0))
                 if margin < 0:
                     continue
                 score = (min(gain, target + 3.0), -distance)
                 if best is None or score > best[0]:
-                    best = (score, net, deltas, distance, gain)
+                    best = (score, net, deltas, distance, gain, load, lighter)
             if best is None:
                 report.append(f"move: no leaf near {pin} mends {'hold' if delay == 'min' else 'setup'} "
                               f"at {endpoint} ({min(slack[k] for k in keys):.1f} ps)")
                 continue
-            _, net, deltas, distance, gain = best
+            _, net, deltas, distance, gain, load, lighter = best
             before = min(slack[k] for k in keys)
             clock_shift_apply(pin, deltas)
+            # with no load modelled the leaves stay as the tables have them
+            if args.leaf_load:
+                for other in by_net[net]:
+                    clock_shift_apply(other, load)
+                by_net[source].remove(pin)
+                for other in by_net[source]:
+                    clock_shift_apply(other, lighter)
+                by_net[net].append(pin)
+            added[net] = added.get(net, 0) + 1
             moved.add(pin)
             clock_plan.append(f"move\t{pin}\t{net}\t{distance:.1f}")
             report.append(f"move: {pin} to {net} ({distance:.1f} um), "
