@@ -150,6 +150,14 @@ wrote.
      - 0
      - 0 router markers
      - 3 trim buffers out, 2 leaf buffers upsized, 3 hold buffers out, 72 hold cells in (22 RVT, 50 SLVT)
+   * - run ``eco2`` of 97d285a (ECO round 2, on ``eco``)
+     - 97d285a
+     - GDS, ``signoff run --only slack,clocks``
+     - -3.2 (12 endpoints, 13.3 in all, signoff)
+     - FF -7.6 (35 endpoints, 103 in all), shift FF -7.6 (8 endpoints)
+     - 0
+     - 0 router markers
+     - 3 trim buffers out, 2 made SLVT, 32 clock pins moved, 1 hold buffer out, 40 in; clock 304.7 to 349.8 ps, skew 45.2 ps
 
 Records:
 

@@ -268,3 +268,177 @@ plan the port edits on that database, or apply the clock edits in the
 timing sessions by editing the netlist rather than by annotation; add the
 register-to-register paths of registers on edited leaves to the tables; and
 measure the SLVT hold cell on the routed result before it is used again.
+
+Round 2: timing tables that equal sign-off's (run ``eco2``)
+===========================================================
+
+Why round 1's tables parted from sign-off
+-----------------------------------------
+
+Round 1 timed the flow's database (``6_final.odb``) with sign-off's
+parasitics. In that database the nets under kept modules are named with an
+escaped slash (``clknet_2_3__leaf_u_fetch\/side_clk``), while sign-off
+exports the layout flat with plain names and extracts from that. Every such
+net went unannotated::
+
+    [WARNING STA-1650] .../parasitics/FF.spef line 271248, net clknet_2_3__leaf_u_fetch/side_clk not found.
+    [WARNING STA-1650] message limit (1000) reached. This message will no longer print.
+
+So the gated branches had no wires in round 1's tables, the mean clock
+arrival and with it the budgets' reference register came out elsewhere
+(``g_lane[4].u_lane/flicker_magnitude[9]`` where sign-off takes
+``u_fill/g_prior[2].g_entry[3].data_q[154]``), and the feed budgets moved
+with it. That is the 15 ps at ``fdi_data[311]`` that the first section left
+open. Round 2 reads sign-off's export (``layout/final.odb`` of the
+parasitics run) and the parasitics again after the constraints, as
+sign-off's own session does. Its tables of run ``eco`` then read exactly
+what sign-off read: hold at FF -10.56 ps at 58 endpoints, setup at SS
+-15.35 ps at 1, shift hold at FF -4.99 ps at 3.
+
+Our ``check-clock`` took the flow's database too. It now reads sign-off's
+export with the SPEF's divider and fails when the parasitics name a net or
+pin that the database lacks (``make check-clock-names-bad`` shows that
+failure). Its figure for run ``eco`` stays 351.6 ps.
+
+The plan
+--------
+
+The tables now hold every endpoint within 40 ps of its limit, register
+paths included, and every clock sink with its early and late arrival and
+the worst setup and hold slack through its cell's data inputs and outputs.
+``eco_plan.py`` plans three kinds of clock edit against those bounds, each
+charged to launch and capture alike:
+
+- a last trim buffer in front of sinks over the latest-arrival limit goes,
+  or becomes an SLVT BUFx2 where its removal would cost a sink its margin;
+- hold buffers go and come as in round 1, with the register paths checked;
+- where no buffer fits, a register's clock pin moves to a leaf of the
+  register tree within 25 um whose arrival mends the miss.
+
+Run ``eco2`` applied 3 trim buffers out, 2 made SLVT, 32 clock pins moved,
+1 hold buffer out and 40 hold cells in. The router took 54 minutes on 14
+threads (beside an 8-thread array run) and ended at 0 markers. Its plan
+predicted setup +1.1 ps at SS, hold -6.1 ps at FF (``odd_q``) and +1.5 ps
+in shift.
+
+Result
+------
+
+``signoff run signoff/bothwell_md.toml -D run=eco2 --only slack,clocks``
+(``--out build/signoff/eco2_slack``)::
+
+    fail setup/func/SS: -0.003167 ns (at least 0), fdi_data[13] to u_fill/in_data[13]$_DFF_P_/D; 12 of 17792 endpoints miss, by 0.01334 ns in all
+    fail hold/func/FF: -0.007608 ns (at least 0), u_fill/in_data[27]$_DFF_P_/QN to u_fill/in_data[26]$_DFF_P_/SI; 35 of 17772 endpoints miss, by 0.1031 ns in all
+    fail hold/shift/FF: -0.007608 ns (at least 0), u_fill/in_data[27]$_DFF_P_/QN to u_fill/in_data[26]$_DFF_P_/SI; 8 of 17736 endpoints miss, by 0.02315 ns in all
+
+``make check-clock`` on it: 304.7 to 349.8 ps, skew 45.2 ps, PASS (the
+latest sink is now the clock pin of SRAM ``u_store/u_pse_hi``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off (ps)
+     - run ``eco`` of 93d8a1a
+     - run ``eco2`` of 97d285a
+   * - setup func SS
+     - -15.3, 1 endpoint
+     - -3.2, 12 endpoints (13.3 in all)
+   * - hold func FF
+     - -10.6, 58 endpoints (179 in all)
+     - -7.6, 35 endpoints (103 in all)
+   * - hold shift FF
+     - -5.0, 3 endpoints
+     - -7.6, 8 endpoints
+   * - clock insertion at SS (check-clock)
+     - 351.6, FAIL
+     - 349.8, PASS
+
+The misses now sit on the leaves that the moves changed. Twelve pins moved
+onto ``clknet_leaf_71_clk_regs`` (20 to 32 sinks) and twelve onto
+``clknet_leaf_73_clk_regs`` (7 to 19), and their staying sinks came 2.9
+and 3.3 ps later at FF. The moved pins lay up to 19 um from the leaf's
+nearest sink, and ``in_data[26]`` came 6.6 ps later than its plan (253.1
+against 246.5 ps at FF). A pin moved 25 um the other way (``in_data[27]``)
+launches its scan successor's shift path 41 ps before that successor's
+capture. The leaves that lost pins (``leaf_68``, ``69`` and ``70``) came 1 to
+3 ps earlier, which took the setup of the feed inputs that stayed on them
+below zero. Round 2 planned each move with 0.15 ps a um of wire and no
+load on either leaf, which these figures show too low.
+
+Round 3: moves charged for wire and load (run ``eco3``)
+=======================================================
+
+Round 3 starts from run ``eco2``. Its parasitics are those of the
+``--only slack,clocks`` run of ``eco2`` (the same ``parasitics`` item of
+signoff), copied into the round's start folder rather than extracted again.
+Its tables read sign-off's figures of ``eco2`` exactly (12, 35 and 8 missing
+endpoints). The plan now charges a moved clock pin 0.45 ps a um of distance
+to the leaf's nearest sink, adds 1 ps a sink at the other sinks of both
+leaves, allows three moves into a leaf, and leaves the clock alone below
+366 ps of table arrival, since the clock pin of SRAM ``u_store/u_pse_hi``
+(367.3 ps) is then the latest and no trim buffer stands in front of it.
+Charged so, no move paid for itself, and the plan was 5 hold buffers out
+and 27 hold cells in (11 RVT, 16 SLVT), predicting setup -3.2 ps at SS
+(``in_data[13]``), hold -2.8 ps at FF (``in_data[73]``) and +0.5 ps in shift.
+The router ended at 0 markers (702, 6, 0).
+
+``signoff run signoff/bothwell_md.toml -D run=eco3 -j 8 --record``::
+
+    fail setup/func/SS: -0.003648 ns (at least 0), fdi_data[13] to u_fill/in_data[13]$_DFF_P_/D; 11 of 17792 endpoints miss, by 0.01251 ns in all
+    fail hold/func/FF: -0.002806 ns (at least 0), fdi_data[26] to u_fill/in_data[26]$_DFF_P_/D; 13 of 17772 endpoints miss, by 0.02082 ns in all
+    fail pending/hold/shift/FF: nothing fails under the pending row bothwell_md:slack:hold/shift/FF: remove the row
+
+``make check-clock``: 304.7 to 349.9 ps, skew 45.2 ps, PASS, with the SRAM
+clock pin the latest sink (0.1 ps under the limit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off (ps)
+     - run ``eco`` of 93d8a1a
+     - run ``eco2`` of 97d285a
+     - run ``eco3`` of 2c3559e
+   * - setup func SS
+     - -15.3, 1 endpoint
+     - -3.2, 12 endpoints
+     - -3.6, 11 endpoints (12.5 in all)
+   * - hold func FF
+     - -10.6, 58 endpoints (179 in all)
+     - -7.6, 35 endpoints (103 in all)
+     - -2.8, 13 endpoints (20.8 in all)
+   * - hold shift FF
+     - -5.0, 3 endpoints
+     - -7.6, 8 endpoints
+     - met
+   * - clock insertion at SS (check-clock)
+     - 351.6, FAIL
+     - 349.8, PASS
+     - 349.9, PASS
+
+What is left, and why it stays
+------------------------------
+
+Every remaining miss is a feed input register (``u_fill/in_data``). The
+setup misses sit on the leaves that lost pins in round 2 and now clock
+early; the hold misses sit mostly on ``clknet_leaf_71_clk_regs``, which
+round 2 loaded from 20 to 32 sinks. Round 3 found no buffer with room and,
+with moves charged at their measured cost, no leaf worth a move.
+
+The window itself is the cause. The feed budgets count from one reference
+register near the mean arrival, and the timer takes the reference's early
+arrival against a capture register's late one with no common-path credit,
+which costs about 15 ps at FF and 25 ps at SS over the shared trunk. The
+budget's reference clocks at 197 ps at FF (early), while a feed input
+register on a late leaf captures at up to 253 ps (late, ``in_data[26]``), so
+such a register needs hold buffers that a BUFx2 pays for 2.2 to 2.5 times
+over at SS. Three attempts at this window have now missed it: the clock
+tree designed for its gates (run ``tree``), the per-corner ECO (run
+``eco``), and the ECO rounds that move clock pins between leaves (runs
+``eco2`` and ``eco3``). The block stays listed in ``signoff/pending`` with
+the figures of run ``eco3``. The fix at the cause is at the clock tree: a
+branch of its own for the feed input registers, balanced to the reference's
+arrival, so that their window no longer depends on which leaf they hang on.
+
+Not run on ``eco3`` in this session: the views, the array and its flat
+timing and boundary-arc checks (the array was built on the views of run
+``eco``), and a clean ``make signoff`` from one commit.

@@ -12,7 +12,7 @@ block.
 
 ![bothwell_md after routing, cells coloured by unit](doc/images/bothwell_md_routed.png)
 
-The picture shows the routed block after its ECO stage (run `eco` of 93d8a1a): the
+The picture shows the routed block after its ECO stage (run `eco3` of 2c3559e): the
 SRAM row along the north edge with the fill port's staging (green) in the
 channels between the macros, the fetch (yellow), the 16 lanes (cyan),
 reduction (magenta), cost (red) and the sequencer and registers at the west
@@ -20,49 +20,49 @@ edge.
 
 The design is **not signed off**. Both levels have been taken to GDS and
 through a whole `signoff run` in both modes at every corner. The block meets
-every check of signoff but slack (SIGNOFF FAIL: slack). After the ECO stage
-planned from sign-off's parasitics at each corner (run `eco` of 93d8a1a),
-its misses are setup at SS -15.3 ps at one feed input register, hold at FF
--10.6 ps at 58 feed input and feed decode registers (179 ps in all), and hold
-in scan shift at FF -5.0 ps on three scan paths between feed input
-registers; TT hold is met. The ECO's timing tables did not foresee the
-clock edits' effect at those registers (see [runs/eco.rst](runs/eco.rst)), and the
-clock's insertion delay ends 1.6 ps over its 350 ps limit in our own
-`check-clock`. The array fails only on levels, since the block is not signed
-off, keeps two sdc rows open as the tool's, and was not rebuilt on the block
-of run `eco` of 93d8a1a. Every miss stands in `signoff/pending`.
+every check of signoff but slack (SIGNOFF FAIL: slack). After three ECO
+rounds on the routed block (run `eco3` of 2c3559e), its misses are setup at
+SS -3.6 ps at 11 feed input registers and hold at FF -2.8 ps at 13 of them
+(20.8 ps in all); shift and TT hold are met, and so is our own
+`check-clock` (349.9 ps against 350 ps). Three different attempts at the
+feed input window have missed it, so these two rows stand in
+`signoff/pending` with their cause (see [runs/eco.rst](runs/eco.rst)). The
+array was rebuilt on the views of run `eco` of 93d8a1a; it fails only on
+levels, since the block is not signed off, and keeps two sdc rows open as
+the tool's.
 
 ## Targets
 
 Figures name the run that made them (see [runs/](runs/)). Run `base` of
 5362c09 is the whole flow from RTL on a new machine; it reproduced run `tree`
-(8a15748) cell for cell. Run `eco` of 93d8a1a is the ECO stage of that commit
-on it, judged by `signoff run signoff/bothwell_md.toml -D run=eco --record`
-and, first, by `--only slack,clocks`. Rows marked run `eco` of 4639c19 or
-run `tree` come from the previous session's runs, which this one did not
-repeat at the block's level. The array is `make array` on the views of run
-`tree`, judged by `signoff run signoff/bothwell_array.toml --record`. A clean
-`make signoff` of both levels from one commit has not been run.
+(8a15748) cell for cell. Runs `eco`, `eco2` and `eco3` are the three ECO
+rounds on it, of 93d8a1a, 97d285a and 2c3559e; run `eco3` is judged by
+`signoff run signoff/bothwell_md.toml -D run=eco3 --record`. The array is
+`make array` on the views of run `eco`, judged by `signoff run
+signoff/bothwell_array.toml` without `--record` (its recorded figures in
+`runs/signoff.csv` are still those of the array on run `tree`). Rows marked
+run `tree` come from earlier sessions. A clean `make signoff` of both levels
+from one commit has not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco` of 93d8a1a |
+| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco3` |
 | decision latency | at most 15 cycles | 13 cycles | bench, every run |
 | feed latency, identical in every instance | at most 3 cycles | 2 cycles in every run and every instance | bench, block and array |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func -15.3 ps (1 endpoint, `fdi_data[311]` into `u_fill/in_data[311]`); shift over +5,600 ps (ECO tables) | signoff `slack`, run `eco` of 93d8a1a |
-| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func: TT met, FF -10.6 ps (58 endpoints: feed decode registers `odd_q`, `even_q` and feed input registers, 179 ps in all); shift: FF -5.0 ps (3 scan paths) | signoff `slack`, run `eco` of 93d8a1a |
-| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.3 ps (FF, `u_fill/in_data[76]`; 0 of 1,120 port registers over) | signoff `clocks`, run `eco` of 93d8a1a |
-| clock pin slew at TT | 60 ps | passed (35.0 ps in run `eco` of 4639c19) | signoff `clocks`, run `eco` of 93d8a1a |
-| SLVT share | at most 35% of cells | 1.7% (1,399 of 83,809 cells) | `make check-vt`, run `eco` of 93d8a1a |
-| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 351.6 ps (over, at `u_fill/g_prior[1].g_entry[0].data_q[44]`), mean 330.3 ps, skew 46.9 ps | `make check-clock` with signoff's SS parasitics, run `eco` of 93d8a1a (run `eco` of 4639c19: 303.9 to 348.6 ps, skew 44.7 ps) |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func -3.6 ps (11 endpoints, 12.5 ps in all, feed input registers, `u_fill/in_data[13]` the worst); shift over +5,600 ps (ECO tables) | signoff `slack`, run `eco3` |
+| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func: SS and TT met, FF -2.8 ps (13 feed input registers, 20.8 ps in all, `u_fill/in_data[26]` the worst); shift: met | signoff `slack`, run `eco3` |
+| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.4 ps (FF, `u_fill/in_data[9]`; 0 of 1,120 port registers over); mean arrival 322.3 ps (SS), 249.8 ps (TT), 211.8 ps (FF) | signoff `clocks`, run `eco3` |
+| clock pin slew at TT | 60 ps | passed | signoff `clocks`, run `eco3` |
+| SLVT share | at most 35% of cells | 1.7% (1,432 of 83,867 cells) | `make check-vt`, run `eco3` |
+| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 349.9 ps (latest: the clock pin of SRAM `u_store/u_pse_hi`, 0.1 ps under the limit), mean 330.2 ps, skew 45.2 ps; aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `eco3` (run `eco`: 351.6 ps, over) |
 | clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 44.9 ps, 415.2 to 460.1 ps from the array's port | `make check-clock-array` |
-| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.51% VDD, 0.57% VSS (run `eco` of 93d8a1a); array not judged with the stripes' power (see open items) | signoff `ir` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% at most (3.97 mV, run `eco3`); array passed its 2.0% with the stripes drawing power (array on the views of run `eco`) | signoff `ir` |
 | timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.9 ps) | `make compare-arcs`, views of run `tree` |
 | flat timing of the array | WNS >= 0 | setup +25.1 ps (SS), hold +2.4 ps (func FF), +6.5 ps (shift FF) | `make flat-timing`, array on the views of run `tree` |
-| DRC, LVS | clean | block: clean, 0 router markers (run `eco` of 93d8a1a); array: clean, 0 router markers | signoff `drc`, `lvs`, `routing` |
-| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 61,877 in signoff's count (buffers and ties aside); 83,809 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco` of 93d8a1a |
+| DRC, LVS | clean | block: clean, 0 router markers (run `eco3`); array: clean (array on the views of run `eco`) | signoff `drc`, `lvs`, `routing` |
+| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 83,867 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco3` |
 | outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals` |
-| power (TT, workload) | none | 80.35 mW a block | signoff `power`, run `eco` of 93d8a1a |
+| power (TT, workload) | none | 80.38 mW a block | signoff `power`, run `eco3` |
 
 ## Layout of the repository
 
@@ -105,7 +105,7 @@ priority beside an 8-thread detailed route (10 minutes 16 seconds from
 | target | what it does |
 |---|---|
 | `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, clock tree with clock gates copied by location, SLVT buffers and early leaf clusters trimmed (`cts_pre.tcl`, `cts_post.tcl`), routing with every third M7 track reserved, fill, GDS |
-| `make eco` | the scripted ECO stage on the routed block. `make eco-plan` first extracts the start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`); the clock plan (trim buffers out of the latest clusters, BUFx16f leaf buffers where clock slew is high) is decided at SS and applied in every session, and `eco_plan.py` chooses hold buffers to remove where setup misses and hold cells (RVT, or SLVT where setup is short) to insert where hold misses. `eco.tcl` then makes the edits and routes them with the flow's set-up on 14 threads, in a run folder of its own (`eco`), which `make signoff` signs |
+| `make eco`, `make eco2`, `make eco3` | the scripted ECO stage on the routed block, in three rounds, each on the routed database of the one before and each in a run folder of its own (`eco`, `eco2`, `eco3`). A round extracts its start database with `signoff run --only parasitics`, times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`), and `eco_plan.py` plans the edits: hold buffers out where setup misses, hold cells (RVT, or SLVT where setup is short) where hold misses, and from round 2 on, with every endpoint within 40 ps of its limit in the tables, trim buffers out or made SLVT over the latest-arrival limit and clock pins moved to a nearby leaf where no buffer fits. `eco.tcl` makes the edits and routes them with the flow's set-up on 14 threads. Each round's settings stand in `mk/eco.mk`, so that it rebuilds as run; `make signoff` signs `eco3` |
 | `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells, derated checks and early clock-to-output added), the mean clock arrival at each corner, netlists, SPEF, SDC by mode, GDS and the pin order table checked against the abstract (`make pin-order`), in `build/views/bothwell_md` |
 | `make array` | the array from its netlist to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
@@ -145,24 +145,26 @@ a reason from a report, a review or a failing test.
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
 
-- Block, run `eco` of 93d8a1a: setup at SS misses by 15.3 ps at
-  `fdi_data[311]`, hold at FF by 10.6 ps (58 endpoints, 179 ps in all) and
-  hold in shift at FF by 5.0 ps (3 scan paths). The ECO planned its port
-  edits from per-corner timing tables with its clock edits applied, but at
-  `fdi_data[311]` sign-off's required time came out 26 ps earlier than the
-  table's, for reasons not yet separated, and the tables held no
-  register-to-register paths, where the shift misses are. `u_fill/odd_q` (17 ps of
-  setup at SS for 10.6 ps of hold at FF) and many feed input registers with
-  18 to 35 ps of setup fit no buffer of the kit. Next: the clock edits as a
-  routed round of their own ahead of the port plan, register-to-register
-  paths in the tables, and an early clock branch for the feed decode
-  registers (runs record *ECO on the routed block*).
-- Clock: after run `eco` of 93d8a1a the latest register is 351.6 ps from
-  the port, 1.6 ps over the 350 ps limit, since that ECO took three trim
-  buffers out where run `eco` of 4639c19 took six; the 300 ps aim is not met
-  (mean 330.3 ps). The
-  builder puts six delay buffers (about 80 ps) ahead of the register tree to
-  match the clock-gate tree (runs record *Clock tree designed for its gates*).
+- Block, run `eco3` of 2c3559e: setup at SS misses by 3.6 ps at 11 feed
+  input registers, hold at FF by 2.8 ps at 13 (20.8 ps in all). The budgets
+  of the feed inputs count from one reference register, whose early arrival
+  the timer takes against a capture register's late one without common-path
+  credit, and the feed input registers hang on leaves up to 56 ps later than
+  the reference at FF. A hold buffer gives at FF less than half of what it
+  costs at SS, so registers on late or early leaves have no room left. Three
+  attempts (the tree of run `tree`, the per-corner ECO, and the ECO rounds
+  that move clock pins between leaves) missed, and the rows stand with their
+  best figures. The fix at the cause is a clock branch of its own for the
+  feed input registers, balanced to the reference's arrival at the tree step.
+- Clock: `check-clock` passes with 0.1 ps to spare. The latest sink is the
+  clock pin of SRAM `u_store/u_pse_hi` (349.9 ps), which no trim buffer
+  precedes; the 300 ps aim is not met (mean 330.2 ps). The builder puts six
+  delay buffers (about 80 ps) ahead of the register tree to match the
+  clock-gate tree (runs record *Clock tree designed for its gates*).
+- The ECO's round 3 started from parasitics copied from the `--only
+  slack,clocks` run of `eco2`, the same extraction that its rule runs.
+  Round 1 was planned again with the present scripts and gave the same
+  plan; rounds 2 and 3 were not rerun from a clean checkout.
 - Array: the block views and the array come from run `tree`, not from
   either ECO run, and the array's `levels` check fails because the block is not signed
   off. For the same reason the stripes drew no power in the array's power and
