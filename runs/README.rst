@@ -158,6 +158,22 @@ wrote.
      - 0
      - 0 router markers
      - 3 trim buffers out, 2 made SLVT, 32 clock pins moved, 1 hold buffer out, 40 in; clock 304.7 to 349.8 ps, skew 45.2 ps
+   * - run ``eco3`` of 2c3559e (ECO round 3, on ``eco2``)
+     - 2c3559e
+     - GDS, ``signoff run --record``
+     - -3.6 (11 endpoints, 12.5 in all, signoff)
+     - FF -2.8 (13 endpoints, 20.8 in all), SS and TT met, shift met
+     - 0
+     - 0 router markers; signoff DRC and LVS clean
+     - 5 hold buffers out, 27 in (11 RVT, 16 SLVT); 83,867 placed standard cells; clock 304.7 to 349.9 ps, skew 45.2 ps
+   * - array on the views of run ``eco`` of 93d8a1a
+     - 97d285a
+     - GDS, ``signoff run`` (no ``--record``)
+     - +91.0 (views); flat SS +25.1
+     - +25.4 (views, FF); flat FF -5.0 (func and shift)
+     - 0
+     - 0; LVS clean; DRC clean
+     - IR 1.34% VDD, 1.36% VSS with the stripes drawing 322.1 mW; pin spread 0.2 ps, skew 47.0 ps
 
 Records:
 

@@ -79,3 +79,39 @@ The two ``sdc`` rows stay as the tool's: signoff reads the array's minimum
 port delays against the stripes' clock pins, 306 ps ahead of the stripes'
 mean register arrival at SS with the views of run ``tree``. Flat timing
 stands in and passes.
+
+The array on the views of run ``eco``
+=====================================
+
+``make views`` on run ``eco`` of 93d8a1a (one corner a session), ``make
+array`` on those views (97d285a), then ``signoff run
+signoff/bothwell_array.toml -j 4`` without ``--record``::
+
+    SIGNOFF FAIL bothwell_array (not signed off): 27 passed; failed: record; open: sdc, levels; not applicable: frozen, antenna, rebuilt, faults
+        fail power_mw: 322.13, recorded as 0.73162 (within 0.0146)
+
+With the block's GDS and views in place, the stripes now draw their power
+(322.1 mW over the array at TT), and the grid's drop is judged for the first
+time on this build: 1.34% on VDD and 1.36% on VSS, against the array's 2.0%
+share. Slack, clocks, electrical, DRC and LVS pass. ``record`` fails only
+because the recorded power is that of the array on the views of run
+``tree``, where the stripes drew none; this run did not record.
+
+The ``sdc`` rows were tried again with signoff 1.6d, the pending rows taken
+out for the run (``--only sdc --out build/signoff/array_sdc_retry``). The
+tool reads the array's minimum delays against the stripes' clock pins as
+before::
+
+    fail input_delay/func: fdi_addr[0], fdi_addr[1], fdi_addr[2] and 331 more: [0.3064, 0.6164] ns against the mean clock arrival at SS (min at most 0, max at least 0.31)
+    fail output_delay/func: fdo_addr[0], fdo_addr[1], fdo_addr[2] and 331 more: [-0.3064, 0.00362] ns against the mean clock arrival at SS (min at most 0, max at least 0.31)
+
+so the two rows stay as the tool's. The own checks on this array: ``make
+check-clock-array`` PASS (pin spread 0.2 ps, skew 47.0 ps), ``make
+compare-arcs`` PASS (0 of 4,227 arcs over 10 ps, worst 2.1 ps), and ``make
+flat-timing`` FAIL on hold at FF, -5.0 ps in func and shift, 31.8 ps in all,
+at 12 scan inputs, three inside each stripe (``in_data[66]``,
+``in_data[301]``, ``fdo_data[297]``), the paths that the block missed in its
+own sign-off of run ``eco`` (the scan input's hold check holds in func too).
+No path through the array's ports, buffers or feed joins misses. Run
+``eco3`` meets that path in the block; the array was not rebuilt on its
+views in this session.

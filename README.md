@@ -57,8 +57,8 @@ from one commit has not been run.
 | clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 349.9 ps (latest: the clock pin of SRAM `u_store/u_pse_hi`, 0.1 ps under the limit), mean 330.2 ps, skew 45.2 ps; aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `eco3` (run `eco`: 351.6 ps, over) |
 | clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 44.9 ps, 415.2 to 460.1 ps from the array's port | `make check-clock-array` |
 | static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% at most (3.97 mV, run `eco3`); array passed its 2.0% with the stripes drawing power (array on the views of run `eco`) | signoff `ir` |
-| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.9 ps) | `make compare-arcs`, views of run `tree` |
-| flat timing of the array | WNS >= 0 | setup +25.1 ps (SS), hold +2.4 ps (func FF), +6.5 ps (shift FF) | `make flat-timing`, array on the views of run `tree` |
+| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps, a delay arc at SS) | `make compare-arcs`, views of run `eco` |
+| flat timing of the array | WNS >= 0 | FAIL: hold -5.0 ps at FF in both modes at 12 scan inputs, three in each stripe (`in_data[66]`, `in_data[301]` and `fdo_data[297]`, the scan paths that the block itself missed in run `eco`; met inside the block in run `eco3`), setup +25.1 ps (SS) | `make flat-timing`, array on the views of run `eco` |
 | DRC, LVS | clean | block: clean, 0 router markers (run `eco3`); array: clean (array on the views of run `eco`) | signoff `drc`, `lvs`, `routing` |
 | cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 83,867 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco3` |
 | outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals` |
@@ -117,23 +117,22 @@ Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
 that runs it on a bad input and expects it to fail.
 
-Results of the checks on run `eco` of 93d8a1a (`check-clock`, `check-vt`),
-run `tree` (the rest of the block's checks; the ECO changes only the clock
-tree's leaves and port buffers, and these were not run again on it) and the
-array built on the views of run `tree`:
+Results of the checks on run `eco3` (the block's own checks and the
+netlist simulations) and on the array built on the views of run `eco` (the
+array's checks, the views and flat timing):
 
 | check | result |
 |---|---|
-| `check-clock` (SS, signoff's SS parasitics, clock-gate pins not counted as sinks) | FAIL: 304.7 to 351.6 ps, mean 330.3 ps, skew 46.9 ps (run `eco` of 93d8a1a; run `eco` of 4639c19 passed at 348.6 ps and 44.7 ps, run `tree` was 352.0 ps and 35.5 ps, FAIL); aim of 300 ps missed |
-| `check-clock-array` | PASS: pin spread 0.2 ps, skew 44.9 ps over the four instances; 415.2 to 460.1 ps from the array's port (reported) |
-| `check-vt` | PASS: SLVT 1,399 of 83,809 cells (1.7%, run `eco` of 93d8a1a) |
-| `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block and in the abstract |
-| `check-util` | PASS: 37.3% of the core less the SRAMs |
-| `netsim-scan` | PASS: 32 chains shift with the right length and inversion |
-| `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown |
-| `flat-timing` | PASS: every mode and corner; setup +25.1 ps at SS, hold +2.4 ps (func FF) and +6.5 ps (shift FF) |
-| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.9 ps) |
-| `pin-order` | PASS on run `tree`: 1,077 pins match the abstract, all 334 feed pairs at equal x |
+| `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 304.7 to 349.9 ps, mean 330.2 ps, skew 45.2 ps (run `eco3`; run `eco` was 351.6 ps, FAIL); aim of 300 ps missed |
+| `check-clock-array` | PASS: pin spread 0.2 ps, skew 47.0 ps over the four instances (array on the views of run `eco`) |
+| `check-vt` | PASS: SLVT 1,432 of 83,867 cells (1.7%, run `eco3`) |
+| `check-m7`, `check-m7-lef` | see below |
+| `check-util` | see below |
+| `netsim-scan` | see below |
+| `netsim-xprop` | see below |
+| `flat-timing` | FAIL: hold -5.0 ps at FF, func and shift, 31.8 ps in all, at the scan inputs of `in_data[66]`, `in_data[301]` and `fdo_data[297]` in each stripe (views of run `eco`); SS and TT pass, setup +25.1 ps |
+| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps), views of run `eco` |
+| `pin-order` | PASS on run `eco`: 1,077 pins match the abstract, all feed pairs at equal x |
 
 RTL freeze: the RTL is frozen at the commit that adds this line. Its logic is
 that of c3c6795 (4c34ea6 moved one module into a file of its own), and the
@@ -165,11 +164,14 @@ the misses of our own checks under keys without a colon.
   slack,clocks` run of `eco2`, the same extraction that its rule runs.
   Round 1 was planned again with the present scripts and gave the same
   plan; rounds 2 and 3 were not rerun from a clean checkout.
-- Array: the block views and the array come from run `tree`, not from
-  either ECO run, and the array's `levels` check fails because the block is not signed
-  off. For the same reason the stripes drew no power in the array's power and
-  IR checks, so the rebuilt grid has no IR figure on this build (1.19% and
-  0.92% on the earlier array database with the stripes at full power).
+- Array: built on the views of run `eco`, not on run `eco3`, and judged
+  by `signoff run` without `--record`: SIGNOFF FAIL on `levels` (the block is
+  not signed off) and on `record`, since its recorded power (0.73 mW, with
+  the stripes drawing none on the views of run `tree`) now reads 322.13 mW;
+  everything else passes, IR 1.34% VDD and 1.36% VSS against its 2.0%
+  share, DRC and LVS clean. Flat timing of that array misses hold at FF by
+  5.0 ps on the three scan paths of each stripe that the block missed in run `eco`. The array,
+  its views and flat timing were not rebuilt on run `eco3` in this session.
 - Sign-off at the array counts the port budgets from the stripes' clock pins,
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
