@@ -12,14 +12,13 @@ program the array. The ports and registers are specified in *bothwell-md
 interface*, and the sizes and budgets are derived in *bothwell-md
 specification*.
 
-Every measured figure below names its run. Run ``base`` is the block routed
-by the flow of 617d838, as recorded at c3fd9a0 (runs record *Second pass of
-both levels*). Run ``tree`` is the block with the clock tree of 8a15748, run
-``eco`` is the ECO stage on it, and the array of 4639c19 is built on the views
-of run ``tree`` (runs records *Clock tree designed for its gates*, *ECO on the
-routed block* and *Array ports, grid and clock on the views of run tree*, and
-``runs/signoff.csv``). No run is signed off, and the misses are listed under
-Open items.
+Every measured figure below names its run. Run ``eco3`` is the block after
+the three ECO rounds of 2c3559e on the routed flow result (runs record *ECO on
+the routed block*); its views are the ones described here. The array was
+built on the views of run ``eco``, the first ECO round of 93d8a1a (runs
+record *Array ports, grid and clock on the views of run tree*, last
+section), and ``runs/signoff.csv`` holds the block's recorded figures of run
+``eco3``. No run is signed off, and the misses are listed under Open items.
 
 Hand-off views
 --------------
@@ -223,17 +222,17 @@ session as each Liberty view, with that corner's parasitics.
      - TT
      - FF
    * - ``clk``
-     - 306.44
-     - 239.67
-     - 204.81
+     - 306.33
+     - 239.60
+     - 204.77
    * - ``rclk``
-     - 85.96
-     - 65.61
-     - 54.94
+     - 86.52
+     - 66.17
+     - 55.51
 
-These are the views of run ``tree``. The ECO of run ``eco`` moved the block's
-mean arrival at SS by under 1 ps (322.4 ps to 322.2 ps in signoff's own
-measure, which includes the port's driver).
+These are the views of run ``eco3``. Sign-off's own measure of the mean,
+which includes the port's driver, reads 322.3 ps at SS, 249.8 ps at TT and
+211.8 ps at FF on the same run.
 
 The insertion limit of 350 ps holds for the block, from its own clock pin.
 The skew over the registers of four identical instances is the block's skew
@@ -251,29 +250,27 @@ at SS over every ``clk`` sink, and the port registers' offset is sign-off's
 
    * - item
      - limit
-     - run ``eco`` and the array on the views of run ``tree``
+     - run ``eco3`` and the array on the views of run ``eco``
    * - block insertion delay, clock pin to every register and SRAM clock pin,
        SS
      - 350 ps
-     - 303.9 to 348.6 ps, mean 330.1 ps
+     - 304.7 to 349.9 ps, mean 330.2 ps (the latest is the clock pin of SRAM
+       ``u_store/u_pse_hi``)
    * - block skew, SS
      - 75 ps
-     - 44.7 ps
+     - 45.2 ps
    * - port registers from the mean arrival, worst corner
      - 44.4 ps (5% of the period)
-     - 24.2 ps
-   * - array trunk, port to the four clock pins, SS
-     - none
-     - 111.3 to 111.5 ps
+     - 24.4 ps (FF)
    * - spread of the four instances' clock pins
      - 5 ps
      - 0.2 ps
    * - skew over the registers of all four instances, SS
      - 80 ps
-     - 44.9 ps
+     - 47.0 ps
    * - insertion from the array's clock port, SS
      - reported
-     - 415.2 to 460.1 ps
+     - 416.0 to 463.0 ps
 
 Timing views
 ------------
@@ -297,8 +294,8 @@ on-chip variation and the early clock-to-output without it, and
 
 A chip that uses another derate needs new views. ``make compare-arcs`` times
 every boundary arc through the view and on the routed netlist with its SPEF and
-compares them. In run ``tree`` none of the 4,227 arcs differed by more than
-10 ps at SS, TT or FF (worst 1.9 ps).
+compares them. On the views of run ``eco`` none of the 4,227 arcs differed
+by more than 10 ps at SS, TT or FF (worst 2.1 ps).
 
 Resets
 ------
@@ -377,7 +374,7 @@ reserved tracks are 0.192 um apart on the block's M7 track grid, at x = 0.016
 + 0.192 k um from the block's origin (1,197 tracks), at the same positions in
 every instance. The chip may route minimum-width M7 wires on them over all four
 instances. ``make check-m7`` and ``make check-m7-lef`` check the routed block
-and the abstract, and both found every reserved track open in run ``tree``.
+and the abstract, and both found every reserved track open in run ``eco3``.
 
 Power
 -----
@@ -406,14 +403,13 @@ of the two levels add. For IR analysis the macros draw 3.0 mW per 256x128 and
      - 0.57%
    * - array IR drop, from the bumps to the blocks' M8 pins
      - 2.0%
-     - not judged with the stripes' power on the array of 4639c19 (1.19% and
-       0.92% on the earlier array database with the new grid)
+     - 1.34% VDD, 1.36% VSS (array on the views of run ``eco``)
    * - block power at the workload, TT
      - none
-     - 80.3 mW
+     - 80.4 mW
    * - array power at the workload, TT
      - none
-     - 313.9 mW
+     - 322.1 mW (array on the views of run ``eco``)
 
 The power is that of the testbench's workload run (two block rows of 12
 blocks with 17 candidates each), as sign-off's ``power`` check reads it.
@@ -442,7 +438,7 @@ their lowest strap and the number of straps.
 
    * - side
      - layer
-     - pins (``make pin-order`` on run ``tree``)
+     - pins (``make pin-order`` on run ``eco3``)
    * - north
      - M5
      - 334 ``fdi_``
@@ -460,20 +456,19 @@ their lowest strap and the number of straps.
 Open items
 ----------
 
-These are the misses of runs ``eco`` and the array of 4639c19. Figures that a
-table above already gives are not repeated here.
+These are the misses of run ``eco3`` and of the array on the views of run
+``eco``. Figures that a table above already gives are not repeated here.
 
-- Block timing in run ``eco`` misses setup at SS by 18.5 ps on two
-  ``fdi_data`` inputs and hold by 30.5 ps at FF, 13.4 ps at TT and 5.5 ps in
-  shift at FF, all at the feed input registers and the feed decode registers.
-  The hold buffers that the -30 ps minimum input delay needs spend the setup
-  budget first (runs record *ECO on the routed block*).
-- The block's views and the array come from run ``tree``, one step before the
-  ECO. The ECO changes only the clock tree's leaves and buffers inside the
-  block.
-- The array's ``levels`` check fails while the block is not signed off, and
-  its power and IR checks then count no power in the stripes, so the rebuilt
-  grid has no IR figure on this build.
+- Block timing in run ``eco3`` misses setup at SS by 3.6 ps at 11 feed input
+  registers and hold at FF by 2.8 ps at 13 of them (20.8 ps in all). Shift
+  and TT hold are met. The feed budgets count from one reference register,
+  and the feed input registers on late or early leaves have no room left for
+  a hold buffer (runs record *ECO on the routed block*). A chip that uses the
+  block as it stands sees these paths at its feed joins.
+- The array was built on the views of run ``eco``, not of run ``eco3``. Its
+  flat timing misses hold at FF by 5.0 ps at three scan paths inside each
+  stripe, which run ``eco3`` meets in the block. The array's ``levels``
+  check fails while the block is not signed off.
 - Sign-off at the array counts port budgets from the stripes' clock pins,
   while the array's SDC counts them from the stripes' mean register arrival,
   so its ``sdc`` check reads every minimum port delay as off by the stripe's

@@ -126,10 +126,10 @@ array's checks, the views and flat timing):
 | `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 304.7 to 349.9 ps, mean 330.2 ps, skew 45.2 ps (run `eco3`; run `eco` was 351.6 ps, FAIL); aim of 300 ps missed |
 | `check-clock-array` | PASS: pin spread 0.2 ps, skew 47.0 ps over the four instances (array on the views of run `eco`) |
 | `check-vt` | PASS: SLVT 1,432 of 83,867 cells (1.7%, run `eco3`) |
-| `check-m7`, `check-m7-lef` | see below |
-| `check-util` | see below |
-| `netsim-scan` | see below |
-| `netsim-xprop` | see below |
+| `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block of run `eco3` and in the abstract |
+| `check-util` | PASS: 37.3% of the core less the SRAMs (run `eco3`) |
+| `netsim-scan` | PASS: 8,350 scan flops in 32 chains shift with the right length and inversion, 38,304 output samples, 0 mismatches (netlist of run `eco3`) |
+| `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown (netlist of run `eco3`) |
 | `flat-timing` | FAIL: hold -5.0 ps at FF, func and shift, 31.8 ps in all, at the scan inputs of `in_data[66]`, `in_data[301]` and `fdo_data[297]` in each stripe (views of run `eco`); SS and TT pass, setup +25.1 ps |
 | `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps), views of run `eco` |
 | `pin-order` | PASS on run `eco`: 1,077 pins match the abstract, all feed pairs at equal x |
