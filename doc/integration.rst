@@ -294,7 +294,7 @@ on-chip variation and the early clock-to-output without it, and
 
 A chip that uses another derate needs new views. ``make compare-arcs`` times
 every boundary arc through the view and on the routed netlist with its SPEF and
-compares them. On the views of run ``eco`` none of the 4,227 arcs differed
+compares them. On the views of run ``eco3`` none of the 4,227 arcs differed
 by more than 10 ps at SS, TT or FF (worst 2.1 ps).
 
 Resets

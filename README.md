@@ -57,7 +57,7 @@ from one commit has not been run.
 | clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 349.9 ps (latest: the clock pin of SRAM `u_store/u_pse_hi`, 0.1 ps under the limit), mean 330.2 ps, skew 45.2 ps; aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `eco3` (run `eco`: 351.6 ps, over) |
 | clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 44.9 ps, 415.2 to 460.1 ps from the array's port | `make check-clock-array` |
 | static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% at most (3.97 mV, run `eco3`); array passed its 2.0% with the stripes drawing power (array on the views of run `eco`) | signoff `ir` |
-| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps, a delay arc at SS) | `make compare-arcs`, views of run `eco` |
+| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps, a delay arc at SS) | `make compare-arcs`, views of run `eco3` |
 | flat timing of the array | WNS >= 0 | FAIL: hold -5.0 ps at FF in both modes at 12 scan inputs, three in each stripe (`in_data[66]`, `in_data[301]` and `fdo_data[297]`, the scan paths that the block itself missed in run `eco`; met inside the block in run `eco3`), setup +25.1 ps (SS) | `make flat-timing`, array on the views of run `eco` |
 | DRC, LVS | clean | block: clean, 0 router markers (run `eco3`); array: clean (array on the views of run `eco`) | signoff `drc`, `lvs`, `routing` |
 | cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 83,867 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco3` |
@@ -95,10 +95,10 @@ lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
 array, the model's unit tests, the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It passed in 21 minutes 45 seconds from a
-clean clone of b8424a4 with an empty environment, run at the lowest
-priority beside an 8-thread detailed route (10 minutes 16 seconds from
-4639c19 beside lighter runs).
+both levels (`make coverage`). It passed in 16 minutes 16 seconds from a
+clean clone of d332b82 with an empty environment, run at the lowest
+priority beside two 2-thread timing runs (21 minutes 45 seconds from b8424a4
+beside an 8-thread detailed route).
 
 ## Flow and checks
 
@@ -131,8 +131,8 @@ array's checks, the views and flat timing):
 | `netsim-scan` | PASS: 8,350 scan flops in 32 chains shift with the right length and inversion, 38,304 output samples, 0 mismatches (netlist of run `eco3`) |
 | `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown (netlist of run `eco3`) |
 | `flat-timing` | FAIL: hold -5.0 ps at FF, func and shift, 31.8 ps in all, at the scan inputs of `in_data[66]`, `in_data[301]` and `fdo_data[297]` in each stripe (views of run `eco`); SS and TT pass, setup +25.1 ps |
-| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps), views of run `eco` |
-| `pin-order` | PASS on run `eco`: 1,077 pins match the abstract, all feed pairs at equal x |
+| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps), views of run `eco3` (the same on the views of run `eco`) |
+| `pin-order` | PASS on run `eco3`: 1,077 pins match the abstract, all 334 feed pairs at equal x |
 
 RTL freeze: the RTL is frozen at the commit that adds this line. Its logic is
 that of c3c6795 (4c34ea6 moved one module into a file of its own), and the
