@@ -267,10 +267,10 @@ at SS over every ``clk`` sink, and the port registers' offset is sign-off's
      - 0.2 ps
    * - skew over the registers of all four instances, SS
      - 80 ps
-     - 47.0 ps
+     - 45.4 ps
    * - insertion from the array's clock port, SS
      - reported
-     - 416.0 to 463.0 ps
+     - 416.0 to 461.4 ps
 
 Timing views
 ------------
@@ -465,10 +465,11 @@ These are the misses of run ``eco3`` and of the array on the views of run
   and the feed input registers on late or early leaves have no room left for
   a hold buffer (runs record *ECO on the routed block*). A chip that uses the
   block as it stands sees these paths at its feed joins.
-- The array was built on the views of run ``eco``, not of run ``eco3``. Its
-  flat timing misses hold at FF by 5.0 ps at three scan paths inside each
-  stripe, which run ``eco3`` meets in the block. The array's ``levels``
-  check fails while the block is not signed off.
+- The array was built on the views of run ``eco``, not of run ``eco3``.
+  Flat timing with the block's views of run ``eco3`` in that array passes in
+  every mode and corner (hold +0.4 ps at FF), so the block's own misses above
+  are those of its budgets, not of the feed joins as built. The array's
+  ``levels`` check fails while the block is not signed off.
 - Sign-off at the array counts port budgets from the stripes' clock pins,
   while the array's SDC counts them from the stripes' mean register arrival,
   so its ``sdc`` check reads every minimum port delay as off by the stripe's

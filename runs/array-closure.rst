@@ -115,3 +115,14 @@ own sign-off of run ``eco`` (the scan input's hold check holds in func too).
 No path through the array's ports, buffers or feed joins misses. Run
 ``eco3`` meets that path in the block; the array was not rebuilt on its
 views in this session.
+
+Flat timing with the views of run ``eco3`` (``make views`` on run ``eco3``,
+then ``make flat-timing check-clock-array``; the array's own netlist and
+SPEF are those built on the views of run ``eco``) passes in every mode and
+corner::
+
+    func  FF  setup WNS    233.9 TNS        0.0  hold WNS      0.4 TNS        0.0  PASS
+    shift FF  setup WNS    818.1 TNS        0.0  hold WNS      1.5 TNS        0.0  PASS
+
+and ``check-clock-array`` gives a pin spread of 0.2 ps and a skew of 45.4 ps.
+The array was not routed or signed again on these views.

@@ -439,6 +439,14 @@ the figures of run ``eco3``. The fix at the cause is at the clock tree: a
 branch of its own for the feed input registers, balanced to the reference's
 arrival, so that their window no longer depends on which leaf they hang on.
 
-Not run on ``eco3`` in this session: the views, the array and its flat
-timing and boundary-arc checks (the array was built on the views of run
-``eco``), and a clean ``make signoff`` from one commit.
+On ``eco3`` this session also ran ``make views`` (mean arrival of ``clk``
+306.33, 239.60 and 204.77 ps at SS, TT and FF), ``make compare-arcs`` (0 of
+4,227 arcs over 10 ps, worst 2.1 ps), ``make pin-order``, ``netsim-scan``,
+``netsim-xprop``, ``check-vt``, ``check-m7``, ``check-util``, all passing,
+and ``make flat-timing`` with these views in the array built on the views of
+run ``eco``, which passes (hold +0.4 ps at FF). The flat array meets the
+feed joins that the block's budgets miss: flat timing times each join from the
+driving stripe's own registers, not from the budget's reference register.
+
+Not run: the array routed and signed on the views of run ``eco3``, and a
+clean ``make signoff`` from one commit.

@@ -58,7 +58,7 @@ from one commit has not been run.
 | clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 44.9 ps, 415.2 to 460.1 ps from the array's port | `make check-clock-array` |
 | static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% at most (3.97 mV, run `eco3`); array passed its 2.0% with the stripes drawing power (array on the views of run `eco`) | signoff `ir` |
 | timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps, a delay arc at SS) | `make compare-arcs`, views of run `eco3` |
-| flat timing of the array | WNS >= 0 | FAIL: hold -5.0 ps at FF in both modes at 12 scan inputs, three in each stripe (`in_data[66]`, `in_data[301]` and `fdo_data[297]`, the scan paths that the block itself missed in run `eco`; met inside the block in run `eco3`), setup +25.1 ps (SS) | `make flat-timing`, array on the views of run `eco` |
+| flat timing of the array | WNS >= 0 | PASS in every mode and corner: setup +25.1 ps (SS), hold +0.4 ps (func FF, a scan input of `u_stripe0/u_fill/in_data[154]`), +1.5 ps (shift FF) | `make flat-timing`, the block's views and SPEF of run `eco3` in the array's netlist and SPEF (array built on the views of run `eco`); on the views of run `eco` it missed hold at FF by 5.0 ps |
 | DRC, LVS | clean | block: clean, 0 router markers (run `eco3`); array: clean (array on the views of run `eco`) | signoff `drc`, `lvs`, `routing` |
 | cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 83,867 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco3` |
 | outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals` |
@@ -124,13 +124,13 @@ array's checks, the views and flat timing):
 | check | result |
 |---|---|
 | `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 304.7 to 349.9 ps, mean 330.2 ps, skew 45.2 ps (run `eco3`; run `eco` was 351.6 ps, FAIL); aim of 300 ps missed |
-| `check-clock-array` | PASS: pin spread 0.2 ps, skew 47.0 ps over the four instances (array on the views of run `eco`) |
+| `check-clock-array` | PASS: pin spread 0.2 ps, skew 45.4 ps over the four instances, 416.0 to 461.4 ps from the array's port (reported); block figures of run `eco3`, array built on the views of run `eco` |
 | `check-vt` | PASS: SLVT 1,432 of 83,867 cells (1.7%, run `eco3`) |
 | `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block of run `eco3` and in the abstract |
 | `check-util` | PASS: 37.3% of the core less the SRAMs (run `eco3`) |
 | `netsim-scan` | PASS: 8,350 scan flops in 32 chains shift with the right length and inversion, 38,304 output samples, 0 mismatches (netlist of run `eco3`) |
 | `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown (netlist of run `eco3`) |
-| `flat-timing` | FAIL: hold -5.0 ps at FF, func and shift, 31.8 ps in all, at the scan inputs of `in_data[66]`, `in_data[301]` and `fdo_data[297]` in each stripe (views of run `eco`); SS and TT pass, setup +25.1 ps |
+| `flat-timing` | PASS with the views of run `eco3`: setup +25.1 ps at SS, hold +0.4 ps (func FF) and +1.5 ps (shift FF). With the views of run `eco` it failed, hold -5.0 ps at FF at the three scan paths of each stripe that the block missed in that run |
 | `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps), views of run `eco3` (the same on the views of run `eco`) |
 | `pin-order` | PASS on run `eco3`: 1,077 pins match the abstract, all 334 feed pairs at equal x |
 
@@ -169,9 +169,10 @@ the misses of our own checks under keys without a colon.
   not signed off) and on `record`, since its recorded power (0.73 mW, with
   the stripes drawing none on the views of run `tree`) now reads 322.13 mW;
   everything else passes, IR 1.34% VDD and 1.36% VSS against its 2.0%
-  share, DRC and LVS clean. Flat timing of that array misses hold at FF by
-  5.0 ps on the three scan paths of each stripe that the block missed in run `eco`. The array,
-  its views and flat timing were not rebuilt on run `eco3` in this session.
+  share, DRC and LVS clean. Flat timing with the block's views of run
+  `eco3` in that array's netlist passes in every mode and corner (hold
+  +0.4 ps at FF), where the views of run `eco` missed by 5.0 ps. The array
+  itself was not routed and signed again on the views of run `eco3`.
 - Sign-off at the array counts the port budgets from the stripes' clock pins,
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
