@@ -1,13 +1,15 @@
-# ECO on the routed database, in two rounds. Round 1 (variant eco) takes
+# ECO on the routed database, in four rounds. Round 1 (variant eco) takes
 # trim buffers out of the latest clock clusters, makes leaf buffers stronger
 # where a clock pin's slew is high, takes hold buffers out of the inputs that
-# miss setup and puts hold cells in front of the pins that miss hold. Round 2
-# (variant eco2) starts from round 1's routed database and plans clock and
-# port edits together: trim buffers out or made SLVT where the latest sinks
-# lie, hold buffers out and in, and clock pins moved to a nearby leaf where
-# no buffer fits. Each round routes only what changed and runs the flow's
-# final report and GDS in its own run folder, which
-# 'signoff run signoff/bothwell_md.toml -D run=VARIANT' reads.
+# miss setup and puts hold cells in front of the pins that miss hold. Rounds
+# 2 and 3 (variants eco2 and eco3, ECO_ROUND 2) each start from the round
+# before and plan clock and port edits together: trim buffers out or made
+# SLVT where the latest sinks lie, hold buffers out and in, and clock pins
+# moved to a nearby leaf where no buffer fits. Round 4 (variant eco4,
+# ECO_ROUND 3) swaps cells on the last missing paths between the RVT, LVT
+# and SLVT flavours, which moves no wire. Each round routes only what
+# changed and runs the flow's final report and GDS in its own run folder,
+# which 'signoff run signoff/bothwell_md.toml -D run=VARIANT' reads.
 #
 # The edits are planned from sign-off's parasitics of the start database at
 # SS, TT and FF, timed one corner and one mode a session
@@ -20,6 +22,7 @@ ECO_ROUND ?= 1
 ECO_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/$(ECO_VARIANT)
 ECO2_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco2
 ECO3_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco3
+ECO4_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco4
 # The stage runs alone, so it takes 14 threads, fixed so that it repeats
 ECO_CORES ?= 14
 ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
@@ -40,7 +43,7 @@ eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120 IN
 	$(ECO_PLAN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib
 
-.PHONY: eco eco2 eco3 eco-only eco-plan
+.PHONY: eco eco2 eco3 eco4 eco-only eco-plan eco-swap-bad
 
 eco: final
 	$(MAKE) --no-print-directory eco-only
@@ -53,6 +56,10 @@ eco2: eco
 eco3: eco2
 	$(MAKE) --no-print-directory eco-only ECO_ROUND=2 ECO_VARIANT=eco3 ECO_START=$(ECO2_RESULTS) \
 		ECO_PLAN_ARGS="$(ECO3_PLAN_ARGS)"
+
+eco4: eco3
+	$(MAKE) --no-print-directory eco-only ECO_ROUND=3 ECO_VARIANT=eco4 ECO_START=$(ECO3_RESULTS) \
+		ECO_SWAP_ARGS="$(ECO4_SWAP_ARGS)"
 
 # The block's database as it stands, without the flow's dependencies
 eco-only: $(ECO_RESULTS)/6_final.gds
@@ -89,6 +96,11 @@ ECO_WINDOW := 40
 # SRAM clock pin at 367 ps sets the latest arrival then.
 ECO2_PLAN_ARGS := --latest-limit 364 --move-wire 0.15 --leaf-load 0 --moves-per-leaf 0
 ECO3_PLAN_ARGS := --latest-limit 366 --move-wire 0.45 --leaf-load 1.0 --moves-per-leaf 3
+# Round 4 swaps cells between threshold-voltage flavours only (ECO_ROUND 3):
+# candidates on every path within ECO_SWAP_MARGIN ps of its limit, each
+# timed alone at every corner and mode, then the plan as a whole
+ECO_SWAP_MARGIN := 3.0
+ECO4_SWAP_ARGS := --target 1.0 --floor 0.1
 eco_session = ECO_ROUND=$(ECO_ROUND) ECO_REGISTER_WINDOW=$(ECO_WINDOW) ECO_CORNER=$(1) ECO_MODE=$(2) \
 	ECO_ODB=$(if $(filter 1,$(ECO_ROUND)),$(ECO_START)/6_final.odb,$(ECO_PARASITICS)/layout/final.odb) ECO_SPEF=$(ECO_PARASITICS)/parasitics/$(1).spef ECO_LIBS="$(call eco_libs,$(1))" \
 	ECO_SDC="$(ECO_SDC_$(2))" ECO_CLOCKS=$(if $(filter 1,$(ECO_ROUND)),$(ECO_PLAN)/clock_plan.txt,/dev/null) \
@@ -96,12 +108,31 @@ eco_session = ECO_ROUND=$(ECO_ROUND) ECO_REGISTER_WINDOW=$(ECO_WINDOW) ECO_CORNE
 	openroad -exit -no_init -no_splash -log $(ECO_PLAN)/timing_$(1)_$(2).log flow/bothwell_md/eco_timing.tcl > /dev/null
 eco_tables = $(foreach s,SS:func TT:func FF:func SS:shift TT:shift FF:shift,$(s)=$(ECO_PLAN)/timing_$(subst :,_,$(s)).tsv)
 
-$(ECO_PLAN)/port_plan.txt: $(ECO_PLAN)/parasitics.done flow/bothwell_md/eco_timing.tcl flow/bothwell_md/eco_plan.py \
+eco_swap_session = ECO_ROUND=$(ECO_ROUND) ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SWAP_STEP=$(3) ECO_SWAPS=$(4) \
+	ECO_ODB=$(ECO_PARASITICS)/layout/final.odb ECO_SPEF=$(ECO_PARASITICS)/parasitics/$(1).spef ECO_LIBS="$(call eco_libs,$(1))" \
+	ECO_SDC="$(ECO_SDC_$(2))" ECO_OUT=$(ECO_PLAN)/swap_$(3)_$(1)_$(2).tsv \
+	openroad -exit -no_init -no_splash -log $(ECO_PLAN)/swap_$(3)_$(1)_$(2).log flow/bothwell_md/eco_swap.tcl > /dev/null
+eco_sessions := SS:func TT:func FF:func SS:shift TT:shift FF:shift
+eco_swap_tables = $(foreach s,$(eco_sessions),$(s)=$(ECO_PLAN)/swap_$(1)_$(subst :,_,$(s)).tsv)
+
+$(ECO_PLAN)/port_plan.txt: $(ECO_PLAN)/parasitics.done flow/bothwell_md/eco_session.tcl flow/bothwell_md/eco_timing.tcl \
+		flow/bothwell_md/eco_plan.py flow/bothwell_md/eco_swap.tcl flow/bothwell_md/eco_swap.py \
 		$(ECO_SDC_func) $(ECO_SDC_shift) $(foreach c,SS TT FF,$(filter $(ECO_PLAN)/%,$(call eco_libs,$(c))))
 ifeq ($(ECO_ROUND),1)
 	ECO_CLOCK_DECIDE=1 $(call eco_session,SS,func)
 	$(call eco_parallel,TT:func FF:func SS:shift TT:shift FF:shift)
 	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt $(eco_tables)
+else ifeq ($(ECO_ROUND),3)
+	$(call eco_parallel,$(eco_sessions))
+	$(PYTHON) flow/bothwell_md/eco_swap.py candidates --out $(ECO_PLAN)/swap_candidates.txt \
+		--margin $(ECO_SWAP_MARGIN) $(eco_tables)
+	$(call eco_parallel,$(eco_sessions),ECO_SWAP_STEP=measure ECO_SWAPS=$(ECO_PLAN)/swap_candidates.txt)
+	$(PYTHON) flow/bothwell_md/eco_swap.py choose --out $(ECO_PLAN)/swap_plan.txt --report $(ECO_PLAN)/port_plan_report.txt \
+		$(ECO_SWAP_ARGS) $(call eco_swap_tables,measure)
+	$(call eco_parallel,$(eco_sessions),ECO_SWAP_STEP=verify ECO_SWAPS=$(ECO_PLAN)/swap_plan.txt)
+	$(PYTHON) flow/bothwell_md/eco_swap.py verify --report $(ECO_PLAN)/port_plan_report.txt $(call eco_swap_tables,verify)
+	echo "# A swap round has no clock edits" > $(ECO_PLAN)/clock_plan.txt
+	cp $(ECO_PLAN)/swap_plan.txt $@
 else
 	$(call eco_parallel,SS:func TT:func FF:func SS:shift TT:shift FF:shift)
 	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt \
@@ -110,13 +141,17 @@ endif
 
 eco_parallel = pids=""; \
 	for session in $(1); do \
-		$(MAKE) --no-print-directory eco-session ECO_SESSION=$$session & pids="$$pids $$!"; \
+		$(MAKE) --no-print-directory eco-session ECO_SESSION=$$session $(2) & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 .PHONY: eco-session
 eco-session:
+ifeq ($(ECO_SWAP_STEP),)
 	$(call eco_session,$(word 1,$(subst :, ,$(ECO_SESSION))),$(word 2,$(subst :, ,$(ECO_SESSION))))
+else
+	$(call eco_swap_session,$(word 1,$(subst :, ,$(ECO_SESSION))),$(word 2,$(subst :, ,$(ECO_SESSION))),$(ECO_SWAP_STEP),$(ECO_SWAPS))
+endif
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(ECO_START)/6_final.spef \
 		flow/bothwell_md/eco.tcl $(ECO_PLAN)/port_plan.txt
@@ -126,3 +161,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# The swap planner must stop on a measured table that it can't read: here a
+# slack that is not a number
+eco-swap-bad:
+	mkdir -p $(ECO_WORK)/checks
+	! $(PYTHON) flow/bothwell_md/eco_swap.py choose --out $(ECO_WORK)/checks/swap_bad_plan.txt \
+		--report $(ECO_WORK)/checks/swap_bad_report.txt --target 1.0 --floor 0.3 \
+		SS:func=tests/cases/eco/swap_measure_bad.tsv > $(ECO_WORK)/checks/swap_bad.log 2>&1
+	grep "^eco_swap: .*can't read" $(ECO_WORK)/checks/swap_bad.log

@@ -2,16 +2,16 @@
 # on each, and the project's own checks
 
 SIGNOFF_CORES ?= 8
-SIGNED := $(ECO3_RESULTS)
+SIGNED := $(ECO4_RESULTS)
 VIEWS_RESULTS ?= $(SIGNED)
 
 .PHONY: signoff signoff-block signoff-array own-checks
 
 signoff: signoff-block signoff-array own-checks
 
-# The block is signed as the ECO's third round leaves it
-signoff-block: eco3
-	signoff run signoff/bothwell_md.toml -D run=eco3 -j $(SIGNOFF_CORES) --record
+# The block is signed as the ECO's fourth round leaves it
+signoff-block: eco4
+	signoff run signoff/bothwell_md.toml -D run=eco4 -j $(SIGNOFF_CORES) --record
 
 # The array is built on the stripe's views of the signed block
 signoff-array: signoff-block views array

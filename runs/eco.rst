@@ -450,3 +450,77 @@ driving stripe's own registers, not from the budget's reference register.
 
 Not run: the array routed and signed on the views of run ``eco3``, and a
 clean ``make signoff`` from one commit.
+
+Round 4: threshold-voltage swaps (run ``eco4``)
+===============================================
+
+Round 3 left 24 endpoints at most 3.6 ps short, each with a window that a
+whole BUFx2 is too coarse for: taking one out gives 2.2 to 2.5 times at SS
+what it costs at FF. A cell swapped between its RVT, LVT and SLVT flavours
+keeps its outline and pins, so no wire moves and sign-off's parasitics of
+the start database still hold; the timer's figure with the swap applied is
+sign-off's own. An RVT BUFx2 made LVT gives back 7.8 ps at SS on the path
+of ``in_data[13]`` (measured), much less at FF. The round therefore swaps
+flavours only (``make eco4``, ``ECO_ROUND=3``):
+
+- ``signoff run ... -D run=eco3 --only parasitics`` extracts run ``eco3``
+  again (``build/signoff/eco_start_eco3``), and ``eco_timing.tcl`` writes
+  the six tables as in rounds 2 and 3. They read sign-off's figures of run
+  ``eco3`` exactly (setup -3.65 ps at SS, hold -2.81 ps at FF).
+- ``eco_swap.py candidates`` lists, for every endpoint within 3 ps of its
+  limit, the faster flavours of the cells on its setup path, the slower ones
+  on its hold path, every other flavour of a register, and every other
+  flavour of the other registers on the endpoint's clock leaf (a register's
+  clock pin loads its leaf: 0.52, 0.54 and 0.56 fF for the RVT, LVT and SLVT
+  SDFHx1 at FF).
+- ``eco_swap.tcl`` (measure) times each candidate alone in each of the six
+  sessions and undoes it, and writes the slack of every endpoint behind the
+  nets that the cell drives or loads, and for a register of every register
+  on its leaf and what those launch to.
+- ``eco_swap.py choose`` takes the endpoints worst first and adds the swaps'
+  deltas: for each, the fewest swaps (at most three of the twelve that do
+  most alone) that lift every endpoint they touch to 1 ps at every corner
+  and mode, else the set that lifts their least slack most, never taking an
+  endpoint from 0.1 ps or more to below it.
+- ``eco_swap.tcl`` (verify) times the whole plan at once in the six
+  sessions, and ``eco.tcl`` swaps the masters and writes the database
+  without touching a wire (``[INFO FLW-0962] 76 cells swapped; no wire
+  changes``); the flow's report and GDS follow.
+
+Two first plans were thrown away before the run: with the registers left
+out, ``in_data[73]`` stayed at -0.81 ps (only its LVT input buffer had a
+slower flavour); with the registers in but the rule "harm no endpoint below
+the target", the SLVT flavour of a feed register (+0.77 ps of hold at its own
+D pin) was refused because it moved its leaf's other registers by 0.01 ps.
+
+The plan (76 swaps: 17 BUFx2 to a faster flavour for setup, 18 BUFx2 to
+RVT for hold, 6 SDFHx1 feed registers LVT to SLVT, and 35 SDFHx1 LVT to RVT,
+most of them on the leaves of the hold misses)
+predicted, with the whole plan timed at once::
+
+    SS func setup: worst -3.65 to -0.11 ps, total -12.51 to -0.11 ps, missing 11 to 1
+    FF func hold: worst -2.81 to 0.09 ps, total -20.82 to 0.00 ps, missing 13 to 0
+    FF shift hold: worst 0.41 to 1.20 ps, total 0.00 to 0.00 ps, missing 0 to 0
+
+The one miss left in that prediction, setup of ``in_data[26]`` at
+-0.11 ps, was the deltas' error as the verify step saw it: its hold buffer,
+its input buffer and its register were all made RVT, each measured alone.
+
+``eco.tcl`` then swapped the 76 masters on run ``eco3``'s routed database
+(``[INFO FLW-0962] 76 cells swapped; no wire changes``), and the flow's
+report and GDS followed (run ``eco4``, 12 minutes).
+
+A fifth round was planned on run ``eco4`` to mend that miss (``make
+eco-plan ECO_ROUND=3 ECO_VARIANT=eco5 ECO_START=.../eco4
+ECO_SWAP_ARGS="--target 1.0 --floor 0.5 --open-below 0"``). Its extraction
+of run ``eco4`` (``build/signoff/eco_start_eco4``) and its six tables found
+nothing to do: setup at SS +1.64 ps, hold at FF +0.09 ps, hold in shift
++1.20 ps, and no endpoint below zero. With the swaps in the database and
+extracted again, ``in_data[26]`` meets setup; the verify step had timed the
+swaps with ``replace_cell`` on run ``eco3``'s export, and on that one path
+it read 1.75 ps worse than the swapped database does (a cause was not
+found). The round was stopped
+before its report and GDS, and its target was taken out of
+``mk/eco.mk``; ``make signoff`` signs run ``eco4``. ``make check-clock`` on
+the same extraction: 304.7 to 349.9 ps, skew 45.2 ps, PASS (unchanged, the
+SRAM ``u_store/u_pse_hi`` still the latest sink).

@@ -8,8 +8,12 @@
 #                   leaf buffers that become BUFx16f where clock slew is high,
 #                   trim buffers made SLVT, and clock pins that move to
 #                   another leaf net
-#   ECO_PORT_PLAN   hold buffers that go where setup misses, and hold cells
-#                   that go in front of pins where hold misses
+#   ECO_PORT_PLAN   hold buffers that go where setup misses, hold cells
+#                   that go in front of pins where hold misses, and cells
+#                   swapped to another threshold-voltage flavour
+#                   (eco_swap.py)
+# A plan of swaps alone changes no outline and no pin, so the session swaps
+# the cells and writes the database with every wire as it was.
 # This session makes the edits, legalizes only the new and resized cells,
 # and routes again the nets whose pins change, and the clock nets under the
 # tree's non-default rule, with the routing set-up that the flow's database
@@ -102,15 +106,43 @@ utl::info FLW 969 "$untrimmed trim buffers out, [llength $upsized] leaf buffers 
 # Port edits
 set removals {}
 set insertions {}
+set swaps {}
 foreach entry [plan_lines $::env(ECO_PORT_PLAN)] {
   lassign $entry kind name count cell
   if {$kind eq "remove"} {
     lappend removals $name
   } elseif {$kind eq "insert"} {
     lappend insertions [list $name $count $cell]
+  } elseif {$kind eq "swap"} {
+    lappend swaps [list $name $count]
   } else {
     error "eco: unknown port plan line: $entry"
   }
+}
+
+# Threshold-voltage swaps: the flavours share outline and pins
+foreach entry $swaps {
+  lassign $entry name master_name
+  # the plan names cells as the timer does
+  set found [get_cells -quiet $name]
+  set inst [expr {[llength $found] == 1 ? [sta::sta_to_db_inst $found] : "NULL"}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: cannot swap $name to $master_name"
+  }
+  set old [$inst getMaster]
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    error "eco: $master_name differs in size from [$old getName]"
+  }
+  utl::info FLW 963 "Cell $name from [$old getName] to $master_name"
+  $inst swapMaster $master
+}
+if {[llength $clock_nets] == 0 && [llength $removals] == 0 && [llength $insertions] == 0} {
+  utl::info FLW 962 "[llength $swaps] cells swapped; no wire changes"
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
 }
 
 # Names of an instance's signal nets, as the timer gives them

@@ -43,38 +43,7 @@ foreach name {ECO_CORNER ECO_MODE ECO_ODB ECO_SPEF ECO_LIBS ECO_SDC ECO_CLOCKS E
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 
-suppress_message STA 1212
-foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(ECO_ODB)
-set divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
-sta::set_path_divider $divider
-read_spef $::env(ECO_SPEF)
-sta::set_path_divider /
-set ::clock_tree_built 1
-foreach file $::env(ECO_SDC) {
-  source $file
-}
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-
-# The constraints ask for clock arrivals before they set port loads and
-# drivers, and the timer keeps the nets' reduced models from then on. Sign-off
-# reads the parasitics again after its constraints, and so does round 2.
-# Round 1 ran without this and keeps its set-up so that it rebuilds as run.
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$round >= 2} {
-  sta::set_path_divider $divider
-  read_spef $::env(ECO_SPEF)
-  sta::set_path_divider /
-}
+source [file join [file dirname [info script]] eco_session.tcl]
 
 set block [ord::get_db_block]
 set clock_port [get_ports clk]
@@ -117,6 +86,16 @@ proc sinks_below {net} {
   return $sinks
 }
 
+# A trim buffer is the last of its chain when no trim buffer follows it
+proc last_trim {output} {
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [regexp {_trim[0-9]+$} [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc arrival_from_port {pin origin} {
   return [expr {[get_property $pin arrival_max_rise] - $origin}]
 }
@@ -141,13 +120,7 @@ if {[info exists ::env(ECO_CLOCK_DECIDE)] && $::env(ECO_CLOCK_DECIDE)} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    set last 1
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal] && [regexp {_trim[0-9]+$} [[$iterm getInst] getName]]} {
-        set last 0
-      }
-    }
-    if {!$last} {
+    if {![last_trim $output]} {
       continue
     }
     set behind 0.0
@@ -306,13 +279,7 @@ if {$round >= 2} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    set last 1
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal] && [regexp {_trim[0-9]+$} [[$iterm getInst] getName]]} {
-        set last 0
-      }
-    }
-    if {!$last} {
+    if {![last_trim $output]} {
       continue
     }
     set input [get_pins [$inst getName]/A]

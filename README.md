@@ -105,7 +105,7 @@ beside an 8-thread detailed route).
 | target | what it does |
 |---|---|
 | `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, clock tree with clock gates copied by location, SLVT buffers and early leaf clusters trimmed (`cts_pre.tcl`, `cts_post.tcl`), routing with every third M7 track reserved, fill, GDS |
-| `make eco`, `make eco2`, `make eco3` | the scripted ECO stage on the routed block, in three rounds, each on the routed database of the one before and each in a run folder of its own (`eco`, `eco2`, `eco3`). A round extracts its start database with `signoff run --only parasitics`, times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`), and `eco_plan.py` plans the edits: hold buffers out where setup misses, hold cells (RVT, or SLVT where setup is short) where hold misses, and from round 2 on, with every endpoint within 40 ps of its limit in the tables, trim buffers out or made SLVT over the latest-arrival limit and clock pins moved to a nearby leaf where no buffer fits. `eco.tcl` makes the edits and routes them with the flow's set-up on 14 threads. Each round's settings stand in `mk/eco.mk`, so that it rebuilds as run; `make signoff` signs `eco3` |
+| `make eco` to `make eco4` | the scripted ECO stage on the routed block, in four rounds, each on the routed database of the one before and each in a run folder of its own (`eco` to `eco4`). A round extracts its start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`, `eco_session.tcl`). Rounds 1 to 3: `eco_plan.py` plans hold buffers out where setup misses, hold cells (RVT, or SLVT where setup is short) where hold misses, and from round 2 on, with every endpoint within 40 ps of its limit in the tables, trim buffers out or made SLVT over the latest-arrival limit and clock pins moved to a nearby leaf where no buffer fits; `eco.tcl` makes the edits and routes them with the flow's set-up on 14 threads. Round 4: `eco_swap.py` lists threshold-voltage swaps on the paths within 3 ps of their limit, `eco_swap.tcl` times each alone and then the whole plan in the six sessions, and `eco.tcl` swaps the masters without touching a wire. Each round's settings stand in `mk/eco.mk`, so that it rebuilds as run; `make signoff` signs `eco4`. `make eco-swap-bad` shows the swap planner stopping on a table it can't read |
 | `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells, derated checks and early clock-to-output added), the mean clock arrival at each corner, netlists, SPEF, SDC by mode, GDS and the pin order table checked against the abstract (`make pin-order`), in `build/views/bothwell_md` |
 | `make array` | the array from its netlist to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
