@@ -24,11 +24,11 @@ bothwell_md,die_area_um2,33011.9
 bothwell_md,excepted_endpoints,334
 bothwell_md,exceptions,13
 bothwell_md,feed_latency_spread,0
-bothwell_md,hold_slack_ns,-0.002806
+bothwell_md,hold_slack_ns,8.8e-05
 bothwell_md,max_delays_ns,0.8888
 bothwell_md,period_ns,0.8888
-bothwell_md,power_mw,80.3843
-bothwell_md,setup_slack_ns,-0.003648
+bothwell_md,power_mw,80.3827
+bothwell_md,setup_slack_ns,0.001638
 bothwell_md,synth_cells,64136
 bothwell_md,throughput_mcand_per_s,33.0503
 bothwell_md,timed_endpoints,36518
