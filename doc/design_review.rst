@@ -209,7 +209,7 @@ has not been made stay open.
        budget.
      - flat timing of the array at FF in both modes (``make flat-timing``),
        and signoff's electrical check at the array
-     - passed: flat timing of the array on the views of run ``tree`` meets hold at FF in both modes (worst +2.4 ps func, +6.5 ps shift) with an HB2xp67 at each feed input; signoff's electrical check finds no unbuffered port (this commit)
+     - passed: flat timing of the array on the views of run ``tree`` meets hold at FF in both modes (worst +2.4 ps func, +6.5 ps shift) with an HB2xp67 at each feed input; signoff's electrical check finds no unbuffered port. Again on the array built on the views of run ``eco4``: flat timing passes at every corner in both modes (hold +1.2 ps at FF, inside a stripe), electrical passes
    * - R10
      - With ``u_stripe0``'s clock pin 20 ps after the other three, the mean
        over four instances lies 15 ps before that stripe's own mean, and its
@@ -222,7 +222,7 @@ has not been made stay open.
        inputs and the clk chains' scan inputs).
      - the array clock script (``make check-clock-array``, pin spread) and
        flat timing of the array at FF in both modes
-     - passed: pin spread 0.2 ps (``make check-clock-array``), flat timing passes at every corner in both modes (this commit)
+     - passed: pin spread 0.2 ps (``make check-clock-array``), flat timing passes at every corner in both modes; the same on the array built on the views of run ``eco4``
    * - R11
      - The skew over four identical instances is the block's own skew plus
        the spread of their clock pins (88.0 + 0.2 = 88.2 ps in run
@@ -233,7 +233,7 @@ has not been made stay open.
        5 ps, so the array stays within 80 ps.
      - the block's and the array's clock scripts (``make check-clock``,
        ``make check-clock-array``)
-     - passed: block skew 44.7 ps at SS (run ``eco``), 44.9 ps over the array's four instances (this commit)
+     - passed: block skew 44.7 ps at SS (run ``eco``), 44.9 ps over the array's four instances; run ``eco4``: 45.2 ps, and 45.4 ps over the array built on its views
    * - R12
      - The plan gave -50 ps minimum delays on both feed sides (100 ps of hold
        margin at the join), while the block's SDC uses -25 ps in and -50 ps
@@ -242,4 +242,4 @@ has not been made stay open.
      - The plan states the SDC's values and why the inputs take the smaller
        share. The inputs now carry -30 ps with the pin spread of R10.
      - flat timing of the array at the joins between instances
-     - passed: the joins hold in flat timing of the array at FF (this commit)
+     - passed: the joins hold in flat timing of the array at FF; again on the array built on the views of run ``eco4``

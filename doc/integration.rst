@@ -12,13 +12,14 @@ program the array. The ports and registers are specified in *bothwell-md
 interface*, and the sizes and budgets are derived in *bothwell-md
 specification*.
 
-Every measured figure below names its run. Run ``eco3`` is the block after
-the three ECO rounds of 2c3559e on the routed flow result (runs record *ECO on
-the routed block*); its views are the ones described here. The array was
-built on the views of run ``eco``, the first ECO round of 93d8a1a (runs
-record *Array ports, grid and clock on the views of run tree*, last
-section), and ``runs/signoff.csv`` holds the block's recorded figures of run
-``eco3``. No run is signed off, and the misses are listed under Open items.
+Every measured figure below names its run. Run ``eco4`` is the block after
+the four ECO rounds of 07208fa on the routed flow result (runs record *ECO on
+the routed block*); its views are the ones described here, and its sign-off
+run (``signoff run signoff/bothwell_md.toml -D run=eco4 --record``) says
+SIGNOFF PASS. The array was built on these views (``make array``), and its
+sign-off run (``signoff run signoff/bothwell_array.toml --record``) says
+SIGNOFF OPEN: every check passes but ``sdc``, whose two rows are listed as
+the tool's (see Open items). The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -230,7 +231,7 @@ session as each Liberty view, with that corner's parasitics.
      - 66.17
      - 55.51
 
-These are the views of run ``eco3``. Sign-off's own measure of the mean,
+These are the views of run ``eco4``. Sign-off's own measure of the mean,
 which includes the port's driver, reads 322.3 ps at SS, 249.8 ps at TT and
 211.8 ps at FF on the same run.
 
@@ -250,7 +251,7 @@ at SS over every ``clk`` sink, and the port registers' offset is sign-off's
 
    * - item
      - limit
-     - run ``eco3`` and the array on the views of run ``eco``
+     - run ``eco4`` and the array on its views
    * - block insertion delay, clock pin to every register and SRAM clock pin,
        SS
      - 350 ps
@@ -261,7 +262,7 @@ at SS over every ``clk`` sink, and the port registers' offset is sign-off's
      - 45.2 ps
    * - port registers from the mean arrival, worst corner
      - 44.4 ps (5% of the period)
-     - 24.4 ps (FF)
+     - 24.2 ps (FF)
    * - spread of the four instances' clock pins
      - 5 ps
      - 0.2 ps
@@ -294,7 +295,7 @@ on-chip variation and the early clock-to-output without it, and
 
 A chip that uses another derate needs new views. ``make compare-arcs`` times
 every boundary arc through the view and on the routed netlist with its SPEF and
-compares them. On the views of run ``eco3`` none of the 4,227 arcs differed
+compares them. On the views of run ``eco4`` none of the 4,227 arcs differed
 by more than 10 ps at SS, TT or FF (worst 2.1 ps).
 
 Resets
@@ -374,7 +375,7 @@ reserved tracks are 0.192 um apart on the block's M7 track grid, at x = 0.016
 + 0.192 k um from the block's origin (1,197 tracks), at the same positions in
 every instance. The chip may route minimum-width M7 wires on them over all four
 instances. ``make check-m7`` and ``make check-m7-lef`` check the routed block
-and the abstract, and both found every reserved track open in run ``eco3``.
+and the abstract, and both found every reserved track open in run ``eco4``.
 
 Power
 -----
@@ -397,19 +398,19 @@ of the two levels add. For IR analysis the macros draw 3.0 mW per 256x128 and
 
    * - item
      - limit
-     - run ``eco``
+     - run ``eco4`` and the array on its views
    * - block IR drop, from its M8 pins down
      - 1.0%
      - 0.57%
    * - array IR drop, from the bumps to the blocks' M8 pins
      - 2.0%
-     - 1.34% VDD, 1.36% VSS (array on the views of run ``eco``)
+     - 1.34% VDD, 1.36% VSS
    * - block power at the workload, TT
      - none
      - 80.4 mW
    * - array power at the workload, TT
      - none
-     - 322.1 mW (array on the views of run ``eco``)
+     - 322.3 mW
 
 The power is that of the testbench's workload run (two block rows of 12
 blocks with 17 candidates each), as sign-off's ``power`` check reads it.
@@ -438,7 +439,7 @@ their lowest strap and the number of straps.
 
    * - side
      - layer
-     - pins (``make pin-order`` on run ``eco3``)
+     - pins (``make pin-order`` on run ``eco4``)
    * - north
      - M5
      - 334 ``fdi_``
@@ -456,20 +457,16 @@ their lowest strap and the number of straps.
 Open items
 ----------
 
-These are the misses of run ``eco3`` and of the array on the views of run
-``eco``. Figures that a table above already gives are not repeated here.
+These are the open items of run ``eco4`` and of the array built on its
+views. Figures that a table above already gives are not repeated here.
 
-- Block timing in run ``eco3`` misses setup at SS by 3.6 ps at 11 feed input
-  registers and hold at FF by 2.8 ps at 13 of them (20.8 ps in all). Shift
-  and TT hold are met. The feed budgets count from one reference register,
-  and the feed input registers on late or early leaves have no room left for
-  a hold buffer (runs record *ECO on the routed block*). A chip that uses the
-  block as it stands sees these paths at its feed joins.
-- The array was built on the views of run ``eco``, not of run ``eco3``.
-  Flat timing with the block's views of run ``eco3`` in that array passes in
-  every mode and corner (hold +0.4 ps at FF), so the block's own misses above
-  are those of its budgets, not of the feed joins as built. The array's
-  ``levels`` check fails while the block is not signed off.
+- Block timing in run ``eco4`` meets every check, with 1.6 ps of setup at
+  SS and 0.09 ps of hold at FF, both at feed input registers. The feed
+  budgets count from one reference register, and the ECO met them by
+  threshold-voltage swaps (runs record *ECO on the routed block*); any later
+  change to the block reopens them. Flat timing of the array passes with at
+  least 1.2 ps of hold at FF on every path, the worst inside a stripe, and
+  at least 25.1 ps of setup at SS.
 - Sign-off at the array counts port budgets from the stripes' clock pins,
   while the array's SDC counts them from the stripes' mean register arrival,
   so its ``sdc`` check reads every minimum port delay as off by the stripe's

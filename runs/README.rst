@@ -166,6 +166,14 @@ wrote.
      - 0
      - 0 router markers; signoff DRC and LVS clean
      - 5 hold buffers out, 27 in (11 RVT, 16 SLVT); 83,867 placed standard cells; clock 304.7 to 349.9 ps, skew 45.2 ps
+   * - run ``eco4`` of 07208fa (ECO round 4, threshold-voltage swaps, on ``eco3``)
+     - 07208fa
+     - GDS, ``signoff run --record``: SIGNOFF PASS
+     - +1.6 (signoff)
+     - FF +0.09, SS +10.3, TT +6.1, shift FF +1.2 (signoff)
+     - 0
+     - no wire changed; signoff DRC and LVS clean
+     - 76 cells swapped (35 BUFx2, 41 SDFHx1); 83,867 placed standard cells, SLVT 1,441; clock 304.7 to 349.9 ps, skew 45.2 ps
    * - array on the views of run ``eco`` of 93d8a1a
      - 97d285a
      - GDS, ``signoff run`` (no ``--record``)
@@ -174,6 +182,14 @@ wrote.
      - 0
      - 0; LVS clean; DRC clean
      - IR 1.34% VDD, 1.36% VSS with the stripes drawing 322.1 mW; pin spread 0.2 ps, skew 47.0 ps
+   * - array on the views of run ``eco4`` of 07208fa
+     - 6f9a5b4 (``signoff/pending``)
+     - GDS, ``signoff run --record``: SIGNOFF OPEN (``sdc`` only, the tool's rows)
+     - +91.0 (views); flat SS +25.1
+     - +25.4 (views, FF); flat FF +1.2 (func and shift)
+     - 0
+     - 0; LVS clean; DRC clean (312 of 1,560 windows)
+     - IR 1.34% VDD, 1.36% VSS, 322.3 mW; pin spread 0.2 ps, skew 45.4 ps
 
 Records:
 

@@ -126,3 +126,48 @@ corner::
 
 and ``check-clock-array`` gives a pin spread of 0.2 ps and a skew of 45.4 ps.
 The array was not routed or signed again on these views.
+
+The array on the views of run ``eco4``
+======================================
+
+Run ``eco4`` of the block signs off (runs record *ECO on the routed
+block*), so the array was built again on its views: ``make views`` on run
+``eco4`` (mean arrival of ``clk`` 306.33, 239.60 and 204.77 ps at SS, TT and
+FF), then ``make array``, which ran the whole array flow, since the
+stripe's views are inputs of its synthesis step (2,708 s of steps on 4 threads,
+beside the block's sign-off run). The array's pending ``levels`` row was
+taken out before its sign-off run, and the text of the ``sdc`` rows names
+these views.
+
+``signoff run signoff/bothwell_array.toml -j 8 --record``::
+
+    OPEN  sdc          19 of 23 items passed, 148 s
+    PASS  ir           2 of 2 items passed, 810 s
+    PASS  lvs          7 of 7 items passed, 1159 s
+    PASS  drc          3 of 3 items passed, 3804 s
+            note: the deck ran on 312 of the die's 1560 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=322.26 period_ns=0.8888 setup_slack_ns=0.090996 hold_slack_ns=0.025441 timed_endpoints=6436 ...
+    SIGNOFF OPEN bothwell_array (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop 1.34% VDD and 1.36% VSS against the array's 2.0% share, with the
+stripes drawing 80.38 mW each (their run ``eco4``). ``levels`` passes now
+that the block's own run says PASS on the same GDS.
+
+The ``sdc`` rows were tried again in this run, on these views, and read
+as before::
+
+    fail input_delay/func: fdi_addr[0], fdi_addr[1], fdi_addr[2] and 331 more: [0.3063, 0.6163] ns against the mean clock arrival at SS (min at most 0, max at least 0.31)
+
+so they stay as the tool's. Our own checks on this array: ``make
+check-clock-array`` PASS (pin spread 0.2 ps, skew 45.4 ps, 416.0 to
+461.4 ps from the array's port), and ``make flat-timing`` PASS in every mode
+and corner::
+
+    func  SS  setup WNS     25.1 TNS        0.0  hold WNS     10.3 TNS        0.0  PASS
+    func  FF  setup WNS    234.9 TNS        0.0  hold WNS      1.2 TNS        0.0  PASS
+    shift FF  setup WNS    818.1 TNS        0.0  hold WNS      1.2 TNS        0.0  PASS
+
+The worst hold path in both modes is a scan path inside a stripe
+(``u_stripe0/u_fill/in_data[89]`` to ``in_data[94]``'s scan input); no path
+through the array's ports, buffers or feed joins is closer.

@@ -524,3 +524,75 @@ before its report and GDS, and its target was taken out of
 ``mk/eco.mk``; ``make signoff`` signs run ``eco4``. ``make check-clock`` on
 the same extraction: 304.7 to 349.9 ps, skew 45.2 ps, PASS (unchanged, the
 SRAM ``u_store/u_pse_hi`` still the latest sink).
+
+Result
+------
+
+``signoff run signoff/bothwell_md.toml -D run=eco4 -j 8 --record`` (the
+first try stopped at its slack item on the two pending rows that no longer
+failed: ``fail pending/setup/func/SS: nothing fails under the pending row
+bothwell_md:slack:setup/func/SS: remove the row``; the rows were removed and
+the run started again)::
+
+    PASS  slack        39 of 39 items passed, 383 s
+    PASS  clocks       16 of 16 items passed, 1135 s
+    PASS  drc          3 of 3 items passed, 1917 s
+    figures: ... power_mw=80.383 period_ns=0.8888 setup_slack_ns=0.001638 hold_slack_ns=8.8e-05 timed_endpoints=36518 ...
+    SIGNOFF PASS bothwell_md: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off (ps)
+     - run ``eco3`` of 2c3559e
+     - run ``eco4`` of 07208fa
+   * - setup func SS
+     - -3.6, 11 endpoints (12.5 in all)
+     - +1.6
+   * - hold func FF
+     - -2.8, 13 endpoints (20.8 in all)
+     - +0.09
+   * - hold shift FF
+     - met
+     - +1.2
+   * - port registers from the mean arrival (FF)
+     - 24.4
+     - 24.2
+   * - clock insertion at SS (check-clock)
+     - 349.9, PASS
+     - 349.9, PASS (skew 45.2)
+   * - SLVT share (check-vt)
+     - 1,432 of 83,867 cells
+     - 1,441 of 83,867 cells (1.7%)
+   * - power (TT, workload)
+     - 80.38 mW
+     - 80.38 mW
+
+The mutant item passed with three survivors of 50 (``mutants`` 96.7%,
+control 90.0%; run ``eco3``'s draw had 95.0% in control): mutant 2 (the
+reset of ``u_seq.active``, explained in the README), mutant 101
+(``push[G_ODD]`` stuck at 1 in the clock-gate enable of
+``g_prior[4].g_entry[3]``, which then loads the entry that the write pointer
+names next, whose old word has already gone to the SRAM, read but not
+proved) and mutant 105 (``rst_n`` stuck at 1 in ``queue_held``, which
+``enable`` also clears once reset has cleared CTRL.ENABLE, read but not
+proved). Sign-off's proof of each ran out of time; no test was added for
+them.
+
+On run ``eco4`` also: ``make views`` (mean arrival of ``clk`` 306.33, 239.60
+and 204.77 ps at SS, TT and FF, as on run ``eco3``), ``make compare-arcs``
+(0 of 4,227 arcs over 10 ps, worst 2.1 ps at SS), ``make pin-order``,
+``check-vt``, ``check-m7``, ``check-m7-lef``, ``check-util``,
+``netsim-scan`` and ``netsim-xprop``, all passing; see the README for the
+array and the checks run on it.
+
+The release bars were tried on the block alone: ``signoff run
+signoff/bothwell_md.toml -D run=eco4 --release --out
+build/signoff/release_block`` (with ``signoff/pending`` as at 6f9a5b4,
+beside the array's sign-off run)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bothwell_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The array's release run was not made: its two ``sdc`` rows are open, and a
+release allows nothing open.

@@ -12,57 +12,64 @@ block.
 
 ![bothwell_md after routing, cells coloured by unit](doc/images/bothwell_md_routed.png)
 
-The picture shows the routed block after its ECO stage (run `eco3` of 2c3559e): the
+The picture shows the routed block after its ECO stage (run `eco4` of 07208fa): the
 SRAM row along the north edge with the fill port's staging (green) in the
 channels between the macros, the fetch (yellow), the 16 lanes (cyan),
 reduction (magenta), cost (red) and the sequencer and registers at the west
 edge.
 
-The design is **not signed off**. Both levels have been taken to GDS and
-through a whole `signoff run` in both modes at every corner. The block meets
-every check of signoff but slack (SIGNOFF FAIL: slack). After three ECO
-rounds on the routed block (run `eco3` of 2c3559e), its misses are setup at
-SS -3.6 ps at 11 feed input registers and hold at FF -2.8 ps at 13 of them
-(20.8 ps in all); shift and TT hold are met, and so is our own
-`check-clock` (349.9 ps against 350 ps). Three different attempts at the
-feed input window have missed it, so these two rows stand in
-`signoff/pending` with their cause (see [runs/eco.rst](runs/eco.rst)). The
-array was rebuilt on the views of run `eco` of 93d8a1a; it fails only on
-levels, since the block is not signed off, and keeps two sdc rows open as
-the tool's.
+The block, `bothwell_md`, **is signed off**: `signoff run
+signoff/bothwell_md.toml -D run=eco4 --record` gives SIGNOFF PASS in both
+modes at every corner (run `eco4` of 07208fa: setup at SS +1.6 ps, hold at
+FF +0.09 ps, after the four ECO rounds of [runs/eco.rst](runs/eco.rst) on
+the routed block of run `base`).
+
+The array, `bothwell_array`, is **not signed off**. Built on the views of
+run `eco4` and judged by `signoff run signoff/bothwell_array.toml
+--record`, it gives `SIGNOFF OPEN bothwell_array (not signed off): 28
+passed; open: sdc`. Every check of the array passes but `sdc`, whose two
+rows stand in `signoff/pending` as the tool's: signoff counts the array's
+port budgets from the stripes' clock pins, while the budgets count from the
+mean arrival at the registers inside them, 306.3 ps later at SS. Flat
+timing of the array, our own check, stands in for those rows and passes in
+every mode and corner. No release was made and the `v1.0` tag was not set,
+since the array does not say SIGNOFF PASS. `signoff run
+signoff/bothwell_md.toml -D run=eco4 --release` on the block alone (at
+6f9a5b4, `--out build/signoff/release_block`) says `SIGNOFF PASS
+bothwell_md: 29 passed`; the array's release run was not made, since a
+release allows nothing open.
 
 ## Targets
 
 Figures name the run that made them (see [runs/](runs/)). Run `base` of
 5362c09 is the whole flow from RTL on a new machine; it reproduced run `tree`
-(8a15748) cell for cell. Runs `eco`, `eco2` and `eco3` are the three ECO
-rounds on it, of 93d8a1a, 97d285a and 2c3559e; run `eco3` is judged by
-`signoff run signoff/bothwell_md.toml -D run=eco3 --record`. The array is
-`make array` on the views of run `eco`, judged by `signoff run
-signoff/bothwell_array.toml` without `--record` (its recorded figures in
-`runs/signoff.csv` are still those of the array on run `tree`). Rows marked
-run `tree` come from earlier sessions. A clean `make signoff` of both levels
-from one commit has not been run.
+(8a15748) cell for cell. Runs `eco`, `eco2`, `eco3` and `eco4` are the four
+ECO rounds on it, of 93d8a1a, 97d285a, 2c3559e and 07208fa; run `eco4` is
+judged by `signoff run signoff/bothwell_md.toml -D run=eco4 --record`. The
+array is `make array` on the views of run `eco4`, judged by `signoff run
+signoff/bothwell_array.toml --record`. `runs/signoff.csv` holds the figures
+of these two runs. A clean `make signoff` of both levels from one commit has
+not been run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco3` |
+| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal on run `eco4` |
 | decision latency | at most 15 cycles | 13 cycles | bench, every run |
 | feed latency, identical in every instance | at most 3 cycles | 2 cycles in every run and every instance | bench, block and array |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func -3.6 ps (11 endpoints, 12.5 ps in all, feed input registers, `u_fill/in_data[13]` the worst); shift over +5,600 ps (ECO tables) | signoff `slack`, run `eco3` |
-| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func: SS and TT met, FF -2.8 ps (13 feed input registers, 20.8 ps in all, `u_fill/in_data[26]` the worst); shift: met | signoff `slack`, run `eco3` |
-| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.4 ps (FF, `u_fill/in_data[9]`; 0 of 1,120 port registers over); mean arrival 322.3 ps (SS), 249.8 ps (TT), 211.8 ps (FF) | signoff `clocks`, run `eco3` |
-| clock pin slew at TT | 60 ps | passed | signoff `clocks`, run `eco3` |
-| SLVT share | at most 35% of cells | 1.7% (1,432 of 83,867 cells) | `make check-vt`, run `eco3` |
-| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 349.9 ps (latest: the clock pin of SRAM `u_store/u_pse_hi`, 0.1 ps under the limit), mean 330.2 ps, skew 45.2 ps; aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `eco3` (run `eco`: 351.6 ps, over) |
-| clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 44.9 ps, 415.2 to 460.1 ps from the array's port | `make check-clock-array` |
-| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% at most (3.97 mV, run `eco3`); array passed its 2.0% with the stripes drawing power (array on the views of run `eco`) | signoff `ir` |
-| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps, a delay arc at SS) | `make compare-arcs`, views of run `eco3` |
-| flat timing of the array | WNS >= 0 | PASS in every mode and corner: setup +25.1 ps (SS), hold +0.4 ps (func FF, a scan input of `u_stripe0/u_fill/in_data[154]`), +1.5 ps (shift FF) | `make flat-timing`, the block's views and SPEF of run `eco3` in the array's netlist and SPEF (array built on the views of run `eco`); on the views of run `eco` it missed hold at FF by 5.0 ps |
-| DRC, LVS | clean | block: clean, 0 router markers (run `eco3`); array: clean (array on the views of run `eco`) | signoff `drc`, `lvs`, `routing` |
-| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 83,867 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco3` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func +1.6 ps (a feed input register); shift +550.2 ps; TT +100.7 ps, FF +150.2 ps | signoff `slack`, run `eco4` (run `eco3`: -3.6 ps at 11 endpoints) |
+| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func +10.3 ps (SS), +6.1 ps (TT), +0.09 ps (FF, a feed input register); shift +1.2 ps (FF) | signoff `slack`, run `eco4` (run `eco3`: -2.8 ps at FF, 13 endpoints) |
+| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.2 ps (FF); mean arrival 322.3 ps (SS), 249.8 ps (TT), 211.8 ps (FF) | signoff `clocks`, run `eco4` |
+| clock pin slew at TT | 60 ps | passed (signoff's figure `clock_slew_ps` 42.3) | signoff `clocks`, run `eco4` |
+| SLVT share | at most 35% of cells | 1.7% (1,441 of 83,867 cells) | `make check-vt`, run `eco4` |
+| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 349.9 ps (latest: the clock pin of SRAM `u_store/u_pse_hi`, 0.1 ps under the limit), mean 330.2 ps, skew 45.2 ps; aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `eco4` (run `eco`: 351.6 ps, over) |
+| clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 45.4 ps, 416.0 to 461.4 ps from the array's port | `make check-clock-array`, the array built on the views of run `eco4` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% at most (3.97 mV, run `eco4`); array 1.34% VDD, 1.36% VSS with the stripes drawing their power (array on the views of run `eco4`) | signoff `ir` |
+| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps, a delay arc at SS) | `make compare-arcs`, views of run `eco4` |
+| flat timing of the array | WNS >= 0 | PASS in every mode and corner: setup +25.1 ps (SS), hold +1.2 ps (func and shift FF, the scan input of `u_stripe0/u_fill/in_data[94]`) | `make flat-timing`, the block's views and SPEF of run `eco4` in the netlist and SPEF of the array built on them |
+| DRC, LVS | clean | block: clean, 0 router markers (run `eco4`; signoff's deck on 69 of the die's 345 windows); array: clean (array on the views of run `eco4`; the deck on 312 of 1,560 windows) | signoff `drc`, `lvs`, `routing` |
+| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 83,867 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `eco4` |
 | outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals` |
-| power (TT, workload) | none | 80.38 mW a block | signoff `power`, run `eco3` |
+| power (TT, workload) | none | 80.38 mW a block | signoff `power`, run `eco4` |
 
 ## Layout of the repository
 
@@ -95,10 +102,10 @@ lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
 array, the model's unit tests, the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It passed in 16 minutes 16 seconds from a
-clean clone of d332b82 with an empty environment, run at the lowest
-priority beside two 2-thread timing runs (21 minutes 45 seconds from b8424a4
-beside an 8-thread detailed route).
+both levels (`make coverage`). It passed in 22 minutes 56 seconds from a
+clean clone of 3d56c25 with an empty environment, run at the lowest
+priority beside the array's flow and sign-off (16 minutes 16 seconds from
+d332b82 beside two 2-thread timing runs).
 
 ## Flow and checks
 
@@ -117,22 +124,22 @@ Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
 that runs it on a bad input and expects it to fail.
 
-Results of the checks on run `eco3` (the block's own checks and the
-netlist simulations) and on the array built on the views of run `eco` (the
-array's checks, the views and flat timing):
+Results of the checks on run `eco4` (the block's own checks, the views and
+the netlist simulations) and on the array built on the views of run `eco4`
+(the array's checks and flat timing):
 
 | check | result |
 |---|---|
-| `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 304.7 to 349.9 ps, mean 330.2 ps, skew 45.2 ps (run `eco3`; run `eco` was 351.6 ps, FAIL); aim of 300 ps missed |
-| `check-clock-array` | PASS: pin spread 0.2 ps, skew 45.4 ps over the four instances, 416.0 to 461.4 ps from the array's port (reported); block figures of run `eco3`, array built on the views of run `eco` |
-| `check-vt` | PASS: SLVT 1,432 of 83,867 cells (1.7%, run `eco3`) |
-| `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block of run `eco3` and in the abstract |
-| `check-util` | PASS: 37.3% of the core less the SRAMs (run `eco3`) |
-| `netsim-scan` | PASS: 8,350 scan flops in 32 chains shift with the right length and inversion, 38,304 output samples, 0 mismatches (netlist of run `eco3`) |
-| `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown (netlist of run `eco3`) |
-| `flat-timing` | PASS with the views of run `eco3`: setup +25.1 ps at SS, hold +0.4 ps (func FF) and +1.5 ps (shift FF). With the views of run `eco` it failed, hold -5.0 ps at FF at the three scan paths of each stripe that the block missed in that run |
-| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps), views of run `eco3` (the same on the views of run `eco`) |
-| `pin-order` | PASS on run `eco3`: 1,077 pins match the abstract, all 334 feed pairs at equal x |
+| `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 304.7 to 349.9 ps, mean 330.2 ps, skew 45.2 ps (run `eco4`, as on `eco3`; run `eco` was 351.6 ps, FAIL); aim of 300 ps missed |
+| `check-clock-array` | PASS: pin spread 0.2 ps, skew 45.4 ps over the four instances, 416.0 to 461.4 ps from the array's port (reported); block figures of run `eco4`, array built on its views |
+| `check-vt` | PASS: SLVT 1,441 of 83,867 cells (1.7%, run `eco4`) |
+| `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block of run `eco4` and in its abstract |
+| `check-util` | PASS: 37.3% of the core less the SRAMs (placement of run `base`, which the ECO rounds keep) |
+| `netsim-scan` | PASS: 8,350 scan flops in 32 chains shift with the right length and inversion, 38,304 output samples, 0 mismatches (netlist of run `eco4`) |
+| `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown (netlist of run `eco4`) |
+| `flat-timing` | PASS with the views of run `eco4` in the array built on them: setup +25.1 ps at SS, hold +10.3 ps (SS), +6.1 ps (TT), +1.2 ps (FF) in both modes. With the views of run `eco` it had failed, hold -5.0 ps at FF |
+| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps), views of run `eco4` |
+| `pin-order` | PASS on run `eco4`: 1,077 pins match the abstract, all 334 feed pairs at equal x |
 
 RTL freeze: the RTL is frozen at the commit that adds this line. Its logic is
 that of c3c6795 (4c34ea6 moved one module into a file of its own), and the
@@ -144,17 +151,15 @@ a reason from a report, a review or a failing test.
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
 
-- Block, run `eco3` of 2c3559e: setup at SS misses by 3.6 ps at 11 feed
-  input registers, hold at FF by 2.8 ps at 13 (20.8 ps in all). The budgets
-  of the feed inputs count from one reference register, whose early arrival
-  the timer takes against a capture register's late one without common-path
-  credit, and the feed input registers hang on leaves up to 56 ps later than
-  the reference at FF. A hold buffer gives at FF less than half of what it
-  costs at SS, so registers on late or early leaves have no room left. Three
-  attempts (the tree of run `tree`, the per-corner ECO, and the ECO rounds
-  that move clock pins between leaves) missed, and the rows stand with their
-  best figures. The fix at the cause is a clock branch of its own for the
-  feed input registers, balanced to the reference's arrival at the tree step.
+- Block slack is met by 1.6 ps (setup, SS) and 0.09 ps (hold, FF) in run
+  `eco4`, both at feed input registers. The feed budgets count from one
+  reference register, whose early arrival the timer takes against a capture
+  register's late one without common-path credit, and the feed input
+  registers hang on leaves up to 56 ps later than the reference at FF. The
+  ECO met them by threshold-voltage swaps, which leave no margin to speak
+  of; any change to the block reopens them. The fix at the cause is a clock
+  branch of its own for the feed input registers, balanced to the
+  reference's arrival at the tree step (not done).
 - Clock: `check-clock` passes with 0.1 ps to spare. The latest sink is the
   clock pin of SRAM `u_store/u_pse_hi` (349.9 ps), which no trim buffer
   precedes; the 300 ps aim is not met (mean 330.2 ps). The builder puts six
@@ -162,17 +167,11 @@ the misses of our own checks under keys without a colon.
   clock-gate tree (runs record *Clock tree designed for its gates*).
 - The ECO's round 3 started from parasitics copied from the `--only
   slack,clocks` run of `eco2`, the same extraction that its rule runs.
-  Round 1 was planned again with the present scripts and gave the same
-  plan; rounds 2 and 3 were not rerun from a clean checkout.
-- Array: built on the views of run `eco`, not on run `eco3`, and judged
-  by `signoff run` without `--record`: SIGNOFF FAIL on `levels` (the block is
-  not signed off) and on `record`, since its recorded power (0.73 mW, with
-  the stripes drawing none on the views of run `tree`) now reads 322.13 mW;
-  everything else passes, IR 1.34% VDD and 1.36% VSS against its 2.0%
-  share, DRC and LVS clean. Flat timing with the block's views of run
-  `eco3` in that array's netlist passes in every mode and corner (hold
-  +0.4 ps at FF), where the views of run `eco` missed by 5.0 ps. The array
-  itself was not routed and signed again on the views of run `eco3`.
+  Round 1 was planned again with earlier scripts of this stage and gave the
+  same plan; rounds 2 to 4 were not rerun from a clean checkout. Round 4's
+  verify step, which times the swaps with `replace_cell` on round 3's
+  database, read one path 1.75 ps worse than the swapped and re-extracted
+  database (cause not found); sign-off judged the database itself.
 - Sign-off at the array counts the port budgets from the stripes' clock pins,
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
@@ -180,14 +179,30 @@ the misses of our own checks under keys without a colon.
   check therefore reads every minimum port delay as 306 ps off; these rows
   are listed as the tool's, and flat timing of the array (`make flat-timing`)
   stands in for them and passes.
-- `make signoff` from a clean checkout has not been run on this commit. The
-  block's figures come from run `base` of 5362c09 (the flow from RTL in a
-  fresh checkout, `make final`) and the ECO stage of 93d8a1a on it, run as
-  `make eco-only` and `make signoff-block -o eco`; the array's from the
-  previous session.
-- One mutant survives: the reset of the sequencer's `active` flag stuck
-  inactive. CTRL.ENABLE resets to 0 and clearing it clears `active` in the
-  next cycle, before any row can be accepted, so no port shows the mutant.
+- `make signoff` from a clean checkout has not been run. It rebuilds the
+  flow from RTL (about 3.5 h here), the four ECO rounds one after the other
+  (about 1 h each for rounds 1 to 3, which route), both sign-off runs (about
+  35 min and 63 min here) and the checks, more than one working
+  session of this machine holds. The block's figures come from run `base`
+  of 5362c09 (the flow from RTL in a fresh checkout, `make final`), the
+  rounds `eco` to `eco4` on it, each run with `make eco-only` at the commit
+  named in its record, and `signoff run ... -D run=eco4 --record` at
+  07208fa with the two slack rows out of `signoff/pending` (3d56c25); the
+  array's from `make array` on the views of run `eco4` and `signoff run
+  signoff/bothwell_array.toml --record` with `signoff/pending` as at
+  6f9a5b4.
+- Mutants: the item passes, with three survivors of 50 in run `eco4`'s
+  sign-off (control 18 of 20). Mutant 2, the reset of the sequencer's
+  `active` flag stuck inactive: CTRL.ENABLE resets to 0 and clearing it
+  clears `active` in the next cycle, before any row can be accepted, so no
+  port shows the mutant. Mutant 101, `push[G_ODD]` stuck at 1 in the clock
+  gate of prior entry `g_prior[4].g_entry[3]`: the entry then loads while the
+  write pointer names it, and that entry's word has already gone to the
+  SRAM. Mutant 105, `rst_n` stuck at 1 in the sequencer's `queue_held`,
+  which `enable` clears too once reset has cleared CTRL.ENABLE. The last two
+  are readings of the RTL, not proofs (sign-off's proofs ran out of time,
+  and run `eco3`'s draw had 19 of 20 in control); no test was added for
+  them.
 - The restructured sequencer was checked against its earlier version by the
   bench and by a lockstep simulation of 16 M random cycles. A formal
   equivalence proof did not converge.
