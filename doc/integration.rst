@@ -13,13 +13,13 @@ interface*, and the sizes and budgets are derived in *bothwell-md
 specification*.
 
 Every measured figure below names its run. Run ``eco4`` is the block after
-the four ECO rounds of 07208fa on the routed flow result (runs record *ECO on
-the routed block*); its views are the ones described here, and its sign-off
+the four ECO rounds on the routed flow result, the last of 07208fa (runs
+record *ECO on the routed block*); its views are the ones described here, and its sign-off
 run (``signoff run signoff/bothwell_md.toml -D run=eco4 --record``) says
 SIGNOFF PASS. The array was built on these views (``make array``), and its
 sign-off run (``signoff run signoff/bothwell_array.toml --record``) says
 SIGNOFF OPEN: every check passes but ``sdc``, whose two rows are listed as
-the tool's (see Open items). The open items are listed at the end.
+the tool's (see Open items, at the end).
 
 Hand-off views
 --------------

@@ -487,11 +487,15 @@ flavours only (``make eco4``, ``ECO_ROUND=3``):
   without touching a wire (``[INFO FLW-0962] 76 cells swapped; no wire
   changes``); the flow's report and GDS follow.
 
-Two first plans were thrown away before the run: with the registers left
-out, ``in_data[73]`` stayed at -0.81 ps (only its LVT input buffer had a
-slower flavour); with the registers in but the rule "harm no endpoint below
-the target", the SLVT flavour of a feed register (+0.77 ps of hold at its own
-D pin) was refused because it moved its leaf's other registers by 0.01 ps.
+Three earlier plans were replaced before the run, each judged by its
+verify step: buffers alone left ``in_data[73]`` at -0.81 ps of hold (only
+its LVT input buffer had a slower flavour); registers with every flavour
+left hold at -0.23 ps at two endpoints (the SLVT register of ``in_data[89]``
+was refused, since it took the scan input of ``in_data[94]`` to 0.14 ps);
+with the leaf's other registers added but a rule that refused any set that
+moved another endpoint below the target, ``in_data[73]`` stayed at -0.79 ps,
+since the SLVT flavour of its register (+0.77 ps at its own D pin) moved the
+leaf's other registers by 0.01 ps. The final rule is the one above.
 
 The plan (76 swaps: 17 BUFx2 to a faster flavour for setup, 18 BUFx2 to
 RVT for hold, 6 SDFHx1 feed registers LVT to SLVT, and 35 SDFHx1 LVT to RVT,
