@@ -102,10 +102,10 @@ lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
 array, the model's unit tests, the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It passed in 22 minutes 56 seconds from a
-clean clone of 3d56c25 with an empty environment, run at the lowest
-priority beside the array's flow and sign-off (16 minutes 16 seconds from
-d332b82 beside two 2-thread timing runs).
+both levels (`make coverage`). It passed in 16 minutes 54 seconds from a
+clean clone of d6c53ad with an empty environment and nothing else running
+(22 minutes 56 seconds from 3d56c25 at the lowest priority beside the
+array's flow and sign-off).
 
 ## Flow and checks
 
