@@ -2,6 +2,15 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+
+# Each committed file takes the date of the commit that last changed it, so
+# that a new checkout beside a kept build folder redoes only the stages whose
+# inputs changed in content (flow/commit_dates.py); once, in the top make.
+ifeq ($(MAKELEVEL),0)
+ifneq ($(shell $(PYTHON) flow/commit_dates.py >&2 && echo done),done)
+$(error flow/commit_dates.py failed)
+endif
+endif
 FLOW_BUILD := $(CURDIR)/build/flow
 RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/base
 REPORTS := $(FLOW_BUILD)/reports/asap7/bothwell_md/base
@@ -135,10 +144,14 @@ clean-flow:
 -include mk/*.mk
 
 # Reference model, vectors and the function checks
-.PHONY: test-model vectors function-block function-array ci
+.PHONY: test-model test-dates vectors function-block function-array ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model*.py'
+
+# The dating of committed files (flow/commit_dates.py) in a scratch repository
+test-dates:
+	$(PYTHON) -m unittest tests.test_commit_dates
 
 # The vectors are committed; this rewrites them from the model
 vectors:
@@ -151,4 +164,4 @@ function-array:
 	signoff run signoff/bothwell_array.toml --only lock,design,bench --out build/signoff/function_array
 
 # What CI runs on every landing
-ci: function-block function-array test-model ci-flow early coverage
+ci: function-block function-array test-model test-dates ci-flow early coverage
