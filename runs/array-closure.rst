@@ -171,3 +171,19 @@ and corner::
 The worst hold path in both modes is a scan path inside a stripe
 (``u_stripe0/u_fill/in_data[89]`` to ``in_data[94]``'s scan input); no path
 through the array's ports, buffers or feed joins is closer.
+
+Once more, after the sign-off tool's notes on partitions were corrected (the
+help text now asks for each timing view to be written in a session of its
+own, which ``make views`` already does), the ``sdc`` rows were run alone on
+the same views with signoff 1.6d and the pending rows taken out (``--only
+sdc --out build/signoff/array_sdc_retry3``)::
+
+    OPEN  sdc          19 of 23 items passed, 224 s
+        fail input_delay/func: fdi_addr[0], fdi_addr[1], fdi_addr[2] and 331 more: [0.3063, 0.6163] ns against the mean clock arrival at SS (min at most 0, max at least 0.31)
+        fail output_delay/func: fdo_addr[0], fdo_addr[1], fdo_addr[2] and 331 more: [-0.3063, 0.00367] ns against the mean clock arrival at SS (min at most 0, max at least 0.31)
+
+The tool still takes the stripes' clock pins as the array's registers, since
+a Liberty view carries its own tree only inside its arcs. Read that way, the
+encoder would have to launch into the array at the stripes' pins, and every
+feed and west input would then need about 280 ps of hold delay at the array
+edge against the views' hold arcs. The rows therefore stay as the tool's.
