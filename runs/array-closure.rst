@@ -186,5 +186,4 @@ The tool still takes the stripes' clock pins as the array's registers, since
 a Liberty view carries its own tree only inside its arcs. Read that way, the
 encoder would have to launch into the array at the stripes' pins, and every
 feed and west input would then need about 275 ps (SS) and 175 ps (FF) of
-hold delay at the array
-edge against the views' hold arcs. The rows therefore stay as the tool's.
+hold delay at the array edge against the views' hold arcs. The rows therefore stay as the tool's.
