@@ -99,7 +99,8 @@ and GNU make. Nothing is fetched from a registry.
 
 It runs what CI runs (`.ci/run` calls it): `signoff run --only
 lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
-array, the model's unit tests, the flow through global placement of
+array, the model's unit tests, the dating of committed files (`make
+test-dates`), the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
 both levels (`make coverage`). It passed in 16 minutes 54 seconds from a
@@ -123,6 +124,13 @@ array's flow and sign-off).
 Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
 that runs it on a bad input and expects it to fail.
+
+Each top-level make first gives every committed file the date of the last
+commit that changed it (`flow/commit_dates.py`), so that a new checkout
+beside a kept build folder redoes only the stages whose inputs changed in
+content. Files with local changes keep their own dates and count as new.
+`make test-dates` shows this on a scratch repository, with a git log that
+the script can't read as its bad input.
 
 Results of the checks on run `eco4` (the block's own checks, the views and
 the netlist simulations) and on the array built on the views of run `eco4`
