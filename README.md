@@ -119,11 +119,14 @@ array's flow and sign-off).
 | `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
 | `make checks` | clock insertion delay and skew, SLVT share, reserved M7 tracks on the routed block and on the abstract, utilization |
 | `make netsim-scan`, `make netsim-xprop` | a shift through every scan chain, and a four-state reset simulation in Icarus, on the final netlist |
+| `make prove-staging` | a SymbiYosys proof on `md_fill` that the prior staging FIFOs hold at most three waiting words and never write over one (`tests/formal/`) |
 | `make flat-timing`, `make compare-arcs` | flat timing of the array from each instance's netlist and SPEF, and the block's views against flat timing |
 
 Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
-that runs it on a bad input and expects it to fail.
+that runs it on a bad input and expects it to fail. `make prove-staging`
+carries its own: a task that asks for at most two waiting words and must
+fail.
 
 Each top-level make first gives every committed file the date of the last
 commit that changed it (`flow/commit_dates.py`), so that a new checkout
@@ -200,17 +203,22 @@ the misses of our own checks under keys without a colon.
   signoff/bothwell_array.toml --record` with `signoff/pending` as at
   6f9a5b4.
 - Mutants: the item passes, with three survivors of 50 in run `eco4`'s
-  sign-off (control 18 of 20). Mutant 2, the reset of the sequencer's
-  `active` flag stuck inactive: CTRL.ENABLE resets to 0 and clearing it
-  clears `active` in the next cycle, before any row can be accepted, so no
-  port shows the mutant. Mutant 101, `push[G_ODD]` stuck at 1 in the clock
-  gate of prior entry `g_prior[4].g_entry[3]`: the entry then loads while the
-  write pointer names it, and that entry's word has already gone to the
-  SRAM. Mutant 105, `rst_n` stuck at 1 in the sequencer's `queue_held`,
-  which `enable` clears too once reset has cleared CTRL.ENABLE. The last two
-  are readings of the RTL, not proofs (sign-off's proofs ran out of time,
-  and run `eco3`'s draw had 19 of 20 in control); no test was added for
-  them.
+  sign-off (control 18 of 20). No legal input shows any of them at a port,
+  so no test was added. Mutant 101 (`push[G_ODD]` stuck at 1 in the clock
+  gate of prior entry `g_prior[4].g_entry[3]`) loads that entry whenever the
+  odd write position names it. `make prove-staging` proves from reset, with
+  every input of `md_fill` free, that a prior staging FIFO never holds more
+  than three waiting words and that its write position never names a
+  waiting word, so the extra load only fills a free entry that the next push
+  overwrites. Mutants 2 and 105 (`rst_n` stuck at 1 in the sequencer's
+  reset of `active` and in `queue_held`) delay a clear by one edge inside a
+  core reset: the first edge clears CTRL.ENABLE, both signals are gated by
+  it from the second, `cand_ready` is low throughout, and the reset
+  synchronizer holds the core in reset for at least two edges after any
+  `rst_n` pulse. That is a reading of the RTL, not a proof. A bench with a
+  stress stream for mutant 101 (every odd word of a window back to back,
+  kind-3 beats between them, blocks that read every word) passed with the
+  mutant on, as the proof predicts; it was not added.
 - The restructured sequencer was checked against its earlier version by the
   bench and by a lockstep simulation of 16 M random cycles. A formal
   equivalence proof did not converge.
