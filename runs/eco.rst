@@ -600,3 +600,21 @@ beside the array's sign-off run)::
 
 The array's release run was not made: its two ``sdc`` rows are open, and a
 release allows nothing open.
+
+Plans made again
+----------------
+
+The four plans were made again with the scripts of de1ab40 (``make
+eco-plan`` into a scratch folder, on the kept start database and sign-off
+parasitics of each round, with each round's settings from ``mk/eco.mk``).
+Every plan file came out byte for byte the same as the one that each round
+ran with::
+
+    eco  port_plan.txt identical    clock_plan.txt identical
+    eco2 port_plan.txt identical    clock_plan.txt identical
+    eco3 port_plan.txt identical    clock_plan.txt identical
+    eco4 port_plan.txt identical    clock_plan.txt identical    swap_plan.txt identical
+
+So the later edits to the stage's scripts (the shared session set-up and the
+last-trim procedure) changed no decision. The routed databases of the rounds
+were not made again here.

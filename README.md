@@ -178,8 +178,8 @@ the misses of our own checks under keys without a colon.
   clock-gate tree (runs record *Clock tree designed for its gates*).
 - The ECO's round 3 started from parasitics copied from the `--only
   slack,clocks` run of `eco2`, the same extraction that its rule runs.
-  Round 1 was planned again with earlier scripts of this stage and gave the
-  same plan; rounds 2 to 4 were not rerun from a clean checkout. Round 4's
+  All four plans were made again with the scripts of de1ab40 on the kept
+  start databases and came out identical (`runs/eco.rst`); the rounds' routing was not rerun from a clean checkout. Round 4's
   verify step, which times the swaps with `replace_cell` on round 3's
   database, read one path 1.75 ps worse than the swapped and re-extracted
   database (cause not found); sign-off judged the database itself.
