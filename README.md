@@ -182,8 +182,8 @@ the misses of our own checks under keys without a colon.
   databases and came out identical (`runs/eco.rst`); the rounds' routing was
   not rerun from a clean checkout. Round 4's verify step, which times the
   swaps with `replace_cell` on round 3's database, read one path 1.75 ps
-  worse than the swapped and re-extracted database (cause not found); sign-
-  off judged the database itself.
+  worse than the swapped and re-extracted database (cause not found);
+  sign-off judged the database itself.
 - Sign-off at the array counts the port budgets from the stripes' clock pins,
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
