@@ -618,3 +618,25 @@ ran with::
 So the later edits to the stage's scripts (the shared session set-up and the
 last-trim procedure) changed no decision. The routed databases of the rounds
 were not made again here.
+
+The verify step's reading of ``in_data[26]``
+--------------------------------------------
+
+Round 4's verify step had read setup at ``u_fill/in_data[26]`` as -0.111
+ps, against +1.638 ps from sign-off on the swapped database. Sign-off's
+extraction of run ``eco4`` differs from run ``eco3``'s only in the cell names
+on the ``*I`` lines, so the wires and their parasitics are the same. The
+verify session was therefore run again on run ``eco4``'s export with run
+``eco3``'s SS parasitics and a swap of ``in_data[26]`` to the master it
+already has, which times the database as loaded::
+
+    endpoint  u_fill/in_data[26]$_DFF_P_/D   1.638  106.261   (fresh load of the swapped database)
+    endpoint  u_fill/in_data[26]$_DFF_P_/D  -0.111  104.521   (verify step, replace_cell on eco3)
+
+Setup and hold slack at that register both move by 1.74 ps, which points at
+the register's own check arcs rather than its clock arrival. ``in_data[26]``
+is one of the registers that the plan swaps (to ``SDFHx1_ASAP7_75t_R``), and
+the timer's incremental update after ``replace_cell`` kept a stale value
+there. A fresh load agrees with sign-off to the femtosecond, so the verify
+step errs on the safe side for swapped registers. The step was left as it
+ran, so that the round rebuilds as run.

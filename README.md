@@ -181,9 +181,11 @@ the misses of our own checks under keys without a colon.
   four plans were made again with the scripts of de1ab40 on the kept start
   databases and came out identical (`runs/eco.rst`); the rounds' routing was
   not rerun from a clean checkout. Round 4's verify step, which times the
-  swaps with `replace_cell` on round 3's database, read one path 1.75 ps
-  worse than the swapped and re-extracted database (cause not found);
-  sign-off judged the database itself.
+  swaps with `replace_cell` on round 3's database, read one swapped register
+  1.75 ps worse than sign-off. The same session on the swapped database,
+  loaded afresh with the same parasitics, reads sign-off's +1.638 ps, so the
+  timer's incremental update after `replace_cell` kept a stale check value
+  there (`runs/eco.rst`); the error is on the safe side.
 - Sign-off at the array counts the port budgets from the stripes' clock pins,
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
