@@ -17,7 +17,8 @@ signoff-block: eco4
 signoff-array: signoff-block views array
 	signoff run signoff/bothwell_array.toml -j $(SIGNOFF_CORES) --record
 
-own-checks: signoff-block
+# The array's clock check and flat timing read the array and the views
+own-checks: signoff-block views array
 	$(MAKE) --no-print-directory checks check-clock-array flat-timing compare-arcs netsim-scan netsim-xprop \
 		VIEWS_RESULTS=$(SIGNED) VT_ODB=$(SIGNED)/6_final.odb \
 		M7_ODB=$(SIGNED)/6_final.odb NETSIM_NETLIST=$(SIGNED)/6_final.v
