@@ -190,6 +190,14 @@ wrote.
      - 0
      - 0; LVS clean; DRC clean (312 of 1,560 windows)
      - IR 1.34% VDD, 1.36% VSS, 322.3 mW; pin spread 0.2 ps, skew 45.4 ps
+   * - run ``release``: clean ``make signoff`` of 75436c3 (in progress)
+     - 75436c3
+     - ECO round 3 when recorded
+     - as run ``base`` to ``eco2`` (identical DEF and netlist)
+     - as run ``base`` to ``eco2``
+     - 0
+     - as run ``base`` to ``eco2``
+     - detailed routing 2 h 04 min on 8 threads; rounds 1 and 2 about 50 and 45 minutes
 
 Records:
 
@@ -201,3 +209,4 @@ Records:
 - `Clock tree designed for its gates <clock-tree-design.rst>`_
 - `ECO on the routed block <eco.rst>`_
 - `Array ports, grid and clock on the views of run tree <array-closure.rst>`_
+- `Clean make signoff (run release) <release.rst>`_

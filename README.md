@@ -48,8 +48,9 @@ ECO rounds on it, of 93d8a1a, 97d285a, 2c3559e and 07208fa; run `eco4` is
 judged by `signoff run signoff/bothwell_md.toml -D run=eco4 --record`. The
 array is `make array` on the views of run `eco4`, judged by `signoff run
 signoff/bothwell_array.toml --record`. `runs/signoff.csv` holds the figures
-of these two runs. A clean `make signoff` of both levels from one commit has
-not been run.
+of these two runs. A clean `make signoff` of both levels from one commit
+(run `release`) had reached ECO round 3 when this was written, with every
+result so far identical to the runs above.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -193,18 +194,20 @@ the misses of our own checks under keys without a colon.
   check therefore reads every minimum port delay as 306 ps off; these rows
   are listed as the tool's, and flat timing of the array (`make flat-timing`)
   stands in for them and passes.
-- `make signoff` from a clean checkout has not been run. It rebuilds the
-  flow from RTL (about 3.5 h here), the four ECO rounds one after the other
-  (about 1 h each for rounds 1 to 3, which route), both sign-off runs (about
-  35 min and 63 min here) and the checks, more than one working
-  session of this machine holds. The block's figures come from run `base`
-  of 5362c09 (the flow from RTL in a fresh checkout, `make final`), the
-  rounds `eco` to `eco4` on it, each run with `make eco-only` at the commit
-  named in its record, and `signoff run ... -D run=eco4 --record` at
-  07208fa with the two slack rows out of `signoff/pending` (3d56c25); the
-  array's from `make array` on the views of run `eco4` and `signoff run
-  signoff/bothwell_array.toml --record` with `signoff/pending` as at
-  6f9a5b4.
+- `make signoff` from a clean checkout has not ended yet. Run `release`
+  (`runs/release.rst`) is that run, in a fresh clone of 75436c3. It takes
+  longer than one working session here (flow from RTL 3 h, ECO rounds about
+  45 to 50 minutes each, then both sign-off runs, the views, the array and
+  the checks), so it goes on in the same checkout, where make takes up at
+  the first step without a result. Up to ECO round 2 every routed DEF and
+  netlist is identical to those of runs `base`, `eco` and `eco2`. Until it
+  ends, the block's figures come from run `base` of 5362c09 (the flow from
+  RTL in a fresh checkout, `make final`), the rounds `eco` to `eco4` on it,
+  each run with `make eco-only` at the commit named in its record, and
+  `signoff run ... -D run=eco4 --record` at 07208fa with the two slack rows
+  out of `signoff/pending` (3d56c25); the array's from `make array` on the
+  views of run `eco4` and `signoff run signoff/bothwell_array.toml --record`
+  with `signoff/pending` as at 6f9a5b4.
 - Mutants: the item passes, with three survivors of 50 in run `eco4`'s
   sign-off (control 18 of 20). No legal input shows any of them at a port,
   so no test was added. Mutant 101 (`push[G_ODD]` stuck at 1 in the clock
