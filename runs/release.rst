@@ -44,7 +44,7 @@ DEF is compared without its header lines.
      - plans identical, ``6_final.v`` and ``6_final.def`` identical
    * - ECO round 4 (``eco4``)
      - running
-     - 
+     - not yet compared
 
 The flow's written SDC (``5_route.sdc``) lists the SRAM derates in another
 order, with the same statements.
