@@ -107,7 +107,8 @@ failing on a bad input), `signoff run --early` on both levels, and coverage of
 both levels (`make coverage`). It passed in 16 minutes 54 seconds from a
 clean clone of d6c53ad with an empty environment and nothing else running
 (22 minutes 56 seconds from 3d56c25 at the lowest priority beside the
-array's flow and sign-off).
+array's flow and sign-off, and 21 minutes 17 seconds from e78e733 beside the
+global routing of run `release`).
 
 ## Flow and checks
 
