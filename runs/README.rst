@@ -192,11 +192,11 @@ wrote.
      - IR 1.34% VDD, 1.36% VSS, 322.3 mW; pin spread 0.2 ps, skew 45.4 ps
    * - run ``release``: clean ``make signoff`` of 75436c3 (in progress)
      - 75436c3
-     - ECO round 4 when recorded
-     - as run ``base`` to ``eco3`` (identical DEF and netlist)
-     - as run ``base`` to ``eco3``
+     - ECO round 4's GDS when recorded
+     - as run ``base`` to ``eco4`` (identical DEF and netlist)
+     - as run ``base`` to ``eco4``
      - 0
-     - as run ``base`` to ``eco3``
+     - as run ``base`` to ``eco4``
      - detailed routing 2 h 04 min on 8 threads; rounds 1 to 3 about 50, 45 and 45 minutes
 
 Records:

@@ -43,13 +43,13 @@ DEF is compared without its header lines.
      - 19:12
      - plans identical, ``6_final.v`` and ``6_final.def`` identical
    * - ECO round 4 (``eco4``)
-     - running
-     - not yet compared
+     - 19:34 (GDS still being written)
+     - swap plan identical, ``6_final.v`` and ``6_final.def`` identical
 
 The flow's written SDC (``5_route.sdc``) lists the SRAM derates in another
 order, with the same statements.
 
-Not reached when this record was written: round 4, the block's ``signoff run --record``, the views, the array, its sign-off run
+Not reached when this record was written: round 4's GDS, the block's ``signoff run --record``, the views, the array, its sign-off run
 and our own checks. The figures in the README and ``runs/signoff.csv`` still
 come from the earlier runs; they are to be replaced by this run's once it
 ends.

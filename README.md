@@ -49,7 +49,7 @@ judged by `signoff run signoff/bothwell_md.toml -D run=eco4 --record`. The
 array is `make array` on the views of run `eco4`, judged by `signoff run
 signoff/bothwell_array.toml --record`. `runs/signoff.csv` holds the figures
 of these two runs. A clean `make signoff` of both levels from one commit
-(run `release`) had reached ECO round 4 when this was written, with every
+(run `release`) had reached ECO round 4's GDS when this was written, with every
 result so far identical to the runs above.
 
 | target | limit | measured | run |
@@ -200,8 +200,8 @@ the misses of our own checks under keys without a colon.
   longer than one working session here (flow from RTL 3 h, ECO rounds about
   45 to 50 minutes each, then both sign-off runs, the views, the array and
   the checks), so it goes on in the same checkout, where make takes up at
-  the first step without a result. Up to ECO round 3 every routed DEF and
-  netlist is identical to those of runs `base`, `eco`, `eco2` and `eco3`. Until it
+  the first step without a result. Through ECO round 4 every routed DEF and
+  netlist is identical to those of runs `base` and `eco` to `eco4`. Until it
   ends, the block's figures come from run `base` of 5362c09 (the flow from
   RTL in a fresh checkout, `make final`), the rounds `eco` to `eco4` on it,
   each run with `make eco-only` at the commit named in its record, and
