@@ -19,6 +19,6 @@ signoff-array: signoff-block views array
 
 # The array's clock check and flat timing read the array and the views
 own-checks: signoff-block views array
-	$(MAKE) --no-print-directory checks check-clock-array flat-timing compare-arcs netsim-scan netsim-xprop prove-staging \
+	$(MAKE) --no-print-directory checks check-clock-array flat-timing compare-arcs netsim-scan netsim-xprop prove-staging prove-seq-reset \
 		VIEWS_RESULTS=$(SIGNED) VT_ODB=$(SIGNED)/6_final.odb \
 		M7_ODB=$(SIGNED)/6_final.odb NETSIM_NETLIST=$(SIGNED)/6_final.v

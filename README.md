@@ -122,13 +122,15 @@ global routing of run `release`).
 | `make checks` | clock insertion delay and skew, SLVT share, reserved M7 tracks on the routed block and on the abstract, utilization |
 | `make netsim-scan`, `make netsim-xprop` | a shift through every scan chain, and a four-state reset simulation in Icarus, on the final netlist |
 | `make prove-staging` | a SymbiYosys proof on `md_fill` that the prior staging FIFOs hold at most three waiting words and never write over one (`tests/formal/`) |
+| `make prove-seq-reset` | a SymbiYosys proof that mutants 2 and 105 of the sequencer's reset give `md_seq`'s outputs after the first reset, behind the real reset synchronizer and CTRL register (`tests/formal/`) |
 | `make flat-timing`, `make compare-arcs` | flat timing of the array from each instance's netlist and SPEF, and the block's views against flat timing |
 
 Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
-that runs it on a bad input and expects it to fail. `make prove-staging`
-carries its own: a task that asks for at most two waiting words and must
-fail.
+that runs it on a bad input and expects it to fail. The two proofs carry
+their own: `make prove-staging` a task that asks for at most two waiting
+words, and `make prove-seq-reset` a task that lets a one-edge reset reach the
+core. Both must fail.
 
 Each top-level make first gives every committed file the date of the last
 commit that changed it (`flow/commit_dates.py`), so that a new checkout
@@ -209,23 +211,33 @@ the misses of our own checks under keys without a colon.
   out of `signoff/pending` (3d56c25); the array's from `make array` on the
   views of run `eco4` and `signoff run signoff/bothwell_array.toml --record`
   with `signoff/pending` as at 6f9a5b4.
-- Mutants: the item passes, with three survivors of 50 in run `eco4`'s
-  sign-off (control 18 of 20). No legal input shows any of them at a port,
-  so no test was added. Mutant 101 (`push[G_ODD]` stuck at 1 in the clock
-  gate of prior entry `g_prior[4].g_entry[3]`) loads that entry whenever the
-  odd write position names it. `make prove-staging` proves from reset, with
+- Mutants: the item passes. In run `eco4`'s sign-off three of 50 survived
+  (control 18 of 20). In run `release` signoff proved mutant 105 equivalent
+  (its `spread105` proof ended in 12 s, where in run `eco4` it stopped at the
+  command's 16 s CPU limit with no result), which leaves two survivors
+  (control 19 of 20). No legal input shows any of the three at a port, so no
+  test was added. Mutant 101 (`push[G_ODD]` stuck at 1 in the clock gate of
+  prior entry `g_prior[4].g_entry[3]`) loads that entry whenever the odd
+  write position names it. `make prove-staging` proves from reset, with
   every input of `md_fill` free, that a prior staging FIFO never holds more
   than three waiting words and that its write position never names a
   waiting word, so the extra load only fills a free entry that the next push
   overwrites. Mutants 2 and 105 (`rst_n` stuck at 1 in the sequencer's
   reset of `active` and in `queue_held`) delay a clear by one edge inside a
-  core reset: the first edge clears CTRL.ENABLE, both signals are gated by
-  it from the second, `cand_ready` is low throughout, and the reset
-  synchronizer holds the core in reset for at least two edges after any
-  `rst_n` pulse. That is a reading of the RTL, not a proof. A bench with a
-  stress stream for mutant 101 (every odd word of a window back to back,
-  kind-3 beats between them, blocks that read every word) passed with the
-  mutant on, as the proof predicts; it was not added.
+  core reset. `make prove-seq-reset` runs `md_seq` against each mutant,
+  behind the real reset synchronizer and CTRL register and with every other
+  input free, and proves by induction that after the first reset the two
+  give the same `cand_ready`, `flush` and stage-A row. The outputs that do
+  differ for a few cycles (`busy_conflict` and `queue_full_after` while
+  ENABLE is low, the block descriptor until the next block start) are
+  compared only in the cycles where `md_fill` and `md_fetch` read them. That
+  condition is a reading of those two modules, not part of the proof, and
+  scan mode is not covered. Its task `single_edge` lets a one-edge reset
+  reach the core and fails as it must: mutant 2 then sends an abandon token
+  that `md_seq` does not. A bench with a stress stream for mutant 101 (every
+  odd word of a window back to back, kind-3 beats between them, blocks that
+  read every word) passed with the mutant on, as the proof predicts; it was
+  not added.
 - The restructured sequencer was checked against its earlier version by the
   bench and by a lockstep simulation of 16 M random cycles. A formal
   equivalence proof did not converge.
