@@ -19,7 +19,11 @@ run (``signoff run signoff/bothwell_md.toml -D run=eco4 --record``) says
 SIGNOFF PASS. The array was built on these views (``make array``), and its
 sign-off run (``signoff run signoff/bothwell_array.toml --record``) says
 SIGNOFF OPEN: every check passes but ``sdc``, whose two rows are listed as
-the tool's (see Open items, at the end).
+the tool's (see Open items, at the end). Run ``release``, ``make signoff``
+from a clean checkout (runs record *Clean make signoff*), rebuilt all of
+this: its routed block, its views (Liberty, LEF, netlist, SDC and pin table
+byte for byte), both sign-off reports and every figure of our own checks are
+the same as those given here, and release 1.0 hands off its views.
 
 Hand-off views
 --------------

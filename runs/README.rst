@@ -190,14 +190,14 @@ wrote.
      - 0
      - 0; LVS clean; DRC clean (312 of 1,560 windows)
      - IR 1.34% VDD, 1.36% VSS, 322.3 mW; pin spread 0.2 ps, skew 45.4 ps
-   * - run ``release``: clean ``make signoff`` of 75436c3 (in progress)
+   * - run ``release``: clean ``make signoff`` (flow of 75436c3, then b10d952)
      - 75436c3
-     - ECO round 4's GDS when recorded
-     - as run ``base`` to ``eco4`` (identical DEF and netlist)
-     - as run ``base`` to ``eco4``
+     - both levels to GDS, ``signoff run --record``: block SIGNOFF PASS, array SIGNOFF OPEN (``sdc`` only, the tool's rows); own checks pass
+     - block +1.6 (signoff); array views +91.0, flat SS +25.1
+     - block FF +0.09, SS +10.3, TT +6.1, shift FF +1.2; array flat FF +1.2
      - 0
-     - as run ``base`` to ``eco4``
-     - detailed routing 2 h 04 min on 8 threads; rounds 1 to 3 about 50, 45 and 45 minutes
+     - 0 router markers; DRC and LVS clean at both levels
+     - 83,867 placed standard cells, SLVT 1,441; every DEF, netlist and sign-off figure as runs ``base`` to ``eco4`` and the array on their views; 8 h 40 min in all
 
 Records:
 
