@@ -94,8 +94,11 @@ The array's open rows, tried again in this run with signoff 1.6d::
 and the same in shift. The tool counts the array's port budgets from the
 stripes' clock pins, while the budgets count from the mean arrival at the
 registers inside them, 306.3 ps later at SS (see *Array ports, grid and
-clock on the views of run tree*). Flat timing of the array stands in and
-passes.
+clock on the views of run tree*). The views' Liberty already carries the
+stripe's own tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk`` (276.9 to 356.5 ps at SS, as ``write_timing_model`` writes
+them), and the tool still counts from the pins. Flat timing of the array
+stands in and passes.
 
 Mutants. In run ``eco4`` three of 50 survived. In this run signoff's proof
 for mutant 105 (``spread105``, ABC's ``pdr`` under a 16 s CPU limit) ended
