@@ -220,15 +220,18 @@ the misses of our own checks under keys without a colon.
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
   specification asks (`constraints/bothwell_array_arrival.sdc`). Its `sdc`
-  check therefore reads every minimum port delay as 306 ps off; these rows
-  are listed as the tool's, and flat timing of the array (`make flat-timing`)
-  stands in for them and passes.
+  check therefore reads every minimum port delay as 306 ps off, although
+  the views' Liberty carries the stripe's own tree as clock-tree-path arcs.
+  Run `release` tried the rows again with signoff 1.6d and read the same.
+  They are listed as the tool's, and flat timing of the array (`make
+  flat-timing`) stands in for them and passes.
 - `make signoff` takes about 8 h 40 min here (flow from RTL 3 h 05 min, the
   four ECO rounds 2 h 45 min, the block's sign-off 21 min, the views 9 min,
   the array 27 min and its sign-off 61 min, our own checks 41 min), longer
-  than one working session of this machine. Run `release` was stopped once, with the session,
-  while round 4 wrote its GDS, and was taken up in the same checkout, where
-  make redoes only the steps without a result (`runs/release.rst`).
+  than one working session of this machine. Run `release` was stopped once,
+  with the session, while round 4 wrote its GDS, and was taken up in the
+  same checkout, where make redoes only the steps without a result
+  (`runs/release.rst`).
 - Mutants: the item passes. In run `eco4`'s sign-off three of 50 survived
   (control 18 of 20). In run `release` signoff proved mutant 105 equivalent
   (its `spread105` proof ended in 12 s, where in run `eco4` it stopped at the
