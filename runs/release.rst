@@ -188,8 +188,9 @@ it must:
 The CI part of our scripts (``make ci``: the bench and mutants through
 signoff's ``--only`` runs, the model's tests, ``make test-dates``, the flow
 through global placement with its checks, ``signoff run --early`` and
-coverage) is not part of ``make signoff``. It was run by ``.ci/run`` from a
-clean clone of the release commit (see the README's test command).
+coverage) is not part of ``make signoff``. ``.ci/run`` ran it from a clean
+clone of 1de205b with an empty environment and passed in 13 min 33 s. The
+commits after 1de205b up to the release tag change documents only.
 
 Not run: ``signoff run --release`` on both levels, since the array does
 not pass and a release run allows nothing open.

@@ -128,8 +128,9 @@ array, the model's unit tests, the dating of committed files (`make
 test-dates`), the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It passed in 16 minutes 54 seconds from a
-clean clone of d6c53ad with an empty environment and nothing else running
+both levels (`make coverage`). It passed in 13 minutes 33 seconds from a
+clean clone of 1de205b (the release's scripts) with an empty environment
+and nothing else running, in 16 minutes 54 seconds from d6c53ad
 (22 minutes 56 seconds from 3d56c25 at the lowest priority beside the
 array's flow and sign-off, and 21 minutes 17 seconds from e78e733 beside the
 global routing of run `release`).
