@@ -1,11 +1,11 @@
 # bothwell_array layout: four hardened stripes, port buffers, trunks and M9 grid
 
 ARRAY_BUILD := $(CURDIR)/build/flow_array
-# ARRAY_RESULTS is set again by other makefiles; the array's own targets
-# read ARRAY_FLOW_RESULTS, which follows ARRAY_BUILD
-ARRAY_RESULTS := $(ARRAY_BUILD)/results/asap7/bothwell_array/base
 ARRAY_FLOW_RESULTS := $(ARRAY_BUILD)/results/asap7/bothwell_array/base
-ARRAY_NETLIST ?= $(FLOW_BUILD)/bothwell_array/bothwell_array.v
+
+# The array's flow runs beside the own checks, which take two threads. The
+# count stays fixed, since routing may come out differently with another.
+ARRAY_CORES ?= 13
 
 # Views of the hardened stripe. BLOCK_VIEWS names the folder that holds them;
 # the GDS comes from the stripe's own final stage.
@@ -21,7 +21,8 @@ ARRAY_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/bothwell_array/config.mk WORK_HOME=$(ARRAY_BUILD) \
 	ARRAY_NETLIST=$(abspath $(ARRAY_NETLIST)) BLOCK_LEF=$(abspath $(BLOCK_LEF)) \
 	BLOCK_LIB_SLOW=$(abspath $(BLOCK_LIB_SLOW)) BLOCK_LIB_FAST=$(abspath $(BLOCK_LIB_FAST)) \
-	BLOCK_GDS=$(abspath $(BLOCK_GDS)) STRIPE_VIEWS=$(abspath $(BLOCK_VIEWS))
+	BLOCK_GDS=$(abspath $(BLOCK_GDS)) STRIPE_VIEWS=$(abspath $(BLOCK_VIEWS)) NUM_CORES=$(ARRAY_CORES)
+ARRAY_ORFS_ROUTE := $(ARRAY_ORFS)
 
 # The flow reads the functional constraints with scan_en left free, as the
 # stripe's own flow does
@@ -36,8 +37,18 @@ $(ARRAY_FLOW_SDC): $(ARRAY_SDC_FLOW)
 	mkdir -p $(@D)
 	cat $^ > $@
 
-$(ARRAY_NETLIST):
-	$(MAKE) --no-print-directory synth-array
+$(eval $(call orfs_stages,ARRAY_ORFS,$(ARRAY_FLOW_RESULTS)))
+
+# What each stage of the array reads besides the stage before it
+ARRAY_FLOW_DIR := flow/bothwell_array
+$(ARRAY_FLOW_RESULTS)/1_synth.odb: $(ARRAY_FLOW_SDC) $(ARRAY_NETLIST) $(BLOCK_FILES) $(ARRAY_FLOW_DIR)/config.mk
+$(ARRAY_FLOW_RESULTS)/2_floorplan.odb: $(ARRAY_FLOW_DIR)/macros.tcl $(ARRAY_FLOW_DIR)/pdn.tcl \
+	$(ARRAY_FLOW_DIR)/pdn_post.tcl $(ARRAY_FLOW_DIR)/pins.tcl
+$(ARRAY_FLOW_RESULTS)/3_3_place_gp.odb: $(ARRAY_FLOW_DIR)/buffers.tcl $(ARRAY_FLOW_DIR)/buffers_place.tcl
+$(ARRAY_FLOW_RESULTS)/4_cts.odb: $(ARRAY_FLOW_DIR)/cts_post.tcl
+$(ARRAY_FLOW_RESULTS)/5_1_grt.odb: $(ARRAY_FLOW_DIR)/route_pre.tcl
+$(ARRAY_FLOW_RESULTS)/6_final.odb: $(ARRAY_FLOW_DIR)/final_pre.tcl
+$(ARRAY_FLOW_RESULTS)/6_final.gds: $(BLOCK_GDS)
 
 # Every view must be there before the flow starts
 array-inputs: $(ARRAY_FLOW_SDC) $(ARRAY_NETLIST)
@@ -47,29 +58,24 @@ array-inputs: $(ARRAY_FLOW_SDC) $(ARRAY_NETLIST)
 array-inputs-bad:
 	! $(MAKE) --no-print-directory array-inputs BLOCK_LEF=$(ARRAY_BUILD)/missing/bothwell_md.lef
 
-array-floorplan: array-inputs
-	$(ARRAY_ORFS) floorplan
+# Stages by name
+array-floorplan: $(ARRAY_FLOW_RESULTS)/2_floorplan.odb
 
-array-place: array-inputs
-	$(ARRAY_ORFS) place
+array-place: $(ARRAY_FLOW_RESULTS)/3_place.odb
 
-array-cts: array-inputs
-	$(ARRAY_ORFS) cts
+array-cts: $(ARRAY_FLOW_RESULTS)/4_cts.odb
 
-array-grt: array-inputs
-	$(ARRAY_ORFS) grt
+array-grt: $(ARRAY_FLOW_RESULTS)/5_1_grt.odb
 
-array-route: array-inputs
-	$(ARRAY_ORFS) route
+array-route: $(ARRAY_FLOW_RESULTS)/5_route.odb
 
-array-final: array-inputs
-	$(ARRAY_ORFS) finish
+array-final: $(ARRAY_FLOW_RESULTS)/6_final.odb $(ARRAY_FLOW_RESULTS)/6_final.gds
 
 array: array-final
 
 # Feed points of the bumps for the ir check, from the grid as built. The
 # output is committed; run this after a change to the grid or the outline.
-array-bumps:
+array-bumps: $(ARRAY_FLOW_RESULTS)/2_floorplan.odb
 	BUMPS_ODB=$(ARRAY_FLOW_RESULTS)/2_floorplan.odb BUMPS_TOML=signoff/bothwell_array.bumps.toml \
 		openroad -exit -no_init -no_splash flow/bothwell_array/bumps.tcl
 

@@ -13,8 +13,8 @@ OPENROAD_CLOCK := openroad -no_init -no_splash -threads 2 -exit checks/clock_tre
 # Four identical instances whose clock pins lie within 5 ps of each other
 # then keep the array's skew over all their registers within 80 ps; the
 # array's own insertion from its port is reported only.
-CLOCK_ODB ?= $(CURDIR)/build/signoff/bothwell_md/layout/final.odb
-CLOCK_SPEF ?= $(CURDIR)/build/signoff/bothwell_md/parasitics/SS.spef
+CLOCK_ODB ?= $(SIGNOFF_BUILD)/bothwell_md/layout/final.odb
+CLOCK_SPEF ?= $(SIGNOFF_BUILD)/bothwell_md/parasitics/SS.spef
 CLOCK_FIGURES := $(CHECKS_BUILD)/clock_bothwell_md.txt
 CLOCK_BLOCK_LIMITS := CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=75 CLOCK_AIM_INSERTION=300 CLOCK_AIM_SKEW=60
 CLOCK_ARRAY_LIMITS := CLOCK_MAX_INSERTION= CLOCK_MAX_SKEW=80 CLOCK_MAX_SPREAD=5 CLOCK_AIM_INSERTION= CLOCK_AIM_SKEW=
@@ -24,20 +24,20 @@ CLOCK_ARRAY_LIMITS := CLOCK_MAX_INSERTION= CLOCK_MAX_SKEW=80 CLOCK_MAX_SPREAD=5 
 clock_names = if grep -q "STA-1648\|STA-1650" $(1); then \
 	grep -m3 "STA-1648\|STA-1650" $(1); echo "FAIL clock: the parasitics name nets or pins missing from the database"; exit 1; fi
 
-check-clock:
+check-clock: $(CLOCK_ODB) $(CLOCK_SPEF)
 	mkdir -p $(CHECKS_BUILD)
 	CLOCK_DB=$(CLOCK_ODB) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_SDC=constraints/bothwell_md_clocks_func.sdc \
 	CLOCK_LIBS= CLOCK_BLOCK_FIGURES= CLOCK_FIGURES=$(CLOCK_FIGURES) $(CLOCK_BLOCK_LIMITS) $(OPENROAD_CLOCK) \
 	> $(CHECKS_BUILD)/clock.log 2>&1; status=$$?; grep -v "^\[" $(CHECKS_BUILD)/clock.log; \
 	$(call clock_names,$(CHECKS_BUILD)/clock.log); exit $$status
 
-# The instances' own sinks come from the figures of the last check-clock, and
-# their clock pins are timed through the block's slow view from mk/array.mk.
+# The instances' own sinks come from the figures of check-clock, and their
+# clock pins are timed through the block's slow view from mk/array.mk.
 CLOCK_ARRAY_ODB ?= $(ARRAY_FLOW_RESULTS)/6_final.odb
 CLOCK_ARRAY_SPEF ?=
 CLOCK_ARRAY_LIBS ?= $(BLOCK_LIB_SLOW)
 
-check-clock-array:
+check-clock-array: check-clock $(CLOCK_ARRAY_ODB) $(CLOCK_ARRAY_LIBS)
 	test -s $(CLOCK_FIGURES) || { echo "FAIL clock: no $(CLOCK_FIGURES), make check-clock first"; exit 1; }
 	CLOCK_DB=$(CLOCK_ARRAY_ODB) CLOCK_SPEF="$(CLOCK_ARRAY_SPEF)" CLOCK_SDC=constraints/bothwell_array_clocks_func.sdc \
 	CLOCK_LIBS="$(CLOCK_ARRAY_LIBS)" CLOCK_BLOCK_FIGURES=$(CLOCK_FIGURES) CLOCK_FIGURES= $(CLOCK_ARRAY_LIMITS) \
@@ -71,9 +71,9 @@ check-clock-spread-bad:
 	grep "^FAIL clock: pin spread over the limit" $(CHECKS_BUILD)/clock_spread_bad.log
 
 # SLVT share of the standard cells, at most 35%
-VT_ODB ?= $(RESULTS)/6_final.odb
+VT_ODB ?= $(SIGNED)/6_final.odb
 
-check-vt:
+check-vt: $(VT_ODB)
 	$(OPENROAD_PYTHON) checks/vt_share.py $(VT_ODB) --limit 35
 
 # Two of the five counted cells are SLVT
@@ -85,13 +85,13 @@ check-vt-bad:
 # Every third M7 track open, in the routed block and in its abstract. The bad
 # cases hold a wire, a pin and an obstruction on reserved tracks, and a grid
 # shifted by half a pitch.
-M7_ODB ?= $(RESULTS)/6_final.odb
+M7_ODB ?= $(SIGNED)/6_final.odb
 M7_LEF ?= $(CURDIR)/build/views/bothwell_md/bothwell_md.lef
 
-check-m7:
+check-m7: $(M7_ODB)
 	$(OPENROAD_PYTHON) checks/m7_reservation.py $(M7_ODB)
 
-check-m7-lef:
+check-m7-lef: $(M7_LEF)
 	$(OPENROAD_PYTHON) checks/m7_reservation.py $(M7_LEF)
 
 check-m7-bad:
@@ -106,7 +106,7 @@ check-m7-bad:
 # Utilization of the placed block
 UTIL_ODB ?= $(RESULTS)/3_place.odb
 
-check-util:
+check-util: $(UTIL_ODB)
 	$(OPENROAD_PYTHON) checks/utilization.py $(UTIL_ODB) --limit 70
 
 # Three flops and a tap fill 77% of a two-row core

@@ -15,25 +15,29 @@
 # SS, TT and FF, timed one corner and one mode a session
 # (flow/bothwell_md/eco_timing.tcl), and chosen by flow/bothwell_md/eco_plan.py.
 
-ECO_START ?= $(RESULTS)
 ECO_WORK ?= $(FLOW_BUILD)
+eco_results = $(ECO_WORK)/results/asap7/bothwell_md/$(1)
+ECO2_RESULTS := $(call eco_results,eco2)
+ECO3_RESULTS := $(call eco_results,eco3)
+ECO4_RESULTS := $(call eco_results,eco4)
+
+# Extraction, routing and the final report of a round run alone, so they take
+# the whole machine. The count stays fixed, since routing may come out
+# differently with another. The timing sessions take one thread each.
+ECO_CORES ?= 15
+
+# The round being made. Each round's rules (eco_round below) set
+# ECO_VARIANT, ECO_START, ECO_ROUND and ECO_ARGS for their own recipes.
 ECO_VARIANT ?= eco
-ECO_ROUND ?= 1
-ECO_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/$(ECO_VARIANT)
-ECO2_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco2
-ECO3_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco3
-ECO4_RESULTS := $(ECO_WORK)/results/asap7/bothwell_md/eco4
-# The stage runs alone, so it takes 14 threads, fixed so that it repeats
-ECO_CORES ?= 14
-ECO_ORFS := $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
+ECO_RESULTS = $(call eco_results,$(ECO_VARIANT))
+ECO_PLAN = $(ECO_WORK)/$(ECO_VARIANT)_plan
+ECO_ORFS = $(ORFS_COMMAND) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 # The start database lies in a run folder of the flow, which signoff/bothwell_md.toml names by its variant
 ECO_START_RUN = $(notdir $(ECO_START))
-ECO_PLAN := $(ECO_WORK)/$(ECO_VARIANT)_plan
-ECO_PARASITICS := $(CURDIR)/build/signoff/eco_start_$(ECO_START_RUN)
+ECO_PARASITICS = $(SIGNOFF_BUILD)/eco_start_$(ECO_START_RUN)
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_SDC_func := $(SDC_FUNC)
-ECO_SDC_shift := constraints/bothwell_md_clocks_shift.sdc constraints/bothwell_md_electrical.sdc \
-	constraints/bothwell_md_ports_shift.sdc constraints/bothwell_md_resets_shift.sdc constraints/bothwell_md_crossings.sdc
+ECO_SDC_shift := $(SDC_SHIFT)
 # The corner's Liberty as sign-off reads it: RVT, LVT and SLVT, the SRAMs'
 # typical view, and the clock gate mended. An ICG cell held open by SE passes
 # no rising edge in OpenSTA while a falling arc's condition disables its
@@ -42,42 +46,19 @@ eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120 IN
 	OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(NLDM)/asap7sc7p5t_$(part).lib.gz) \
 	$(ECO_PLAN)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib
+eco_mended = $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT,$(1)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-.PHONY: eco eco2 eco3 eco4 eco-only eco-plan eco-swap-bad
+.PHONY: eco eco2 eco3 eco4 eco-plan eco-swap-bad
 
-eco: final
-	$(MAKE) --no-print-directory eco-only
+eco: $(call eco_results,eco)/6_final.odb $(call eco_results,eco)/6_final.gds
 
-# Later rounds, each on the routed database of the one before
-eco2: eco
-	$(MAKE) --no-print-directory eco-only ECO_ROUND=2 ECO_VARIANT=eco2 ECO_START=$(ECO_RESULTS) \
-		ECO_PLAN_ARGS="$(ECO2_PLAN_ARGS)"
+eco2: $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.gds
 
-eco3: eco2
-	$(MAKE) --no-print-directory eco-only ECO_ROUND=2 ECO_VARIANT=eco3 ECO_START=$(ECO2_RESULTS) \
-		ECO_PLAN_ARGS="$(ECO3_PLAN_ARGS)"
+eco3: $(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_final.gds
 
-eco4: eco3
-	$(MAKE) --no-print-directory eco-only ECO_ROUND=3 ECO_VARIANT=eco4 ECO_START=$(ECO3_RESULTS) \
-		ECO_SWAP_ARGS="$(ECO4_SWAP_ARGS)"
+eco4: $(ECO4_RESULTS)/6_final.odb $(ECO4_RESULTS)/6_final.gds
 
-# The block's database as it stands, without the flow's dependencies
-eco-only: $(ECO_RESULTS)/6_final.gds
-
-eco-plan: $(ECO_PLAN)/port_plan.txt
-
-$(ECO_PLAN)/liberty/%.lib: $(NLDM)/%.lib
-	mkdir -p $(@D)
-	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
-
-# Sign-off's parasitics of the start database, at each corner
-$(ECO_PLAN)/parasitics.done: $(ECO_START)/6_final.odb
-	mkdir -p $(@D)
-	test "$(ECO_START)" = "$(CURDIR)/build/flow/results/asap7/bothwell_md/$(ECO_START_RUN)"
-	signoff run signoff/bothwell_md.toml -D run=$(ECO_START_RUN) --only parasitics -j $(SIGNOFF_CORES) \
-		--out $(ECO_PARASITICS) | tee $(ECO_PLAN)/parasitics.log
-	for corner in SS TT FF; do test -s $(ECO_PARASITICS)/parasitics/$$corner.spef; done
-	touch $@
+eco-plan: $(ECO_WORK)/eco_plan/port_plan.txt
 
 # One corner and one mode a session. In round 1 the clock plan comes from SS
 # in the functional mode and the other sessions apply it. Round 2 starts
@@ -115,52 +96,94 @@ eco_swap_session = ECO_ROUND=$(ECO_ROUND) ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SWAP
 eco_sessions := SS:func TT:func FF:func SS:shift TT:shift FF:shift
 eco_swap_tables = $(foreach s,$(eco_sessions),$(s)=$(ECO_PLAN)/swap_$(1)_$(subst :,_,$(s)).tsv)
 
-$(ECO_PLAN)/port_plan.txt: $(ECO_PLAN)/parasitics.done flow/bothwell_md/eco_session.tcl flow/bothwell_md/eco_timing.tcl \
-		flow/bothwell_md/eco_plan.py flow/bothwell_md/eco_swap.tcl flow/bothwell_md/eco_swap.py \
-		$(ECO_SDC_func) $(ECO_SDC_shift) $(foreach c,SS TT FF,$(filter $(ECO_PLAN)/%,$(call eco_libs,$(c))))
-ifeq ($(ECO_ROUND),1)
-	ECO_CLOCK_DECIDE=1 $(call eco_session,SS,func)
-	$(call eco_parallel,TT:func FF:func SS:shift TT:shift FF:shift)
-	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt $(eco_tables)
-else ifeq ($(ECO_ROUND),3)
-	$(call eco_parallel,$(eco_sessions))
-	$(PYTHON) flow/bothwell_md/eco_swap.py candidates --out $(ECO_PLAN)/swap_candidates.txt \
-		--margin $(ECO_SWAP_MARGIN) $(eco_tables)
-	$(call eco_parallel,$(eco_sessions),ECO_SWAP_STEP=measure ECO_SWAPS=$(ECO_PLAN)/swap_candidates.txt)
-	$(PYTHON) flow/bothwell_md/eco_swap.py choose --out $(ECO_PLAN)/swap_plan.txt --report $(ECO_PLAN)/port_plan_report.txt \
-		$(ECO_SWAP_ARGS) $(call eco_swap_tables,measure)
-	$(call eco_parallel,$(eco_sessions),ECO_SWAP_STEP=verify ECO_SWAPS=$(ECO_PLAN)/swap_plan.txt)
-	$(PYTHON) flow/bothwell_md/eco_swap.py verify --report $(ECO_PLAN)/port_plan_report.txt $(call eco_swap_tables,verify)
-	echo "# A swap round has no clock edits" > $(ECO_PLAN)/clock_plan.txt
-	cp $(ECO_PLAN)/swap_plan.txt $@
-else
-	$(call eco_parallel,SS:func TT:func FF:func SS:shift TT:shift FF:shift)
-	$(PYTHON) flow/bothwell_md/eco_plan.py --out $@ --report $(ECO_PLAN)/port_plan_report.txt \
-		--clock-out $(ECO_PLAN)/clock_plan.txt --window $(ECO_WINDOW) $(ECO_PLAN_ARGS) $(eco_tables)
-endif
-
+# Sessions side by side: $(1) their corner:mode pairs, and in a swap round
+# $(2) the step and $(3) its list of swaps
 eco_parallel = pids=""; \
-	for session in $(1); do \
-		$(MAKE) --no-print-directory eco-session ECO_SESSION=$$session $(2) & pids="$$pids $$!"; \
-	done; \
+	$(foreach session,$(1),$(call eco_one,$(subst :, ,$(session)),$(2),$(3)) & pids="$$pids $$!";) \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+eco_one = $(if $(2),$(call eco_swap_session,$(word 1,$(1)),$(word 2,$(1)),$(2),$(3)),$(call eco_session,$(word 1,$(1)),$(word 2,$(1))))
 
-.PHONY: eco-session
-eco-session:
-ifeq ($(ECO_SWAP_STEP),)
-	$(call eco_session,$(word 1,$(subst :, ,$(ECO_SESSION))),$(word 2,$(subst :, ,$(ECO_SESSION))))
-else
-	$(call eco_swap_session,$(word 1,$(subst :, ,$(ECO_SESSION))),$(word 2,$(subst :, ,$(ECO_SESSION))),$(ECO_SWAP_STEP),$(ECO_SWAPS))
-endif
+# Sign-off's parasitics of the start database, at each corner
+define eco_extract
+mkdir -p $(ECO_PLAN)
+test "$(ECO_START)" = "$(CURDIR)/build/flow/results/asap7/bothwell_md/$(ECO_START_RUN)"
+signoff run signoff/bothwell_md.toml -D run=$(ECO_START_RUN) --only parasitics -j $(ECO_CORES) --out $(ECO_PARASITICS) | tee $(ECO_PLAN)/parasitics.log
+for corner in SS TT FF; do test -s $(ECO_PARASITICS)/parasitics/$$corner.spef; done
+touch $(ECO_PLAN)/parasitics.done
+endef
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc $(ECO_START)/6_final.spef \
-		flow/bothwell_md/eco.tcl $(ECO_PLAN)/port_plan.txt
-	mkdir -p $(ECO_RESULTS)
-	for kind in odb sdc spef; do cp $(ECO_START)/6_final.$$kind $(ECO_RESULTS)/eco_start.$$kind; done
-	ECO_CLOCK_PLAN=$(ECO_PLAN)/clock_plan.txt ECO_PORT_PLAN=$(ECO_PLAN)/port_plan.txt \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl RUN_LOG_NAME_STEM=eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+# The plan of each kind of round
+define eco_plan_1
+ECO_CLOCK_DECIDE=1 $(call eco_session,SS,func)
+$(call eco_parallel,TT:func FF:func SS:shift TT:shift FF:shift)
+$(PYTHON) flow/bothwell_md/eco_plan.py --out $(ECO_PLAN)/port_plan.txt --report $(ECO_PLAN)/port_plan_report.txt $(eco_tables)
+endef
+
+define eco_plan_2
+$(call eco_parallel,$(eco_sessions))
+$(PYTHON) flow/bothwell_md/eco_plan.py --out $(ECO_PLAN)/port_plan.txt --report $(ECO_PLAN)/port_plan_report.txt --clock-out $(ECO_PLAN)/clock_plan.txt --window $(ECO_WINDOW) $(ECO_ARGS) $(eco_tables)
+endef
+
+define eco_plan_3
+$(call eco_parallel,$(eco_sessions))
+$(PYTHON) flow/bothwell_md/eco_swap.py candidates --out $(ECO_PLAN)/swap_candidates.txt --margin $(ECO_SWAP_MARGIN) $(eco_tables)
+$(call eco_parallel,$(eco_sessions),measure,$(ECO_PLAN)/swap_candidates.txt)
+$(PYTHON) flow/bothwell_md/eco_swap.py choose --out $(ECO_PLAN)/swap_plan.txt --report $(ECO_PLAN)/port_plan_report.txt $(ECO_ARGS) $(call eco_swap_tables,measure)
+$(call eco_parallel,$(eco_sessions),verify,$(ECO_PLAN)/swap_plan.txt)
+$(PYTHON) flow/bothwell_md/eco_swap.py verify --report $(ECO_PLAN)/port_plan_report.txt $(call eco_swap_tables,verify)
+echo "# A swap round has no clock edits" > $(ECO_PLAN)/clock_plan.txt
+cp $(ECO_PLAN)/swap_plan.txt $(ECO_PLAN)/port_plan.txt
+endef
+
+# The edits, routed, then the flow's final report
+define eco_route
+mkdir -p $(ECO_RESULTS)
+for kind in odb sdc spef; do cp $(ECO_START)/6_final.$$kind $(ECO_RESULTS)/eco_start.$$kind; done
+ECO_CLOCK_PLAN=$(ECO_PLAN)/clock_plan.txt ECO_PORT_PLAN=$(ECO_PLAN)/port_plan.txt $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/eco.tcl RUN_LOG_NAME_STEM=eco
+cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+$(ECO_ORFS) do-6_final.sdc
+$(ECO_ORFS) do-6_report
+endef
+
+# The rules of one round: $(1) its run folder, $(2) the run it starts from,
+# $(3) the kind of round (ECO_ROUND), $(4) the planner's own arguments
+eco_round_files = $(addprefix $(ECO_WORK)/$(1)_plan/,parasitics.done port_plan.txt clock_plan.txt) \
+	$(foreach kind,odb def v spef sdc gds,$(call eco_results,$(1))/6_final.$(kind))
+define eco_round
+$(call eco_round_files,$(1)): private ECO_VARIANT := $(1)
+$(call eco_round_files,$(1)): private ECO_START := $(call eco_results,$(2))
+$(call eco_round_files,$(1)): private ECO_ROUND := $(3)
+$(call eco_round_files,$(1)): private ECO_ARGS := $(4)
+
+$(ECO_WORK)/$(1)_plan/parasitics.done: $(call eco_results,$(2))/6_final.odb
+	$$(eco_extract)
+
+$(ECO_WORK)/$(1)_plan/liberty/%.lib: $(NLDM)/%.lib
+	mkdir -p $$(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$$$1/g' $$< > $$@
+
+$(ECO_WORK)/$(1)_plan/port_plan.txt: $(ECO_WORK)/$(1)_plan/parasitics.done \
+		flow/bothwell_md/eco_session.tcl flow/bothwell_md/eco_timing.tcl flow/bothwell_md/eco_plan.py \
+		flow/bothwell_md/eco_swap.tcl flow/bothwell_md/eco_swap.py $(ECO_SDC_func) $(ECO_SDC_shift) \
+		$(call eco_mended,$(ECO_WORK)/$(1)_plan)
+	$$(eco_plan_$(3))
+
+$(ECO_WORK)/$(1)_plan/clock_plan.txt: $(ECO_WORK)/$(1)_plan/port_plan.txt
+
+$(call eco_results,$(1))/6_final.odb: $(foreach kind,odb sdc spef,$(call eco_results,$(2))/6_final.$(kind)) \
+		flow/bothwell_md/eco.tcl $(ECO_WORK)/$(1)_plan/port_plan.txt $(ECO_WORK)/$(1)_plan/clock_plan.txt
+	$$(eco_route)
+
+$(foreach kind,def v spef sdc,$(call eco_results,$(1))/6_final.$(kind)): $(call eco_results,$(1))/6_final.odb
+
+$(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb $(call eco_results,$(1))/6_final.def
+	$$(ECO_ORFS) do-gds
+endef
+
+$(eval $(call eco_round,eco,base,1,))
+$(eval $(call eco_round,eco2,eco,2,$(ECO2_PLAN_ARGS)))
+$(eval $(call eco_round,eco3,eco2,2,$(ECO3_PLAN_ARGS)))
+$(eval $(call eco_round,eco4,eco3,3,$(ECO4_SWAP_ARGS)))
 
 # The swap planner must stop on a measured table that it can't read: here a
 # slack that is not a number

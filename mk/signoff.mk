@@ -1,24 +1,50 @@
 # Full sign-off: both levels from a clean checkout to GDS, the signoff command
 # on each, and the project's own checks
 
-SIGNOFF_CORES ?= 8
-SIGNED := $(ECO4_RESULTS)
-VIEWS_RESULTS ?= $(SIGNED)
-
 .PHONY: signoff signoff-block signoff-array own-checks
 
-signoff: signoff-block signoff-array own-checks
+# The hand-off views and the GDS of every run folder come along, since
+# sign-off of an earlier round reads its GDS
+signoff: signoff-block signoff-array views own-checks \
+	$(foreach run,base eco eco2 eco3,$(call eco_results,$(run))/6_final.gds)
 
-# The block is signed as the ECO's fourth round leaves it
-signoff-block: eco4
-	signoff run signoff/bothwell_md.toml -D run=eco4 -j $(SIGNOFF_CORES) --record
+# Each run takes the machine but for the two threads of the own checks
+SIGNOFF_CORES ?= 13
+ARRAY_SIGNOFF_CORES ?= 13
 
-# The array is built on the stripe's views of the signed block
-signoff-array: signoff-block views array
-	signoff run signoff/bothwell_array.toml -j $(SIGNOFF_CORES) --record
+BLOCK_REPORT := $(SIGNOFF_BUILD)/bothwell_md/report.json
+ARRAY_REPORT := $(SIGNOFF_BUILD)/bothwell_array/report.json
+SIGNOFF_VECTORS := $(wildcard tests/cases/vectors/*)
 
-# The array's clock check and flat timing read the array and the views
-own-checks: signoff-block views array
-	$(MAKE) --no-print-directory checks check-clock-array flat-timing compare-arcs netsim-scan netsim-xprop prove-staging prove-seq-reset \
-		VIEWS_RESULTS=$(SIGNED) VT_ODB=$(SIGNED)/6_final.odb \
-		M7_ODB=$(SIGNED)/6_final.odb NETSIM_NETLIST=$(SIGNED)/6_final.v
+# A failed run's report is set aside, so that the next make runs it again
+report_aside = { mv -f $(1) $(1:.json=_failed.json) 2>/dev/null; exit 1; }
+
+signoff-block: $(BLOCK_REPORT)
+
+# The block as the ECO's fourth round leaves it. The same run extracts the
+# parasitics of the views and exports the layout for the clock check.
+$(BLOCK_REPORT): $(SIGNED)/6_final.odb $(SIGNED)/6_final.gds $(RESULTS)/1_2_yosys.v design.json $(RTL_FILES) \
+		$(wildcard sim/*.sv) tb/bothwell_md_tb.sv $(SIGNOFF_VECTORS) $(sort $(SDC_FUNC) $(SDC_SHIFT)) \
+		signoff/bothwell_md.toml signoff/bothwell_md.limits.toml signoff/pending
+	signoff run signoff/bothwell_md.toml -D run=$(notdir $(SIGNED)) -j $(SIGNOFF_CORES) --record \
+		|| $(call report_aside,$(BLOCK_REPORT))
+
+$(foreach corner,SS TT FF,$(SIGNOFF_BUILD)/bothwell_md/parasitics/$(corner).spef) \
+	$(SIGNOFF_BUILD)/bothwell_md/layout/final.odb: $(BLOCK_REPORT)
+
+signoff-array: $(ARRAY_REPORT)
+
+# The array on the views of the signed block. Its drc and lvs take the
+# block's own from the block's run.
+$(ARRAY_REPORT): $(ARRAY_FLOW_RESULTS)/6_final.odb $(ARRAY_FLOW_RESULTS)/6_final.gds $(ARRAY_NETLIST) \
+		$(BLOCK_LEF) $(BLOCK_GDS) $(foreach corner,SS TT FF,$(BLOCK_VIEWS)/bothwell_md_$(corner).lib \
+		$(BLOCK_VIEWS)/bothwell_md_$(corner)_arrival.tcl) $(BLOCK_REPORT) designs/bothwell_array.json $(RTL_FILES) \
+		$(wildcard sim/*.sv) tb/bothwell_array_tb.sv $(SIGNOFF_VECTORS) $(wildcard constraints/bothwell_array_*.sdc) \
+		signoff/bothwell_array.toml signoff/bothwell_array.limits.toml signoff/bothwell_array.bumps.toml signoff/pending
+	signoff run signoff/bothwell_array.toml -j $(ARRAY_SIGNOFF_CORES) --record || $(call report_aside,$(ARRAY_REPORT))
+
+# Checks of our own, on the signed block, its views and the array
+OWN_CHECKS := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset check-clock \
+	check-m7-lef compare-arcs check-clock-array flat-timing
+
+own-checks: $(OWN_CHECKS)

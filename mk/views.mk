@@ -4,13 +4,13 @@
 VIEWS_BUILD := $(CURDIR)/build/views
 VIEWS := $(VIEWS_BUILD)/bothwell_md
 VIEWS_WORK := $(VIEWS_BUILD)/work
-VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_RESULTS ?= $(SIGNED)
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
-# Two threads a session
+# Two threads a session; the three corners run side by side
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 VIEWS_STA := sta -no_init -no_splash -threads 2 -exit
 # Log of a session, with its tail shown when it fails
@@ -27,9 +27,11 @@ VIEWS_SDC := $(VIEWS_WORK)/bothwell_md_views_func.sdc
 VIEWS_SDC_SWAP := --replace constraints/bothwell_md_electrical.sdc=constraints/bothwell_md_views.sdc
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/bothwell_md_$(corner).lib)
+VIEWS_ARRIVALS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/bothwell_md_$(corner)_arrival.tcl)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/bothwell_md_$(corner).spef)
 VIEWS_MODE_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/bothwell_md_$(mode).sdc)
 VIEWS_ABSTRACT := $(VIEWS)/bothwell_md.lef $(VIEWS)/bothwell_md.v $(VIEWS)/bothwell_md_pg.v
+PIN_ORDER_TABLE ?= $(VIEWS)/bothwell_md_pins.csv
 
 # Every third M7 track of the block's grid stays open for the array
 VIEWS_TRACKS := $(PYTHON) flow/views/check_lef_tracks.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -37,9 +39,12 @@ VIEWS_TRACKS := $(PYTHON) flow/views/check_lef_tracks.py --tech $(FLOW_HOME)/pla
 
 .PHONY: views views-lef-bad pin-order pin-order-bad flat-timing flat-timing-bad compare-arcs compare-arcs-bad clean-views
 
-views: $(VIEWS_ABSTRACT) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_MODE_SDCS) $(VIEWS)/bothwell_md.gds pin-order
-	cat $(VIEWS_WORK)/*.source > $(VIEWS)/sources.txt
-	cat $(VIEWS)/sources.txt
+views: $(VIEWS)/sources.txt
+
+$(VIEWS)/sources.txt: $(VIEWS_ABSTRACT) $(VIEWS_LIBS) $(VIEWS_ARRIVALS) $(VIEWS_SPEFS) $(VIEWS_MODE_SDCS) \
+		$(VIEWS)/bothwell_md.gds $(PIN_ORDER_TABLE)
+	cat $(VIEWS_WORK)/*.source > $@
+	cat $@
 
 # Constraints by mode, as the sign-off configuration lists them
 $(VIEWS)/bothwell_md_%.sdc: $(BLOCK_TOML) $(BLOCK_SDC_FILES) flow/views/mode_sdc.py
@@ -49,7 +54,7 @@ $(VIEWS_SDC): $(BLOCK_TOML) $(BLOCK_SDC_FILES) flow/views/mode_sdc.py
 	$(MODE_SDC) $(BLOCK_TOML) func $(VIEWS_SDC_SWAP) --out $@
 
 # Abstract and netlists; the LEF is kept only when the reserved tracks are open
-$(VIEWS_ABSTRACT) &: $(VIEWS_ODB) flow/views/write_abstract.tcl flow/views/corner_libs.tcl \
+$(VIEWS)/bothwell_md.lef: $(VIEWS_ODB) flow/views/write_abstract.tcl flow/views/corner_libs.tcl \
 		flow/views/abstract_lef.py flow/views/check_lef_tracks.py
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_RAW_LEF=$(VIEWS_WORK)/bothwell_md_raw.lef VIEWS_VERILOG=$(VIEWS)/bothwell_md.v \
@@ -64,6 +69,8 @@ $(VIEWS_ABSTRACT) &: $(VIEWS_ODB) flow/views/write_abstract.tcl flow/views/corne
 	  echo "abstract LEF, netlists: from the database; $$(tail -n 2 $(VIEWS_WORK)/tracks.txt | head -n 1)"; } \
 		> $(VIEWS_WORK)/1_abstract.source
 
+$(VIEWS)/bothwell_md.v $(VIEWS)/bothwell_md_pg.v: $(VIEWS)/bothwell_md.lef
+
 # The checker must find a reserved track closed in a bad abstract
 views-lef-bad:
 	! $(VIEWS_TRACKS) tests/cases/views/reserved_track_closed.lef
@@ -71,14 +78,15 @@ views-lef-bad:
 # Pin order: every pin's side, layer, centre and interface from the database,
 # with the table kept only when the abstract agrees pin by pin
 PIN_ORDER_LEF ?= $(VIEWS)/bothwell_md.lef
-PIN_ORDER_TABLE ?= $(VIEWS)/bothwell_md_pins.csv
 PIN_ORDER_BAD ?= $(VIEWS_WORK)/pin_order_bad
 PIN_ORDER = openroad -python -exit -no_splash -threads 2 flow/views/pin_order.py $(VIEWS_ODB)
 PIN_ORDER_EDIT = $(PYTHON) tests/cases/views/edit_lef.py $(PIN_ORDER_LEF)
 
-pin-order: $(PIN_ORDER_LEF) $(VIEWS_ODB)
-	mkdir -p $(dir $(PIN_ORDER_TABLE))
-	$(PIN_ORDER) --lef $(PIN_ORDER_LEF) --out $(PIN_ORDER_TABLE) || { rm -f $(PIN_ORDER_TABLE); exit 1; }
+pin-order: $(PIN_ORDER_TABLE)
+
+$(PIN_ORDER_TABLE): $(PIN_ORDER_LEF) $(VIEWS_ODB) flow/views/pin_order.py
+	mkdir -p $(@D)
+	$(PIN_ORDER) --lef $(PIN_ORDER_LEF) --out $@ || { rm -f $@; exit 1; }
 
 # The check must fail on an abstract with a feed-out pin moved one reserved
 # track east, a pin missing, a pin on the wrong layer, and a pin drawn as a
@@ -99,35 +107,38 @@ pin-order-bad: $(PIN_ORDER_LEF) $(VIEWS_ODB)
 	! $(PIN_ORDER) --lef $(PIN_ORDER_BAD)/polygon.lef --out $(PIN_ORDER_BAD)/polygon.csv > $(PIN_ORDER_BAD)/polygon.log 2>&1
 	grep "^FAIL pin order: polygon.lef line [0-9]* not parsed: POLYGON" $(PIN_ORDER_BAD)/polygon.log
 
-# Parasitics: sign-off's own SPEF first, then the flow's, each only when newer
-# than the database, else an extraction of our own. ASAP7 has one set of
-# extraction rules, so the corners share it.
-SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/bothwell_md/parasitics
-FLOW_SPEF := $(VIEWS_RESULTS)/6_final.spef
-$(VIEWS_SPEFS) &: $(VIEWS_ODB) flow/views/extract.tcl
+# Parasitics: sign-off's extraction of the signed block, from its sign-off
+# run (mk/signoff.mk). For views of another run, VIEWS_SPEF_FROM=flow takes
+# that run's own SPEF and VIEWS_SPEF_FROM=extract an extraction of ours; the
+# views' SPEF must be removed first, since make sees no change of source.
+# ASAP7 has one set of extraction rules, so the corners share it.
+VIEWS_SPEF_FROM ?= signoff
+SIGNOFF_PARASITICS ?= $(SIGNOFF_BUILD)/bothwell_md/parasitics
+views_spef_signoff = $(SIGNOFF_PARASITICS)/$(1).spef
+views_spef_flow = $(VIEWS_RESULTS)/6_final.spef
+views_spef_extract = $(VIEWS_WORK)/extracted.spef
+views_spef = $(or $(views_spef_$(VIEWS_SPEF_FROM)),$(error VIEWS_SPEF_FROM is signoff, flow or extract))
+# The run that writes each source, which make -n needs to see a change through
+VIEWS_SPEF_RUN := $(if $(filter signoff,$(VIEWS_SPEF_FROM)),$(BLOCK_REPORT),$(VIEWS_ODB))
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS)/bothwell_md_$(corner).spef: $(call views_spef,$(corner)) $(VIEWS_SPEF_RUN)))
+$(VIEWS_SPEFS):
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	rm -f $(VIEWS_WORK)/2_spef.source
-	for corner in $(VIEWS_CORNERS); do \
-	  if [ $(SIGNOFF_PARASITICS)/$$corner.spef -nt $(VIEWS_ODB) ]; then source=$(SIGNOFF_PARASITICS)/$$corner.spef; \
-	  elif [ $(FLOW_SPEF) -nt $(VIEWS_ODB) ]; then source=$(FLOW_SPEF); \
-	  else source=$(VIEWS_WORK)/extracted.spef; \
-	    if [ ! $$source -nt $(VIEWS_ODB) ]; then \
-	      VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF_OUT=$$source $(VIEWS_OPENROAD) flow/views/extract.tcl \
-	        $(call VIEWS_LOG,$(VIEWS_WORK)/extract.log); \
-	    fi; \
-	    source="$$source ($$(grep -h 'parasitics:' $(VIEWS_WORK)/extract.log | cut -d: -f2-))"; \
-	  fi; \
-	  cp $${source%% *} $(VIEWS)/bothwell_md_$$corner.spef; \
-	  echo "bothwell_md_$$corner.spef: $$source" >> $(VIEWS_WORK)/2_spef.source; \
-	done
+	cp $< $@
+	echo "$(notdir $@): $<" > $(VIEWS_WORK)/2_spef_$(patsubst bothwell_md_%.spef,%,$(notdir $@)).source
+
+$(VIEWS_WORK)/extracted.spef: $(VIEWS_ODB) flow/views/extract.tcl flow/views/corner_libs.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF_OUT=$@ $(VIEWS_OPENROAD) flow/views/extract.tcl $(call VIEWS_LOG,$(VIEWS_WORK)/extract.log)
 
 # Liberty, one corner a session: with several loaded, every view would get
 # the slow corner's clock-to-output. The same session writes the mean clock
 # arrival at the registers, bothwell_md_CORNER_arrival.tcl, and measures the
 # derated checks and the early clock-to-output that write_timing_model leaves
 # out, which boundary_liberty.py adds to its view.
-$(VIEWS)/bothwell_md_%.lib: $(VIEWS)/bothwell_md_%.spef $(VIEWS_SDC) $(VIEWS_ODB) flow/views/write_liberty.tcl \
-		flow/views/corner_libs.tcl flow/views/annotation.tcl flow/views/boundary_liberty.py
+$(VIEWS)/bothwell_md_%.lib: $(VIEWS)/bothwell_md_%.spef $(VIEWS_SDC) $(VIEWS_ODB) \
+		flow/views/write_liberty.tcl flow/views/corner_libs.tcl flow/views/annotation.tcl flow/views/boundary_liberty.py
+	mkdir -p $(VIEWS_WORK)
 	VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$< VIEWS_LIB=$(VIEWS_WORK)/bothwell_md_$*_model.lib \
 		VIEWS_ARRIVAL=$(VIEWS)/bothwell_md_$*_arrival.tcl \
 		VIEWS_BOUNDARY=$(VIEWS_WORK)/bothwell_md_$*_boundary.txt \
@@ -139,29 +150,41 @@ $(VIEWS)/bothwell_md_%.lib: $(VIEWS)/bothwell_md_%.spef $(VIEWS_SDC) $(VIEWS_ODB
 	echo "bothwell_md_$*.lib: write_timing_model at $*, with derated checks and early clock-to-output measured beside it, $(notdir $(VIEWS_SDC)), $(notdir $<)" \
 		> $(VIEWS_WORK)/3_liberty_$*.source
 
+$(VIEWS_ARRIVALS): $(VIEWS)/bothwell_md_%_arrival.tcl: $(VIEWS)/bothwell_md_%.lib
+
 $(VIEWS)/bothwell_md.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $< $@
 	echo "bothwell_md.gds: copy of $<" > $(VIEWS_WORK)/4_gds.source
 
-# Flat timing of the array: its own netlist (the flow's final one, else a
-# synthesis of our own with the instances as black boxes) with every
-# instance's routed netlist and SPEF, at each mode and corner
+# Flat timing of the array: its routed netlist and SPEF with every
+# instance's routed netlist and SPEF, at each mode and corner. Before the
+# array is laid out, FLAT_ARRAY=synthesized times a synthesis of our own
+# with the instances as black boxes and no wires between them.
 FLAT_BUILD := $(VIEWS_BUILD)/flat
-ARRAY_RESULTS := $(CURDIR)/build/flow_array/results/asap7/bothwell_array/base
-FLAT_ARRAY_VERILOG ?= $(or $(wildcard $(ARRAY_RESULTS)/6_final.v),$(FLAT_BUILD)/bothwell_array.v)
-FLAT_ARRAY_SPEF ?= $(if $(wildcard $(ARRAY_RESULTS)/6_final.v),$(wildcard $(ARRAY_RESULTS)/6_final.spef))
+FLAT_ARRAY ?= routed
+ifeq ($(FLAT_ARRAY),synthesized)
+FLAT_ARRAY_VERILOG := $(FLAT_BUILD)/bothwell_array.v
+FLAT_ARRAY_SPEF :=
+FLAT_ARRAY_RUN :=
+else
+FLAT_ARRAY_VERILOG := $(ARRAY_FLOW_RESULTS)/6_final.v
+FLAT_ARRAY_SPEF := $(ARRAY_FLOW_RESULTS)/6_final.spef
+FLAT_ARRAY_RUN := $(ARRAY_FLOW_RESULTS)/6_final.odb
+endif
 FLAT_INSTANCES := u_stripe0 u_stripe1 u_stripe2 u_stripe3
 FLAT_RESULTS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).txt))
 FLAT_ENV = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BLOCK_VERILOG=$(VIEWS)/bothwell_md.v FLAT_ARRAY_VERILOG=$(FLAT_ARRAY_VERILOG) \
 	FLAT_ARRAY_SPEF="$(FLAT_ARRAY_SPEF)" FLAT_BLOCK_SDC=constraints/bothwell_md_crossings.sdc \
 	FLAT_SDC="$$($(MODE_SDC) $(ARRAY_TOML) $(1) --list --out -)"
 
-$(FLAT_BUILD)/bothwell_array.v: rtl/files.f flow/bothwell_array/synth.tcl $(shell sed -e 's://.*::' -e 's:#.*::' rtl/files.f)
+$(FLAT_BUILD)/bothwell_array.v: $(RTL_FILES) flow/bothwell_array/synth.tcl
 	mkdir -p $(FLAT_BUILD)
 	ARRAY_BUILD=$(FLAT_BUILD) yosys -q -l $(FLAT_BUILD)/synth.log -c flow/bothwell_array/synth.tcl
 
-$(FLAT_BUILD)/%.txt: $(FLAT_ARRAY_VERILOG) $(VIEWS)/bothwell_md.v $(VIEWS_SPEFS) $(ARRAY_SDC_FILES) \
+# The databases stand for the netlists and SPEF written beside them, so that
+# make -n sees a change through
+$(FLAT_BUILD)/%.txt: $(FLAT_ARRAY_RUN) $(FLAT_ARRAY_VERILOG) $(FLAT_ARRAY_SPEF) $(VIEWS)/bothwell_md.lef $(VIEWS)/bothwell_md.v $(VIEWS_SPEFS) $(ARRAY_SDC_FILES) \
 		constraints/bothwell_md_crossings.sdc checks/flat_timing.tcl flow/views/annotation.tcl flow/views/sdc_statements.tcl
 	mkdir -p $(FLAT_BUILD)
 	$(call FLAT_ENV,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
@@ -175,7 +198,7 @@ flat-timing: $(FLAT_RESULTS)
 	! grep -q FAIL $(FLAT_RESULTS)
 
 # A missing instance SPEF and a bound that can't be met must both fail
-flat-timing-bad: $(FLAT_ARRAY_VERILOG) $(VIEWS)/bothwell_md.v $(VIEWS)/bothwell_md_SS.spef
+flat-timing-bad: $(FLAT_ARRAY_VERILOG) $(FLAT_ARRAY_SPEF) $(VIEWS)/bothwell_md.v $(VIEWS)/bothwell_md_SS.spef
 	mkdir -p $(FLAT_BUILD)
 	$(call FLAT_ENV,func,SS) FLAT_SPEF="$(foreach instance,u_stripe0 u_stripe1 u_stripe3,$(instance)=$(VIEWS)/bothwell_md_SS.spef)" \
 		FLAT_EXTRA_SDC=tests/cases/views/flat_output_late.sdc FLAT_REPORT=$(FLAT_BUILD)/bad.txt \

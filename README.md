@@ -72,9 +72,12 @@ repeat their figures. `runs/signoff.csv` holds the figures that the run's
 
 ## Release 1.0
 
-Tag `v1.0` marks the release. Its results are those of run `release`,
+Release 1.0 is commit 31cffea. A tag is not carried with the repository,
+so the release is named by that commit: `git checkout 31cffea && make
+signoff` rebuilds it, with its own scripts and records. Its results are
+those of run `release`,
 `make signoff` of b10d952 (the flow from RTL of 75436c3, whose inputs
-b10d952 leaves unchanged). The tagged commit adds to b10d952 only documents,
+b10d952 leaves unchanged). Commit 31cffea adds to b10d952 only documents,
 the removal of a stray proof work folder, and `make prove-seq-reset` with
 its place among the own checks, which was run on the release's results in
 the same checkout. The release holds the RTL, constraints, flow and ECO
@@ -140,7 +143,7 @@ global routing of run `release`).
 | target | what it does |
 |---|---|
 | `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, clock tree with clock gates copied by location, SLVT buffers and early leaf clusters trimmed (`cts_pre.tcl`, `cts_post.tcl`), routing with every third M7 track reserved, fill, GDS |
-| `make eco` to `make eco4` | the scripted ECO stage on the routed block, in four rounds, each on the routed database of the one before and each in a run folder of its own (`eco` to `eco4`). A round extracts its start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`, `eco_session.tcl`). Rounds 1 to 3: `eco_plan.py` plans hold buffers out where setup misses, hold cells (RVT, or SLVT where setup is short) where hold misses, and from round 2 on, with every endpoint within 40 ps of its limit in the tables, trim buffers out or made SLVT over the latest-arrival limit and clock pins moved to a nearby leaf where no buffer fits; `eco.tcl` makes the edits and routes them with the flow's set-up on 14 threads. Round 4: `eco_swap.py` lists threshold-voltage swaps on the paths within 3 ps of their limit, `eco_swap.tcl` times each alone and then the whole plan in the six sessions, and `eco.tcl` swaps the masters without touching a wire. Each round's settings stand in `mk/eco.mk`, so that it rebuilds as run; `make signoff` signs `eco4`. `make eco-swap-bad` shows the swap planner stopping on a table it can't read |
+| `make eco` to `make eco4` | the scripted ECO stage on the routed block, in four rounds, each on the routed database of the one before and each in a run folder of its own (`eco` to `eco4`). A round extracts its start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`, `eco_session.tcl`). Rounds 1 to 3: `eco_plan.py` plans hold buffers out where setup misses, hold cells (RVT, or SLVT where setup is short) where hold misses, and from round 2 on, with every endpoint within 40 ps of its limit in the tables, trim buffers out or made SLVT over the latest-arrival limit and clock pins moved to a nearby leaf where no buffer fits; `eco.tcl` makes the edits and routes them with the flow's set-up on `ECO_CORES` threads. Round 4: `eco_swap.py` lists threshold-voltage swaps on the paths within 3 ps of their limit, `eco_swap.tcl` times each alone and then the whole plan in the six sessions, and `eco.tcl` swaps the masters without touching a wire. Each round's settings stand in `mk/eco.mk`, so that it rebuilds as run; `make signoff` signs `eco4`. `make eco-swap-bad` shows the swap planner stopping on a table it can't read |
 | `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells, derated checks and early clock-to-output added), the mean clock arrival at each corner, netlists, SPEF, SDC by mode, GDS and the pin order table checked against the abstract (`make pin-order`), in `build/views/bothwell_md` |
 | `make array` | the array from its netlist to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
@@ -149,6 +152,7 @@ global routing of run `release`).
 | `make prove-staging` | a SymbiYosys proof on `md_fill` that the prior staging FIFOs hold at most three waiting words and never write over one (`tests/formal/`) |
 | `make prove-seq-reset` | a SymbiYosys proof that mutants 2 and 105 of the sequencer's reset give `md_seq`'s outputs after the first reset, behind the real reset synchronizer and CTRL register (`tests/formal/`) |
 | `make flat-timing`, `make compare-arcs` | flat timing of the array from each instance's netlist and SPEF, and the block's views against flat timing |
+| `make power-groups`, `make power-groups-bad` | the block's power at TT on sign-off's workload activity and TT parasitics, split into clock network, registers, combinational logic and SRAMs, in `build/checks/power_groups.txt`. It fails when its total is more than 1% from sign-off's figure for the same run, or when the workload activity does not reach the nets. The bad target gives it activity written with the wrong hierarchy divider and an entry it can't read |
 
 Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
@@ -163,6 +167,55 @@ beside a kept build folder redoes only the stages whose inputs changed in
 content. Files with local changes keep their own dates and count as new.
 `make test-dates` shows this on a scratch repository, with a git log that
 the script can't read as its bad input.
+
+### Running make signoff
+
+`make -j5 signoff` redoes every step whose inputs changed and runs
+independent steps side by side. Every stage of both flows, each ECO round,
+both sign-off runs and the views are file rules of our own make. ORFS is
+called with its `do-` targets, which skip its own date checks, so our graph
+alone decides what is redone, and a GDS is streamed again only when its
+database is newer. Five jobs are enough, since after the ECO at most four
+steps are ready at once beside the own checks.
+
+Each step has a fixed thread count, so that it gives the same result
+whether it runs alone or beside others. The flow and the ECO rounds run
+alone. After the ECO the sign-off runs, the views and the array's flow share
+the machine with our own checks, which `make signoff` runs one after another.
+
+| steps | variable | threads |
+|---|---|---|
+| block flow, synthesis to global routing, final report and GDS | `FLOW_CORES` | 8 |
+| block detailed routing | `ROUTE_CORES` | 15 |
+| ECO rounds: extraction, routing, final report | `ECO_CORES` | 15 |
+| ECO timing sessions | | 1 each, six side by side |
+| block sign-off | `SIGNOFF_CORES` | 13 |
+| views | | 2 a session, the three corners side by side |
+| array flow | `ARRAY_CORES` | 13 |
+| array sign-off | `ARRAY_SIGNOFF_CORES` | 13 |
+| own checks | | 2 or fewer, one at a time |
+
+OpenROAD's global placement, repair and detailed routing may come out
+differently with another thread count. The routed databases of the block,
+of each ECO round and of the array, and everything built on them, therefore
+depend on `FLOW_CORES`, `ROUTE_CORES`, `ECO_CORES` and `ARRAY_CORES`. The
+stages up to global routing keep release 1.0's 8 threads, so that the
+placement is that of run `release`, on which the clock tree was designed.
+Run `release` used 8 threads for the whole flow, 14 for the ECO and 4 for the
+array. The other counts should only change how
+long a step takes, since sign-off, the views and our checks read finished
+databases, but their results have not been compared across thread counts.
+
+Run `release` took 8 h 40 min with every step in series. From its stage
+times we estimate about 6 h for `make -j5 signoff` at the counts above: the
+flow about 2 h 05 min (detailed routing about 1 h 15 min on 15 threads,
+against 2 h 04 min on 8), the four ECO rounds about 2 h 40 min, and the
+block's sign-off, the views, the array and its sign-off about 1 h 10 min,
+with the own checks beside them. No run has been made with these counts,
+so the time is not shown yet.
+
+`make -n signoff` lists what a run would do. On the build folder of run
+`release` it lists only the own checks, which run on every call.
 
 Results of our own checks in run `release` (the block's checks, the views,
 the netlist simulations, the array's checks and flat timing, and the two
