@@ -243,3 +243,139 @@ has not been made stay open.
        share. The inputs now carry -30 ps with the pin spread of R10.
      - flat timing of the array at the joins between instances
      - passed: the joins hold in flat timing of the array at FF; again on the array built on the views of run ``eco4``
+
+Clock tree of release 1.1
+-------------------------
+
+The clock plan of release 1.1 (specification, section Clock tree) was read
+against the requirements alone, and each case below was worked through from
+the plan's figures. K1 to K12 are the faults found. The trials at the tree
+step are recorded in *Release 1.1: clock tree rebuilt*. They use global-route
+parasitics on the placed block of run ``release``, so they rank the trees but
+do not give routed figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 29 21 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - K1
+     - The plan's budget (15 ps root, 35 ps trunk, 20 to 40 ps for each of
+       seven H-tree buffers, 30 ps stage, 20 ps leaf) adds up to 240 to 380
+       ps at SS. Resizing only slows early branches, so it cannot bring the
+       latest path under the 300 ps aim.
+     - high
+     - The latest path is kept at the tree step before any resizing, taps
+       are formed by load (K2), the depth of the H-tree is chosen by trial,
+       and the balancing target is the median of the leaves, so that late
+       leaves are made faster as well as early ones slower.
+     - tree-step trials, then ``make check-clock`` on the routed block
+     - open
+   * - K2
+     - SRAMs cover about a third of the tap boxes. A tap by an SRAM channel
+       drives one or two stage cells and a tap over the lanes ten to twenty,
+       and an H-tree node that falls on an SRAM is moved by legalization.
+       The light branches cannot be slowed enough and the heavy ones are
+       late.
+     - medium
+     - The stage inputs of each last-level box are split by location into
+       groups of at most eight, and each group gets its own tap buffer at
+       the centre of its loads, so that no tap drives a crowd and every tap
+       sits by its loads.
+     - tree-step trials (leaf means before and after resizing)
+     - open
+   * - K3
+     - Resizing a tap or a leaf changes the load of its parent and of its
+       stage cell, which moves the branches that were set before it.
+     - low
+     - Taps and leaves are resized in two passes each, and the second
+       pass's changes are logged.
+     - tree-step trials
+     - open
+   * - K4
+     - The resizing keeps slew within 70 ps at SS, while the limit is 60 ps
+       at a corner that the plan does not name.
+     - medium
+     - signoff's rule applies the 60 ps clock-pin slew limit at TT. The plan
+       says so, and 70 ps at SS was chosen to stay under it.
+     - signoff ``clocks`` (clock pin slew at TT)
+     - open
+   * - K5
+     - Gate copies check their enables one leaf (about 20 ps) before the
+       registers that launch them, and each enable drives many copies.
+     - medium
+     - Every copy is the wrapper's ICGx1 (LVT), so every gated stage is the
+       same cell. The enable nets are buffered by the flow's repair, and the
+       gating checks are timed by signoff in every mode and corner.
+     - signoff ``slack`` (gating checks) at SS
+     - open
+   * - K6
+     - The balance is made at SS from wire, SLVT, LVT and clock-gate delays,
+       which scale differently to FF, so branches that agree at SS can end
+       up 10 to 15 ps apart at FF.
+     - medium
+     - The trials report arrivals at SS, TT and FF, and the port registers'
+       offsets at each corner.
+     - tree-step trials at SS, TT and FF, then signoff ``clocks`` at every
+       corner
+     - open
+   * - K7
+     - The tree step estimates clock wires on M5, while horizontal segments
+       are routed on M4 or M6.
+     - low
+     - The trials are judged with global-route parasitics, which follow the
+       layers that the router chose.
+     - tree-step trials, then ``make check-clock`` on the routed block
+     - open
+   * - K8
+     - With the target at the 90th percentile, the latest tenth of the
+       groups is never corrected, and a port group there keeps its lateness
+       (up to about 58 ps from the mean at 60 ps of skew).
+     - high
+     - The target is the median, so late groups are made faster too, and
+       the port registers' leaves are brought to the mean arrival of all
+       ``clk`` sinks in a last pass.
+     - tree-step trials (port registers from the mean at SS, TT and FF),
+       then signoff ``clocks``
+     - open
+   * - K9
+     - The plan does not say at which corner the reference register of the
+       port budgets is taken. One figure from SS used at FF would put every
+       port hold check about 150 ps off.
+     - medium
+     - Not a fault of the design: ``at_mean_arrival`` gives the reference
+       register at each corner from that corner's arrivals, and the views
+       carry each corner's mean arrival. The plan now says so.
+     - signoff ``clocks`` at every corner, ``make compare-arcs``
+     - open
+   * - K10
+     - A scan chain that passes from ``rclk`` registers to ``clk`` registers
+       needs about 180 ps of hold delay at SS.
+     - high
+     - Not a fault of the design: every chain holds registers of one clock
+       only (section Scan and clock gating), so no chain crosses clocks.
+     - signoff ``slack`` in shift mode, ``make netsim-scan``
+     - open
+   * - K11
+     - Shift paths from one tap's registers to another's see up to the
+       block's skew in hold.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, so the repair after
+       the tree and after global routing mends shift hold, and signoff
+       times the shift mode at every corner.
+     - signoff ``slack`` in shift mode at FF, ``make netsim-scan``
+     - open
+   * - K12
+     - With the block at its 75 ps skew limit and the pins 5 ps apart, the
+       array has no margin under 80 ps, and a slower edge at one pin adds
+       about 5 ps.
+     - medium
+     - The block aims at 60 ps of skew, which leaves 15 ps for the pin
+       spread and the edge.
+     - ``make check-clock``, ``make check-clock-array``
+     - open

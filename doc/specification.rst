@@ -629,6 +629,100 @@ clear:
   which is about 8 ns in all. The front end stays in reset for the minimum
   length plus two ``rclk`` edges of release, which is three times as long.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built by our own scripts, so that every sink sees the
+same chain of cells and about the same wire. It has four parts, from the pin
+down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - part
+     - cells
+     - placed
+   * - root
+     - one buffer beside the ``clk`` pin, driving a trunk to the centre of the
+       core
+     - at the pin on the west edge
+   * - H-tree
+     - a buffer at the centre of the core, then at each of six levels the box
+       is cut in half across its longer side and each half gets a buffer at
+       its centre. Boxes without a sink are left out
+     - at the box centres, moved by legalization where an SRAM covers one
+   * - tap
+     - the stage inputs of each last box (about 28 x 18 um) in groups of at
+       most eight, each with its own tap buffer
+     - at the centre of its loads
+   * - stage
+     - for gated registers a copy of their bank's clock gate, with the same
+       enables, and for free registers and SRAMs a BUFx2 (LVT), whose delay
+       is close to the gate's
+     - at the centre of its registers
+   * - leaf
+     - one buffer for at most 24 registers, or for one SRAM clock pin
+     - beside its stage cell, or beside the SRAM's pin
+
+Every path from the pin to a register thus passes the root, the same number
+of H-tree buffers, a tap, one stage cell and one leaf buffer, and the
+H-tree's wires match level by level. A tap never drives more than eight
+stage cells, so a box by an SRAM channel, where up to 20 gate copies of the
+staging FIFOs gather, does not run late. The 40 clock gates' registers and
+the free registers are cut into groups by location, by halving each set at
+its median across its longer side until a group holds at most 24 registers
+and spans at most 45 um. Each group gets its own gate copy or stage
+buffer. The tree builder is not used for ``clk``, since it balances a free register tree against gated
+branches with a chain of delay buffers in front of the free tree (six
+BUFx12f, about 80 ps at SS, in release 1.0). It builds only the small
+``rclk`` tree of the register front end.
+
+The leaves and their taps still differ in load and wire. Once the tree is
+placed, each tap buffer and then each leaf buffer is resized, between BUFx24
+(SLVT) and BUFx2 (LVT), to bring the mean arrival at its registers closest
+to a common target, the median of those means at SS, in two passes. Late
+branches are made faster and early ones slower. A size is taken only while
+the slew at the pins it drives stays within 70 ps at SS, which keeps the
+clock pins under signoff's 60 ps limit, which applies at TT.
+
+The registers on port paths, those that a data input reaches or that reach a
+data output through logic only (about 1,150), form groups of their own,
+under their own gate copies and stage buffers. The port budgets count from
+the register whose arrival lies at the mean of all ``clk`` sinks, which
+``at_mean_arrival`` picks at each corner from that corner's arrivals. After
+the two passes, the port groups' leaves are resized once more, to the mean
+arrival of all ``clk`` sinks at SS, so that their setup and hold carry no
+offset from the reference. The check is signoff's ``clocks``
+rule, port registers within 5% of the period (44.4 ps) of the mean at every
+corner, and our aim is 10 ps.
+
+Each SRAM clock pin (25 fF, about 40 registers' worth) gets a stage buffer
+and a leaf buffer of its own next to its pin, so it hangs on the register
+tree at the same depth as the registers and is resized like any leaf.
+
+The H-tree and leaf buffers are SLVT and the stage buffers LVT. Clock wires
+are estimated on M5 during the tree step. The tree is the same in shift
+mode, because the gates' test enable is ``scan_en`` and the stage buffers
+always pass, so shift timing uses the functional arrivals.
+
+The targets at SS are at most 350 ps of insertion from the pin and 75 ps of
+skew (the limits), aiming at 300 ps and 60 ps. Release 1.0 measured 304.7 to
+349.9 ps and 45.2 ps. The budget at SS, from the tree step's estimate on the placed block (trial
+t9 of the runs record), is 15 ps for the root, 37 ps for the trunk and the
+centre buffer, 39, 37, 28, 23, 20 and 19 ps for the six H-tree levels (long
+wires above, short ones below), about 24 ps for the tap, 30 ps for a BUFx2
+stage or 35 ps for a gate copy, and 22 ps for the leaf, about 300 ps in
+all. Release 1.0's tree read about 15% more at this step than once routed
+and extracted, so the routed figure is expected near 260 ps. The trials
+and the run that decides the tree are recorded in *Release 1.1: clock tree
+rebuilt* in the runs folder, and the figures of the routed block in the
+target table of the README.
+
+In the array the four instances' ``clk`` pins are fed by matched branches
+within 5 ps (section Array level). The skew over all four instances' sinks is
+the block's skew plus that spread, which must stay within 80 ps.
+
 Scan and clock gating
 ---------------------
 
@@ -655,7 +749,8 @@ shift mode takes both resets.
 Threshold voltage
 -----------------
 
-LVT is the base Vt, used for the flops, clock gates and clock buffers too.
+LVT is the base Vt, used for the flops, clock gates and stage buffers too.
+The clock tree's other buffers may be SLVT (section Clock tree).
 Timing repair may use SLVT where a path needs it, and SLVT must stay at or
 below 35% of the cells. A script of ours counts the share on the routed
 netlist.

@@ -128,3 +128,107 @@ one set of RC rules and the SS, TT and FF SPEF files of run ``release`` are
 identical. Glitch power is not counted,
 since sign-off's activity comes from a simulation without cell delays, and
 the shift mode was not measured.
+
+Trials at the tree step
+-----------------------
+
+Release 1.0's tree came from the tree builder, with each clock gate copied
+for 24 registers and the early clusters trimmed after it. The builder puts
+the free registers behind six delay buffers (about 80 ps at SS) to match the
+gated branches, and the trim then raised the insertion further. The new tree
+keeps every sink at the same depth, with a stage cell (the gate copy, or a
+BUFx2 for free registers and SRAMs) and a leaf buffer under each group of at
+most 24 registers, and the trials looked for the best way to build what lies
+above the stage cells.
+
+Each trial ran the tree step on the placed database of run ``release``
+(``base/3_place.odb``, 8 threads up to placement), then a global route
+without repair, with 4 threads. The figures are from ``make check-clock``'s
+script on the global-route estimate at SS, and from a timing session per
+corner with the functional constraints for the fast corner's skew and the
+registers on port paths (those that a data input reaches or that reach a
+data output, 1,081 here) against the mean. Release 1.0's own tree, by the
+same measure, read 361.5 to 409.7 ps (48.2 ps of skew) at this step (runs
+record *Clock tree designed for its gates*), and 304.7 to 349.9 ps once
+routed and extracted by signoff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 18 10 20
+
+   * - trial
+     - above the stage cells
+     - insertion at SS (ps)
+     - FF skew (ps)
+     - port registers from the mean, SS (ps)
+   * - t4
+     - the tree builder on the stage inputs only (``-clk_nets``), sink
+       clusters of 16 within 35 um
+     - 284.4 to 384.3
+     - 89.1
+     - -35.9 to +67.7
+   * - t3, t5
+     - as t4, clusters of 10 within 25 um, and of 6 within 15 um
+     - 278.3 to 393.6, 301.9 to 408.6
+     - 103.1, 91.5
+     - up to +75.0, +82.2
+   * - t6, t7, t8
+     - as t4 with a root buffer at the pin, and no clustering, 4 within 12
+       um, 10 within 25 um
+     - 281.4 to 370.6, 301.0 to 406.5, 280.2 to 395.7
+     - 86.5, 87.7, 103.3
+     - up to +65.9, +76.1, +75.2
+   * - t11
+     - our H-tree of six levels, one tap a box, taps and leaves resized to
+       the 90th percentile
+     - 299.8 to 361.2
+     - 56.1
+     - -26.0 to +11.5
+   * - t12, t13
+     - as t11 with a buffer at every second level only (BUFx12f, BUFx16f)
+     - 263.2 to 379.0, 277.0 to 381.3
+     - 106.7, 99.4
+     - -65.4 to +26.4, -64.6 to +31.7
+   * - t14
+     - as t11, resized to the median
+     - 298.0 to 362.9
+     - 59.7
+     - -23.4 to +17.0
+   * - t15
+     - as t14, with the stage inputs of each box split into taps of at most
+       eight, each placed at the centre of its loads
+     - 307.0 to 338.2
+     - 27.4
+     - -16.4 to +16.0
+   * - t16
+     - as t15 with five levels
+     - 290.8 to 331.7
+     - 34.0
+     - -16.0 to +16.5
+
+The tree builder, given only the stage inputs, stopped its H-tree after two
+or three levels and drove each cluster buffer from a star net over up to 100
+x 55 um. Those cluster buffers took 35 to 81 ps at SS (standard deviation
+10.5 ps) and set the skew, whatever the cluster size. Our own H-tree with a
+buffer at every level kept each level within a few picoseconds, and
+buffering every second level lost that balance. The taps were the next
+cause: a box by an SRAM channel held up to 20 gate copies of the staging
+FIFOs, and its tap and the gates behind it ran 30 ps late. Splitting each
+box's loads into taps of at most eight (t15) took the skew at FF from 59.7
+to 27.4 ps and the latest sink from 362.9 to 338.2 ps. Five levels (t16)
+saved 6 ps of insertion but added 10 ps of skew at SS, so six levels were
+kept.
+
+Trial t9 is t11's tree before any resizing, timed at SS with the tree
+step's placement estimate. Its levels along a typical path took 15 ps for
+the root buffer, 37 ps for the trunk and centre buffer, 39, 37, 28, 23, 20
+and 19 ps for the six H-tree levels, 24 ps for the tap, 32 ps for the stage
+(29 ps for a BUFx2, 35 ps for a gate copy) and 22 ps for the leaf. Its
+registers' arrivals ran from 267.4 to 362.8 ps, with the median at 294.7 ps.
+
+A fault in the tree step ran through trials t3 to t16. The port registers
+were named as the timer names them, while the database escapes the
+brackets, so only the 17 port registers without brackets in their names got
+groups of their own. The trials' port figures above are therefore those of
+registers grouped with their neighbours. The fault was mended before the
+deciding run, which gives 75 leaves to port registers.

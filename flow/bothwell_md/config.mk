@@ -7,7 +7,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = bothwell_md
 export DESIGN_NICKNAME = bothwell_md
 
-# Threads are fixed so that runs repeat exactly
+# Threads of ORFS run by hand. make passes each stage its own fixed count
+# (FLOW_CORES, ECO_CORES), since routing and repair may depend on it.
 export NUM_CORES = 8
 
 # Sources
@@ -62,22 +63,32 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export SCAN_CHAINS_CLK = 31
 export SCAN_CHAIN_MAX_FLOPS = 640
 
-# Clock tree. Clock gates are copied so that each serves at most
-# CLOCK_GATE_SINKS registers near it, and the SRAM clock pins come off the net
-# while the tree is built. After it, each SRAM gets a buffer beside the nearest
-# leaf, clusters that arrive early are delayed to the median, and the port
-# budgets are read against the tree before repair.
+# Clock tree. Every register and SRAM clock pin sits two cells below the
+# clk H-tree: a stage cell (a clock gate copy, or a buffer of matching delay
+# for free registers and SRAMs) and a leaf buffer for at most
+# CLOCK_GATE_SINKS sinks near it. Port registers get clusters of their own.
+# The H-tree (cts_pre.tcl) has CLOCK_TREE_DEPTH levels below its centre. The
+# builder makes the small rclk tree alone.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BOTHWELL_SDC := $(SDC_FILE)
-export CLOCK_GATE_SINKS = 24
-export CLOCK_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
-export CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_L
-export CLOCK_TRIM_TOLERANCE = 8
-# SLVT buffers took about 30 ps off the insertion delay at SS, and one size
-# keeps the levels alike
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CLOCK_TREE_BUFFER)
+export CLOCK_GATE_SINKS ?= 24
+export CLOCK_CLUSTER_SPAN ?= 45
+export CLOCK_TREE_DEPTH ?= 6
+export CLOCK_TREE_STEP ?= 1
+export CLOCK_TAP_LOADS ?= 8
+export CLOCK_TREE_BUFFER ?= BUFx12f_ASAP7_75t_SL
+export CLOCK_STAGE_BUFFER ?= BUFx2_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CLOCK_TREE_BUFFER) -clk_nets {rclk}
+# Leaf sizes that the balancing after the tree may choose, strongest first,
+# and its target
+export CLOCK_LEAF_SIZES ?= $(foreach size,24 16f 12f 10 8 6f 5 4f 4 3,BUFx$(size)_ASAP7_75t_SL) \
+	$(foreach size,4 3 2,BUFx$(size)_ASAP7_75t_L)
+export CLOCK_BALANCE_QUANTILE ?= 0.5
+export CLOCK_BALANCE_TOLERANCE ?= 2
+export CLOCK_LEAF_SLEW ?= 70
 
 # Repair
 export HOLD_SLACK_MARGIN = 10

@@ -1,155 +1,191 @@
-# After the tree: SRAM clock pins onto the register tree, port budgets against
-# the built tree, then setup and hold repair
+# After the tree: leaf arrivals, port budgets against the built tree, then
+# setup and hold repair
 
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] clock_procs.tcl]
-
-# Leaf nets of the free tree: driven by a tree buffer and loading flops
-set leaves {}
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
-    continue
-  }
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isBlock]} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      incr flops
-    }
-  }
-  if {$flops == 0} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  if {[ungated_leaf [[[$driver getInst] findITerm A] getNet] clk]} {
-    lappend leaves [list $net [$driver getInst]]
-  }
-}
-if {[llength $leaves] == 0} {
-  utl::error FLW 942 "No leaf of the free clk tree found"
-}
-
-# Each SRAM gets a clock buffer of its own beside the nearest leaf buffer,
-# fed from the same net, so that it sits level with the flops around it. The
-# SRAM clock pin is 25 fF, as much as 40 flops, and would slow a shared leaf.
-set master [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)]
-set dbu [$block getDbUnitsPerMicron]
-foreach entry $::sram_clock_pins {
-  lassign $entry pin net_name
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest {}
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf net buffer
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set nearest $buffer
-    }
-  }
-  set sram [$pin getInst]
-  regsub {_u_macro$} [string map {/ _} [$sram getName]] {} name
-  set buffer [odb::dbInst_create $block $master "clock_buffer_$name"]
-  set net [odb::dbNet_create $block "clock_$name"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  lassign [$nearest getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 943 [format "%s clock buffer beside %s, %.1f um from the pin" [$sram getName] [$nearest getName] \
-    [expr {$best_distance / double($dbu)}]]
-}
-global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Leaf clusters
 
-# A cluster is the set of register and SRAM clock pins on one net of the
-# tree, with the input pin of the buffer or clock gate that drives it
-set_propagated_clock [all_clocks]
-proc clock_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set name [[$iterm getMTerm] getName]
-  if {[$master isBlock]} {
-    return [expr {$name eq "clk"}]
-  }
-  return [expr {$name eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]}]
-}
-set clusters {}
-foreach net [$block getNets] {
-  set driver NULL
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[clock_sink $iterm]} {
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  if {$driver eq "NULL" || $pins eq ""} {
-    continue
-  }
-  if {"clk" ni [get_property [get_property [lindex $pins 0] clocks] name]} {
-    continue
-  }
-  set driver_master [[[$driver getInst] getMaster] getName]
-  if {[string match ICG* $driver_master]} {
-    lappend clusters [list [[$driver getInst] findITerm CLK] $pins]
-  } elseif {[string match BUF* $driver_master]} {
-    lappend clusters [list [[$driver getInst] findITerm A] $pins]
-  }
+# A leaf is a buffer that the tree step put in front of its registers or an
+# SRAM. Its cluster's mean arrival at the slow corner is logged against the
+# mean of all leaves of clk.
+proc clock_of {leaf} {
+  set pin [get_pins [$leaf getName]/A]
+  return [get_property [get_property $pin clocks] name]
 }
 
-proc cluster_arrivals {clusters} {
-  estimate_parasitics -placement
-  set means {}
-  set arrivals {}
-  foreach cluster $clusters {
-    set pins [lindex $cluster 1]
-    lappend means [register_arrival $pins]
-    foreach pin $pins {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  return [list $means [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals 0] [lindex $arrivals end]]
-}
-
-# Early clusters up to the median
-
-# Only early clusters are delayed, so the latest arrival, which sets the
-# insertion delay, does not move
-set trim_buffer [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)]
-for {set round 1} {$round <= 5} {incr round} {
-  lassign [cluster_arrivals $clusters] means median earliest latest
-  set delayed 0
-  foreach cluster $clusters mean $means {
-    set input [lindex $cluster 0]
-    if {$mean eq "" || $mean >= $median - $::env(CLOCK_TRIM_TOLERANCE)} {
+proc leaf_arrivals {block} {
+  set result {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_leaf_* [$inst getName]]} {
       continue
     }
-    delay_ahead $block $trim_buffer $input "[[$input getInst] getName]_trim$round"
-    incr delayed
+    set sum 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count > 0 && [clock_of $inst] eq "clk"} {
+      lappend result [list [$inst getName] [expr {$sum / $count}] $count]
+    }
   }
-  utl::info FLW 946 [format "Clock trim round %d: %.1f to %.1f ps, median %.1f ps, %d clusters delayed" \
-    $round $earliest $latest $median $delayed]
-  if {$delayed == 0} {
-    break
+  return $result
+}
+
+proc log_leaves {block label} {
+  set leaves [leaf_arrivals $block]
+  set means {}
+  foreach leaf $leaves {
+    lappend means [lindex $leaf 1]
+  }
+  set means [lsort -real $means]
+  set total 0.0
+  foreach mean $means {
+    set total [expr {$total + $mean}]
+  }
+  utl::info FLW 946 [format "%s: %d leaves, means %.1f to %.1f ps, average %.1f ps" $label [llength $means] \
+    [lindex $means 0] [lindex $means end] [expr {$total / [llength $means]}]]
+  return $leaves
+}
+set leaves [log_leaves $block "Clock leaves at SS, as built"]
+
+# Tap and leaf sizes
+
+# The taps' loads, the leaves' loads and the wires below them differ. Each
+# tap buffer of the H-tree, then each leaf buffer, is resized to bring the
+# mean arrival at the registers below it to a common target, the
+# CLOCK_BALANCE_QUANTILE of those means. The taps take out differences
+# between regions, the leaves those within one. CLOCK_LEAF_SIZES runs from
+# the strongest buffer to the weakest, so the arrival grows along it and a
+# binary search finds the size closest to the target. A size is taken only
+# if the slew at every pin that the buffer drives stays within
+# CLOCK_LEAF_SLEW at the slow corner.
+proc loads_of {inst} {
+  return [get_pins -of_objects [get_nets -of_objects [get_pins $inst/Y]] -filter "direction == input"]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+# Resizes each driver of a list of driver, sink pins, and driven pins, to
+# the given target or else to the quantile of their means
+proc balance {drivers sizes label {target ""}} {
+  set means {}
+  foreach driver $drivers {
+    lappend means [mean_arrival [lindex $driver 1]]
+  }
+  if {$target eq ""} {
+    set sorted [lsort -real $means]
+    set target [lindex $sorted [expr {int($::env(CLOCK_BALANCE_QUANTILE) * ([llength $sorted] - 1))}]]
+  }
+  set changed 0
+  foreach driver $drivers mean $means {
+    lassign $driver name sinks driven
+    if {abs($mean - $target) <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+      continue
+    }
+    set cell [get_cells $name]
+    set original [get_property $cell ref_name]
+    set best $original
+    set best_error [expr {abs($mean - $target)}]
+    set low 0
+    set high [expr {[llength $sizes] - 1}]
+    while {$low <= $high} {
+      set middle [expr {($low + $high) / 2}]
+      set size [lindex $sizes $middle]
+      replace_cell $cell $size
+      set mean [mean_arrival $sinks]
+      set slew_ok [expr {[worst_slew $driven] <= $::env(CLOCK_LEAF_SLEW)}]
+      if {$slew_ok && abs($mean - $target) < $best_error} {
+        set best [get_property $size name]
+        set best_error [expr {abs($mean - $target)}]
+      }
+      if {$mean < $target && $slew_ok} {
+        set low [expr {$middle + 1}]
+      } else {
+        set high [expr {$middle - 1}]
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    if {$best ne $original} {
+      incr changed
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 947 [format "%s: target %.1f ps, %d of %d resized" $label $target $changed [llength $drivers]]
+}
+
+set sizes {}
+foreach name $::env(CLOCK_LEAF_SIZES) {
+  lappend sizes [lindex [get_lib_cells */$name] 0]
+}
+
+# Each leaf with its registers, and each tap with the registers of its leaves
+set leaf_entries {}
+set tap_sinks [dict create]
+foreach leaf $leaves {
+  set name [lindex $leaf 0]
+  set pins [loads_of $name]
+  lappend leaf_entries [list $name $pins $pins]
+  set stage [get_property [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] \
+    -filter "direction == output"]] full_name]
+  set stage_input [get_pins $stage/[expr {[string match ICG* [get_property [get_cells $stage] ref_name]] ? "CLK" : "A"}]]
+  set tap [get_property [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $stage_input] \
+    -filter "direction == output"]] full_name]
+  dict lappend tap_sinks $tap {*}$pins
+}
+set tap_entries {}
+dict for {tap pins} $tap_sinks {
+  if {[string match clock_tree_* $tap]} {
+    lappend tap_entries [list $tap $pins [loads_of $tap]]
   }
 }
-global_connect
-estimate_parasitics -placement
+for {set round 1} {$round <= 2} {incr round} {
+  balance $tap_entries $sizes "Clock taps, round $round"
+  balance $leaf_entries $sizes "Clock leaves, round $round"
+}
 
-# Port budgets follow the mean arrival at the registers once the tree exists.
-# They are read after the balancing, which moves the mean and the register
-# that at_mean_arrival picks as the reference.
+# The port budgets count from the register at the mean arrival of all clk
+# sinks, so the port registers' leaves are brought to that mean last
+set all_pins {}
+set port_entries {}
+foreach entry $leaf_entries {
+  lappend all_pins {*}[lindex $entry 1]
+  if {[dict exists $::port_leaves [lindex $entry 0]]} {
+    lappend port_entries $entry
+  }
+}
+balance $port_entries $sizes "Port register leaves" [mean_arrival $all_pins]
+set leaves [log_leaves $block "Clock leaves at SS, balanced"]
+
+set file [open $::env(REPORTS_DIR)/clock_leaves.txt w]
+foreach leaf [lsort -real -index 1 $leaves] {
+  puts $file [format "%-60s %7.1f %3d %s" {*}$leaf [get_property [get_cells [lindex $leaf 0]] ref_name]]
+}
+close $file
+
+# Port budgets follow the mean arrival at the registers once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(BOTHWELL_SDC)
 set_propagated_clock [all_clocks]
