@@ -127,7 +127,7 @@ $(RESULTS)/2_floorplan.odb: flow/bothwell_md/outline.mk flow/bothwell_md/macros.
 	flow/bothwell_md/units.py flow/bothwell_md/pdn.tcl flow/bothwell_md/pins.tcl
 $(RESULTS)/3_3_place_gp.odb: flow/bothwell_md/scan_stitch.tcl
 $(RESULTS)/3_place.odb: flow/bothwell_md/global_connect.tcl
-$(RESULTS)/4_cts.odb: $(wildcard flow/bothwell_md/cts_*.tcl) flow/bothwell_md/clock_procs.tcl
+$(RESULTS)/4_cts.odb: $(wildcard flow/bothwell_md/cts_*.tcl)
 $(RESULTS)/5_1_grt.odb: flow/bothwell_md/route_pre.tcl
 $(RESULTS)/6_final.odb: flow/bothwell_md/final_pre.tcl
 
