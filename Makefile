@@ -16,8 +16,8 @@ RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/base
 REPORTS := $(FLOW_BUILD)/reports/asap7/bothwell_md/base
 LOGS := $(FLOW_BUILD)/logs/asap7/bothwell_md/base
 
-# The block as signed (the ECO's fourth round, mk/eco.mk) and the sign-off runs
-SIGNED := $(FLOW_BUILD)/results/asap7/bothwell_md/eco4
+# The block as signed (the ECO's second round, mk/eco.mk) and the sign-off runs
+SIGNED := $(FLOW_BUILD)/results/asap7/bothwell_md/eco2
 SIGNOFF_BUILD := $(CURDIR)/build/signoff
 
 # Thread counts stay fixed, since placement, repair and routing may come out

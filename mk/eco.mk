@@ -1,15 +1,13 @@
-# ECO on the routed database, in four rounds. Round 1 (variant eco) takes
-# trim buffers out of the latest clock clusters, makes leaf buffers stronger
-# where a clock pin's slew is high, takes hold buffers out of the inputs that
-# miss setup and puts hold cells in front of the pins that miss hold. Rounds
-# 2 and 3 (variants eco2 and eco3, ECO_ROUND 2) each start from the round
-# before and plan clock and port edits together: trim buffers out or made
-# SLVT where the latest sinks lie, hold buffers out and in, and clock pins
-# moved to a nearby leaf where no buffer fits. Round 4 (variant eco4,
-# ECO_ROUND 3) swaps cells on the last missing paths between the RVT, LVT
-# and SLVT flavours, which moves no wire. Each round routes only what
-# changed and runs the flow's final report and GDS in its own run folder,
-# which 'signoff run signoff/bothwell_md.toml -D run=VARIANT' reads.
+# ECO on the routed database, in two rounds. Round 1 (variant eco) makes
+# leaf buffers stronger where a clock pin's slew is high, takes hold buffers
+# out of the inputs that miss setup and puts hold cells in front of the pins
+# that miss hold. Round 2 (variant eco2, ECO_ROUND 3) swaps cells on the last
+# missing paths between the RVT, LVT and SLVT flavours, which moves no wire.
+# Each round routes only what changed and runs the flow's final report and
+# GDS in its own run folder, which 'signoff run signoff/bothwell_md.toml -D
+# run=VARIANT' reads. The clock edits of ECO_ROUND 2 (trim buffers out,
+# clock pins moved to another leaf) served release 1.0's tree and are kept
+# in the scripts, but no round uses them.
 #
 # The edits are planned from sign-off's parasitics of the start database at
 # SS, TT and FF, timed one corner and one mode a session
@@ -18,8 +16,6 @@
 ECO_WORK ?= $(FLOW_BUILD)
 eco_results = $(ECO_WORK)/results/asap7/bothwell_md/$(1)
 ECO2_RESULTS := $(call eco_results,eco2)
-ECO3_RESULTS := $(call eco_results,eco3)
-ECO4_RESULTS := $(call eco_results,eco4)
 
 # Extraction, routing and the final report of a round run alone, so they take
 # the whole machine. The count stays fixed, since routing may come out
@@ -48,15 +44,12 @@ eco_libs = $(foreach vt,RVT LVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120 IN
 	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib
 eco_mended = $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT,$(1)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-.PHONY: eco eco2 eco3 eco4 eco-plan eco-swap-bad
+.PHONY: eco eco2 eco-plan eco-swap-bad
 
 eco: $(call eco_results,eco)/6_final.odb $(call eco_results,eco)/6_final.gds
 
 eco2: $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.gds
 
-eco3: $(ECO3_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_final.gds
-
-eco4: $(ECO4_RESULTS)/6_final.odb $(ECO4_RESULTS)/6_final.gds
 
 eco-plan: $(ECO_WORK)/eco_plan/port_plan.txt
 
@@ -69,19 +62,11 @@ eco-plan: $(ECO_WORK)/eco_plan/port_plan.txt
 # slashes, and their parasitics are not found (STA-1650), which left the
 # gated branches of round 1's tables unannotated.
 ECO_WINDOW := 40
-# Each later round keeps the settings it ran with, so that it rebuilds as
-# run. The latest-arrival limit is in the table's terms, which carry the 5%
-# derate and the clock port's own delay: 364 ps there is about 347 ps of the
-# clock check (350 ps limit). Round 3 measures the moves' wire and the
-# leaves' load from round 2 and leaves the clock alone below 366 ps, since an
-# SRAM clock pin at 367 ps sets the latest arrival then.
-ECO2_PLAN_ARGS := --latest-limit 364 --move-wire 0.15 --leaf-load 0 --moves-per-leaf 0
-ECO3_PLAN_ARGS := --latest-limit 366 --move-wire 0.45 --leaf-load 1.0 --moves-per-leaf 3
-# Round 4 swaps cells between threshold-voltage flavours only (ECO_ROUND 3):
+# Round 2 swaps cells between threshold-voltage flavours only (ECO_ROUND 3):
 # candidates on every path within ECO_SWAP_MARGIN ps of its limit, each
 # timed alone at every corner and mode, then the plan as a whole
 ECO_SWAP_MARGIN := 3.0
-ECO4_SWAP_ARGS := --target 1.0 --floor 0.1
+ECO2_SWAP_ARGS := --target 1.0 --floor 0.1
 eco_session = ECO_ROUND=$(ECO_ROUND) ECO_REGISTER_WINDOW=$(ECO_WINDOW) ECO_CORNER=$(1) ECO_MODE=$(2) \
 	ECO_ODB=$(if $(filter 1,$(ECO_ROUND)),$(ECO_START)/6_final.odb,$(ECO_PARASITICS)/layout/final.odb) ECO_SPEF=$(ECO_PARASITICS)/parasitics/$(1).spef ECO_LIBS="$(call eco_libs,$(1))" \
 	ECO_SDC="$(ECO_SDC_$(2))" ECO_CLOCKS=$(if $(filter 1,$(ECO_ROUND)),$(ECO_PLAN)/clock_plan.txt,/dev/null) \
@@ -181,9 +166,7 @@ $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb $(cal
 endef
 
 $(eval $(call eco_round,eco,base,1,))
-$(eval $(call eco_round,eco2,eco,2,$(ECO2_PLAN_ARGS)))
-$(eval $(call eco_round,eco3,eco2,2,$(ECO3_PLAN_ARGS)))
-$(eval $(call eco_round,eco4,eco3,3,$(ECO4_SWAP_ARGS)))
+$(eval $(call eco_round,eco2,eco,3,$(ECO2_SWAP_ARGS)))
 
 # The swap planner must stop on a measured table that it can't read: here a
 # slack that is not a number

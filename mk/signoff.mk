@@ -6,7 +6,7 @@
 # The hand-off views and the GDS of every run folder come along, since
 # sign-off of an earlier round reads its GDS
 signoff: signoff-block signoff-array views own-checks \
-	$(foreach run,base eco eco2 eco3,$(call eco_results,$(run))/6_final.gds)
+	$(foreach run,base eco,$(call eco_results,$(run))/6_final.gds)
 
 # Each run takes the machine but for the two threads of the own checks
 SIGNOFF_CORES ?= 13
@@ -21,7 +21,7 @@ report_aside = { mv -f $(1) $(1:.json=_failed.json) 2>/dev/null; exit 1; }
 
 signoff-block: $(BLOCK_REPORT)
 
-# The block as the ECO's fourth round leaves it. The same run extracts the
+# The block as the ECO's second round leaves it. The same run extracts the
 # parasitics of the views and exports the layout for the clock check.
 $(BLOCK_REPORT): $(SIGNED)/6_final.odb $(SIGNED)/6_final.gds $(RESULTS)/1_2_yosys.v design.json $(RTL_FILES) \
 		$(wildcard sim/*.sv) tb/bothwell_md_tb.sv $(SIGNOFF_VECTORS) $(sort $(SDC_FUNC) $(SDC_SHIFT)) \
