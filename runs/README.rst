@@ -210,3 +210,4 @@ Records:
 - `ECO on the routed block <eco.rst>`_
 - `Array ports, grid and clock on the views of run tree <array-closure.rst>`_
 - `Clean make signoff (run release) <release.rst>`_
+- `Release 1.1: clock tree rebuilt <release-1.1.rst>`_

@@ -205,6 +205,12 @@ routed and extracted by signoff.
      - 290.8 to 331.7
      - 34.0
      - -16.0 to +16.5
+   * - t17
+     - as t15, with the port registers in groups of their own (75 leaves)
+       brought to the mean of all sinks in a last pass
+     - 307.6 to 336.6
+     - 25.4
+     - -15.1 to +10.4 (FF -11.0 to +7.2)
 
 The tree builder, given only the stage inputs, stopped its H-tree after two
 or three levels and drove each cluster buffer from a star net over up to 100
@@ -230,5 +236,8 @@ A fault in the tree step ran through trials t3 to t16. The port registers
 were named as the timer names them, while the database escapes the
 brackets, so only the 17 port registers without brackets in their names got
 groups of their own. The trials' port figures above are therefore those of
-registers grouped with their neighbours. The fault was mended before the
-deciding run, which gives 75 leaves to port registers.
+registers grouped with their neighbours. The fault was mended in t17, which
+gives 75 leaves to port registers (70 of them on ``clk``), and the last pass brings them to the mean. t17's tree
+is the one that the flow now builds: skew 29.0 ps at SS and 25.4 ps at FF
+at this step, against 48.2 ps for release 1.0's, and the latest sink 73 ps
+earlier.
