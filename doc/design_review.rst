@@ -252,7 +252,9 @@ against the requirements alone, and each case below was worked through from
 the plan's figures. K1 to K12 are the faults found. The trials at the tree
 step are recorded in *Release 1.1: clock tree rebuilt*. They use global-route
 parasitics on the placed block of run ``release``, so they rank the trees but
-do not give routed figures.
+do not give routed figures. Runs ``r1`` and ``r1eco`` are the flow of
+b526a2f from the tree step on, on the same placement, routed and signed by
+``signoff run`` without ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +277,7 @@ do not give routed figures.
        and the balancing target is the median of the leaves, so that late
        leaves are made faster as well as early ones slower.
      - tree-step trials, then ``make check-clock`` on the routed block
-     - open
+     - not met at b526a2f: the latest sink is 320.3 ps at SS in run ``r1eco`` (349.9 ps in release 1.0), skew 35.0 ps; the aim of 300 ps is missed
    * - K2
      - SRAMs cover about a third of the tap boxes. A tap by an SRAM channel
        drives one or two stage cells and a tap over the lanes ten to twenty,
@@ -288,7 +290,7 @@ do not give routed figures.
        the centre of its loads, so that no tap drives a crowd and every tap
        sits by its loads.
      - tree-step trials (leaf means before and after resizing)
-     - open
+     - passed in trials: taps of at most eight took the skew at FF from 59.7 ps (t14) to 27.4 ps (t15) at global route
    * - K3
      - Resizing a tap or a leaf changes the load of its parent and of its
        stage cell, which moves the branches that were set before it.
@@ -296,7 +298,7 @@ do not give routed figures.
      - Taps and leaves are resized in two passes each, and the second
        pass's changes are logged.
      - tree-step trials
-     - open
+     - passed in run ``r1``: the second pass resized 18 of 100 taps and 117 of 547 leaves, and the leaves' means at SS then spread over 24.1 ps
    * - K4
      - The resizing keeps slew within 70 ps at SS, while the limit is 60 ps
        at a corner that the plan does not name.
@@ -304,7 +306,7 @@ do not give routed figures.
      - signoff's rule applies the 60 ps clock-pin slew limit at TT. The plan
        says so, and 70 ps at SS was chosen to stay under it.
      - signoff ``clocks`` (clock pin slew at TT)
-     - open
+     - passed in run ``r1eco``: clock pin slew at TT 49.0 ps (limit 60)
    * - K5
      - Gate copies check their enables one leaf (about 20 ps) before the
        registers that launch them, and each enable drives many copies.
@@ -313,7 +315,7 @@ do not give routed figures.
        same cell. The enable nets are buffered by the flow's repair, and the
        gating checks are timed by signoff in every mode and corner.
      - signoff ``slack`` (gating checks) at SS
-     - open
+     - passed in run ``r1eco``: signoff ``slack`` passes in both modes at every corner
    * - K6
      - The balance is made at SS from wire, SLVT, LVT and clock-gate delays,
        which scale differently to FF, so branches that agree at SS can end
@@ -323,7 +325,7 @@ do not give routed figures.
        offsets at each corner.
      - tree-step trials at SS, TT and FF, then signoff ``clocks`` at every
        corner
-     - open
+     - passed in run ``r1eco``: skew 35.0 ps at SS; signoff's port registers within 20.3, 18.4 and 17.5 ps of the mean at SS, TT and FF
    * - K7
      - The tree step estimates clock wires on M5, while horizontal segments
        are routed on M4 or M6.
@@ -331,7 +333,7 @@ do not give routed figures.
      - The trials are judged with global-route parasitics, which follow the
        layers that the router chose.
      - tree-step trials, then ``make check-clock`` on the routed block
-     - open
+     - measured: run ``r1`` read 336.6 ps at global route and 320.3 ps once routed and extracted (5% less, against 15% for release 1.0's tree)
    * - K8
      - With the target at the 90th percentile, the latest tenth of the
        groups is never corrected, and a port group there keeps its lateness
@@ -342,7 +344,7 @@ do not give routed figures.
        ``clk`` sinks in a last pass.
      - tree-step trials (port registers from the mean at SS, TT and FF),
        then signoff ``clocks``
-     - open
+     - partly met in run ``r1eco``: port registers within 20.3 ps of the mean at every corner (limit 44.4 ps), against the aim of 10 ps; the feed output registers arrive early once routed
    * - K9
      - The plan does not say at which corner the reference register of the
        port budgets is taken. One figure from SS used at FF would put every
@@ -352,7 +354,7 @@ do not give routed figures.
        register at each corner from that corner's arrivals, and the views
        carry each corner's mean arrival. The plan now says so.
      - signoff ``clocks`` at every corner, ``make compare-arcs``
-     - open
+     - passed in run ``r1eco``: signoff ``clocks`` at SS, TT and FF; ``make compare-arcs`` not yet run on the new views
    * - K10
      - A scan chain that passes from ``rclk`` registers to ``clk`` registers
        needs about 180 ps of hold delay at SS.
@@ -360,7 +362,7 @@ do not give routed figures.
      - Not a fault of the design: every chain holds registers of one clock
        only (section Scan and clock gating), so no chain crosses clocks.
      - signoff ``slack`` in shift mode, ``make netsim-scan``
-     - open
+     - passed in run ``r1eco``: shift hold +2.72 ps at FF; ``make netsim-scan`` not yet run on the new block
    * - K11
      - Shift paths from one tap's registers to another's see up to the
        block's skew in hold.
@@ -369,7 +371,7 @@ do not give routed figures.
        the tree and after global routing mends shift hold, and signoff
        times the shift mode at every corner.
      - signoff ``slack`` in shift mode at FF, ``make netsim-scan``
-     - open
+     - passed in run ``r1eco``: shift hold +2.72 ps at FF, +22.8 ps at SS; ``make netsim-scan`` not yet run on the new block
    * - K12
      - With the block at its 75 ps skew limit and the pins 5 ps apart, the
        array has no margin under 80 ps, and a slower edge at one pin adds
@@ -378,4 +380,4 @@ do not give routed figures.
      - The block aims at 60 ps of skew, which leaves 15 ps for the pin
        spread and the edge.
      - ``make check-clock``, ``make check-clock-array``
-     - open
+     - block passed in run ``r1eco`` (skew 35.0 ps); the array on the new views is not yet built

@@ -241,3 +241,125 @@ gives 75 leaves to port registers (70 of them on ``clk``), and the last pass bri
 is the one that the flow now builds: skew 29.0 ps at SS and 25.4 ps at FF
 at this step, against 48.2 ps for release 1.0's, and the latest sink 73 ps
 earlier.
+
+Deciding run r1
+---------------
+
+Run ``r1`` is the flow of commit b526a2f from the tree step on, on the
+placed database of run ``release``: the tree step and global routing with
+repair on 8 threads, detailed routing on 15, then the final report and GDS,
+in a run folder of its own. It was judged by ``signoff run
+signoff/bothwell_md.toml -D run=r1`` without ``--record``, by ``make
+check-clock`` and ``make power-groups`` on that run's export, parasitics and
+activity.
+
+The tree step's log::
+
+    [INFO FLW-0940] 1155 port registers
+    [INFO FLW-0948] Added 221 copies of 40 clock gates, at most 24 registers a leaf
+    [INFO FLW-0949] Added 282 stage buffers for free registers
+    [INFO FLW-0939] 75 leaves serve port registers
+    [INFO FLW-0945] H-tree of depth 6: 58 boxes, 100 taps for 547 stage inputs
+    [INFO FLW-0946] Clock leaves at SS, as built: 547 leaves, means 295.4 to 341.6 ps, average 320.8 ps
+    [INFO FLW-0947] Port register leaves: target 329.1 ps, 42 of 70 resized
+    [INFO FLW-0946] Clock leaves at SS, balanced: 547 leaves, means 316.6 to 340.7 ps, average 328.8 ps
+
+The hold repair after the tree left the block at -1.05 ps of setup and
++6.3 ps of hold with placement parasitics, where release 1.0's stood at
+-8.8 and -27.9 ps. After global routing and its repair (43 setup and 177
+hold endpoints, 189 hold buffers) the global-route estimate read +6.4 ps of
+setup at SS and +6.1 ps of hold at FF in the functional mode. Detailed
+routing ended with no violation after 33 minutes on 15 threads (2 h 04 min
+on 8 in run ``release``), on 514,097 um of global route (528,814 um).
+
+Routed, before any ECO, sign-off found three hold misses at FF and nothing
+else that the design can change::
+
+    fail hold/func/FF: -0.003084 ns (at least 0), fdi_stripe[0] to u_fill/in_stripe[0]$_DFF_P_/D; 2 of 17834 endpoints miss
+    fail output_hold/func/FF: -0.001533 ns (at least 0), u_fill/fdo_data[160]$_DFF_P_/QN to fdo_data[160]; 1 of 466 endpoints miss
+    fail record       17 of 20 items passed
+
+The ``record`` item compares the run with ``runs/signoff.csv``, which holds
+release 1.0's figures, so it fails for any new block until a run with
+``--record`` writes the new figures.
+
+The ECO's first round (run ``r1eco``) planned from sign-off's parasitics of
+``r1``. They were taken from the sign-off run above rather than from the
+round's own ``--only parasitics`` run, which extracts the same layout the
+same way, to save ten minutes. It put four hold buffers in, at the feed
+inputs ``fdi_stripe[0]``, ``fdi_stripe[1]`` and ``fdi_kind[0]`` and at the
+output ``fdo_data[160]``, and predicted +2.3 ps of hold at FF. Sign-off of
+``r1eco`` then passed every check but ``record``::
+
+    SIGNOFF FAIL bothwell_md (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second round (``r1eco2``, threshold-voltage swaps) measured 75
+candidates within 3 ps of a limit and chose none, since every path already
+stood above its 1 ps target.
+
+Release 1.0 against run ``r1eco``. Release 1.0's figures are those of run
+``release``. The clock figures are ``make check-clock`` on sign-off's export
+and SS parasitics, and the power by group is ``make power-groups`` on the
+same run's TT parasitics and workload activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run ``r1eco``
+   * - insertion at SS, earliest to latest sink
+     - 304.7 to 349.9 ps
+     - 285.4 to 320.3 ps (latest: ``u_fill/g_prior[4].g_entry[1].data_q[19]``)
+   * - mean insertion, skew at SS
+     - 330.2 ps, 45.2 ps
+     - 306.9 ps, 35.0 ps
+   * - setup WNS at SS, func
+     - +1.6 ps
+     - +7.2 ps (``fdi_data[248]`` to ``u_fill/in_data[248]``)
+   * - hold WNS at FF, func / shift
+     - +0.09 / +1.2 ps
+     - +2.29 / +2.72 ps
+   * - hold WNS at SS and TT, func
+     - +10.3, +6.1 ps
+     - +22.8, +11.8 ps
+   * - port registers from the mean (signoff ``clocks``)
+     - 24.2 ps (FF)
+     - 20.3 ps at SS, 18.4 at TT, 17.5 at FF (``u_fill/fdo_data[301]``, early)
+   * - clock pin slew at TT
+     - 42.3 ps
+     - 49.0 ps
+   * - clock network power at TT
+     - 7.831 mW
+     - 6.006 mW (tree buffers and wires 5.855, gates 0.151)
+   * - registers, combinational logic at TT
+     - 8.159, 13.178 mW
+     - 8.185, 12.929 mW
+   * - block power at TT (signoff)
+     - 80.38 mW
+     - 78.34 mW
+   * - static IR drop
+     - 0.57%
+     - 0.68% (4.76 mV)
+   * - placed standard cells, cell area
+     - 83,867, 10,247 um2
+     - 76,450, 9,589 um2
+   * - wire length
+     - 426,000 um
+     - 406,493 um
+   * - ECO rounds with edits
+     - 4
+     - 1
+
+Two aims are missed. The latest sink is 320.3 ps against the 300 ps aim:
+the tree's estimate at the tree step (336.6 ps at global route) fell by only
+5% once routed, where release 1.0's fell by 15%, and the path to a gated
+register passes ten buffers and a clock gate. The port registers' worst
+offset is 20.3 ps against our 10 ps aim: the feed output registers at the
+south edge, whose leaves the last pass set to the mean with placement
+parasitics, arrive 17 to 20 ps early once routed. Both stay within the
+specification's limits (350 ps, and 44.4 ps for the port registers).
+
+Not yet done: ``make signoff`` from a clean checkout of main, the views and
+the array on the new block, and our own checks on it. The run above reused
+run ``release``'s placement.

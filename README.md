@@ -99,6 +99,39 @@ run on both levels, since it allows nothing open. On the block alone,
 routed block said `SIGNOFF PASS bothwell_md: 29 passed` (run at 6f9a5b4,
 before run `release`).
 
+## Release 1.1 (in progress)
+
+Release 1.1 rebuilds the block's clock tree for margin and clock power, with
+the RTL, outline, pins and limits unchanged. Main holds the new tree
+(specification, section Clock tree): every register sits under a stage cell
+(its gate's copy, or a BUFx2 for free registers and SRAMs) and a leaf buffer
+for at most 24 registers, below an H-tree of our own whose taps and leaves
+are resized to a common arrival. The ECO has two rounds, and `make -j5
+signoff` keeps its order from a clean checkout. The trials at the tree step
+and the deciding run are in [runs/release-1.1.rst](runs/release-1.1.rst).
+
+Run `r1` built the new tree on run `release`'s placement and routed it, and
+one ECO round (`r1eco`, four hold buffers) left only sign-off's `record`
+item failing, which compares with release 1.0's recorded figures:
+
+| figure | release 1.0 (run `release`) | run `r1eco` | aim for 1.1 |
+|---|---|---|---|
+| insertion at SS, latest sink (`make check-clock`) | 349.9 ps | 320.3 ps | at most 300 ps, not met |
+| skew at SS (`make check-clock`) | 45.2 ps | 35.0 ps | at most 60 ps |
+| setup WNS at SS, func | +1.6 ps | +7.2 ps | at least +5 ps |
+| hold WNS at FF, func / shift | +0.09 / +1.2 ps | +2.29 / +2.72 ps | at least +2 ps |
+| port registers from the mean, worst corner | 24.2 ps | 20.3 ps (SS) | within 44.4 ps |
+| clock network power, TT (`make power-groups`) | 7.831 mW | 6.006 mW | lower |
+| block power, TT (signoff) | 80.38 mW | 78.34 mW | lower |
+| ECO rounds | 4 | 1 with edits, round 2 found no swap | at most 2 |
+| placed standard cells | 83,867 | 76,450 | |
+| detailed routing | 2 h 04 min on 8 threads | 33 min on 15 threads | |
+
+These are not release figures. `r1` reused run `release`'s placement and
+was not built from a clean checkout, and the views, the array and its
+sign-off were not rebuilt on it. Release 1.0 stays the release until `make
+signoff` from a clean checkout of main signs 1.1 off at both levels.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -142,8 +175,8 @@ global routing of run `release`).
 
 | target | what it does |
 |---|---|
-| `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, clock tree with clock gates copied by location, SLVT buffers and early leaf clusters trimmed (`cts_pre.tcl`, `cts_post.tcl`), routing with every third M7 track reserved, fill, GDS |
-| `make eco` to `make eco4` | the scripted ECO stage on the routed block, in four rounds, each on the routed database of the one before and each in a run folder of its own (`eco` to `eco4`). A round extracts its start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`, `eco_session.tcl`). Rounds 1 to 3: `eco_plan.py` plans hold buffers out where setup misses, hold cells (RVT, or SLVT where setup is short) where hold misses, and from round 2 on, with every endpoint within 40 ps of its limit in the tables, trim buffers out or made SLVT over the latest-arrival limit and clock pins moved to a nearby leaf where no buffer fits; `eco.tcl` makes the edits and routes them with the flow's set-up on `ECO_CORES` threads. Round 4: `eco_swap.py` lists threshold-voltage swaps on the paths within 3 ps of their limit, `eco_swap.tcl` times each alone and then the whole plan in the six sessions, and `eco.tcl` swaps the masters without touching a wire. Each round's settings stand in `mk/eco.mk`, so that it rebuilds as run; `make signoff` signs `eco4`. `make eco-swap-bad` shows the swap planner stopping on a table it can't read |
+| `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, the clock tree (`cts_pre.tcl`: each clock gate copied for groups of at most 24 registers, a BUFx2 stage for free registers and SRAMs, a leaf buffer under each group, port registers in groups of their own, and our own H-tree of six levels with taps of at most eight loads; `cts_post.tcl`: taps and leaves resized to a common arrival, port leaves to the mean), routing with every third M7 track reserved, fill, GDS |
+| `make eco`, `make eco2` | the scripted ECO stage on the routed block, in two rounds, each on the routed database of the one before and each in a run folder of its own (`eco`, `eco2`). A round extracts its start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`, `eco_session.tcl`). Round 1: `eco_plan.py` plans hold buffers out where setup misses and hold cells (RVT, or SLVT where setup is short) where hold misses, and `eco.tcl` makes the edits and routes them with the flow's set-up on `ECO_CORES` threads. Round 2: `eco_swap.py` lists threshold-voltage swaps on the paths within 3 ps of their limit, `eco_swap.tcl` times each alone and then the whole plan in the six sessions, and `eco.tcl` swaps the masters without touching a wire. The clock edits that release 1.0's tree needed (trim buffers out, clock pins moved) stay in the scripts and no round uses them. `make signoff` signs `eco2`. `make eco-swap-bad` shows the swap planner stopping on a table it can't read |
 | `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells, derated checks and early clock-to-output added), the mean clock arrival at each corner, netlists, SPEF, SDC by mode, GDS and the pin order table checked against the abstract (`make pin-order`), in `build/views/bothwell_md` |
 | `make array` | the array from its netlist to GDS |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
