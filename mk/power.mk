@@ -19,7 +19,7 @@ OPENROAD_POWER := timeout 1800 openroad -no_init -no_splash -threads 4 -exit che
 
 .PHONY: power-groups power-groups-bad
 
-power-groups:
+power-groups: $(POWER_ODB) $(POWER_SPEF)
 	mkdir -p $(POWER_BUILD)
 	rm -f $(POWER_BUILD)/power_groups.txt
 	POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
