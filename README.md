@@ -239,13 +239,11 @@ array. The other counts should only change how
 long a step takes, since sign-off, the views and our checks read finished
 databases, but their results have not been compared across thread counts.
 
-Run `release` took 8 h 40 min with every step in series. From its stage
-times we estimate about 6 h for `make -j5 signoff` at the counts above: the
-flow about 2 h 05 min (detailed routing about 1 h 15 min on 15 threads,
-against 2 h 04 min on 8), the four ECO rounds about 2 h 40 min, and the
-block's sign-off, the views, the array and its sign-off about 1 h 10 min,
-with the own checks beside them. No run has been made with these counts,
-so the time is not shown yet.
+Run `release` took 8 h 40 min with every step in series, of which detailed
+routing took 2 h 04 min on 8 threads and the four ECO rounds 2 h 45 min.
+Run `r1` of the new tree routed in 33 min on 15 threads, and its ECO needed
+one round with edits, so we expect about 4 h for `make -j5 signoff` from a
+clean checkout. No such run has finished yet, so the time is not shown.
 
 `make -n signoff` lists what a run would do. On the build folder of run
 `release` it lists only the own checks, which run on every call.
@@ -280,21 +278,26 @@ a reason from a report, a review or a failing test.
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
 
-- Block slack is met by 1.6 ps (setup, SS) and 0.09 ps (hold, FF) in run
-  `release`, both at feed input registers. The feed budgets count from one
-  reference register, whose early arrival the timer takes against a capture
-  register's late one without common-path credit, and the feed input
-  registers hang on leaves up to 56 ps later than the reference at FF. The
-  ECO met them by threshold-voltage swaps, which leave no margin to speak
-  of; any change to the block reopens them. The fix at the cause is a clock
-  branch of its own for the feed input registers, balanced to the
-  reference's arrival at the tree step (not done).
-- Clock: `check-clock` passes with 0.1 ps to spare. The latest sink is the
-  clock pin of SRAM `u_store/u_pse_hi` (349.9 ps), which no trim buffer
-  precedes; the 300 ps aim is not met (mean 330.2 ps). The builder puts six
-  delay buffers (about 80 ps) ahead of the register tree to match the
-  clock-gate tree (runs record *Clock tree designed for its gates*).
-- The ECO's round 3 started from parasitics copied from the `--only
+- Release 1.0's block slack is met by 1.6 ps (setup, SS) and 0.09 ps
+  (hold, FF) in run `release`, both at feed input registers, which hung on
+  leaves up to 56 ps later than the reference at FF. Release 1.1's tree
+  gives the port registers groups of their own at the mean, and run `r1eco`
+  of that tree met +7.2 ps and +2.29 ps after one ECO round. Release 1.1 is
+  not signed off until `make signoff` from a clean checkout of main passes.
+- Clock insertion: release 1.0's latest sink is 349.9 ps (0.1 ps under the
+  limit). The new tree reads 320.3 ps in run `r1eco` and misses the 300 ps
+  aim. Three approaches were tried at the tree step (runs record *Release
+  1.1: clock tree rebuilt*): the tree builder above our stage cells (t3 to
+  t8, 370.6 ps or more at global route), our H-tree with a buffer at every
+  second level (t12, t13, 379.0 ps or more), and five levels in place of six
+  (t16, 331.7 ps against 336.6 ps). The path to a gated register passes ten
+  buffers and a clock gate, and the tree's wires lose only 5% from the
+  global-route estimate once routed, where release 1.0's lost 15%.
+- Port registers: the new tree's last pass brings the port registers'
+  leaves to the mean at SS with placement parasitics, and once routed the
+  feed output registers arrive 17 to 20 ps early (limit 44.4 ps, our aim
+  10 ps).
+- Release 1.0: the ECO's round 3 started from parasitics copied from the `--only
   slack,clocks` run of `eco2`, the same extraction that its rule runs. Run
   `release` ran all four rounds from a clean checkout and reproduced their
   plans, netlists and DEF exactly. Round 4's verify step, which times the
@@ -312,13 +315,11 @@ the misses of our own checks under keys without a colon.
   Run `release` tried the rows again with signoff 1.6d and read the same.
   They are listed as the tool's, and flat timing of the array (`make
   flat-timing`) stands in for them and passes.
-- `make signoff` takes about 8 h 40 min here (flow from RTL 3 h 05 min, the
-  four ECO rounds 2 h 45 min, the block's sign-off 21 min, the views 9 min,
-  the array 27 min and its sign-off 61 min, our own checks 41 min), longer
-  than one working session of this machine. Run `release` was stopped once,
-  with the session, while round 4 wrote its GDS, and was taken up in the
-  same checkout, where make redoes only the steps without a result
-  (`runs/release.rst`).
+- `make signoff` took 8 h 40 min in run `release`. Run `r1` measured the new
+  flow's stages on this machine: the tree step 6 min, global routing 9 min,
+  detailed routing 33 min on 15 threads, the final report 5 min, and one
+  ECO round about 30 min with its extraction. With `make -j5` we expect
+  about 4 h from a clean checkout; no such run has finished yet.
 - Mutants: the item passes. In run `eco4`'s sign-off three of 50 survived
   (control 18 of 20). In run `release` signoff proved mutant 105 equivalent
   (its `spread105` proof ended in 12 s, where in run `eco4` it stopped at the
