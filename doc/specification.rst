@@ -713,8 +713,9 @@ t9 of the runs record), is 15 ps for the root, 37 ps for the trunk and the
 centre buffer, 39, 37, 28, 23, 20 and 19 ps for the six H-tree levels (long
 wires above, short ones below), about 24 ps for the tap, 30 ps for a BUFx2
 stage or 35 ps for a gate copy, and 22 ps for the leaf, about 300 ps in
-all. Release 1.0's tree read about 15% more at this step than once routed
-and extracted, so the routed figure is expected near 260 ps. The trials
+all. Once routed and extracted, the tree of run ``r1eco`` measured 285.4
+to 320.3 ps, so it misses the 300 ps aim. The three upper levels, whose
+wires run 57, 35 and 28 um, take 43, 32 and 34 ps there. The trials
 and the run that decides the tree are recorded in *Release 1.1: clock tree
 rebuilt* in the runs folder, and the figures of the routed block in the
 target table of the README.
