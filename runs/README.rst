@@ -198,6 +198,30 @@ wrote.
      - 0
      - 0 router markers; DRC and LVS clean at both levels
      - 83,867 placed standard cells, SLVT 1,441; every DEF, netlist and sign-off figure as runs ``base`` to ``eco4`` and the array on their views; 8 h 40 min in all
+   * - trials t3 to t17 of the new clock tree (b526a2f and earlier working trees)
+     - c3c6795 RTL
+     - global routing without repair, on run ``release``'s placement
+     - not judged
+     - not judged
+     - not recorded
+     - not routed
+     - t17, the tree kept: 307.6 to 336.6 ps of insertion at SS, skew 29.0 ps (SS), 25.4 ps (FF)
+   * - run ``r1``: the flow of b526a2f from the tree step, on run ``release``'s placement
+     - c3c6795 RTL
+     - GDS, ``signoff run`` (no ``--record``): FAIL on 3 hold endpoints at FF and ``record``
+     - +7.2 (signoff)
+     - FF -3.1 (func), +2.7 (shift); SS +22.8
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 76,446 placed standard cells; detailed routing 33 min on 15 threads
+   * - run ``r1eco``: one ECO round on ``r1`` (four hold buffers)
+     - c3c6795 RTL
+     - GDS, ``signoff run`` (no ``--record``): 28 passed, failed ``record`` only
+     - +7.2 (signoff)
+     - FF +2.29 (func), +2.72 (shift); SS +22.8; TT +11.8
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - insertion 285.4 to 320.3 ps, skew 35.0 ps; clock network 6.006 mW, block 78.34 mW at TT
 
 Records:
 
