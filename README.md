@@ -226,7 +226,7 @@ the machine with our own checks, which `make signoff` runs one after another.
 | views | | 2 a session, the three corners side by side |
 | array flow | `ARRAY_CORES` | 13 |
 | array sign-off | `ARRAY_SIGNOFF_CORES` | 13 |
-| own checks | | 2 or fewer, one at a time |
+| own checks | | 2 or fewer, one at a time (`power-groups` 4) |
 
 OpenROAD's global placement, repair and detailed routing may come out
 differently with another thread count. The routed databases of the block,
@@ -235,8 +235,9 @@ depend on `FLOW_CORES`, `ROUTE_CORES`, `ECO_CORES` and `ARRAY_CORES`. The
 stages up to global routing keep release 1.0's 8 threads, so that the
 placement is that of run `release`, on which the clock tree was designed.
 Run `release` used 8 threads for the whole flow, 14 for the ECO and 4 for the
-array. The other counts should only change how
-long a step takes, since sign-off, the views and our checks read finished
+array. The tree step of a clean run at these counts repeated run `r1`'s
+log line for line. The other counts should only change how long a step
+takes, since sign-off, the views and our checks read finished
 databases, but their results have not been compared across thread counts.
 
 Run `release` took 8 h 40 min with every step in series, of which detailed
@@ -246,7 +247,8 @@ one round with edits, so we expect about 4 h for `make -j5 signoff` from a
 clean checkout. No such run has finished yet, so the time is not shown.
 
 `make -n signoff` lists what a run would do. On the build folder of run
-`release` it lists only the own checks, which run on every call.
+`release` (the four-round ECO of release 1.0) it listed only the own
+checks, which run on every call.
 
 Results of our own checks in run `release` (the block's checks, the views,
 the netlist simulations, the array's checks and flat timing, and the two
