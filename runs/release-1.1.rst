@@ -363,3 +363,22 @@ specification's limits (350 ps, and 44.4 ps for the port registers).
 Not yet done: ``make signoff`` from a clean checkout of main, the views and
 the array on the new block, and our own checks on it. The run above reused
 run ``release``'s placement.
+
+Clean run of 1.1 (in progress)
+------------------------------
+
+``make -j5 signoff`` started at 09:20 UTC from a clean clone of e98434b,
+with the thread counts of the README. It repeated run ``r1`` and ``r1eco``
+exactly where they overlap: the tree step's log line for line, detailed
+routing to 406,490 um of wire in 31 min 46 s on 15 threads, and the same
+four hold buffers and no swap in the ECO's two rounds. Synthesis to the
+ECO's second round took about 1 h 50 min. The block's sign-off of ``eco2``
+with ``--record`` then gave::
+
+    SIGNOFF PASS bothwell_md: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv`` (11:25 UTC, 2 h 05 min into
+the run). The run was stopped there with the session, before the views,
+the array, its sign-off and our own checks. Its build folder is kept, and
+the next ``make -j5 signoff`` in a checkout of the same flow inputs goes on
+from the block's sign-off.

@@ -18,18 +18,18 @@ bothwell_array,wire_length_um,40951.1
 bothwell_md,bench_cand_cycles_x1000,34039
 bothwell_md,bench_decision_latency,13
 bothwell_md,bench_feed_latency,2
-bothwell_md,cell_area_um2,10247
+bothwell_md,cell_area_um2,9588.62
 bothwell_md,core_area_um2,32209.9
 bothwell_md,die_area_um2,33011.9
 bothwell_md,excepted_endpoints,334
 bothwell_md,exceptions,13
 bothwell_md,feed_latency_spread,0
-bothwell_md,hold_slack_ns,8.8e-05
+bothwell_md,hold_slack_ns,0.00229
 bothwell_md,max_delays_ns,0.8888
 bothwell_md,period_ns,0.8888
-bothwell_md,power_mw,80.3827
-bothwell_md,setup_slack_ns,0.001638
+bothwell_md,power_mw,78.3405
+bothwell_md,setup_slack_ns,0.00722
 bothwell_md,synth_cells,64136
 bothwell_md,throughput_mcand_per_s,33.0503
-bothwell_md,timed_endpoints,36518
-bothwell_md,wire_length_um,426003
+bothwell_md,timed_endpoints,36642
+bothwell_md,wire_length_um,406493

@@ -128,9 +128,12 @@ item failing, which compares with release 1.0's recorded figures:
 | detailed routing | 2 h 04 min on 8 threads | 33 min on 15 threads | |
 
 These are not release figures. `r1` reused run `release`'s placement and
-was not built from a clean checkout, and the views, the array and its
-sign-off were not rebuilt on it. Release 1.0 stays the release until `make
-signoff` from a clean checkout of main signs 1.1 off at both levels.
+was not built from a clean checkout. `make -j5 signoff` from a clean clone
+of e98434b then repeated `r1` and `r1eco` exactly and gave `SIGNOFF PASS
+bothwell_md: 28 passed` on its `eco2` with `--record` (`runs/signoff.csv`),
+2 h 05 min into the run. It was stopped there, before the views, the array,
+its sign-off and our own checks. Release 1.0 stays the release until that
+run signs 1.1 off at both levels.
 
 ## Layout of the repository
 
