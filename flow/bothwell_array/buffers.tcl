@@ -38,16 +38,31 @@ set strip_right [microns $strip_right]
 
 # Inputs that take a hold buffer in place of the plain one. The feed inputs
 # have no outside register offset to absorb: with no cell, flat timing at FF
-# missed hold at fdi_stripe[0] by up to 10.4 ps. The rclk scan chain's
-# inputs lose their margin to the rclk trunk's derate between the stripes
-# (-0.3 ps flat at FF in shift with a plain buffer).
-set ::array_hold_inputs {fdi_* {s[0-3]_scan_in\[31\]}}
+# missed hold at fdi_stripe[0] by up to 10.4 ps.
+#
+# The scan inputs take a slower one. The first register of each chain is not
+# among the block's port registers, which its tree brings to the mean
+# arrival: it hangs on its clock gate's leaf, later than the mean. Flat
+# timing takes the reference register of the budgets in one stripe, so for
+# the other stripes the whole tree below the array's root buffer carries the
+# 5% early and late derates. With a plain buffer, flat timing at FF missed
+# hold at the clk chains' inputs by up to 11.9 ps (chains 0 to 7, every
+# stripe), and at the rclk chain's by 0.3 ps in shift; with ARRAY_HOLD_BUFFER
+# the clk chains would keep only about 5 ps. Setup at these inputs has over
+# 400 ps to spare in both modes.
+set ::array_hold_inputs {fdi_*}
+set ::array_scan_hold_inputs {{s[0-3]_scan_in\[*\]}}
 
 proc buffer_cell {bterm} {
   if {[$bterm getIoType] eq "INPUT"} {
     foreach pattern $::array_hold_inputs {
       if {[string match $pattern [$bterm getName]]} {
         return $::env(ARRAY_HOLD_BUFFER)
+      }
+    }
+    foreach pattern $::array_scan_hold_inputs {
+      if {[string match $pattern [$bterm getName]]} {
+        return $::env(ARRAY_SCAN_HOLD_BUFFER)
       }
     }
   } elseif {[string match fdo_* [$bterm getName]]} {

@@ -64,12 +64,16 @@ export PLACE_DENSITY = 0.30
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/buffers_place.tcl
 export ARRAY_PORT_BUFFER = BUFx6f_ASAP7_75t_L
-# Hold buffer for the feed inputs and the stripes' rclk scan inputs
-# (buffers.tcl), about 38 ps at FF and 88 ps at SS. On the block's views of
-# 17:32, flat timing with HB1xp67 missed hold at fdi_addr[6] by 5.1 ps at FF.
+# Hold buffer for the feed inputs (buffers.tcl), about 38 ps at FF and 88 ps
+# at SS. On the block's views of 17:32, flat timing with HB1xp67 missed hold
+# at fdi_addr[6] by 5.1 ps at FF.
 # The platform's DONT_USE_CELLS bars *xp* cells from synthesis and repair,
 # not from an insertion by name.
 export ARRAY_HOLD_BUFFER = HB2xp67_ASAP7_75t_L
+# Hold buffer for the stripes' scan inputs, whose first registers lie later
+# than the mean arrival (buffers.tcl): about 30 ps at FF beside the pin, where
+# the plain BUFx6f takes about 9 ps
+export ARRAY_SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_L
 # The feed outputs' buffers sit in the south strip, whose rails reach the
 # grid only between the feed columns, so they are small: with BUFx6f there
 # the static drop reached 1.68% at a feed output buffer.
