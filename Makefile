@@ -216,12 +216,17 @@ early-block: $(RESULTS)/3_3_place_gp.odb
 early-array: $(ARRAY_NETLIST)
 	signoff run signoff/bothwell_array.toml --early $(ARRAY_NETLIST)
 
-# The picture needs the GUI's highlighting, so openroad runs with -gui off screen
-IMAGE_ODB ?= 6_final.odb
+# The pictures need the GUI's highlighting, so openroad runs with -gui off
+# screen. They show the block as signed unless IMAGE_RUN names another run.
+IMAGE_RUN ?= $(notdir $(SIGNED))
+IMAGE_ODB := $(FLOW_BUILD)/results/asap7/bothwell_md/$(IMAGE_RUN)/6_final.odb
 IMAGE_FILE ?= $(CURDIR)/doc/images/bothwell_md_routed.png
-layout-image: $(RESULTS)/$(IMAGE_ODB) $(RESULTS)/2_floorplan.sdc
+CLOCK_IMAGE_FILE ?= $(CURDIR)/doc/images/bothwell_md_clock_tree.png
+layout-image: $(IMAGE_ODB) $(RESULTS)/2_floorplan.sdc
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/layout_image.tcl \
-		IMAGE_ODB=$(IMAGE_ODB) IMAGE_FILE=$(IMAGE_FILE) RUN_LOG_NAME_STEM=layout_image
+		IMAGE_ODB=../$(IMAGE_RUN)/6_final.odb IMAGE_FILE=$(IMAGE_FILE) RUN_LOG_NAME_STEM=layout_image
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/clock_image.tcl \
+		IMAGE_ODB=../$(IMAGE_RUN)/6_final.odb IMAGE_FILE=$(CLOCK_IMAGE_FILE) RUN_LOG_NAME_STEM=clock_image
 
 # CI: the block through global placement and its checks
 ci-flow: place-global check-flow check-flow-bad check-floorplan check-floorplan-bad
