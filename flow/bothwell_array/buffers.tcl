@@ -40,16 +40,15 @@ set strip_right [microns $strip_right]
 # have no outside register offset to absorb: with no cell, flat timing at FF
 # missed hold at fdi_stripe[0] by up to 10.4 ps.
 #
-# The scan inputs take a slower one. The first register of each chain is not
-# among the block's port registers, which its tree brings to the mean
-# arrival: it hangs on its clock gate's leaf, later than the mean. Flat
-# timing takes the reference register of the budgets in one stripe, so for
-# the other stripes the whole tree below the array's root buffer carries the
-# 5% early and late derates. With a plain buffer, flat timing at FF missed
-# hold at the clk chains' inputs by up to 11.9 ps (chains 0 to 7, every
-# stripe), and at the rclk chain's by 0.3 ps in shift; with ARRAY_HOLD_BUFFER
-# the clk chains would keep only about 5 ps. Setup at these inputs has over
-# 400 ps to spare in both modes.
+# The scan inputs take a slower one. Their budgets count from the mean clock
+# arrival at the registers, which flat timing takes at one register of one
+# stripe. For the other stripes the reference and the capturing register
+# share only the array's root buffer, so both clock paths carry the 5% early
+# and late derates in full, and between a scan input and its chain's first
+# register there is only the block's own hold buffer. With a plain buffer,
+# flat timing at FF missed hold at the clk chains' inputs by up to 11.9 ps
+# (chains 0 to 7, every stripe); with this one they kept +13.2 ps, and
+# +165 ps of setup at SS.
 set ::array_hold_inputs {fdi_*}
 set ::array_scan_hold_inputs {{s[0-3]_scan_in\[*\]}}
 

@@ -70,9 +70,9 @@ export ARRAY_PORT_BUFFER = BUFx6f_ASAP7_75t_L
 # The platform's DONT_USE_CELLS bars *xp* cells from synthesis and repair,
 # not from an insertion by name.
 export ARRAY_HOLD_BUFFER = HB2xp67_ASAP7_75t_L
-# Hold buffer for the stripes' scan inputs, whose first registers lie later
-# than the mean arrival (buffers.tcl): about 30 ps at FF beside the pin, where
-# the plain BUFx6f takes about 9 ps
+# Hold buffer for the stripes' scan inputs (buffers.tcl). In place of the
+# plain BUFx6f (9.4 ps at FF) it took the worst scan input's hold at FF from
+# -11.9 to +13.2 ps in flat timing.
 export ARRAY_SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_L
 # The feed outputs' buffers sit in the south strip, whose rails reach the
 # grid only between the feed columns, so they are small: with BUFx6f there
