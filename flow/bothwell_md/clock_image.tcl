@@ -1,15 +1,7 @@
 # Picture of the routed clock tree for the README: the H-tree of our own
 # (root, trunk and six levels), the taps and the nets from the taps to the
-# stage cells, over the block's cells in grey
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(IMAGE_ODB) 2_floorplan.sdc
-
-gui::clear_highlights -1
-gui::clear_selections
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
+# stage cells, over the outlines of the SRAMs
+source [file dirname [info script]]/image.tcl
 
 # The tree's own nets by name (flow/bothwell_md/cts_pre.tcl): clk_root and
 # clock_tree* for the H-tree, clock_tree*_tap*_net for the taps' nets.
@@ -38,11 +30,4 @@ select -type Inst -name clock_root -highlight 2
 select -type Inst -name clock_tree* -highlight 2
 puts "clock picture: [llength $htree] H-tree nets, [llength $tapnets] tap nets"
 
-set die [$block getDieArea]
-set left [ord::dbu_to_microns [$die xMin]]
-set bottom [ord::dbu_to_microns [$die yMin]]
-set right [ord::dbu_to_microns [$die xMax]]
-set top [ord::dbu_to_microns [$die yMax]]
-set margin 2.0
-save_image -area [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]] \
-  -resolution [expr {($right - $left + 2 * $margin) / 800.0}] $::env(IMAGE_FILE)
+save_die_image $::env(IMAGE_FILE)

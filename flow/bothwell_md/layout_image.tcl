@@ -1,16 +1,9 @@
-# Picture of the placed block for the README
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(IMAGE_ODB) 2_floorplan.sdc
+# Picture of the routed block for the README, cells coloured by unit
+source [file dirname [info script]]/image.tcl
 
-gui::clear_highlights -1
-gui::clear_selections
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Layers/M4" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
 
 # Units in the highlight colours: fill green, fetch yellow, lanes cyan,
 # reduction magenta, cost red, sequencer dark green, registers purple
@@ -21,11 +14,4 @@ foreach {unit group} $colors {
     select -type Inst -name "$unit*" -highlight $group
   }
 }
-set die [[ord::get_db_block] getDieArea]
-set left [ord::dbu_to_microns [$die xMin]]
-set bottom [ord::dbu_to_microns [$die yMin]]
-set right [ord::dbu_to_microns [$die xMax]]
-set top [ord::dbu_to_microns [$die yMax]]
-set margin 2.0
-save_image -area [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]] \
-  -resolution [expr {($right - $left + 2 * $margin) / 800.0}] $::env(IMAGE_FILE)
+save_die_image $::env(IMAGE_FILE)
