@@ -254,7 +254,9 @@ step are recorded in *Release 1.1: clock tree rebuilt*. They use global-route
 parasitics on the placed block of run ``release``, so they rank the trees but
 do not give routed figures. Runs ``r1`` and ``r1eco`` are the flow of
 b526a2f from the tree step on, on the same placement, routed and signed by
-``signoff run`` without ``--record``.
+``signoff run`` without ``--record``. Run ``release-1.1`` is ``make -j5
+signoff`` from a clean checkout, which repeated them and went on to the
+views, the array and our own checks.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +356,7 @@ b526a2f from the tree step on, on the same placement, routed and signed by
        register at each corner from that corner's arrivals, and the views
        carry each corner's mean arrival. The plan now says so.
      - signoff ``clocks`` at every corner, ``make compare-arcs``
-     - passed in run ``r1eco``: signoff ``clocks`` at SS, TT and FF; ``make compare-arcs`` not yet run on the new views
+     - passed in run ``release-1.1``: signoff ``clocks`` at SS, TT and FF; the views' mean arrival of ``clk`` is 286.2, 226.8 and 195.2 ps; ``make compare-arcs`` 0 of 4,227 arcs over 10 ps at each corner (worst 1.4 ps)
    * - K10
      - A scan chain that passes from ``rclk`` registers to ``clk`` registers
        needs about 180 ps of hold delay at SS.
@@ -362,7 +364,7 @@ b526a2f from the tree step on, on the same placement, routed and signed by
      - Not a fault of the design: every chain holds registers of one clock
        only (section Scan and clock gating), so no chain crosses clocks.
      - signoff ``slack`` in shift mode, ``make netsim-scan``
-     - passed in run ``r1eco``: shift hold +2.72 ps at FF; ``make netsim-scan`` not yet run on the new block
+     - passed in run ``release-1.1``: shift hold +2.72 ps at FF; ``make netsim-scan`` shifts all 32 chains (8,350 flops) with 0 mismatches
    * - K11
      - Shift paths from one tap's registers to another's see up to the
        block's skew in hold.
@@ -371,7 +373,7 @@ b526a2f from the tree step on, on the same placement, routed and signed by
        the tree and after global routing mends shift hold, and signoff
        times the shift mode at every corner.
      - signoff ``slack`` in shift mode at FF, ``make netsim-scan``
-     - passed in run ``r1eco``: shift hold +2.72 ps at FF, +22.8 ps at SS; ``make netsim-scan`` not yet run on the new block
+     - passed in run ``release-1.1``: shift hold +2.72 ps at FF, +22.8 ps at SS; ``make netsim-scan`` passes; at the array's scan inputs see K13
    * - K12
      - With the block at its 75 ps skew limit and the pins 5 ps apart, the
        array has no margin under 80 ps, and a slower edge at one pin adds
@@ -380,4 +382,23 @@ b526a2f from the tree step on, on the same placement, routed and signed by
      - The block aims at 60 ps of skew, which leaves 15 ps for the pin
        spread and the edge.
      - ``make check-clock``, ``make check-clock-array``
-     - block passed in run ``r1eco`` (skew 35.0 ps); the array on the new views is not yet built
+     - passed in run ``release-1.1``: block skew 35.0 ps; over the four instances 35.1 ps, clock pins within 0.2 ps
+   * - K13
+     - Found by run ``release-1.1``, not by the review. The scan inputs'
+       hold budget of 0 counts from the mean clock arrival at the
+       registers. Flat timing of the array takes that reference at one
+       register of one stripe, so for the other stripes the reference and
+       the capturing register share only the array's root buffer and both
+       clock paths carry the 5% derates in full, about 25 ps at FF. Between
+       a scan input and its chain's first register there is only the
+       block's own hold buffer. Hold at FF missed by up to 11.9 ps at the
+       clk chains' inputs (chains 0 to 7 of every stripe, 32 endpoints)
+       with the array's plain BUFx6f port buffer, while the array's
+       sign-off through the views read +18.5 ps.
+     - high
+     - The array gives every scan input an HB4xp67 hold buffer in place of
+       the BUFx6f (``flow/bothwell_array/buffers.tcl``). Setup at the scan
+       inputs keeps over 165 ps at SS. The block's scan inputs still carry
+       no margin for a reference outside the stripe.
+     - ``make flat-timing``
+     - passed in run ``release-1.1`` with the hold buffers: scan inputs at +13.2 ps (func) and +38.7 ps (shift) at FF, the array's worst hold +2.7 ps at FF inside a stripe; the block's tree is unchanged

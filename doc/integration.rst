@@ -114,8 +114,7 @@ that it serves.
      - buffer
    * - ``fdi_`` (334)
      - ``u_stripe0`` north pins
-     - an HB2xp67_ASAP7_75t_L hold buffer at each input (and at each
-       stripe's ``scan_in[31]``), in the north strip
+     - an HB2xp67_ASAP7_75t_L hold buffer at each input, in the north strip
    * - ``fdo_`` (334)
      - ``u_stripe3`` south pins
      - a BUFx2_ASAP7_75t_L at each output, in the south strip
@@ -125,8 +124,13 @@ that it serves.
    * - ``s0_cand_``, ``s0_dec_``, ``s0_reg_``, ``s0_scan_in``,
        ``s0_scan_out`` (and ``s1_`` to ``s3_``), 402 for each stripe
      - the west pins of ``u_stripe0`` (to ``u_stripe3``)
-     - one BUFx6f_ASAP7_75t_L at each port, in the west strip level with the
-       stripe's pin (1,608)
+     - one buffer at each port, in the west strip level with the stripe's
+       pin (1,608): an HB4xp67_ASAP7_75t_L hold buffer at each
+       ``scan_in`` (128), a BUFx6f_ASAP7_75t_L at the others. A scan
+       input reaches its chain's first register through only the block's
+       own hold buffer, and its hold budget counts from a reference register
+       that may lie in another stripe, so the array gives those inputs the
+       hold delay
    * - ``clk``, ``rclk``, ``rst_n``, ``rrst_n``, ``scan_en``
      - all four instances
      - a matched trunk for each: a root buffer and one branch buffer for each

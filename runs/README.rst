@@ -222,6 +222,14 @@ wrote.
      - 0
      - 0 router markers, DRC and LVS clean
      - insertion 285.4 to 320.3 ps, skew 35.0 ps; clock network 6.006 mW, block 78.34 mW at TT
+   * - run ``release-1.1``: clean ``make -j5 signoff`` of e98434b, resumed in checkouts of 64b5f76, 061d5dd and 2804e9c (array only)
+     - c3c6795 RTL
+     - both levels to GDS, ``signoff run --record``: block SIGNOFF PASS, array SIGNOFF OPEN (``sdc`` only, the tool's rows); own checks pass once the array's scan inputs got hold buffers
+     - block +7.2 (signoff); array views +81.3, flat SS +11.5
+     - block SS +22.8, FF +2.29 (func), +2.72 (shift); array flat FF +2.7 (-11.9 at the scan inputs before their hold buffers)
+     - 0
+     - 0 router markers; DRC and LVS clean at both levels
+     - 76,450 placed standard cells, SLVT 658; block as runs ``r1`` and ``r1eco``; about 3 h 07 min of steps
 
 Records:
 
@@ -234,4 +242,4 @@ Records:
 - `ECO on the routed block <eco.rst>`_
 - `Array ports, grid and clock on the views of run tree <array-closure.rst>`_
 - `Clean make signoff (run release) <release.rst>`_
-- `Release 1.1: clock tree rebuilt <release-1.1.rst>`_
+- `Release 1.1: clock tree rebuilt, and its release run release-1.1 <release-1.1.rst>`_

@@ -1,20 +1,20 @@
 name,figure,value
 bothwell_array,bench_decision_latency,13
 bothwell_array,bench_feed_latency,2
-bothwell_array,cell_area_um2,286.789
+bothwell_array,cell_area_um2,284.048
 bothwell_array,core_area_um2,147371
 bothwell_array,die_area_um2,149223
 bothwell_array,excepted_endpoints,16
 bothwell_array,exceptions,5
 bothwell_array,feed_latency_spread,0
-bothwell_array,hold_slack_ns,0.025441
+bothwell_array,hold_slack_ns,0.018508
 bothwell_array,max_delays_ns,0.8888
 bothwell_array,period_ns,0.8888
-bothwell_array,power_mw,322.263
-bothwell_array,setup_slack_ns,0.090996
+bothwell_array,power_mw,314.073
+bothwell_array,setup_slack_ns,0.081342
 bothwell_array,synth_cells,0
 bothwell_array,timed_endpoints,6436
-bothwell_array,wire_length_um,40951.1
+bothwell_array,wire_length_um,40916.6
 bothwell_md,bench_cand_cycles_x1000,34039
 bothwell_md,bench_decision_latency,13
 bothwell_md,bench_feed_latency,2

@@ -12,19 +12,27 @@ block.
 
 ![bothwell_md after routing, cells coloured by unit](doc/images/bothwell_md_routed.png)
 
-The picture shows the routed block after its ECO stage, as run `release`
-signs it (its DEF is identical to that of run `eco4` of 07208fa, from which
-the picture was made): the SRAM row along the north edge with the fill
-port's staging (green) in the channels between the macros, the fetch
-(yellow), the 16 lanes (cyan), reduction (magenta), cost (red) and the
-sequencer and registers at the west edge.
+The picture shows the routed block as release 1.1 signs it (the ECO's
+second round, `eco2`, of run `release-1.1`): the SRAM row along the north
+edge with the fill port's staging (green) in the channels between the
+macros, the fetch (yellow), the 16 lanes (cyan), reduction (magenta), cost
+(red) and the sequencer and registers at the west edge.
 
-The block, `bothwell_md`, **is signed off**. `make signoff` from a clean
-checkout (run `release`, [runs/release.rst](runs/release.rst)) rebuilt it
-from RTL through the four ECO rounds of [runs/eco.rst](runs/eco.rst), and
-`signoff run signoff/bothwell_md.toml -D run=eco4 --record` gave `SIGNOFF
-PASS bothwell_md: 28 passed` in both modes at every corner (setup at SS
-+1.6 ps, hold at FF +0.09 ps).
+![bothwell_md clock tree: H-tree green, tap nets yellow](doc/images/bothwell_md_clock_tree.png)
+
+The second picture is the clock tree of the same database: the root buffer
+at the `clk` pin (west edge, near the south-west corner), the trunk and our own H-tree of six levels
+(green, in places routed across the SRAMs) and the nets from its
+100 taps to the stage cells (yellow). Stage cells, leaves and registers are
+not drawn. Both pictures are made by `make layout-image`
+(`flow/bothwell_md/layout_image.tcl`, `clock_image.tcl`).
+
+The block, `bothwell_md`, **is signed off** in release 1.1. `make -j5
+signoff` from a clean checkout (run `release-1.1`,
+[runs/release-1.1.rst](runs/release-1.1.rst)) rebuilt it from RTL through
+the two ECO rounds, and `signoff run signoff/bothwell_md.toml --record` gave
+`SIGNOFF PASS bothwell_md: 28 passed` in both modes at every corner (setup
+at SS +7.2 ps, hold at FF +2.29 ps).
 
 The array, `bothwell_array`, is **not signed off**. Built in the same run on
 the block's views and judged by `signoff run signoff/bothwell_array.toml
@@ -32,108 +40,103 @@ the block's views and judged by `signoff run signoff/bothwell_array.toml
 passed; open: sdc`. Every check of the array passes but `sdc`, whose two
 rows stand in `signoff/pending` as the tool's: signoff counts the array's
 port budgets from the stripes' clock pins, while the budgets count from the
-mean arrival at the registers inside them, 306.3 ps later at SS. Flat
+mean arrival at the registers inside them, about 300 ps later at SS. Flat
 timing of the array, our own check, stands in for those rows and passes in
-every mode and corner, as does every other script of our own. Release 1.0
-(below) was made from this run with the array open on those rows.
+every mode and corner, as does every other script of our own. Release 1.1
+(below) was made from this run with the array open on those rows, as
+release 1.0 was.
 
 ## Targets
 
-Figures name the run that made them (see [runs/](runs/)). Run `release` is
-`make signoff` from a clean checkout: the flow from RTL of 75436c3 through
-ECO round 4's routing, then, in the same checkout moved on to b10d952 (which
-changes no input of the flow), round 4's GDS, both sign-off runs, the views,
-the array and our own checks. Its block database is the fourth ECO round,
-`eco4`, which `make signoff` signs. Every routed DEF and netlist of the run
-is identical to those of the earlier runs `base` (5362c09) and `eco` to
-`eco4` (93d8a1a, 97d285a, 2c3559e, 07208fa), and both sign-off reports
-repeat their figures. `runs/signoff.csv` holds the figures that the run's
-`--record` wrote, unchanged from those runs.
+Figures name the run that made them (see [runs/](runs/)). Run
+`release-1.1` is `make -j5 signoff` from a clean checkout, in four parts
+beside one build folder (runs record *Release 1.1: clock tree rebuilt*):
+the block from RTL through the ECO's two rounds and its sign-off, from a
+clean clone of e98434b; then, in checkouts of later commits that change no
+input of the block, the views, the array (built again from its synthesis
+once the array's scan inputs got hold buffers, 2804e9c) and our own checks.
+Its block database is the ECO's second round, `eco2`, which `make signoff`
+signs. `runs/signoff.csv` holds the figures that the run's two `--record`
+runs wrote. Release 1.0's figures (run `release`) are in the section
+*Release 1.1* below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal, run `release` |
+| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal, run `release-1.1` |
 | decision latency | at most 15 cycles | 13 cycles | bench, every run |
 | feed latency, identical in every instance | at most 3 cycles | 2 cycles in every run and every instance | bench, block and array |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func +1.6 ps (a feed input register); shift +550.2 ps; TT +100.7 ps, FF +150.2 ps | signoff `slack`, run `release` (run `eco3`: -3.6 ps at 11 endpoints) |
-| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func +10.3 ps (SS), +6.1 ps (TT), +0.09 ps (FF, a feed input register); shift +1.2 ps (FF) | signoff `slack`, run `release` (run `eco3`: -2.8 ps at FF, 13 endpoints) |
-| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 24.2 ps (FF); mean arrival 322.3 ps (SS), 249.8 ps (TT), 211.8 ps (FF) | signoff `clocks`, run `release` |
-| clock pin slew at TT | 60 ps | passed (signoff's figure `clock_slew_ps` 42.3) | signoff `clocks`, run `release` |
-| SLVT share | at most 35% of cells | 1.7% (1,441 of 83,867 cells) | `make check-vt`, run `release` |
-| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 304.7 to 349.9 ps (latest: the clock pin of SRAM `u_store/u_pse_hi`, 0.1 ps under the limit), mean 330.2 ps, skew 45.2 ps; aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `release` (run `eco`: 351.6 ps, over) |
-| clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 111.3 to 111.5 ps from the port (0.2 ps spread), skew 45.4 ps, 416.0 to 461.4 ps from the array's port | `make check-clock-array`, run `release` |
-| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.57% at most (3.97 mV); array 1.34% VDD, 1.36% VSS with the stripes drawing their power | signoff `ir`, run `release` |
-| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps, a delay arc at SS) | `make compare-arcs`, run `release` |
-| flat timing of the array | WNS >= 0 | PASS in every mode and corner: setup +25.1 ps (SS), hold +1.2 ps (func and shift FF, the scan input of `u_stripe0/u_fill/in_data[94]`) | `make flat-timing`, run `release` (the block's views and SPEF in the array's netlist and SPEF) |
-| DRC, LVS | clean | block: clean, 0 router markers (signoff's deck on 69 of the die's 345 windows); array: clean (the deck on 312 of 1,560 windows) | signoff `drc`, `lvs`, `routing`, run `release` |
-| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 83,867 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `release` |
-| outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals`, run `release` |
-| power (TT, workload) | none | 80.38 mW a block | signoff `power`, run `release` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func +7.2 ps (`fdi_data[248]`, a feed input register); shift +557.0 ps; TT +108.6 ps, FF +156.5 ps | signoff `slack`, run `release-1.1` |
+| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func +22.8 ps (SS), +11.8 ps (TT), +2.29 ps (FF, `fdi_kind[0]`, a feed input register); shift +2.72 ps (FF, inside a scan chain) | signoff `slack`, run `release-1.1` (before the ECO: -3.1 ps at FF on 3 endpoints) |
+| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 20.3 ps (SS, `u_fill/fdo_data[301]`, early); mean arrival 299.6 ps (SS), 235.8 ps (TT), 201.6 ps (FF) | signoff `clocks`, run `release-1.1` |
+| clock pin slew at TT | 60 ps | passed (signoff's figure `clock_slew_ps` 49.0) | signoff `clocks`, run `release-1.1` |
+| SLVT share | at most 35% of cells | 0.9% (658 of 76,450 cells) | `make check-vt`, run `release-1.1` |
+| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 285.4 to 320.3 ps (latest: `u_fill/g_prior[4].g_entry[1].data_q[19]`), mean 306.9 ps, skew 35.0 ps; insertion aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `release-1.1` |
+| clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 110.7 to 110.9 ps from the port (0.2 ps spread), skew 35.1 ps, 396.1 to 431.2 ps from the array's port | `make check-clock-array`, run `release-1.1` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.68% at most (4.75 mV); array 1.35% VDD, 1.37% VSS with the stripes drawing their power | signoff `ir`, run `release-1.1` |
+| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.4 ps, a delay arc at SS) | `make compare-arcs`, run `release-1.1` |
+| flat timing of the array | WNS >= 0 | PASS in every mode and corner: setup +11.5 ps (SS, inside a stripe), hold +2.7 ps (func and shift FF, inside a stripe); scan inputs +13.2 ps (func FF) | `make flat-timing`, run `release-1.1` (the block's views and SPEF in the array's netlist and SPEF) |
+| DRC, LVS | clean | block: clean, 0 router markers (signoff's deck on 69 of the die's 345 windows); array: clean (the deck on 312 of 1,560 windows) | signoff `drc`, `lvs`, `routing`, run `release-1.1` |
+| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 76,450 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `release-1.1` |
+| outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals`, run `release-1.1` |
+| power (TT, workload) | none | 78.34 mW a block (clock network 6.006 mW, `make power-groups`); array 314.1 mW | signoff `power`, run `release-1.1` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 31cffea. A tag is not carried with the repository,
-so the release is named by that commit: `git checkout 31cffea && make
-signoff` rebuilds it, with its own scripts and records. Its results are
-those of run `release`,
-`make signoff` of b10d952 (the flow from RTL of 75436c3, whose inputs
-b10d952 leaves unchanged). Commit 31cffea adds to b10d952 only documents,
-the removal of a stray proof work folder, and `make prove-seq-reset` with
-its place among the own checks, which was run on the release's results in
-the same checkout. The release holds the RTL, constraints, flow and ECO
-scripts, sign-off configurations and records from which `make signoff`
-rebuilds everything. The hand-off views are build products of that run in
-`build/views/bothwell_md`: GDS, abstract LEF with the reserved M7 tracks
-open, Liberty at SS, TT and FF, the final netlist, SPEF at each corner, the
-SDC of each mode and the pin order table.
+Release 1.1 rebuilds the block's clock tree for margin and clock power, with
+the RTL, outline, pins and limits of release 1.0 unchanged. Every register
+sits two cells below an H-tree of our own: a stage cell (its gate's copy, or
+a BUFx2 for free registers and SRAMs) and a leaf buffer for at most 24
+registers, with the port registers in groups of their own. Taps and leaves
+are resized to a common arrival, and the port registers' leaves to the mean
+(specification, section Clock tree). The ECO has two rounds, and `make -j5
+signoff` keeps its order from a clean checkout. The array gives its stripes'
+scan inputs hold buffers (runs record *Release 1.1: clock tree rebuilt*).
 
-| level | verdict in run `release` |
+Release 1.1 is the commit that names it in the line below this section's
+table; its flow inputs are those of 2804e9c, from which run `release-1.1`
+built everything (the block from a clean clone of e98434b, whose block
+inputs 2804e9c leaves unchanged). `git checkout` of it and `make signoff`
+rebuild the release, with its scripts and records. The hand-off views are
+build products of that run in `build/views/bothwell_md`: GDS, abstract LEF
+with the reserved M7 tracks open, Liberty at SS, TT and FF, the mean clock
+arrival at each corner, the final netlist, SPEF at each corner, the SDC of
+each mode and the pin order table.
+
+| level | verdict in run `release-1.1` |
 |---|---|
 | `bothwell_md` | SIGNOFF PASS: 28 passed |
 | `bothwell_array` | SIGNOFF OPEN: 28 passed; open: `sdc` (two rows listed as the tool's, flat timing passes in their place) |
-| own checks | every one passes (table under *Flow and checks*) |
+| own checks | every one passes (table under *Flow and checks*), and every `-bad` target fails as it must |
 
-The array is therefore not signed off, and `signoff run --release` was not
-run on both levels, since it allows nothing open. On the block alone,
-`signoff run signoff/bothwell_md.toml -D run=eco4 --release` of the same
-routed block said `SIGNOFF PASS bothwell_md: 29 passed` (run at 6f9a5b4,
-before run `release`).
-
-## Release 1.1 (in progress)
-
-Release 1.1 rebuilds the block's clock tree for margin and clock power, with
-the RTL, outline, pins and limits unchanged. Main holds the new tree
-(specification, section Clock tree): every register sits under a stage cell
-(its gate's copy, or a BUFx2 for free registers and SRAMs) and a leaf buffer
-for at most 24 registers, below an H-tree of our own whose taps and leaves
-are resized to a common arrival. The ECO has two rounds, and `make -j5
-signoff` keeps its order from a clean checkout. The trials at the tree step
-and the deciding run are in [runs/release-1.1.rst](runs/release-1.1.rst).
-
-Run `r1` built the new tree on run `release`'s placement and routed it, and
-one ECO round (`r1eco`, four hold buffers) left only sign-off's `record`
-item failing, which compares with release 1.0's recorded figures:
-
-| figure | release 1.0 (run `release`) | run `r1eco` | aim for 1.1 |
+| figure | release 1.0 (run `release`) | release 1.1 (run `release-1.1`) | aim for 1.1 |
 |---|---|---|---|
-| insertion at SS, latest sink (`make check-clock`) | 349.9 ps | 320.3 ps | at most 300 ps, not met |
-| skew at SS (`make check-clock`) | 45.2 ps | 35.0 ps | at most 60 ps |
-| setup WNS at SS, func | +1.6 ps | +7.2 ps | at least +5 ps |
-| hold WNS at FF, func / shift | +0.09 / +1.2 ps | +2.29 / +2.72 ps | at least +2 ps |
-| port registers from the mean, worst corner | 24.2 ps | 20.3 ps (SS) | within 44.4 ps |
-| clock network power, TT (`make power-groups`) | 7.831 mW | 6.006 mW | lower |
-| block power, TT (signoff) | 80.38 mW | 78.34 mW | lower |
-| ECO rounds | 4 | 1 with edits, round 2 found no swap | at most 2 |
+| insertion at SS, latest sink (`make check-clock`) | 349.9 ps | 320.3 ps | at most 300 ps: missed (open items) |
+| skew at SS (`make check-clock`) | 45.2 ps | 35.0 ps | at most 60 ps: met |
+| setup WNS at SS, func | +1.6 ps | +7.2 ps | at least +5 ps: met |
+| hold WNS at FF, func / shift | +0.09 / +1.2 ps | +2.29 / +2.72 ps | at least +2 ps: met |
+| clock network power, workload, TT (`make power-groups`) | 7.831 mW | 6.006 mW | lower: met (-23%) |
+| block power, workload, TT (signoff) | 80.38 mW | 78.34 mW | lower: met |
+| ECO rounds in `make signoff` | 4 | 2 (four hold buffers, then no swap) | at most 2: met |
+| `make signoff` from a clean checkout | 8 h 40 min | about 3 h 07 min of steps, run in four parts | under 6 h: met as a sum of parts |
+| port registers from the mean, worst corner | 24.2 ps | 20.3 ps | within 44.4 ps (own aim 10 ps: missed) |
+| array flat timing: hold at FF | +1.2 ps | +2.7 ps | at least 0 |
+| array power (signoff) | 322.3 mW | 314.1 mW | |
 | placed standard cells | 83,867 | 76,450 | |
-| detailed routing | 2 h 04 min on 8 threads | 33 min on 15 threads | |
 
-These are not release figures. `r1` reused run `release`'s placement and
-was not built from a clean checkout. `make -j5 signoff` from a clean clone
-of e98434b then repeated `r1` and `r1eco` exactly and gave `SIGNOFF PASS
-bothwell_md: 28 passed` on its `eco2` with `--record` (`runs/signoff.csv`),
-2 h 05 min into the run. It was stopped there, before the views, the array,
-its sign-off and our own checks. Release 1.0 stays the release until that
-run signs 1.1 off at both levels.
+Release 1.1 signs off as release 1.0 does and is better on every aim but
+the insertion delay, so it replaces release 1.0. The array is not signed
+off, and `signoff run --release` was not run on both levels, since it
+allows nothing open.
+
+## Release 1.0
+
+Release 1.0 is commit 31cffea, from run `release` (`make signoff` of
+b10d952, the flow from RTL of 75436c3). A tag is not carried with the
+repository, so the release is named by that commit: `git checkout 31cffea
+&& make signoff` rebuilds it, with its own scripts and records. It signed
+the block off (SIGNOFF PASS, 28 passed; setup at SS +1.6 ps, hold at FF
++0.09 ps) and left the array open on the same two `sdc` rows. Release 1.1
+replaces it.
 
 ## Layout of the repository
 
@@ -245,33 +248,36 @@ databases, but their results have not been compared across thread counts.
 
 Run `release` took 8 h 40 min with every step in series, of which detailed
 routing took 2 h 04 min on 8 threads and the four ECO rounds 2 h 45 min.
-Run `r1` of the new tree routed in 33 min on 15 threads, and its ECO needed
-one round with edits, so we expect about 4 h for `make -j5 signoff` from a
-clean checkout. No such run has finished yet, so the time is not shown.
+Run `release-1.1` ran in four parts beside one build folder (runs record
+*Release 1.1: clock tree rebuilt*). The steps that one run of its flow
+inputs needs took 2 h 05 min from synthesis to the block's sign-off
+(detailed routing 31 min 46 s on 15 threads), 6 min for the views' Liberty,
+and 56 min for the array's flow, its sign-off and all our own checks: about
+3 h 07 min. A single uninterrupted run was not made.
 
 `make -n signoff` lists what a run would do. On the build folder of run
-`release` (the four-round ECO of release 1.0) it listed only the own
+`release-1.1` with the checkout at its flow inputs it lists only the own
 checks, which run on every call.
 
-Results of our own checks in run `release` (the block's checks, the views,
-the netlist simulations, the array's checks and flat timing, and the two
-proofs). Every figure is the same as in the earlier runs `eco4` and the
-array built on its views.
+Results of our own checks in run `release-1.1` (the block's checks, the
+views, the netlist simulations, the array's checks and flat timing, and the
+two proofs), in its last part.
 
 | check | result |
 |---|---|
-| `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 304.7 to 349.9 ps, mean 330.2 ps, skew 45.2 ps (run `eco` was 351.6 ps, FAIL); aim of 300 ps missed |
-| `check-clock-array` | PASS: pin spread 0.2 ps, skew 45.4 ps over the four instances, 416.0 to 461.4 ps from the array's port (reported) |
-| `check-vt` | PASS: SLVT 1,441 of 83,867 cells (1.7%) |
-| `check-m7`, `check-m7-lef` | PASS: 1,197 reserved tracks open in the routed block and in its abstract |
-| `check-util` | PASS: 37.3% of the core less the SRAMs (placement of run `base`, which the ECO rounds keep) |
+| `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 285.4 to 320.3 ps, mean 306.9 ps, skew 35.0 ps; aim of 300 ps missed |
+| `check-clock-array` | PASS: pin spread 0.2 ps, skew 35.1 ps over the four instances, 396.1 to 431.2 ps from the array's port (reported) |
+| `check-vt` | PASS: SLVT 658 of 76,450 cells (0.9%) |
+| `check-m7`, `check-m7-lef` | PASS: every reserved track open in the routed block and in its abstract |
+| `check-util` | PASS: 37.3% of the core less the SRAMs |
 | `netsim-scan` | PASS: 8,350 scan flops in 32 chains shift with the right length and inversion, 38,304 output samples, 0 mismatches |
 | `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown |
-| `flat-timing` | PASS: setup +25.1 ps at SS, hold +10.3 ps (SS), +6.1 ps (TT), +1.2 ps (FF) in both modes. With the views of run `eco` it had failed, hold -5.0 ps at FF |
-| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 2.1 ps) |
-| `pin-order` | PASS: 1,077 pins match the abstract, all 334 feed pairs at equal x |
+| `flat-timing` | PASS: setup +11.5 ps at SS, hold +22.8 ps (SS), +11.8 ps (TT), +2.7 ps (FF) in func, +22.8, +12.4 and +2.7 ps in shift. Before the array's scan inputs got hold buffers it failed, hold -11.9 ps at FF |
+| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.4 ps) |
+| `power-groups` | PASS: 77.69 mW, -0.83% from sign-off's 78.34 mW; clock network 6.006 mW |
+| `pin-order` (with the views) | PASS: 1,077 pins match the abstract, all 334 feed pairs at equal x |
 | `prove-staging` | PASS: both FIFO properties proved; the task `tight` fails as it must |
-| `prove-seq-reset` | PASS: both mutants proved; the task `single_edge` fails as it must (run after `make signoff` in the same checkout, at aee2dfb) |
+| `prove-seq-reset` | PASS: both mutants proved; the task `single_edge` fails as it must |
 
 RTL freeze: the RTL is frozen at the commit that adds this line. Its logic is
 that of c3c6795 (4c34ea6 moved one module into a file of its own), and the
@@ -283,25 +289,30 @@ a reason from a report, a review or a failing test.
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
 
-- Release 1.0's block slack is met by 1.6 ps (setup, SS) and 0.09 ps
-  (hold, FF) in run `release`, both at feed input registers, which hung on
-  leaves up to 56 ps later than the reference at FF. Release 1.1's tree
-  gives the port registers groups of their own at the mean, and run `r1eco`
-  of that tree met +7.2 ps and +2.29 ps after one ECO round. Release 1.1 is
-  not signed off until `make signoff` from a clean checkout of main passes.
-- Clock insertion: release 1.0's latest sink is 349.9 ps (0.1 ps under the
-  limit). The new tree reads 320.3 ps in run `r1eco` and misses the 300 ps
-  aim. Three approaches were tried at the tree step (runs record *Release
-  1.1: clock tree rebuilt*): the tree builder above our stage cells (t3 to
-  t8, 370.6 ps or more at global route), our H-tree with a buffer at every
-  second level (t12, t13, 379.0 ps or more), and five levels in place of six
-  (t16, 331.7 ps against 336.6 ps). The path to a gated register passes ten
-  buffers and a clock gate, and the tree's wires lose only 5% from the
+- Clock insertion: the latest sink is 320.3 ps at SS in release 1.1
+  (349.9 ps in release 1.0, limit 350 ps), and the 300 ps aim is missed.
+  Three approaches were tried at the tree step (runs record *Release 1.1:
+  clock tree rebuilt*): the tree builder above our stage cells (t3 to t8,
+  370.6 ps or more at global route), our H-tree with a buffer at every
+  second level (t12, t13, 379.0 ps or more), and five levels in place of
+  six (t16, 331.7 ps against 336.6 ps). The path to a gated register passes
+  ten buffers and a clock gate, and the tree's wires lose only 5% from the
   global-route estimate once routed, where release 1.0's lost 15%.
-- Port registers: the new tree's last pass brings the port registers'
-  leaves to the mean at SS with placement parasitics, and once routed the
-  feed output registers arrive 17 to 20 ps early (limit 44.4 ps, our aim
+- Port registers: the tree's last pass brings the port registers' leaves to
+  the mean at SS with placement parasitics, and once routed the feed output
+  registers arrive 17 to 20 ps early (20.3 ps at SS; limit 44.4 ps, our aim
   10 ps).
+- Scan inputs: a scan input reaches its chain's first register through
+  only the block's own hold buffer, and the block meets its hold budget of
+  0 with the reference register in its own tree. Flat timing of the array,
+  with the reference register in another stripe, missed hold there by up to
+  11.9 ps at FF until the array gave every scan input an HB4xp67 hold buffer
+  (now +13.2 ps). An integrator who drives the scan inputs from elsewhere
+  must allow for the same; the block's own scan inputs were not given more
+  margin, since that needs a new block run.
+- Hold margins at FF are small: +2.29 ps at a feed input and +2.72 ps in
+  shift inside a chain at sign-off, and +2.7 ps (the same path) in flat
+  timing of the array.
 - Release 1.0: the ECO's round 3 started from parasitics copied from the `--only
   slack,clocks` run of `eco2`, the same extraction that its rule runs. Run
   `release` ran all four rounds from a clean checkout and reproduced their
@@ -315,21 +326,18 @@ the misses of our own checks under keys without a colon.
   since it does not see the registers inside the stripes, while the array's
   SDC counts them from the stripes' mean register arrival as the
   specification asks (`constraints/bothwell_array_arrival.sdc`). Its `sdc`
-  check therefore reads every minimum port delay as 306 ps off, although
+  check therefore reads every minimum port delay as about 300 ps off, although
   the views' Liberty carries the stripe's own tree as clock-tree-path arcs.
-  Run `release` tried the rows again with signoff 1.6d and read the same.
+  Runs `release` and `release-1.1` tried the rows again with signoff 1.6d
+  and read the same.
   They are listed as the tool's, and flat timing of the array (`make
   flat-timing`) stands in for them and passes.
-- `make signoff` took 8 h 40 min in run `release`. Run `r1` measured the new
-  flow's stages on this machine: the tree step 6 min, global routing 9 min,
-  detailed routing 33 min on 15 threads, the final report 5 min, and one
-  ECO round about 30 min with its extraction. With `make -j5` we expect
-  about 4 h from a clean checkout; no such run has finished yet.
-- Mutants: the item passes. In run `eco4`'s sign-off three of 50 survived
-  (control 18 of 20). In run `release` signoff proved mutant 105 equivalent
-  (its `spread105` proof ended in 12 s, where in run `eco4` it stopped at the
-  command's 16 s CPU limit with no result), which leaves two survivors
-  (control 19 of 20). No legal input shows any of the three at a port, so no
+- Mutants: the item passes. In the sign-off of run `eco4` and of run
+  `release-1.1` three of 50 survived (control 18 of 20). In run `release`
+  signoff proved mutant 105 equivalent (its `spread105` proof ended in 12 s,
+  where in run `eco4` it stopped at the command's 16 s CPU limit, and in
+  run `release-1.1` it left no log, under the same limit), which left two
+  survivors (control 19 of 20). No legal input shows any of the three at a port, so no
   test was added. Mutant 101 (`push[G_ODD]` stuck at 1 in the clock gate of
   prior entry `g_prior[4].g_entry[3]`) loads that entry whenever the odd
   write position names it. `make prove-staging` proves from reset, with
