@@ -92,10 +92,11 @@ are resized to a common arrival, and the port registers' leaves to the mean
 signoff` keeps its order from a clean checkout. The array gives its stripes'
 scan inputs hold buffers (runs record *Release 1.1: clock tree rebuilt*).
 
-Release 1.1 is the commit that names it in the line below this section's
-table; its flow inputs are those of 2804e9c, from which run `release-1.1`
-built everything (the block from a clean clone of e98434b, whose block
-inputs 2804e9c leaves unchanged). `git checkout` of it and `make signoff`
+Release 1.1 is commit a70efa5. A tag is not carried with the repository,
+so the release is named by that commit. Its flow inputs are those of
+2804e9c, from which run `release-1.1` built everything (the block from a
+clean clone of e98434b, whose block inputs 2804e9c leaves unchanged);
+a70efa5 adds documents, the pictures and the pictures' scripts. `git checkout` of it and `make signoff`
 rebuild the release, with its scripts and records. The hand-off views are
 build products of that run in `build/views/bothwell_md`: GDS, abstract LEF
 with the reserved M7 tracks open, Liberty at SS, TT and FF, the mean clock
