@@ -193,6 +193,7 @@ global routing of run `release`).
 | `make prove-seq-reset` | a SymbiYosys proof that mutants 2 and 105 of the sequencer's reset give `md_seq`'s outputs after the first reset, behind the real reset synchronizer and CTRL register (`tests/formal/`) |
 | `make flat-timing`, `make compare-arcs` | flat timing of the array from each instance's netlist and SPEF, and the block's views against flat timing |
 | `make power-groups`, `make power-groups-bad` | the block's power at TT on sign-off's workload activity and TT parasitics, split into clock network, registers, combinational logic and SRAMs, in `build/checks/power_groups.txt`. It fails when its total is more than 1% from sign-off's figure for the same run, or when the workload activity does not reach the nets. The bad target gives it activity written with the wrong hierarchy divider and an entry it can't read |
+| `make layout-image` | the README's two pictures of the signed block (`IMAGE_RUN` names another run folder): cells coloured by unit, and the clock tree's H-tree and tap nets (`flow/bothwell_md/layout_image.tcl`, `clock_image.tcl`), written to `doc/images/` |
 
 Each check has a `-bad` target (`make checks-bad`, `netsim-scan-bad`,
 `netsim-xprop-bad`, `views-lef-bad`, `pin-order-bad`, `check-clock-spread-bad`, `flat-timing-bad`, `compare-arcs-bad`)
