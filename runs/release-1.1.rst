@@ -498,6 +498,15 @@ was run after part 3, most of them beside part 4: ``checks-bad``,
 ``compare-arcs-bad``, ``power-groups-bad`` and ``eco-swap-bad``. Each saw
 its check fail on the bad input, as it must, and exited 0.
 
+Afterwards, in a checkout of 1ecb759 on the same build folder, ``signoff
+run signoff/bothwell_md.toml -D run=eco2 --release -j 13 --out
+build/signoff/release_block`` applied the release bars to the block::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bothwell_md: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It was not run on the array, which is open on the tool's two rows.
+
 Release 1.0 against release 1.1
 -------------------------------
 

@@ -96,8 +96,9 @@ Release 1.1 is commit a70efa5. A tag is not carried with the repository,
 so the release is named by that commit. Its flow inputs are those of
 2804e9c, from which run `release-1.1` built everything (the block from a
 clean clone of e98434b, whose block inputs 2804e9c leaves unchanged);
-a70efa5 adds documents, the pictures and the pictures' scripts. `git checkout` of it and `make signoff`
-rebuild the release, with its scripts and records. The hand-off views are
+a70efa5 adds documents, the pictures and the pictures' scripts. `git
+checkout a70efa5 && make signoff` rebuilds the release, with its scripts
+and records. The hand-off views are
 build products of that run in `build/views/bothwell_md`: GDS, abstract LEF
 with the reserved M7 tracks open, Liberty at SS, TT and FF, the mean clock
 arrival at each corner, the final netlist, SPEF at each corner, the SDC of
@@ -124,10 +125,14 @@ each mode and the pin order table.
 | array power (signoff) | 322.3 mW | 314.1 mW | |
 | placed standard cells | 83,867 | 76,450 | |
 
-Release 1.1 signs off as release 1.0 does and is better on every aim but
-the insertion delay, so it replaces release 1.0. The array is not signed
-off, and `signoff run --release` was not run on both levels, since it
-allows nothing open.
+Release 1.1 signs off as release 1.0 does and is better on every figure of
+the table; it meets every aim but the insertion delay and our own 10 ps for
+the port registers, so it replaces release 1.0. The array is not signed
+off, and `signoff run --release` was not run on the array, since it allows
+nothing open. On the block alone, `signoff run signoff/bothwell_md.toml -D
+run=eco2 --release` of run `release-1.1`'s block, in a checkout of 1ecb759,
+said `SIGNOFF PASS bothwell_md: 29 passed`, its `record` item finding all 20
+figures as `runs/signoff.csv` holds them.
 
 ## Release 1.0
 
