@@ -450,9 +450,34 @@ bits read as 0.
      - read, write 1 to clear
      - 0 VECTOR, 1 COUNT, 2 OVERRUN, 3 QUEUE
      - 0
+   * - 0x18
+     - DECISIONS
+     - read, a write of any value clears
+     - 15:0 decisions delivered, modulo 2\ :sup:`16`
+     - 0
 
 STATUS bits are sticky. A STATUS bit that is set and cleared in the same
 cycle stays set.
+
+DECISIONS counts the decisions that have left the block. A decision is
+delivered in a ``clk`` cycle in which ``dec_valid`` and ``dec_ready`` are both
+high, and the count goes up by one at the end of that cycle. It wraps from
+0xFFFF to 0, so firmware reads it at least once in 65,536 decisions. A stripe
+of an 8Kp60 picture has 480 x 68 = 32,640 blocks, so one frame's count fits.
+CTRL.ENABLE does not stop the count, because decisions of blocks completed
+before ENABLE was cleared are still delivered.
+
+Register accesses are performed in one core cycle, and a decision can be
+delivered in that same cycle:
+
+- A clearing write in the cycle of a decision leaves that decision counted.
+  DECISIONS reads 1 after it.
+- A read in the cycle of a decision returns the count before that decision.
+  The decision is included from the next read on.
+
+Release 1.1 has no DECISIONS register. There, 0x18 reads as 0 and ignores
+writes like any unmapped address, which lets firmware tell the releases
+apart (see the integration notes).
 
 CTRL.ENABLE and STRIPE
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -489,7 +514,7 @@ edge of ``clk`` after its release, and the register front end likewise on
      - effect
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - registers and STATUS to their reset values, staging FIFOs, waiting MARK,
+     - registers, STATUS and DECISIONS to their reset values, staging FIFOs, waiting MARK,
        block queue, active block, pipeline and decision queue empty,
        ``fdo_valid`` low. ``cand_ready`` and ``dec_valid`` are low. The tile
        store's contents are kept. A register access is held with ``reg_ack``
@@ -498,7 +523,7 @@ edge of ``clk`` after its release, and the register front end likewise on
      - 4 ``rclk`` cycles
      - the front end returns to idle and ``reg_ack`` falls. A transfer in
        progress is abandoned, with the outcome in the table below. The core is
-       not reset.
+       not reset, and DECISIONS keeps its count.
    * - both
      - 4 ``rclk`` cycles
      - both of the above
@@ -559,6 +584,10 @@ Where requests meet
      - used from the next block that starts after the write
    * - STATUS set and write-1-to-clear in one cycle
      - the bit stays set
+   * - DECISIONS cleared in the cycle of a decision
+     - the decision is counted, DECISIONS reads 1
+   * - DECISIONS read in the cycle of a decision
+     - the read returns the count before the decision
    * - register access while the core is in reset
      - held, and performed after the reset on the reset values
    * - CTRL.ENABLE cleared with a block active

@@ -1085,6 +1085,119 @@ has 81,856 standard cells, since the clock tree, timing repair and hold
 buffers are added after placement. The ceiling stays at 100,000 cells, for
 synthesis settings to move within.
 
+Release 1.2: the DECISIONS register
+-----------------------------------
+
+Firmware counts the decisions that each stripe delivers in a frame, to see
+that every block of the stripe has left before the next frame starts.
+Release 1.2 adds the DECISIONS register for this (*bothwell-md interface*,
+section Registers). It is the first functional change after sign-off, so it
+is made as an engineering change order (ECO) on release 1.1's signed
+database, the ECO's second round ``eco2``, and that database's RTL and
+scripts stay as they are.
+
+Logic
+~~~~~
+
+DECISIONS is a 16-bit counter in ``md_regs`` behind a clock gate of its own,
+``u_decisions_gate``, like THRESH, WEIGHT and LAMBDA. The gate opens in a
+core reset, on a clearing write and on a decision. A decision is
+``dec_taken`` (``dec_valid`` and ``dec_ready``), which ``md_cost`` already
+forms for the sequencer's queue reservations. With the gate open the counter
+loads 0 in reset, the decision bit on a clearing write, and its value plus
+one otherwise. The read multiplexer gets the entry for 0x18. A read loads
+``rdata`` from the counter as it stands, so a read in the cycle of a
+decision returns the count before it. These are the only changes to the RTL.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``dec_ready`` arrives 400 ps after the mean register arrival at SS (its port
+budget). It already reaches the queue reservations in ``md_seq`` through
+``dec_taken``. The new loads are the gate's enable and bit 0 of the counter.
+The gate's clock comes one leaf buffer (about 22 ps at SS) before the
+registers' clock, so the enable has about 888.8 - 22 - 27 - 30 = 810 ps from
+the mean arrival against about 400 + 60 = 460 ps of input, AND gate and OR
+gate, an estimate of 350 ps of margin. The counter's own increment runs from
+its own flops through a 16-bit carry chain and is short against the period.
+At FF the hold of the new paths rests on the same clock-to-output and wire
+delays as the other paths between neighbouring registers, and sign-off's
+hold check at FF judges them.
+
+What the ECO changes
+~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen settings. Every register, clock
+gate and SRAM input and every output port of the two syntheses is then
+compared (``flow/decisions/cones.py``). Synthesis builds 286 of them
+differently although their logic is the same, because ABC's result depends on
+the order in which it meets the nets, and these are found equal on 65,536
+random patterns of the registers and ports that they read. That is no proof,
+and the equivalence check of sign-off judges the database that the ECO
+leaves. The result is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - item
+     - count
+     - cells
+   * - changed data inputs
+     - 16
+     - ``rdata[15:0]`` of ``md_regs``
+   * - new data inputs
+     - 18
+     - the 16 counter flops, and the gate's enable and test enable
+   * - gates copied from the patched synthesis
+     - 144
+     - the counter's logic and the new read multiplexer for bits 15 to 0
+   * - flops and clock gates added
+     - 17
+     - 16 scan flops and the ICG
+   * - clock buffers added
+     - 1
+     - the new leaf
+   * - gates left without a load (estimate from the frozen synthesis)
+     - 58
+     - the old read multiplexer for bits 15 to 0
+
+Where a net of the copied logic has the same function, from the same
+registers and ports, as a gate of the frozen design that the database still
+holds, the copy reads that gate's net instead of copying it. The copied
+logic thus reads 56 registers and gates of the frozen design, among them
+``dec_taken``, the address decoder of the read multiplexer and the core
+reset. The old gates of ``rdata[15:0]`` that are left without a load are
+removed.
+
+Places, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+No cell of the start database moves. The new cells start at the centre of
+the cells they connect to and are legalized into free sites nearby, with
+every start cell locked. The fillers under them are removed and the gaps are
+filled again after routing.
+
+The new gate is a stage cell of the ``clk`` tree (section Clock tree). It
+hangs on the tap buffer nearest to it and sits beside its leaf buffer at the
+centre of the 16 flops. The leaf is sized between BUFx24 (SLVT) and BUFx2
+(LVT) to bring the flops' mean clock arrival closest to that of the other
+registers on the same tap at SS, with the clock pins' slew within 70 ps, as
+the tree step sizes the leaves.
+
+The 16 flops become SDFHx1 (LVT) scan flops and join the ``clk`` chain of the
+scan flop nearest to them, ahead of that flop, so one chain grows from 267 or
+268 flops to 283 or 284 (the limit is 640). The chain ports do not change,
+and the gate's test enable is ``scan_en``, as for every gate.
+
+Only the nets whose pins change are routed again: those of the new cells,
+the flops' old data nets, the nets of the removed gates, the scan and
+``scan_en`` nets that change and the tap's net. The ECO has its own sign-off
+configuration with the same limits, ``bothwell_md_decisions``, whose
+``[frozen]`` table keeps the ports, pins, pin order, outline, placement and
+clock tree of release 1.1, with the new and removed cells named as
+exceptions.
+
 Verification
 ------------
 

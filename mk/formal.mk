@@ -42,3 +42,34 @@ prove-seq-reset:
 		&& test "$$(grep -c 'DONE (FAIL, rc=0)' $(FORMAL_BUILD)/seq_reset.log)" = 1 \
 		|| { echo "FAIL prove-seq-reset: expected two proofs and one expected failure"; exit 1; }
 	@echo "PASS prove-seq-reset: after the first reset, mutants 2 and 105 give md_seq's outputs in every cycle that md_fill and md_fetch read them, and a one-edge reset shows mutant 2"
+
+# DECISIONS of the release 1.2 md_regs, on the patched copy. The task bad runs the
+# same proof on a copy whose count stops at 0xFFFF, made here by one sed substitution
+# that must change exactly one line, and must fail on the count's assertion.
+DECISIONS_FORMAL_RTL := $(FORMAL_BUILD)/decisions_rtl
+DECISIONS_SATURATE := s/^      decisions <= decisions + 16'd1;/      decisions <= (decisions == 16'hffff) ? decisions : decisions + 16'd1;/
+
+.PHONY: prove-decisions prove-decisions-bad
+
+prove-decisions: decisions-source
+	mkdir -p $(FORMAL_BUILD)
+	cd tests/formal && DECISIONS_RTL=$(DECISIONS_SOURCE)/rtl timeout 300 sby -f -j 2 --prefix $(FORMAL_BUILD)/decisions decisions.sby prove cover > $(FORMAL_BUILD)/decisions.log 2>&1 \
+		|| { grep -E "DONE|failed assertion|unreached|ERROR" $(FORMAL_BUILD)/decisions.log; echo "FAIL prove-decisions: see $(FORMAL_BUILD)/decisions.log"; exit 1; }
+	grep -E "DONE|successful proof" $(FORMAL_BUILD)/decisions.log
+	test "$$(grep -c 'DONE (PASS, rc=0)' $(FORMAL_BUILD)/decisions.log)" = 2 \
+		&& grep -q "reached cover statement .*wrap" $(FORMAL_BUILD)/decisions.log \
+		|| { echo "FAIL prove-decisions: expected a proof and every cover reached, the wrap included"; exit 1; }
+	@echo "PASS prove-decisions: DECISIONS counts, wraps from 0xFFFF to 0, clears, resets and reads as specified, from every start state"
+
+prove-decisions-bad: decisions-source
+	mkdir -p $(DECISIONS_FORMAL_RTL)
+	sed -e "$(DECISIONS_SATURATE)" $(DECISIONS_SOURCE)/rtl/md_regs.sv > $(DECISIONS_FORMAL_RTL)/md_regs_saturating.sv
+	test "$$(diff $(DECISIONS_SOURCE)/rtl/md_regs.sv $(DECISIONS_FORMAL_RTL)/md_regs_saturating.sv | grep -c '^>')" = 1 \
+		|| { echo "FAIL prove-decisions-bad: the substitution does not change exactly one line of md_regs.sv"; exit 1; }
+	cd tests/formal && DECISIONS_RTL=$(DECISIONS_SOURCE)/rtl DECISIONS_BAD_RTL=$(DECISIONS_FORMAL_RTL) timeout 300 sby -f -j 2 --prefix $(FORMAL_BUILD)/decisions decisions.sby bad > $(FORMAL_BUILD)/decisions_bad.log 2>&1 \
+		|| { grep -E "DONE|failed assertion|ERROR" $(FORMAL_BUILD)/decisions_bad.log; echo "FAIL prove-decisions-bad: see $(FORMAL_BUILD)/decisions_bad.log"; exit 1; }
+	grep -E "failed assertion|DONE" $(FORMAL_BUILD)/decisions_bad.log
+	grep -q "DONE (FAIL, rc=0)" $(FORMAL_BUILD)/decisions_bad.log \
+		&& grep -q "failed assertion .*decision_counts" $(FORMAL_BUILD)/decisions_bad.log \
+		|| { echo "FAIL prove-decisions-bad: the saturating count was not caught by the count's assertion"; exit 1; }
+	@echo "PASS prove-decisions-bad: the proof fails on a count that stops at 0xFFFF"
