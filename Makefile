@@ -16,9 +16,14 @@ RESULTS := $(FLOW_BUILD)/results/asap7/bothwell_md/base
 REPORTS := $(FLOW_BUILD)/reports/asap7/bothwell_md/base
 LOGS := $(FLOW_BUILD)/logs/asap7/bothwell_md/base
 
-# The block as signed (the ECO's second round, mk/eco.mk) and the sign-off runs
+# The block as signed in release 1.1 (the ECO's second round, mk/eco.mk), the
+# sign-off runs, and the block handed off in release 1.2: the DECISIONS ECO on
+# the signed block (mk/decisions.mk), its own sign-off, views and checks
 SIGNED := $(FLOW_BUILD)/results/asap7/bothwell_md/eco2
 SIGNOFF_BUILD := $(CURDIR)/build/signoff
+HANDOFF := $(FLOW_BUILD)/results/asap7/bothwell_md/decisions
+HANDOFF_TOML := signoff/bothwell_md_decisions.toml
+HANDOFF_SIGNOFF := $(SIGNOFF_BUILD)/bothwell_md_decisions
 
 # Thread counts stay fixed, since placement, repair and routing may come out
 # differently with another. The stages up to global routing keep the 8 of
@@ -52,7 +57,7 @@ RTL_FILES := rtl/files.f $(shell sed -e 's://.*::' -e 's:#.*::' rtl/files.f)
 
 .PHONY: synth cells outline floorplan place-global place cts route final timing-global timing-detailed \
 	check-flow check-flow-bad check-floorplan check-floorplan-bad early early-block early-array synth-array \
-	layout-image ci-flow clean-flow
+	layout-image decisions-image ci-flow clean-flow
 
 $(FLOW_SDC): $(SDC_FLOW)
 	mkdir -p $(@D)
@@ -213,20 +218,28 @@ early: early-block early-array
 early-block: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bothwell_md.toml --early $(RESULTS)/3_3_place_gp.odb
 
-early-array: $(ARRAY_NETLIST)
+early-array: $(ARRAY_NETLIST) decisions-source
 	signoff run signoff/bothwell_array.toml --early $(ARRAY_NETLIST)
 
 # The pictures need the GUI's highlighting, so openroad runs with -gui off
 # screen. They show the block as signed unless IMAGE_RUN names another run.
-IMAGE_RUN ?= $(notdir $(SIGNED))
+IMAGE_RUN ?= $(notdir $(HANDOFF))
 IMAGE_ODB := $(FLOW_BUILD)/results/asap7/bothwell_md/$(IMAGE_RUN)/6_final.odb
 IMAGE_FILE ?= $(CURDIR)/doc/images/bothwell_md_routed.png
 CLOCK_IMAGE_FILE ?= $(CURDIR)/doc/images/bothwell_md_clock_tree.png
-layout-image: $(IMAGE_ODB) $(RESULTS)/2_floorplan.sdc
+DECISIONS_IMAGE_FILE ?= $(CURDIR)/doc/images/bothwell_md_decisions.png
+layout-image: $(IMAGE_ODB) $(RESULTS)/2_floorplan.sdc decisions-image
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/layout_image.tcl \
 		IMAGE_ODB=../$(IMAGE_RUN)/6_final.odb IMAGE_FILE=$(IMAGE_FILE) RUN_LOG_NAME_STEM=layout_image
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/clock_image.tcl \
 		IMAGE_ODB=../$(IMAGE_RUN)/6_final.odb IMAGE_FILE=$(CLOCK_IMAGE_FILE) RUN_LOG_NAME_STEM=clock_image
+
+# The ECO's cells on the routed block of release 1.2, from the list that the
+# ECO writes
+decisions-image: $(HANDOFF)/6_final.odb $(DECISIONS_BUILD)/eco_cells.txt $(RESULTS)/2_floorplan.sdc
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/decisions/eco_image.tcl \
+		IMAGE_ODB=../$(notdir $(HANDOFF))/6_final.odb IMAGE_CELLS=$(DECISIONS_BUILD)/eco_cells.txt IMAGE_FILE=$(DECISIONS_IMAGE_FILE) \
+		RUN_LOG_NAME_STEM=decisions_image
 
 # CI: the block through global placement and its checks
 ci-flow: place-global check-flow check-flow-bad check-floorplan check-floorplan-bad
@@ -238,7 +251,7 @@ clean-flow:
 -include mk/*.mk
 
 # Reference model, vectors and the function checks
-.PHONY: test-model test-dates vectors function-block function-array ci
+.PHONY: test-model test-dates vectors function-block function-decisions function-array ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model*.py'
@@ -254,11 +267,15 @@ vectors:
 function-block:
 	signoff run signoff/bothwell_md.toml --only lock,design,bench,mutants --out build/signoff/function_block
 
-function-array:
+# The benches of release 1.2, patched, on the patched RTL
+function-decisions: decisions-source
+	signoff run $(HANDOFF_TOML) --only lock,design,bench --out build/signoff/function_decisions
+
+function-array: decisions-source
 	signoff run signoff/bothwell_array.toml --only lock,design,bench --out build/signoff/function_array
 
 # What CI runs on every landing
-ci: function-block function-array test-model test-dates ci-flow early coverage
+ci: function-block function-decisions function-array test-model test-dates ci-flow early coverage
 
 # Within make signoff the own checks run one after another, on two threads
 # or fewer each, beside the sign-off runs and the array's flow, so that the

@@ -402,3 +402,106 @@ views, the array and our own checks.
        no margin for a reference outside the stripe.
      - ``make flat-timing``
      - passed in run ``release-1.1`` with the hold buffers: scan inputs at +13.2 ps (func) and +38.7 ps (shift) at FF, the array's worst hold +2.7 ps at FF inside a stripe; the block's tree is unchanged
+
+DECISIONS register of release 1.2
+---------------------------------
+
+The plan of the DECISIONS ECO (specification, section Release 1.2: the
+DECISIONS register, and the register, reset and collision parts of
+*bothwell-md interface*) was read against the requirements alone. Both
+collisions, each reset alone in mid-count with an access after it, the wrap,
+the chain length and the planned cell counts were worked through and held.
+D1 to D8 are the faults found. The text above has been corrected where the
+table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 29 21 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - Hold at FF from ``dec_ready`` to bit 0 of the counter. The path starts
+       at a port, so it has no clock-to-output delay, only the input wire and
+       two gates (about 15 ps at FF), against the 10 ps of hold uncertainty,
+       the late derate on the capturing clock and the flop's hold time. The
+       plan said it rested on clock-to-output like register-to-register paths.
+     - medium
+     - The specification works the path out, and the ECO gets a second step
+       that puts a delay cell on the new branch of ``dec_taken`` where
+       sign-off's hold check misses.
+     - signoff ``slack`` at FF on the ECO's database
+     - open
+   * - D2
+     - The gate's clock pin is at the tap's output, a stage cell and a leaf
+       ahead of the registers, not one leaf, and the plan left out the 5%
+       derate. The setup margin of the gate's enable is about 300 ps, not 350.
+     - low
+     - The figures in the specification are corrected.
+     - signoff ``slack`` at SS on the ECO's database
+     - open
+   * - D3
+     - The ``[frozen]`` exceptions named only the new and removed cells. The
+       tap that gains the gate as a sink, the fillers removed under the new
+       cells and the fillers that fill the gaps again, and any hold cells of
+       the second step are flagged too, and the gates removed are the
+       database's, not the estimate from synthesis.
+     - medium
+     - The ECO writes every cell that it places and removes, the fillers and
+       the tap included (``build/decisions/eco_cells.txt``), and the
+       exceptions are taken from that list.
+     - signoff ``frozen`` on the ECO's database
+     - open
+   * - D4
+     - The comparison of the two syntheses on 65,536 random patterns misses a
+       difference that shows only under a rare condition, and so can leave a
+       changed register out of the ECO. The reuse of frozen nets rests on the
+       same patterns.
+     - medium
+     - The patterns only choose what to copy. Sign-off's equivalence check
+       proves the ECO's database against the patched synthesis register by
+       register, so a missed change fails it. A SAT proof for each cone pair
+       is not made.
+     - signoff ``equiv`` on the ECO's database
+     - open
+   * - D5
+     - "0x18 reads 0 in release 1.1, which lets firmware tell the releases
+       apart" does not hold: release 1.2 reads 0 too after a reset or a
+       clear, and a write can only clear.
+     - medium
+     - *bothwell-md interface* now says that the releases differ once a
+       decision has left since the last reset or clear.
+     - the patched bench's DECISIONS checks
+     - fixed in the text
+   * - D6
+     - A mutant such as a carry lost into bit 15 survives any bench run of
+       fewer than 32,768 decisions, and the wrap needs 65,536. A test of
+       release 1.1 that expects 0x18 to read 0 fails on release 1.2.
+     - medium
+     - ``make prove-decisions`` proves the increment, the wrap, the clear,
+       the read and the reset of ``md_regs`` from every start state by
+       k-induction, and ``make prove-decisions-bad`` sees it fail on a count
+       that stops at 0xFFFF. The patched bench changes the expectation of
+       0x18 and adds the collisions and both resets in mid-count.
+     - ``make prove-decisions``, the patched bench, signoff ``mutants``
+     - open
+   * - D7
+     - One chain grows from 268 to 284 flops, and the scan shift simulation
+       must use the new lengths.
+     - low
+     - ``make netsim-scan`` traces every chain's length from the netlist that
+       it simulates, so it takes the ECO's netlist as it is.
+     - ``make netsim-scan`` on the ECO's netlist
+     - open
+   * - D8
+     - An existing wire over a former filler site can block a new cell's pin.
+     - low
+     - The detailed router may move other nets' wires where it needs to, and
+       the ECO names every rerouted net that it chose. Sign-off's
+       ``routing`` and ``drc`` judge the result.
+     - signoff ``routing`` and ``drc`` on the ECO's database
+     - open

@@ -462,8 +462,9 @@ cycle stays set.
 DECISIONS counts the decisions that have left the block. A decision is
 delivered in a ``clk`` cycle in which ``dec_valid`` and ``dec_ready`` are both
 high, and the count goes up by one at the end of that cycle. It wraps from
-0xFFFF to 0, so firmware reads it at least once in 65,536 decisions. A stripe
-of an 8Kp60 picture has 480 x 68 = 32,640 blocks, so one frame's count fits.
+0xFFFF to 0, so firmware that counts by differences must read it at least
+once in 65,535 decisions. A stripe of an 8Kp60 picture has 480 x 68 = 32,640
+blocks, so one frame's count fits.
 CTRL.ENABLE does not stop the count, because decisions of blocks completed
 before ENABLE was cleared are still delivered.
 
@@ -476,8 +477,10 @@ delivered in that same cycle:
   The decision is included from the next read on.
 
 Release 1.1 has no DECISIONS register. There, 0x18 reads as 0 and ignores
-writes like any unmapped address, which lets firmware tell the releases
-apart (see the integration notes).
+writes like any unmapped address. Firmware can tell the releases apart once a
+decision has left since the last reset or clear: release 1.2 then reads a
+count that is not 0 (until the count has wrapped to 0), release 1.1 always 0
+(see the integration notes).
 
 CTRL.ENABLE and STRIPE
 ~~~~~~~~~~~~~~~~~~~~~~

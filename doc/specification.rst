@@ -1114,15 +1114,21 @@ Timing of the new paths
 
 ``dec_ready`` arrives 400 ps after the mean register arrival at SS (its port
 budget). It already reaches the queue reservations in ``md_seq`` through
-``dec_taken``. The new loads are the gate's enable and bit 0 of the counter.
-The gate's clock comes one leaf buffer (about 22 ps at SS) before the
-registers' clock, so the enable has about 888.8 - 22 - 27 - 30 = 810 ps from
-the mean arrival against about 400 + 60 = 460 ps of input, AND gate and OR
-gate, an estimate of 350 ps of margin. The counter's own increment runs from
-its own flops through a 16-bit carry chain and is short against the period.
-At FF the hold of the new paths rests on the same clock-to-output and wire
-delays as the other paths between neighbouring registers, and sign-off's
-hold check at FF judges them.
+``dec_taken``, and the new loads on ``dec_taken`` slow that path too. The new
+loads are the gate's enable and bit 0 of the counter. The gate's clock pin is
+at the tap's output, a stage cell and a leaf (about 30 + 22 ps at SS) ahead of
+the registers. With the 5% derate on the capturing clock (about 12 ps) the
+enable has about 888.8 - 52 - 12 - 27 - 30 = 768 ps from the mean arrival
+against about 400 + 60 = 460 ps of input, wire, AND gate and OR gate, an
+estimate of 300 ps of margin. The counter's own increment runs from its own
+flops through a 16-bit carry chain and is short against the period.
+
+Hold needs more care. With ``dec_ready`` at 0 ps, its path to bit 0 of the
+counter has no clock-to-output delay, only the input wire and two gates,
+about 15 ps at FF. The capturing flop needs the 10 ps of hold uncertainty,
+the late derate on its clock and its own hold time. Sign-off's hold check at
+FF judges this path, and where it misses, the ECO's second step puts a delay
+cell on the new branch of ``dec_taken``, which has the setup margin for it.
 
 What the ECO changes
 ~~~~~~~~~~~~~~~~~~~~

@@ -13,8 +13,8 @@ OPENROAD_CLOCK := openroad -no_init -no_splash -threads 2 -exit checks/clock_tre
 # Four identical instances whose clock pins lie within 5 ps of each other
 # then keep the array's skew over all their registers within 80 ps; the
 # array's own insertion from its port is reported only.
-CLOCK_ODB ?= $(SIGNOFF_BUILD)/bothwell_md/layout/final.odb
-CLOCK_SPEF ?= $(SIGNOFF_BUILD)/bothwell_md/parasitics/SS.spef
+CLOCK_ODB ?= $(HANDOFF_SIGNOFF)/layout/final.odb
+CLOCK_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
 CLOCK_FIGURES := $(CHECKS_BUILD)/clock_bothwell_md.txt
 CLOCK_BLOCK_LIMITS := CLOCK_MAX_INSERTION=350 CLOCK_MAX_SKEW=75 CLOCK_AIM_INSERTION=300 CLOCK_AIM_SKEW=60
 CLOCK_ARRAY_LIMITS := CLOCK_MAX_INSERTION= CLOCK_MAX_SKEW=80 CLOCK_MAX_SPREAD=5 CLOCK_AIM_INSERTION= CLOCK_AIM_SKEW=
@@ -71,7 +71,7 @@ check-clock-spread-bad:
 	grep "^FAIL clock: pin spread over the limit" $(CHECKS_BUILD)/clock_spread_bad.log
 
 # SLVT share of the standard cells, at most 35%
-VT_ODB ?= $(SIGNED)/6_final.odb
+VT_ODB ?= $(HANDOFF)/6_final.odb
 
 check-vt: $(VT_ODB)
 	$(OPENROAD_PYTHON) checks/vt_share.py $(VT_ODB) --limit 35
@@ -85,7 +85,7 @@ check-vt-bad:
 # Every third M7 track open, in the routed block and in its abstract. The bad
 # cases hold a wire, a pin and an obstruction on reserved tracks, and a grid
 # shifted by half a pitch.
-M7_ODB ?= $(SIGNED)/6_final.odb
+M7_ODB ?= $(HANDOFF)/6_final.odb
 M7_LEF ?= $(CURDIR)/build/views/bothwell_md/bothwell_md.lef
 
 check-m7: $(M7_ODB)

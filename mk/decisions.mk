@@ -19,17 +19,26 @@ DECISIONS_LOGS := $(FLOW_BUILD)/logs/asap7/bothwell_md/decisions
 decisions-source: $(DECISIONS_SOURCE)/design.json
 
 # The copy, patched. The design files name the copy's sources from the
-# project's root, as signoff reads them; the vectors are the frozen ones.
-$(DECISIONS_SOURCE)/design.json: $(DECISIONS_PATCHES) $(DECISIONS_COPIED)
-	rm -rf $(DECISIONS_SOURCE)
-	mkdir -p $(DECISIONS_SOURCE)
-	cp --parents $(DECISIONS_COPIED) $(DECISIONS_SOURCE)
-	for patch in $(DECISIONS_PATCHES); do patch -p1 -s -d $(DECISIONS_SOURCE) < $$patch || exit 1; done
-	for design in design.json designs/bothwell_array.json; do \
-	  sed -i -e 's|"\(rtl\|tb\|model\)/|"build/decisions/source/\1/|' $(DECISIONS_SOURCE)/$$design || exit 1; \
-	done
+# project's root, as signoff reads them; the vectors are the frozen ones. The
+# copy is made afresh beside the old one, and only files whose content
+# changed replace theirs, so that their dates tell make what to redo.
+DECISIONS_STAMP := $(DECISIONS_BUILD)/source.stamp
 
-$(DECISIONS_RTL): $(DECISIONS_SOURCE)/design.json
+$(DECISIONS_STAMP): $(DECISIONS_PATCHES) $(DECISIONS_COPIED)
+	rm -rf $(DECISIONS_BUILD)/source.new
+	mkdir -p $(DECISIONS_BUILD)/source.new $(DECISIONS_SOURCE)
+	cp --parents $(DECISIONS_COPIED) $(DECISIONS_BUILD)/source.new
+	for patch in $(DECISIONS_PATCHES); do patch -p1 -s -d $(DECISIONS_BUILD)/source.new < $$patch || exit 1; done
+	for design in design.json designs/bothwell_array.json; do \
+	  sed -i -e 's#"\(rtl\|tb\|model\)/#"build/decisions/source/\1/#' $(DECISIONS_BUILD)/source.new/$$design || exit 1; \
+	  ! grep -q '"\(rtl\|tb\|model\)/' $(DECISIONS_BUILD)/source.new/$$design || { echo "FAIL decisions: $$design names the frozen sources"; exit 1; }; \
+	done
+	rsync -rc --delete $(DECISIONS_BUILD)/source.new/ $(DECISIONS_SOURCE)/
+	rm -rf $(DECISIONS_BUILD)/source.new
+	touch $@
+
+$(DECISIONS_SOURCE)/design.json $(DECISIONS_RTL): $(DECISIONS_STAMP)
+	@:
 
 # Synthesis of the patched RTL with the frozen settings
 DECISIONS_ORFS := $(ORFS) FLOW_VARIANT=decisions SDC_FILE=$(FLOW_SDC) \

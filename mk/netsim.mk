@@ -1,9 +1,9 @@
 # Gate-level simulations of bothwell_md in Icarus: scan shift and reset X propagation
 
-# The signed netlist by default. Before it exists, NETSIM_NETLIST=build/netsim/3_place.v
+# The handed-off netlist by default. Before it exists, NETSIM_NETLIST=build/netsim/3_place.v
 # writes and simulates the netlist of the placed database.
 NETSIM := build/netsim
-NETSIM_NETLIST ?= $(SIGNED)/6_final.v
+NETSIM_NETLIST ?= $(HANDOFF)/6_final.v
 NETSIM_RUN := $(NETSIM)/$(basename $(notdir $(NETSIM_NETLIST)))
 NETSIM_CELLS := $(NETSIM)/asap7_cells.v
 NETSIM_SRAMS := sim/fakeram_256x128.sv sim/fakeram7_256x32.sv

@@ -5,7 +5,7 @@ POWER_CASES := tests/cases/power
 
 # Sign-off's layout export, TT parasitics and workload activity, and its
 # report of the same run beside them
-POWER_SIGNOFF ?= $(CURDIR)/build/signoff/bothwell_md
+POWER_SIGNOFF ?= $(HANDOFF_SIGNOFF)
 POWER_ODB ?= $(POWER_SIGNOFF)/layout/final.odb
 POWER_SPEF ?= $(POWER_SIGNOFF)/parasitics/TT.spef
 POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl

@@ -1,11 +1,13 @@
 # Full sign-off: both levels from a clean checkout to GDS, the signoff command
 # on each, and the project's own checks
 
-.PHONY: signoff signoff-block signoff-array own-checks
+.PHONY: signoff signoff-block signoff-decisions signoff-array own-checks
 
-# The hand-off views and the GDS of every run folder come along, since
-# sign-off of an earlier round reads its GDS
-signoff: signoff-block signoff-array views own-checks \
+# Release 1.1's block and its sign-off come first, then the DECISIONS ECO on
+# it and the ECO's sign-off, and the views, the array and our own checks on
+# the ECO's block. The GDS of every run folder comes along, since sign-off of
+# an earlier round reads its GDS.
+signoff: signoff-block signoff-decisions signoff-array views own-checks \
 	$(foreach run,base eco,$(call eco_results,$(run))/6_final.gds)
 
 # Each run takes the machine but for the two threads of the own checks
@@ -13,6 +15,7 @@ SIGNOFF_CORES ?= 13
 ARRAY_SIGNOFF_CORES ?= 13
 
 BLOCK_REPORT := $(SIGNOFF_BUILD)/bothwell_md/report.json
+HANDOFF_REPORT := $(HANDOFF_SIGNOFF)/report.json
 ARRAY_REPORT := $(SIGNOFF_BUILD)/bothwell_array/report.json
 SIGNOFF_VECTORS := $(wildcard tests/cases/vectors/*)
 
@@ -32,13 +35,26 @@ $(BLOCK_REPORT): $(SIGNED)/6_final.odb $(SIGNED)/6_final.gds $(RESULTS)/1_2_yosy
 $(foreach corner,SS TT FF,$(SIGNOFF_BUILD)/bothwell_md/parasitics/$(corner).spef) \
 	$(SIGNOFF_BUILD)/bothwell_md/layout/final.odb: $(BLOCK_REPORT)
 
+signoff-decisions: $(HANDOFF_REPORT)
+
+# The block with the DECISIONS register, on the patched copy of the RTL and
+# benches. The same run extracts the parasitics of the views and exports the
+# layout for the clock and power checks.
+$(HANDOFF_REPORT): $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.gds $(DECISIONS_RESULTS)/1_2_yosys.v \
+		$(DECISIONS_SOURCE)/design.json $(SIGNED)/6_final.odb $(wildcard sim/*.sv) $(SIGNOFF_VECTORS) \
+		$(sort $(SDC_FUNC) $(SDC_SHIFT)) $(HANDOFF_TOML) signoff/bothwell_md.limits.toml signoff/pending
+	signoff run $(HANDOFF_TOML) -j $(SIGNOFF_CORES) --record || $(call report_aside,$(HANDOFF_REPORT))
+
+$(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
+	$(HANDOFF_SIGNOFF)/layout/final.odb $(HANDOFF_SIGNOFF)/activity/activity.tcl: $(HANDOFF_REPORT)
+
 signoff-array: $(ARRAY_REPORT)
 
 # The array on the views of the signed block. Its drc and lvs take the
 # block's own from the block's run.
 $(ARRAY_REPORT): $(ARRAY_FLOW_RESULTS)/6_final.odb $(ARRAY_FLOW_RESULTS)/6_final.gds $(ARRAY_NETLIST) \
 		$(BLOCK_LEF) $(BLOCK_GDS) $(foreach corner,SS TT FF,$(BLOCK_VIEWS)/bothwell_md_$(corner).lib \
-		$(BLOCK_VIEWS)/bothwell_md_$(corner)_arrival.tcl) $(BLOCK_REPORT) designs/bothwell_array.json $(RTL_FILES) \
+		$(BLOCK_VIEWS)/bothwell_md_$(corner)_arrival.tcl) $(HANDOFF_REPORT) $(DECISIONS_SOURCE)/design.json $(RTL_FILES) \
 		$(wildcard sim/*.sv) tb/bothwell_array_tb.sv $(SIGNOFF_VECTORS) $(wildcard constraints/bothwell_array_*.sdc) \
 		signoff/bothwell_array.toml signoff/bothwell_array.limits.toml signoff/bothwell_array.bumps.toml signoff/pending
 	signoff run signoff/bothwell_array.toml -j $(ARRAY_SIGNOFF_CORES) --record || $(call report_aside,$(ARRAY_REPORT))

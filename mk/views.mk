@@ -4,7 +4,7 @@
 VIEWS_BUILD := $(CURDIR)/build/views
 VIEWS := $(VIEWS_BUILD)/bothwell_md
 VIEWS_WORK := $(VIEWS_BUILD)/work
-VIEWS_RESULTS ?= $(SIGNED)
+VIEWS_RESULTS ?= $(HANDOFF)
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
 VIEWS_CORNERS := SS TT FF
@@ -16,7 +16,7 @@ VIEWS_STA := sta -no_init -no_splash -threads 2 -exit
 # Log of a session, with its tail shown when it fails
 VIEWS_LOG = > $(1) 2>&1 || { tail -n 30 $(1); echo "FAIL: see $(1)"; exit 1; }
 
-BLOCK_TOML := signoff/bothwell_md.toml
+BLOCK_TOML := $(HANDOFF_TOML)
 ARRAY_TOML := signoff/bothwell_array.toml
 BLOCK_SDC_FILES := $(wildcard constraints/bothwell_md_*.sdc)
 ARRAY_SDC_FILES := $(wildcard constraints/bothwell_array_*.sdc)
@@ -107,19 +107,19 @@ pin-order-bad: $(PIN_ORDER_LEF) $(VIEWS_ODB)
 	! $(PIN_ORDER) --lef $(PIN_ORDER_BAD)/polygon.lef --out $(PIN_ORDER_BAD)/polygon.csv > $(PIN_ORDER_BAD)/polygon.log 2>&1
 	grep "^FAIL pin order: polygon.lef line [0-9]* not parsed: POLYGON" $(PIN_ORDER_BAD)/polygon.log
 
-# Parasitics: sign-off's extraction of the signed block, from its sign-off
+# Parasitics: sign-off's extraction of the handed-off block, from its sign-off
 # run (mk/signoff.mk). For views of another run, VIEWS_SPEF_FROM=flow takes
 # that run's own SPEF and VIEWS_SPEF_FROM=extract an extraction of ours; the
 # views' SPEF must be removed first, since make sees no change of source.
 # ASAP7 has one set of extraction rules, so the corners share it.
 VIEWS_SPEF_FROM ?= signoff
-SIGNOFF_PARASITICS ?= $(SIGNOFF_BUILD)/bothwell_md/parasitics
+SIGNOFF_PARASITICS ?= $(HANDOFF_SIGNOFF)/parasitics
 views_spef_signoff = $(SIGNOFF_PARASITICS)/$(1).spef
 views_spef_flow = $(VIEWS_RESULTS)/6_final.spef
 views_spef_extract = $(VIEWS_WORK)/extracted.spef
 views_spef = $(or $(views_spef_$(VIEWS_SPEF_FROM)),$(error VIEWS_SPEF_FROM is signoff, flow or extract))
 # The run that writes each source, which make -n needs to see a change through
-VIEWS_SPEF_RUN := $(if $(filter signoff,$(VIEWS_SPEF_FROM)),$(BLOCK_REPORT),$(VIEWS_ODB))
+VIEWS_SPEF_RUN := $(if $(filter signoff,$(VIEWS_SPEF_FROM)),$(HANDOFF_REPORT),$(VIEWS_ODB))
 
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS)/bothwell_md_$(corner).spef: $(call views_spef,$(corner)) $(VIEWS_SPEF_RUN)))
 $(VIEWS_SPEFS):

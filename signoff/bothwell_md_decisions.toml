@@ -72,3 +72,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; inferred clock gates get scan_en on their test enable then"
+
+# Release 1.1's signed database, which the ECO starts from
+[frozen]
+start = "build/flow/results/asap7/bothwell_md/eco2/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -360,6 +360,7 @@ foreach iterm [$tap_net getITerms] {
     incr stage_count
   }
 }
+puts $report "tap\t[$best_tap getName]"
 utl::info FLW 974 "Clock gate [$clock_gate getName] on tap [$best_tap getName] ($stage_count stage cells), leaf [$leaf getName] for [llength $clock_sinks] flops"
 
 check_placement -verbose
@@ -445,6 +446,7 @@ foreach flop $order {
 [$clock_gate findITerm SE] disconnect
 [$clock_gate findITerm SE] connect $scan_enable
 lappend touched_nets $chain_input $previous $scan_enable
+puts $report "chain\t[$nearest getName]"
 utl::info FLW 975 "[llength $order] flops in the chain ahead of [$nearest getName]"
 
 # Loads on a frozen net move to the copy of that net nearest to them, where

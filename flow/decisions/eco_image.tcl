@@ -1,0 +1,39 @@
+# Picture of the DECISIONS ECO on the routed block: the cells that the ECO
+# placed, bright over the start cells' outlines, and their nets
+source [file dirname [info script]]/../bothwell_md/image.tcl
+
+# Colours: new cells red (0), their signal nets yellow (1), the clock gate,
+# its leaf and their clock nets cyan (2)
+set block [ord::get_db_block]
+set cells 0
+set handle [open $::env(IMAGE_CELLS)]
+foreach line [split [read $handle] "\n"] {
+  lassign [split $line "\t"] kind name
+  if {$kind ne "placed"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco picture: no cell $name in $::env(IMAGE_ODB)"
+  }
+  set clock [string match ICG* [[$inst getMaster] getName]]
+  set clock [expr {$clock || [string match clock_* $name]}]
+  select -type Inst -name $name -highlight [expr {$clock ? 2 : 0}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] < 40} {
+      select -type Net -name [$net getName] -highlight 1
+    } elseif {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      select -type Net -name [$net getName] -highlight 2
+    }
+  }
+  incr cells
+}
+close $handle
+if {$cells == 0} {
+  error "eco picture: no placed cells listed in $::env(IMAGE_CELLS)"
+}
+gui::clear_selections
+puts "eco picture: $cells new cells"
+
+save_die_image $::env(IMAGE_FILE)
