@@ -282,7 +282,7 @@ ci: function-block function-decisions function-array test-model test-dates ci-fl
 # threads in use stay near the machine's 15. The first of them needs the
 # signed netlist, so none runs while the flow and the ECO have the machine.
 ifneq ($(filter signoff own-checks,$(MAKECMDGOALS)),)
-OWN_ORDER := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset check-clock power-groups \
+OWN_ORDER := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset prove-decisions check-clock power-groups \
 	check-m7-lef $(foreach corner,$(VIEWS_CORNERS),$(ARCS_BUILD)/flat_$(corner).txt $(ARCS_BUILD)/view_$(corner).txt) \
 	compare-arcs check-clock-array $(FLAT_RESULTS) flat-timing
 one_after_another = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call one_after_another,$(wordlist 2,$(words $(1)),$(1))))

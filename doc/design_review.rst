@@ -440,8 +440,12 @@ table says so.
      - The gate's clock pin is at the tap's output, a stage cell and a leaf
        ahead of the registers, not one leaf, and the plan left out the 5%
        derate. The setup margin of the gate's enable is about 300 ps, not 350.
-     - low
-     - The figures in the specification are corrected.
+       Both the plan and this finding took ``dec_ready`` at the array's 400
+       ps; the block's own constraints put it at 500 ps, and the ICG's setup
+       is 56 ps, so the first routed trial read +3.7 ps there.
+     - medium
+     - The figures in the specification are corrected from the routed
+       trial, and the ECO makes the new cells on the enable's path SLVT.
      - signoff ``slack`` at SS on the ECO's database
      - open
    * - D3

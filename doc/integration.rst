@@ -343,6 +343,14 @@ behind the ``sN_`` ports holds STRIPE = N. It also sets THRESH, WEIGHT and
 LAMBDA. A STRIPE write applies to beats presented after it, and the stripe is
 best changed only while ENABLE is 0.
 
+From release 1.2 each instance counts its delivered decisions in DECISIONS
+(0x18). Firmware reads it once a frame and compares the difference with the
+stripe's 32,640 blocks, since a clear between reads loses any decision that
+leaves between the read and the clear. Release 1.1 reads 0 at 0x18 and
+ignores writes there, so firmware that must run on both tells them apart by
+a read after the first decision since the last reset or clear: only release
+1.2 then reads a count that is not 0.
+
 Scan
 ----
 
@@ -363,7 +371,9 @@ straight to the flops in shift.
        ``scan_in[31]`` to ``scan_out[31]`` on ``rclk``
    * - chain length, run ``base``
      - 267 or 268 flops on each ``clk`` chain, 60 on the ``rclk`` chain
-       (the limit is 640)
+       (the limit is 640). Release 1.2 adds the 16 flops of DECISIONS to
+       one ``clk`` chain (see *Release 1.2: the DECISIONS ECO* in the runs
+       folder)
    * - shift clock
      - 100 MHz on both ``clk`` and ``rclk``, shifting on the rising edge
    * - port timing in shift

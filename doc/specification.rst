@@ -1112,16 +1112,21 @@ decision returns the count before it. These are the only changes to the RTL.
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``dec_ready`` arrives 400 ps after the mean register arrival at SS (its port
-budget). It already reaches the queue reservations in ``md_seq`` through
-``dec_taken``, and the new loads on ``dec_taken`` slow that path too. The new
-loads are the gate's enable and bit 0 of the counter. The gate's clock pin is
-at the tap's output, a stage cell and a leaf (about 30 + 22 ps at SS) ahead of
-the registers. With the 5% derate on the capturing clock (about 12 ps) the
-enable has about 888.8 - 52 - 12 - 27 - 30 = 768 ps from the mean arrival
-against about 400 + 60 = 460 ps of input, wire, AND gate and OR gate, an
-estimate of 300 ps of margin. The counter's own increment runs from its own
-flops through a 16-bit carry chain and is short against the period.
+``dec_ready`` arrives 500 ps after the mean register arrival at SS in the
+block's own constraints (the array's budget is 400 ps, and the block keeps
+100 ps of it for the array's buffer, wire and clock offset). It already
+reaches the queue reservations in ``md_seq`` through ``dec_taken``, and the
+new loads on ``dec_taken`` slow that path too. The new loads are the gate's
+enable and bit 0 of the counter. The gate's clock pin is at the tap's output,
+about 90 ps ahead of the registers at SS (the stage and leaf delays and the
+wires below the tap), and the ICG's setup time is about 56 ps. The enable
+thus has 888.8 - 90 - 27 - 56 = 716 ps from the mean arrival against 500 ps
+of input and about 190 ps of input buffer, ``dec_taken``, wire and the new
+gates, which leaves only a few picoseconds. The first routed trial of the
+ECO measured +3.7 ps there (runs record *Release 1.2: the DECISIONS ECO*),
+so the ECO makes the new cells on the enable's path SLVT. The counter's own
+increment runs from its own flops through a 16-bit carry chain and is short
+against the period.
 
 Hold needs more care. With ``dec_ready`` at 0 ps, its path to bit 0 of the
 counter has no clock-to-output delay, only the input wire and two gates,

@@ -77,14 +77,17 @@ $(DECISIONS_PLAN): $(DECISIONS_BUILD)/frozen.json $(DECISIONS_BUILD)/patched.jso
 # The ECO on a copy of the signed database, routed, then the flow's final
 # report and GDS in the run folder 'decisions'. Routing gets a fixed count of
 # threads, since its result may depend on it.
-DECISIONS_CORES ?= 8
+DECISIONS_CORES ?= 12
+# A frozen net whose new loads lie farther than this (um) from its own pins
+# drives them through a buffer of their own
+DECISIONS_ISOLATION := DECISIONS_ISOLATION_BUFFER=BUFx2_ASAP7_75t_L DECISIONS_ISOLATION_DISTANCE=5
 DECISIONS_ORFS_ROUTE := $(ORFS_COMMAND) NUM_CORES=$(DECISIONS_CORES) FLOW_VARIANT=decisions
 
 decisions: $(DECISIONS_RESULTS)/6_final.odb $(DECISIONS_RESULTS)/6_final.gds
 
 $(DECISIONS_RESULTS)/6_final.odb: $(foreach kind,odb sdc spef,$(SIGNED)/6_final.$(kind)) $(DECISIONS_PLAN) flow/decisions/eco.tcl
 	for kind in odb sdc spef; do cp $(SIGNED)/6_final.$$kind $(DECISIONS_RESULTS)/eco_start.$$kind; done
-	DECISIONS_PLAN=$(DECISIONS_PLAN) DECISIONS_REPORT=$(DECISIONS_BUILD)/eco_cells.txt \
+	DECISIONS_PLAN=$(DECISIONS_PLAN) DECISIONS_REPORT=$(DECISIONS_BUILD)/eco_cells.txt $(DECISIONS_ISOLATION) \
 		$(DECISIONS_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/decisions/eco.tcl RUN_LOG_NAME_STEM=decisions_eco
 	cp $(DECISIONS_RESULTS)/6_1_fill.sdc $(DECISIONS_RESULTS)/5_route.sdc
 	$(DECISIONS_ORFS_ROUTE) do-6_final.sdc

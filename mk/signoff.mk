@@ -60,7 +60,7 @@ $(ARRAY_REPORT): $(ARRAY_FLOW_RESULTS)/6_final.odb $(ARRAY_FLOW_RESULTS)/6_final
 	signoff run signoff/bothwell_array.toml -j $(ARRAY_SIGNOFF_CORES) --record || $(call report_aside,$(ARRAY_REPORT))
 
 # Checks of our own, on the signed block, its views and the array
-OWN_CHECKS := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset check-clock power-groups \
+OWN_CHECKS := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset prove-decisions check-clock power-groups \
 	check-m7-lef compare-arcs check-clock-array flat-timing
 
 own-checks: $(OWN_CHECKS)

@@ -294,9 +294,8 @@ foreach inst $new_insts {
 }
 
 
-# Legalization. Fillers make way: those that a new cell overlaps are
-# removed, the others keep their places, and the gaps are filled again after
-# routing. Only the new cells move.
+# Legalization. The fillers go, as in the flow's ECO rounds, and are placed
+# again after routing. Only the new cells move.
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -365,41 +364,6 @@ utl::info FLW 974 "Clock gate [$clock_gate getName] on tap [$best_tap getName] (
 
 check_placement -verbose
 
-set new_boxes {}
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  lassign [location_of $inst] x y
-  puts $report [format "placed\t%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-set kept 0
-set dropped 0
-foreach filler $fillers {
-  lassign $filler name master x y orient
-  set cell [$db findMaster $master]
-  set x_max [expr {$x + [$cell getWidth]}]
-  set y_max [expr {$y + [$cell getHeight]}]
-  set overlap 0
-  foreach box $new_boxes {
-    lassign $box left bottom right top
-    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
-      set overlap 1
-      break
-    }
-  }
-  if {$overlap} {
-    puts $report "filler\t$name"
-    incr dropped
-    continue
-  }
-  set inst [odb::dbInst_create $block $cell $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr kept
-}
-utl::info FLW 977 "$kept fillers kept in place, $dropped removed under new cells"
 
 # Scan. The new flops join the clk chain of the scan flop nearest to them,
 # in front of it, in the order of a walk from each flop to the nearest one
@@ -500,6 +464,59 @@ foreach iterm $frozen_loads {
 }
 utl::info FLW 976 "$moved loads moved to a nearer buffered copy of their net"
 
+# Isolation. A frozen net whose new loads lie away from its own pins would
+# gain a long branch on paths that were closed without it (an inverter of
+# CTRL.ENABLE on the way to cand_ready lost 18 ps so). Such a net gets a
+# buffer beside its pin nearest to the new loads, and the buffer drives them.
+set isolation_master [$db findMaster $::env(DECISIONS_ISOLATION_BUFFER)]
+set by_net [dict create]
+foreach iterm $frozen_loads {
+  if {[[$iterm getMTerm] getName] ne "SE"} {
+    dict lappend by_net [$iterm getNet] $iterm
+  }
+}
+set buffers {}
+dict for {net loads} $by_net {
+  set here [centre [lmap iterm $loads {location_of [$iterm getInst]}]]
+  set nearest_pin ""
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $loads $iterm] >= 0} {
+      continue
+    }
+    set place [location_of [$iterm getInst]]
+    if {$nearest_pin eq "" || [distance $place $here] < [distance $nearest_pin $here]} {
+      set nearest_pin $place
+    }
+  }
+  if {$nearest_pin eq "" || [distance $nearest_pin $here] < $::env(DECISIONS_ISOLATION_DISTANCE) * $dbu} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $isolation_master "decisions_isolation_[llength $buffers]"]
+  set output [odb::dbNet_create $block "decisions_isolation_[llength $buffers]_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round([lindex $nearest_pin 0])}] [expr {round([lindex $nearest_pin 1])}]
+  $buffer setPlacementStatus PLACED
+  lappend buffers $buffer
+  lappend touched_nets $output
+}
+if {[llength $buffers] > 0} {
+  legalize $buffers
+  lappend new_insts {*}$buffers
+}
+utl::info FLW 982 "[llength $buffers] frozen nets get an isolation buffer"
+check_placement -verbose
+
+foreach inst $new_insts {
+  lassign [location_of $inst] x y
+  puts $report [format "placed\t%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Wires of the nets whose pins changed go, and those nets are routed again
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -520,7 +537,7 @@ foreach net [lsort -unique $touched_nets] {
     incr destroyed
   }
 }
-close $report
+flush $report
 utl::info FLW 978 "$destroyed wires destroyed, [llength [lsort -unique $touched_nets]] nets to route"
 global_connect
 
@@ -594,6 +611,39 @@ replace_cell $leaf_cell [lindex [get_lib_cells */$best] 0]
 utl::info FLW 980 [format "Leaf %s chosen, %.1f ps from the tap's mean arrival of %.1f ps over %d registers" \
   $best $best_error $target [llength $tap_pins]]
 
+# The gate's enable comes from dec_ready, whose budget leaves the block 362 ps
+# at SS, and the gate takes its clock at the tap, about 90 ps before the
+# registers, with 56 ps of setup. The new cells on that path (the copied
+# logic and the isolation buffer) are made SLVT, which keeps their outlines
+# and pins.
+set faster {}
+set stack [list [[$clock_gate findITerm ENA] getNet]]
+while {[llength $stack] > 0} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [lsearch -exact $new_insts $inst] < 0 || [lsearch -exact $faster $inst] >= 0} {
+      continue
+    }
+    lappend faster $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend stack [$input getNet]
+      }
+    }
+  }
+}
+foreach inst $faster {
+  set name [[$inst getMaster] getName]
+  set twin [$db findMaster [regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL]]
+  if {$twin ne "NULL" && $twin ne [$inst getMaster]} {
+    $inst swapMaster $twin
+    puts $report "slvt\t[$inst getName]\t$name"
+    utl::info FLW 983 "Cell [$inst getName] from $name to [$twin getName] on the gate's enable"
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/decisions_global_route.odb
 
 # Detailed routing with the flow's arguments, as the flow's ECO rounds run
@@ -611,9 +661,41 @@ append route_args " -verbose 1 -drc_report_iter_step 5"
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
 log_cmd detailed_route {*}$route_args
+orfs_write_db $::env(RESULTS_DIR)/decisions_detailed_route.odb
 
-# The gaps that the removed fillers leave are filled again
+# Fillers, as the flow places them after routing. Each filler that the placer
+# puts where one stood in the start database takes that one's name again, so
+# only the gaps around the new and removed cells get new fillers.
+set standing [dict create]
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  dict set standing [join [list $x $y $master] ,] $name
+}
 filler_placement $::env(FILL_CELLS)
+set fillers {}
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    $inst rename "decisions_fill_[incr index]"
+    lappend fillers $inst
+  }
+}
+set renamed 0
+foreach inst $fillers {
+  set key [join [list {*}[$inst getLocation] [[$inst getMaster] getName]] ,]
+  if {[dict exists $standing $key]} {
+    $inst rename [dict get $standing $key]
+    dict unset standing $key
+    incr renamed
+  } else {
+    puts $report "filler_added\t[$inst getName]"
+  }
+}
+foreach name [dict values $standing] {
+  puts $report "filler_removed\t$name"
+}
+utl::info FLW 981 "[llength $fillers] fillers, $renamed of them where one stood before"
+close $report
 global_connect
 check_placement
 
