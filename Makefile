@@ -234,12 +234,7 @@ layout-image: $(IMAGE_ODB) $(RESULTS)/2_floorplan.sdc decisions-image
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/bothwell_md/clock_image.tcl \
 		IMAGE_ODB=../$(IMAGE_RUN)/6_final.odb IMAGE_FILE=$(CLOCK_IMAGE_FILE) RUN_LOG_NAME_STEM=clock_image
 
-# The ECO's cells on the routed block of release 1.2, from the list that the
-# ECO writes
-decisions-image: $(HANDOFF)/6_final.odb $(DECISIONS_BUILD)/eco_cells.txt $(RESULTS)/2_floorplan.sdc
-	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/decisions/eco_image.tcl \
-		IMAGE_ODB=../$(notdir $(HANDOFF))/6_final.odb IMAGE_CELLS=$(DECISIONS_BUILD)/eco_cells.txt IMAGE_FILE=$(DECISIONS_IMAGE_FILE) \
-		RUN_LOG_NAME_STEM=decisions_image
+# The picture of the ECO's cells is made in mk/decisions.mk (decisions-image)
 
 # CI: the block through global placement and its checks
 ci-flow: place-global check-flow check-flow-bad check-floorplan check-floorplan-bad

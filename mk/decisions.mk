@@ -97,3 +97,14 @@ $(foreach kind,def v spef sdc,$(DECISIONS_RESULTS)/6_final.$(kind)): $(DECISIONS
 
 $(DECISIONS_RESULTS)/6_final.gds: $(DECISIONS_RESULTS)/6_final.odb $(DECISIONS_RESULTS)/6_final.def
 	$(DECISIONS_ORFS_ROUTE) do-gds
+
+# The ECO's cells on the routed block of release 1.2, from the list that the
+# ECO writes
+.PHONY: decisions-image
+
+$(DECISIONS_BUILD)/eco_cells.txt: $(DECISIONS_RESULTS)/6_final.odb
+
+decisions-image: $(DECISIONS_RESULTS)/6_final.odb $(DECISIONS_BUILD)/eco_cells.txt $(RESULTS)/2_floorplan.sdc
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD="openroad -gui -exit -no_init -threads 8" RUN_SCRIPT=$(CURDIR)/flow/decisions/eco_image.tcl \
+		IMAGE_ODB=../decisions/6_final.odb IMAGE_CELLS=$(DECISIONS_BUILD)/eco_cells.txt IMAGE_FILE=$(DECISIONS_IMAGE_FILE) \
+		RUN_LOG_NAME_STEM=decisions_image

@@ -89,7 +89,7 @@ except = [
     "u_regs._384_", "u_regs._385_", "u_regs._387_", "u_regs._388_", "u_regs._407_",
     # clock_tree: the new clock gate, its leaf and the 16 flops below them,
     # on tap clock_tree_0_0_0_0_1_1_tap2
-    "u_regs.u_decisions_gate.u_cell", "clock_leaf_decisions", "u_regs.decisions*",
+    "u_regs.u_decisions_gate_u_cell", "clock_leaf_decisions", "u_regs.decisions*",
 ]
 reason = "the DECISIONS ECO: the old read multiplexer of rdata[15:0] is replaced by a copy of the patched synthesis's, and the counter's gate, leaf and flops join the clock tree as a stage cell on the nearest tap"
 

@@ -26,11 +26,13 @@ proc find_inst {name} {
   error "decisions: no cell $name in the database"
 }
 
+# New nets get plain names. A slash in a top-level name reads as hierarchy to
+# the timer on the flow's database, which then misses the net's parasitics.
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "decisions_[$inst getName]_$pin"]
+    set net [odb::dbNet_create [ord::get_db_block] "decisions_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_$pin"]
     $iterm connect $net
   }
   return $net
@@ -71,7 +73,9 @@ foreach entry $plan {
     set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
     lappend new_flops $inst
   } elseif {$role eq "register" && [string match ICG* $master]} {
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    # one level below its unit, as the other new cells, for the same reason
+    set unit [lindex [split $name /] 0]
+    set inst [odb::dbInst_create $block [$db findMaster $master] "$unit/[join [lrange [split $name /] 1 end] _]"]
     set clock_gate $inst
   } elseif {$role eq "gate"} {
     set unit [file dirname $name]
