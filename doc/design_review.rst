@@ -431,11 +431,11 @@ table says so.
        the late derate on the capturing clock and the flop's hold time. The
        plan said it rested on clock-to-output like register-to-register paths.
      - medium
-     - The specification works the path out, and the ECO gets a second step
-       that puts a delay cell on the new branch of ``dec_taken`` where
-       sign-off's hold check misses.
+     - The specification works the path out. A delay cell on the new branch
+       of ``dec_taken`` was planned for a miss and was not needed.
      - signoff ``slack`` at FF on the ECO's database
-     - open
+     - passed in run ``decisions``: hold at FF +1.96 ps at worst, on a feed
+       output elsewhere
    * - D2
      - The gate's clock pin is at the tap's output, a stage cell and a leaf
        ahead of the registers, not one leaf, and the plan left out the 5%
@@ -447,7 +447,8 @@ table says so.
      - The figures in the specification are corrected from the routed
        trial, and the ECO makes the new cells on the enable's path SLVT.
      - signoff ``slack`` at SS on the ECO's database
-     - open
+     - passed in run ``decisions``: the path is no longer the block's worst
+       (setup +6.6 ps at SS, ``fdi_data[248]``)
    * - D3
      - The ``[frozen]`` exceptions named only the new and removed cells. The
        tap that gains the gate as a sink, the fillers removed under the new
@@ -459,7 +460,8 @@ table says so.
        the tap included (``build/decisions/eco_cells.txt``), and the
        exceptions are taken from that list.
      - signoff ``frozen`` on the ECO's database
-     - open
+     - passed in run ``decisions``: 7 of 7 items, 35 removed cells and 18
+       clock-tree changes listed; fillers are not compared
    * - D4
      - The comparison of the two syntheses on 65,536 random patterns misses a
        difference that shows only under a rare condition, and so can leave a
@@ -471,7 +473,7 @@ table says so.
        register, so a missed change fails it. A SAT proof for each cone pair
        is not made.
      - signoff ``equiv`` on the ECO's database
-     - open
+     - passed in run ``decisions``: 6 of 6 items
    * - D5
      - "0x18 reads 0 in release 1.1, which lets firmware tell the releases
        apart" does not hold: release 1.2 reads 0 too after a reset or a
@@ -480,7 +482,7 @@ table says so.
      - *bothwell-md interface* now says that the releases differ once a
        decision has left since the last reset or clear.
      - the patched bench's DECISIONS checks
-     - fixed in the text
+     - fixed in the text; the patched bench passes (16 of 16 runs)
    * - D6
      - A mutant such as a carry lost into bit 15 survives any bench run of
        fewer than 32,768 decisions, and the wrap needs 65,536. A test of
@@ -492,7 +494,8 @@ table says so.
        that stops at 0xFFFF. The patched bench changes the expectation of
        0x18 and adds the collisions and both resets in mid-count.
      - ``make prove-decisions``, the patched bench, signoff ``mutants``
-     - open
+     - passed in run ``decisions``: the proof holds and its bad task fails;
+       mutants 29 of 30 caught, the survivor in ``md_seq``
    * - D7
      - One chain grows from 268 to 284 flops, and the scan shift simulation
        must use the new lengths.
@@ -500,7 +503,8 @@ table says so.
      - ``make netsim-scan`` traces every chain's length from the netlist that
        it simulates, so it takes the ECO's netlist as it is.
      - ``make netsim-scan`` on the ECO's netlist
-     - open
+     - passed in run ``decisions``: chain 23 holds 284 flops, 39,328
+       samples, 0 mismatches; ``make netsim-scan-bad`` fails as it must
    * - D8
      - An existing wire over a former filler site can block a new cell's pin.
      - low
@@ -508,4 +512,5 @@ table says so.
        the ECO names every rerouted net that it chose. Sign-off's
        ``routing`` and ``drc`` judge the result.
      - signoff ``routing`` and ``drc`` on the ECO's database
-     - open
+     - passed in run ``decisions``: 0 router markers, ``routing`` 6 of 6,
+       ``drc`` 3 of 3

@@ -33,10 +33,13 @@ $(NETSIM_CELLS): $(wildcard $(NETSIM_KIT)/asap7sc7p5t_*.v)
 	done
 	mv $@.part $@
 
-# Chain list and expected lengths, traced from the netlist
+# Chain list and expected lengths, traced from the netlist. The stitch splits
+# the flops evenly, and the DECISIONS ECO puts its 16 flops into one chain
+# (specification, section Release 1.2: the DECISIONS register).
+NETSIM_ADDED ?= 16
 netsim-trace: $(NETSIM_NETLIST)
 	mkdir -p $(NETSIM_RUN)
-	$(PYTHON) tb/netlist/scan_chains.py $(NETSIM_NETLIST) --list $(NETSIM_RUN)/scan_chains.txt \
+	$(PYTHON) tb/netlist/scan_chains.py $(NETSIM_NETLIST) --added $(NETSIM_ADDED) --list $(NETSIM_RUN)/scan_chains.txt \
 		--expect $(NETSIM_RUN)/scan_chains.hex > $(NETSIM_RUN)/scan_trace.log 2>&1; \
 		status=$$?; cat $(NETSIM_RUN)/scan_trace.log; exit $$status
 
@@ -63,7 +66,7 @@ netsim-scan-bad: netsim-trace $(NETSIM_CELLS)
 		test -n "$$line" || { echo "FAIL netsim: no flop $(NETSIM_CUT_POSITION) in chain $(NETSIM_CUT_CHAIN)"; exit 1; }; \
 		sed "$${line}s/\.SI([^)]*)/.SI(scan_en)/" $(NETSIM_NETLIST) > $(NETSIM_RUN)/cut.v; \
 		test "$$(diff $(NETSIM_NETLIST) $(NETSIM_RUN)/cut.v | grep -c '^>')" = 1
-	! $(PYTHON) tb/netlist/scan_chains.py $(NETSIM_RUN)/cut.v --list $(NETSIM_RUN)/cut_chains.txt \
+	! $(PYTHON) tb/netlist/scan_chains.py $(NETSIM_RUN)/cut.v --added $(NETSIM_ADDED) --list $(NETSIM_RUN)/cut_chains.txt \
 		--expect $(NETSIM_RUN)/cut_chains.hex > $(NETSIM_RUN)/cut_trace.log 2>&1
 	head -n 3 $(NETSIM_RUN)/cut_trace.log
 	grep -q "^FAIL scan: chain $(NETSIM_CUT_CHAIN): " $(NETSIM_RUN)/cut_trace.log

@@ -231,6 +231,15 @@ wrote.
      - 0 router markers; DRC and LVS clean at both levels
      - 76,450 placed standard cells, SLVT 658; block as runs ``r1`` and ``r1eco``; about 3 h 07 min of steps
 
+   * - run ``decisions``: ``make decisions`` (trial 5) on ``eco2`` of run ``release-1.1``, checkouts of 1625e31 and later
+     - c3c6795 RTL with the DECISIONS patch
+     - ECO routed to GDS, ``signoff run signoff/bothwell_md_decisions.toml --record``: SIGNOFF PASS (29 passed); views, array and own checks on it
+     - +6.6 (signoff)
+     - SS +22.8, FF +1.96 (func), +2.73 (shift)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 76,604 placed standard cells (189 added, 35 removed, none moved), SLVT 669; 375 nets rerouted
+
 Records:
 
 - `First synthesis and the outline <first-synthesis.rst>`_
@@ -243,3 +252,4 @@ Records:
 - `Array ports, grid and clock on the views of run tree <array-closure.rst>`_
 - `Clean make signoff (run release) <release.rst>`_
 - `Release 1.1: clock tree rebuilt, and its release run release-1.1 <release-1.1.rst>`_
+- `Release 1.2: the DECISIONS ECO <decisions.rst>`_

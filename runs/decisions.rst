@@ -75,3 +75,129 @@ Trials of the ECO stage
        drives them through a BUFx2 (LVT) placed beside its pin nearest to
        them (27 nets). The leaf came out at BUFx6f (SLVT), 6.1 ps after the
        tap's mean arrival at SS on global-route parasitics.
+   * - 4
+     - As trial 3 with the SLVT cells, which left the routing as it was
+       (``Number of violations`` 595, 151, 140, 10, 0 in both). The views'
+       Liberty session stopped: ``160 loaded drivers without parasitics``,
+       with ``STA-1650 ... net decisions_u_regs/decisions_454__Y not found``.
+       The flow's database is hierarchical, and a slash in the name of a
+       top-level net or in the gate ``u_regs/u_decisions_gate/u_cell``
+       reads as a path into a module there, so sign-off's SPEF found no
+       net.
+     - New nets get names without a slash, and the gate becomes
+       ``u_regs/u_decisions_gate_u_cell``, one level below its unit as the
+       other new cells.
+   * - 5, run ``decisions``
+     - Routed clean (``Number of violations`` 627, 133, 117, 11, 0; 16 min
+       28 s on 12 threads) and signed off. The renaming changed the
+       router's order, so the wires differ from trial 4.
+     - The database that the rest of this record describes.
+
+Run ``decisions``
+-----------------
+
+The ECO's session reported (``flow/decisions/eco.tcl``)::
+
+    [INFO FLW-0970] 161 cells created, 16 of them flops
+    [INFO FLW-0971] 16 flop inputs moved to the copied cones
+    [INFO FLW-0973] 35 cells removed
+    [INFO FLW-0974] Clock gate u_regs/u_decisions_gate_u_cell on tap clock_tree_0_0_0_0_1_1_tap2 (6 stage cells), leaf clock_leaf_decisions for 16 flops
+    [INFO FLW-0975] 16 flops in the chain ahead of g_lane\[11\].u_lane/flicker_magnitude\[5\]$_SDFF_PN0_
+    [INFO FLW-0976] 8 loads moved to a nearer buffered copy of their net
+    [INFO FLW-0982] 27 frozen nets get an isolation buffer
+    [INFO FLW-0978] 81 wires destroyed, 270 nets to route
+    [INFO FLW-0980] Leaf BUFx6f_ASAP7_75t_SL chosen, 6.1 ps from the tap's mean arrival of 211.5 ps over 74 registers
+    [INFO FLW-0981] 101288 fillers, 100971 of them where one stood before
+
+Ten new cells on the gate's enable path became SLVT (``FLW-0983``). The
+leaf's figures are global-route estimates. Once routed and extracted, the
+latest sink of the block arrives at 321.8 ps (``make check-clock``), 1.5 ps
+later than in release 1.1.
+
+``signoff run signoff/bothwell_md_decisions.toml --record`` (``make
+signoff-decisions``)::
+
+    PASS  frozen       7 of 7 items passed, 286 s
+            note: placement: frozen.except allows 35 changes
+            note: clock_tree: frozen.except allows 18 changes
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  mutants      2 of 2 items passed, 233 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS bothwell_md_decisions: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures against the plan's bounds (the ``[[goal]]`` entries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - bound
+     - run ``decisions``
+   * - ``cells_moved``
+     - 0
+     - 0
+     - 0
+   * - ``cells_added``
+     - 162 (144 gates, 17 flops and gate, 1 leaf), and at most one
+       isolation buffer for each of the 56 frozen nets read
+     - 218
+     - 189 (162 and 27 isolation buffers)
+   * - ``cells_removed``
+     - 58, estimated from the frozen synthesis
+     - 64
+     - 35
+   * - ``nets_rerouted``
+     - about 360
+     - 500
+     - 375
+
+The bounds were written after trials 2 and 3 had shown how signoff counts
+(fillers are not compared, so they count in none of the figures), and
+before trials 4 and 5.
+
+Before and after, both from ``signoff run`` on the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run ``release-1.1``)
+     - run ``decisions``
+   * - setup WNS at SS, func
+     - +7.2 ps (``fdi_data[248]``)
+     - +6.6 ps (the same path)
+   * - new gate's enable from ``dec_ready``, setup at SS
+     - none
+     - +3.7 ps in trial 3; above the block's worst once SLVT
+   * - hold WNS at FF, func / shift
+     - +2.29 / +2.72 ps
+     - +1.96 ps (output ``fdo_data[261]``, +3.06 ps in release 1.1) / +2.73 ps
+   * - output setup at SS (``cand_ready``)
+     - +24.8 ps
+     - +17.2 ps (-17.6 ps in trial 2, before the isolation buffers)
+   * - mean clock arrival at the registers, SS / FF
+     - 299.6 / 201.6 ps
+     - 300.3 / 202.1 ps
+   * - clock skew (signoff), port registers from the mean
+     - 33.2 ps, 20.3 ps
+     - 34.6 ps, 20.6 ps
+   * - block power, workload, TT
+     - 78.34 mW
+     - 78.32 mW
+   * - IR drop
+     - 0.68%
+     - 0.68%
+   * - placed standard cells, SLVT
+     - 76,450, 658
+     - 76,604, 669
+   * - wire length
+     - 406,493 um
+     - 409,633 um
+   * - mutants caught (signoff draws them from the RTL of each run)
+     - 47 of 50, control 18 of 20 (survivors 2, 101, 105)
+     - 29 of 30, control 20 of 20 (survivor 2; 101 set aside by rule)
+
+The hold at FF on ``fdo_data[261]`` misses our aim of +2 ps by 0.04 ps. The
+port budgets count from the mean clock arrival, which rose by 0.47 ps at FF;
+the cause of the remaining 0.6 ps was not analysed.

@@ -33,3 +33,21 @@ bothwell_md,synth_cells,64136
 bothwell_md,throughput_mcand_per_s,33.0503
 bothwell_md,timed_endpoints,36642
 bothwell_md,wire_length_um,406493
+bothwell_md_decisions,bench_cand_cycles_x1000,34039
+bothwell_md_decisions,bench_decision_latency,13
+bothwell_md_decisions,bench_feed_latency,2
+bothwell_md_decisions,cell_area_um2,9607.93
+bothwell_md_decisions,core_area_um2,32209.9
+bothwell_md_decisions,die_area_um2,33011.9
+bothwell_md_decisions,excepted_endpoints,402
+bothwell_md_decisions,exceptions,13
+bothwell_md_decisions,feed_latency_spread,0
+bothwell_md_decisions,hold_slack_ns,0.001963
+bothwell_md_decisions,max_delays_ns,0.8888
+bothwell_md_decisions,period_ns,0.8888
+bothwell_md_decisions,power_mw,78.3196
+bothwell_md_decisions,setup_slack_ns,0.006615
+bothwell_md_decisions,synth_cells,64862
+bothwell_md_decisions,throughput_mcand_per_s,33.0503
+bothwell_md_decisions,timed_endpoints,36708
+bothwell_md_decisions,wire_length_um,409633

@@ -138,6 +138,8 @@ def main():
     parser.add_argument("--top", default="bothwell_md")
     parser.add_argument("--list", required=True, help="chain list: chain, position, SI line, instance")
     parser.add_argument("--expect", required=True, help="one hex word a chain: length * 2 + inversion")
+    parser.add_argument("--added", type=int, default=0,
+                        help="flops that an ECO added to a chain after the even split of the stitch")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.top)
@@ -196,8 +198,9 @@ def main():
     lengths = [len(flops) for flops, _ in chains if flops is not None]
     if len(lengths) == CHAINS:
         core = lengths[:CORE_CHAINS]
-        if max(core) - min(core) > 1:
-            errors.append(f"core chains range from {min(core)} to {max(core)} flops")
+        if max(core) - min(core) > 1 + args.added:
+            errors.append(f"core chains range from {min(core)} to {max(core)} flops, "
+                          f"{args.added} flops added after the stitch")
         if max(lengths) > CHAIN_LIMIT or min(lengths) == 0:
             errors.append(f"chain lengths from {min(lengths)} to {max(lengths)}, limit {CHAIN_LIMIT}")
         if sum(lengths) != len(scan_flops):

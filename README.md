@@ -27,12 +27,25 @@ at the `clk` pin (west edge, near the south-west corner), the trunk and our own 
 not drawn. Both pictures are made by `make layout-image`
 (`flow/bothwell_md/layout_image.tcl`, `clock_image.tcl`).
 
+![The DECISIONS ECO on the routed block: new cells red, their nets yellow, the new clock gate and leaf cyan](doc/images/bothwell_md_decisions.png)
+
+The third picture is the region of the block that release 1.2's ECO
+touched (`make decisions-image`, `flow/decisions/eco_image.tcl`): the cells
+that it placed (red), their nets (yellow) and the new clock gate, its leaf
+and their clock nets (cyan), over the start cells (dark green), which did
+not move.
+
 The block, `bothwell_md`, **is signed off** in release 1.1. `make -j5
 signoff` from a clean checkout (run `release-1.1`,
 [runs/release-1.1.rst](runs/release-1.1.rst)) rebuilt it from RTL through
 the two ECO rounds, and `signoff run signoff/bothwell_md.toml --record` gave
 `SIGNOFF PASS bothwell_md: 28 passed` in both modes at every corner (setup
 at SS +7.2 ps, hold at FF +2.29 ps).
+
+Release 1.2, which adds the DECISIONS register by an ECO on that block,
+is in preparation (section *Release 1.2* below): the ECO's block gives
+`SIGNOFF PASS bothwell_md_decisions: 29 passed` in its development run, and
+its release run has not been made.
 
 The array, `bothwell_array`, is **not signed off**. Built in the same run on
 the block's views and judged by `signoff run signoff/bothwell_array.toml
@@ -79,6 +92,51 @@ runs wrote. Release 1.0's figures (run `release`) are in the section
 | cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 76,450 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `release-1.1` |
 | outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals`, run `release-1.1` |
 | power (TT, workload) | none | 78.34 mW a block (clock network 6.006 mW, `make power-groups`); array 314.1 mW | signoff `power`, run `release-1.1` |
+
+## Release 1.2, in preparation: the DECISIONS register
+
+Release 1.2 adds one register, DECISIONS at 0x18, which counts the decisions
+that the block delivers (*bothwell-md interface*, section Registers), as a
+functional ECO on release 1.1's signed database. The frozen RTL, benches,
+model and flow scripts stay as they are, so `make` still rebuilds release
+1.1's block and signs it as before. The RTL and bench changes are patches in
+`eco/decisions/` that make applies to a copy in `build/decisions/source`,
+and `make decisions` is the scripted ECO on the routed database in the run
+folder `decisions` (specification, section Release 1.2: the DECISIONS
+register). It has its own sign-off configuration with the same limits,
+`signoff/bothwell_md_decisions.toml`, whose `[frozen]` table keeps the
+ports, pins, pin order, outline, placement and clock tree of release 1.1.
+The views, the array and our own checks are now made from the ECO's block.
+
+The ECO was developed and signed in run `decisions` (runs record *Release
+1.2: the DECISIONS ECO*), on the ECO's second round of run `release-1.1` in
+a kept build folder, from checkouts of 1625e31 and later. Its figures
+are in the table below. The release run, one uninterrupted `make signoff`
+from a clean checkout, has not been made, so release 1.1 stays the release.
+
+| figure | release 1.1 (run `release-1.1`) | run `decisions` | aim for 1.2 |
+|---|---|---|---|
+| `signoff run` on `bothwell_md_decisions` | none | SIGNOFF PASS: 29 passed; `--release`: RELEASE_RESULT | SIGNOFF PASS and `--release` PASS: RELEASE_AIM |
+| `[frozen]` items | none | all 7 pass; `cells_moved` 0, `cells_added` 189, `cells_removed` 35, `nets_rerouted` 375 | every kept item passes, `cells_moved` 0: met |
+| setup WNS at SS, func | +7.2 ps | +6.6 ps (`fdi_data[248]`, as before); the new gate's enable +3.7 ps before its path was made SLVT | at least +5 ps: met |
+| hold WNS at FF, func / shift | +2.29 / +2.72 ps | +1.96 ps (`fdo_data[261]`, an output of the feed) / +2.73 ps | at least +2 ps: missed by 0.04 ps in func |
+| block power, workload, TT | 78.34 mW | 78.32 mW | at most 0.5% higher: met |
+| `compare-arcs` | worst 1.4 ps | ARCS_RESULT | within 10 ps: ARCS_AIM |
+| array | OPEN on the tool's two `sdc` rows | ARRAY_RESULT | the same, flat timing passing: ARRAY_AIM |
+| `make signoff` from a clean checkout, one run | about 3 h 07 min in four parts | not made | under 6 h: not made |
+| clock insertion at SS, skew (`make check-clock`) | 285.4 to 320.3 ps, 35.0 ps | 285.7 to 321.8 ps, 36.1 ps | |
+| placed standard cells | 76,450 | 76,604 | |
+
+The resynthesis of the patched RTL changes the logic of `rdata[15:0]` in
+`md_regs` and adds the 16 counter flops and their clock gate. The ECO
+copies 144 gates of the patched synthesis and the 17 new sequential cells
+into the database, with a leaf buffer for the new gate and 27 isolation
+buffers where a frozen net's new loads lie away from its own pins, and
+removes the 35 gates of the old read multiplexer that are left without a
+load. The 16 flops join one `clk` chain, which grows to 284 flops. Sign-off's
+equivalence check proves the database against the patched synthesis, and
+`make prove-decisions` proves the counter, its wrap from 0xFFFF to 0, the
+clear and the read by induction.
 
 ## Release 1.1
 
@@ -171,12 +229,13 @@ and GNU make. Nothing is fetched from a registry.
     make ci
 
 It runs what CI runs (`.ci/run` calls it): `signoff run --only
-lock,design,bench,mutants` on the block and `--only lock,design,bench` on the
-array, the model's unit tests, the dating of committed files (`make
+lock,design,bench,mutants` on the block, `--only lock,design,bench` on
+release 1.2's block and on the array, both with the patched RTL and benches
+that `make decisions-source` writes, the model's unit tests, the dating of committed files (`make
 test-dates`), the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels (`make coverage`). It passed in 13 minutes 33 seconds from a
+both levels and of release 1.2's block (`make coverage`). CI_RESULT It passed in 13 minutes 33 seconds from a
 clean clone of 1de205b (the release's scripts) with an empty environment
 and nothing else running, in 16 minutes 54 seconds from d6c53ad
 (22 minutes 56 seconds from 3d56c25 at the lowest priority beside the
@@ -189,9 +248,12 @@ global routing of run `release`).
 |---|---|
 | `make final` | the block from RTL to GDS: synthesis, floorplan, placement with scan stitching, the clock tree (`cts_pre.tcl`: each clock gate copied for groups of at most 24 registers, a BUFx2 stage for free registers and SRAMs, a leaf buffer under each group, port registers in groups of their own, and our own H-tree of six levels with taps of at most eight loads; `cts_post.tcl`: taps and leaves resized to a common arrival, port leaves to the mean), routing with every third M7 track reserved, fill, GDS |
 | `make eco`, `make eco2` | the scripted ECO stage on the routed block, in two rounds, each on the routed database of the one before and each in a run folder of its own (`eco`, `eco2`). A round extracts its start database with `signoff run --only parasitics` and times it at SS, TT and FF in both modes, one corner and mode a session (`eco_timing.tcl`, `eco_session.tcl`). Round 1: `eco_plan.py` plans hold buffers out where setup misses and hold cells (RVT, or SLVT where setup is short) where hold misses, and `eco.tcl` makes the edits and routes them with the flow's set-up on `ECO_CORES` threads. Round 2: `eco_swap.py` lists threshold-voltage swaps on the paths within 3 ps of their limit, `eco_swap.tcl` times each alone and then the whole plan in the six sessions, and `eco.tcl` swaps the masters without touching a wire. The clock edits that release 1.0's tree needed (trim buffers out, clock pins moved) stay in the scripts and no round uses them. `make signoff` signs `eco2`. `make eco-swap-bad` shows the swap planner stopping on a table it can't read |
+| `make decisions` | release 1.2's ECO (`mk/decisions.mk`): the patched copy (`decisions-source`), its synthesis with the frozen settings (`decisions-synth`), the plan of changed and new endpoints and the cones to copy (`decisions-plan`, `flow/decisions/cones.py`), and `flow/decisions/eco.tcl` on a copy of `eco2`: copy the cones, remove the gates left without a load, place only the new cells with every start cell locked, hang the new gate on the nearest tap with a sized leaf, stitch the new flops into the nearest `clk` chain, isolate far frozen nets, make the gate's enable path SLVT, route only the changed nets on `DECISIONS_CORES` (12) threads, fill, then the flow's final report and GDS in the run folder `decisions`. Its cells are listed in `build/decisions/eco_cells.txt` |
+| `make decisions-image` | the picture of the ECO's region (`flow/decisions/eco_image.tcl`) |
+| `make function-decisions`, `make prove-decisions`, `make prove-decisions-bad` | the patched benches on the patched RTL; a proof by induction that DECISIONS counts, wraps, clears, resets and reads as specified, and the same proof failing on a count that stops at 0xFFFF |
 | `make views` | abstract LEF with the reserved M7 tracks open, Liberty at SS, TT and FF (one corner a session, no driving cells, derated checks and early clock-to-output added), the mean clock arrival at each corner, netlists, SPEF, SDC by mode, GDS and the pin order table checked against the abstract (`make pin-order`), in `build/views/bothwell_md` |
 | `make array` | the array from its netlist to GDS |
-| `make signoff` | both levels from a clean checkout, `signoff run` on each with `--record`, then the checks below |
+| `make signoff` | both levels from a clean checkout: release 1.1's block and its sign-off, the DECISIONS ECO and its sign-off, the views and the array on the ECO's block, `signoff run --record` on each, then the checks below |
 | `make checks` | clock insertion delay and skew, SLVT share, reserved M7 tracks on the routed block and on the abstract, utilization |
 | `make netsim-scan`, `make netsim-xprop` | a shift through every scan chain, and a four-state reset simulation in Icarus, on the final netlist |
 | `make prove-staging` | a SymbiYosys proof on `md_fill` that the prior staging FIFOs hold at most three waiting words and never write over one (`tests/formal/`) |
@@ -295,6 +357,25 @@ a reason from a report, a review or a failing test.
 
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
+
+- Release 1.2: the release run, one uninterrupted `make signoff` from a
+  clean checkout, has not been made. The ECO's figures come from the
+  development run `decisions` in a kept build folder, whose block
+  database came from run `release-1.1`. In that run the views were written
+  from the parasitics of a `--only parasitics` run of the same database
+  (equal to the full run's but for the date line), so that the views and
+  the array could start before the full sign-off ended.
+- Release 1.2: hold at FF in func is +1.96 ps on the output `fdo_data[261]`
+  (release 1.1: +3.06 ps there, +2.29 ps at worst), 0.04 ps under our aim
+  of +2 ps. The mean clock arrival at FF, which the port budgets count from,
+  moved from 201.58 to 202.05 ps; the cause of the rest was not analysed.
+- Release 1.2: the plan's comparison of the two syntheses rests on 65,536
+  random patterns, not a proof; sign-off's equivalence check proves the
+  ECO's database against the patched synthesis, and a SAT proof of each cone
+  was not made.
+- Release 1.2: the bench checks the collisions with the core cycle of an
+  access taken from a CTRL write's measured latency, on the assumption that
+  every address has the same one, and only in simulation without delays.
 
 - Clock insertion: the latest sink is 320.3 ps at SS in release 1.1
   (349.9 ps in release 1.0, limit 350 ps), and the 300 ps aim is missed.
