@@ -372,8 +372,8 @@ straight to the flops in shift.
    * - chain length, run ``base``
      - 267 or 268 flops on each ``clk`` chain, 60 on the ``rclk`` chain
        (the limit is 640). Release 1.2 adds the 16 flops of DECISIONS to
-       one ``clk`` chain (see *Release 1.2: the DECISIONS ECO* in the runs
-       folder)
+       one ``clk`` chain, chain 23, which then holds 284 flops (see
+       *Release 1.2: the DECISIONS ECO* in the runs folder)
    * - shift clock
      - 100 MHz on both ``clk`` and ``rclk``, shifting on the rising edge
    * - port timing in shift

@@ -201,3 +201,40 @@ Before and after, both from ``signoff run`` on the block:
 The hold at FF on ``fdo_data[261]`` misses our aim of +2 ps by 0.04 ps. The
 port budgets count from the mean clock arrival, which rose by 0.47 ps at FF;
 the cause of the remaining 0.6 ps was not analysed.
+
+Views, array and our own checks
+-------------------------------
+
+``make views`` wrote the views from run ``decisions``'s database, with the
+parasitics of a ``signoff run --only parasitics`` of it (the full run's
+SPEF differ only in their date line), so that the views and the array
+could start before the full sign-off ended. Before the renaming of trial 5,
+the Liberty session had stopped on the new nets (trial 4 above); with it,
+no ``STA-1648`` or ``STA-1650`` remains. ``make array`` built the array on
+these views from its synthesis, and ``signoff run
+signoff/bothwell_array.toml --record`` on the patched array design gave::
+
+    SIGNOFF OPEN bothwell_array (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The two ``sdc`` rows read as before with signoff 1.6d (``s0_cand_last ...
+[0.2868, 0.6868] ns against the mean clock arrival at SS``), and flat
+timing stands in for them: setup +10.5 ps at SS, hold +2.7 ps at FF, in
+every mode and corner. ``make compare-arcs`` found 0 of 4,227 arcs over
+10 ps (worst 1.3 ps), and ``make check-clock-array`` a pin spread of 0.2 ps
+and a skew of 36.3 ps over the four instances. The array's power at TT is
+313.98 mW (314.1 mW in release 1.1), its IR drop 1.34% on VDD and 1.36% on
+VSS.
+
+``netsim-scan`` first failed on the ECO's netlist: ``FAIL scan: core chains
+range from 267 to 284 flops``. Its trace held the chains to the stitch's
+even split; it now allows the 16 flops that the ECO adds to one chain
+(``NETSIM_ADDED``), and shifts all 32 chains with 0 mismatches.
+``netsim-scan-bad`` still fails on the cut chain. ``signoff run
+signoff/bothwell_md_decisions.toml --release`` on the block gave ``SIGNOFF
+PASS bothwell_md_decisions: 30 passed``, its ``record`` item finding all 20
+figures as ``runs/signoff.csv`` holds them.
+
+Not done here: one uninterrupted ``make signoff`` from a clean checkout,
+which would build release 1.1's block, the ECO and everything after it in
+one run; the ``-bad`` targets other than ``netsim-scan-bad`` and
+``prove-decisions-bad`` were not run on this build.

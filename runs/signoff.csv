@@ -7,11 +7,11 @@ bothwell_array,die_area_um2,149223
 bothwell_array,excepted_endpoints,16
 bothwell_array,exceptions,5
 bothwell_array,feed_latency_spread,0
-bothwell_array,hold_slack_ns,0.018508
+bothwell_array,hold_slack_ns,0.018481
 bothwell_array,max_delays_ns,0.8888
 bothwell_array,period_ns,0.8888
-bothwell_array,power_mw,314.073
-bothwell_array,setup_slack_ns,0.081342
+bothwell_array,power_mw,313.984
+bothwell_array,setup_slack_ns,0.073415
 bothwell_array,synth_cells,0
 bothwell_array,timed_endpoints,6436
 bothwell_array,wire_length_um,40916.6

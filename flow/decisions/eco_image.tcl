@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 select -type Inst -name "*" -highlight 5
 set cells 0
 set handle [open $::env(IMAGE_CELLS)]
-foreach line [split [read $handle] "\n"] {
+set lines [split [read $handle] "\n"]
+close $handle
+foreach line $lines {
   lassign [split $line "\t"] kind name
   if {$kind ne "placed"} {
     continue
@@ -17,8 +19,7 @@ foreach line [split [read $handle] "\n"] {
   if {$inst eq "NULL"} {
     error "eco picture: no cell $name in $::env(IMAGE_ODB)"
   }
-  set clock [string match ICG* [[$inst getMaster] getName]]
-  set clock [expr {$clock || [string match clock_* $name]}]
+  set clock [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clock_* $name]}]
   select -type Inst -name $name -highlight [expr {$clock ? 2 : 4}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -30,7 +31,6 @@ foreach line [split [read $handle] "\n"] {
   }
   incr cells
 }
-close $handle
 if {$cells == 0} {
   error "eco picture: no placed cells listed in $::env(IMAGE_CELLS)"
 }
@@ -39,7 +39,7 @@ puts "eco picture: $cells new cells"
 
 # The region of the new cells, with a margin
 set left ""
-foreach line [split [read [open $::env(IMAGE_CELLS)]] "\n"] {
+foreach line $lines {
   lassign [split $line "\t"] kind name master x y
   if {$kind ne "placed"} {
     continue

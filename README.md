@@ -116,16 +116,31 @@ from a clean checkout, has not been made, so release 1.1 stays the release.
 
 | figure | release 1.1 (run `release-1.1`) | run `decisions` | aim for 1.2 |
 |---|---|---|---|
-| `signoff run` on `bothwell_md_decisions` | none | SIGNOFF PASS: 29 passed; `--release`: RELEASE_RESULT | SIGNOFF PASS and `--release` PASS: RELEASE_AIM |
+| `signoff run` on `bothwell_md_decisions` | none | SIGNOFF PASS: 29 passed; `--release`: SIGNOFF PASS, 30 passed (`record` 20 of 20) | SIGNOFF PASS and `--release` PASS: met |
 | `[frozen]` items | none | all 7 pass; `cells_moved` 0, `cells_added` 189, `cells_removed` 35, `nets_rerouted` 375 | every kept item passes, `cells_moved` 0: met |
 | setup WNS at SS, func | +7.2 ps | +6.6 ps (`fdi_data[248]`, as before); the new gate's enable +3.7 ps before its path was made SLVT | at least +5 ps: met |
 | hold WNS at FF, func / shift | +2.29 / +2.72 ps | +1.96 ps (`fdo_data[261]`, an output of the feed) / +2.73 ps | at least +2 ps: missed by 0.04 ps in func |
 | block power, workload, TT | 78.34 mW | 78.32 mW | at most 0.5% higher: met |
-| `compare-arcs` | worst 1.4 ps | ARCS_RESULT | within 10 ps: ARCS_AIM |
-| array | OPEN on the tool's two `sdc` rows | ARRAY_RESULT | the same, flat timing passing: ARRAY_AIM |
+| `compare-arcs` | worst 1.4 ps | 0 of 4,227 arcs over 10 ps, worst 1.3 ps | within 10 ps: met |
+| array | OPEN on the tool's two `sdc` rows | SIGNOFF OPEN: 28 passed; open: `sdc` (the same two rows, read again with signoff 1.6d); flat timing PASS; 313.98 mW, IR 1.34% / 1.36% | the same, flat timing passing: met |
 | `make signoff` from a clean checkout, one run | about 3 h 07 min in four parts | not made | under 6 h: not made |
 | clock insertion at SS, skew (`make check-clock`) | 285.4 to 320.3 ps, 35.0 ps | 285.7 to 321.8 ps, 36.1 ps | |
 | placed standard cells | 76,450 | 76,604 | |
+
+Our own checks on run `decisions` (on its database, views and array; run
+one by one beside the array's flow and sign-off):
+
+| check | result |
+|---|---|
+| `check-clock` | PASS: 285.7 to 321.8 ps, mean 307.5 ps, skew 36.1 ps; aim of 300 ps missed |
+| `check-clock-array` | PASS: pin spread 0.2 ps, skew 36.3 ps, 396.4 to 432.7 ps from the array's port |
+| `check-vt` | PASS: SLVT 669 of 76,604 cells (0.9%) |
+| `check-m7`, `check-m7-lef`, `check-util` | PASS: every reserved track open; 37.3% |
+| `netsim-scan`, `netsim-xprop` | PASS: 32 chains, chain 23 with 284 flops, 39,328 samples, 0 mismatches; no control output unknown after reset |
+| `prove-staging`, `prove-seq-reset`, `prove-decisions` | PASS, and each bad task fails |
+| `power-groups` | PASS: 77.67 mW, -0.83% from sign-off's 78.32 mW; clock network 6.010 mW |
+| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps (worst 1.3 ps) |
+| `flat-timing` | PASS: setup +10.5 ps (SS), hold +22.8, +11.8 and +2.7 ps (SS, TT, FF) in func, +22.8, +12.4 and +2.7 ps in shift |
 
 The resynthesis of the patched RTL changes the logic of `rdata[15:0]` in
 `md_regs` and adds the 16 counter flops and their clock gate. The ECO
@@ -235,7 +250,11 @@ that `make decisions-source` writes, the model's unit tests, the dating of commi
 test-dates`), the flow through global placement of
 `bothwell_md` with its flow checks and the floorplan checker (each also shown
 failing on a bad input), `signoff run --early` on both levels, and coverage of
-both levels and of release 1.2's block (`make coverage`). CI_RESULT It passed in 13 minutes 33 seconds from a
+both levels and of release 1.2's block (`make coverage`). With the
+release 1.2 targets it passed from clean clones with an empty environment,
+at the lowest priority beside other runs, in 18 minutes 37 seconds (5771bca,
+beside the ECO's routing) and 26 minutes 12 seconds (8f3b229, beside the
+array's flow and sign-off). Before them it passed in 13 minutes 33 seconds from a
 clean clone of 1de205b (the release's scripts) with an empty environment
 and nothing else running, in 16 minutes 54 seconds from d6c53ad
 (22 minutes 56 seconds from 3d56c25 at the lowest priority beside the
@@ -297,6 +316,7 @@ the machine with our own checks, which `make signoff` runs one after another.
 | block detailed routing | `ROUTE_CORES` | 15 |
 | ECO rounds: extraction, routing, final report | `ECO_CORES` | 15 |
 | ECO timing sessions | | 1 each, six side by side |
+| DECISIONS ECO: its session and routing, final report and GDS | `DECISIONS_CORES` | 12 |
 | block sign-off | `SIGNOFF_CORES` | 13 |
 | views | | 2 a session, the three corners side by side |
 | array flow | `ARRAY_CORES` | 13 |
