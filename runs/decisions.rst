@@ -225,6 +225,10 @@ and a skew of 36.3 ps over the four instances. The array's power at TT is
 313.98 mW (314.1 mW in release 1.1), its IR drop 1.34% on VDD and 1.36% on
 VSS.
 
+The pin table (``make pin-order``) is byte for byte release 1.1's, and the
+abstract's 1,077 pins are the same; the abstract differs only in three
+obstruction rectangles of the new wires.
+
 ``netsim-scan`` first failed on the ECO's netlist: ``FAIL scan: core chains
 range from 267 to 284 flops``. Its trace held the chains to the stitch's
 even split; it now allows the 16 flops that the ECO adds to one chain
@@ -234,7 +238,12 @@ signoff/bothwell_md_decisions.toml --release`` on the block gave ``SIGNOFF
 PASS bothwell_md_decisions: 30 passed``, its ``record`` item finding all 20
 figures as ``runs/signoff.csv`` holds them.
 
+Every ``-bad`` target was run on this build and failed its check as it
+must: ``checks-bad``, ``netsim-scan-bad``, ``netsim-xprop-bad``,
+``views-lef-bad``, ``pin-order-bad``, ``check-clock-spread-bad``,
+``flat-timing-bad``, ``compare-arcs-bad``, ``power-groups-bad``,
+``eco-swap-bad`` and ``prove-decisions-bad``.
+
 Not done here: one uninterrupted ``make signoff`` from a clean checkout,
 which would build release 1.1's block, the ECO and everything after it in
-one run; the ``-bad`` targets other than ``netsim-scan-bad`` and
-``prove-decisions-bad`` were not run on this build.
+one run. Until that run passes, release 1.1 stays the release.

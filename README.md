@@ -125,6 +125,7 @@ from a clean checkout, has not been made, so release 1.1 stays the release.
 | array | OPEN on the tool's two `sdc` rows | SIGNOFF OPEN: 28 passed; open: `sdc` (the same two rows, read again with signoff 1.6d); flat timing PASS; 313.98 mW, IR 1.34% / 1.36% | the same, flat timing passing: met |
 | `make signoff` from a clean checkout, one run | about 3 h 07 min in four parts | not made | under 6 h: not made |
 | clock insertion at SS, skew (`make check-clock`) | 285.4 to 320.3 ps, 35.0 ps | 285.7 to 321.8 ps, 36.1 ps | |
+| pin order and the abstract's pins | | the pin table byte for byte release 1.1's; the same 1,077 pins in the LEF | unchanged: met |
 | placed standard cells | 76,450 | 76,604 | |
 
 Our own checks on run `decisions` (on its database, views and array; run
@@ -141,6 +142,9 @@ one by one beside the array's flow and sign-off):
 | `power-groups` | PASS: 77.67 mW, -0.83% from sign-off's 78.32 mW; clock network 6.010 mW |
 | `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps (worst 1.3 ps) |
 | `flat-timing` | PASS: setup +10.5 ps (SS), hold +22.8, +11.8 and +2.7 ps (SS, TT, FF) in func, +22.8, +12.4 and +2.7 ps in shift |
+
+Every `-bad` target was run on the same build and failed its check as it
+must.
 
 The resynthesis of the patched RTL changes the logic of `rdata[15:0]` in
 `md_regs` and adds the 16 counter flops and their clock gate. The ECO
