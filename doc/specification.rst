@@ -1179,7 +1179,11 @@ holds, the copy reads that gate's net instead of copying it. The copied
 logic thus reads 56 registers and gates of the frozen design, among them
 ``dec_taken``, the address decoder of the read multiplexer and the core
 reset. The old gates of ``rdata[15:0]`` that are left without a load are
-removed.
+removed. A frozen net whose new loads lie more than 5 um from its own pins
+drives them through a BUFx2 placed beside its nearest pin, so that paths
+closed in release 1.1 see one buffer input in place of a new branch of
+wire (27 nets in run ``decisions``). The new cells on the path from
+``dec_ready`` to the gate's enable are SLVT.
 
 Places, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -136,7 +136,7 @@ one by one beside the array's flow and sign-off):
 | `check-clock` | PASS: 285.7 to 321.8 ps, mean 307.5 ps, skew 36.1 ps; aim of 300 ps missed |
 | `check-clock-array` | PASS: pin spread 0.2 ps, skew 36.3 ps, 396.4 to 432.7 ps from the array's port |
 | `check-vt` | PASS: SLVT 669 of 76,604 cells (0.9%) |
-| `check-m7`, `check-m7-lef`, `check-util` | PASS: every reserved track open; 37.3% |
+| `check-m7`, `check-m7-lef`, `check-util` | PASS: every reserved track open; 37.3% (the check reads release 1.1's placed database) |
 | `netsim-scan`, `netsim-xprop` | PASS: 32 chains, chain 23 with 284 flops, 39,328 samples, 0 mismatches; no control output unknown after reset |
 | `prove-staging`, `prove-seq-reset`, `prove-decisions` | PASS, and each bad task fails |
 | `power-groups` | PASS: 77.67 mW, -0.83% from sign-off's 78.32 mW; clock network 6.010 mW |
