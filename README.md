@@ -256,7 +256,8 @@ test-dates`), the flow through global placement of
 failing on a bad input), `signoff run --early` on both levels, and coverage of
 both levels and of release 1.2's block (`make coverage`). With the
 release 1.2 targets it passed from clean clones with an empty environment,
-at the lowest priority beside other runs, in 18 minutes 37 seconds (5771bca,
+in 15 minutes 45 seconds from 0383802 with nothing else running, and at
+the lowest priority beside other runs in 18 minutes 37 seconds (5771bca,
 beside the ECO's routing) and 26 minutes 12 seconds (8f3b229, beside the
 array's flow and sign-off). Before them it passed in 13 minutes 33 seconds from a
 clean clone of 1de205b (the release's scripts) with an empty environment
