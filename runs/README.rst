@@ -239,6 +239,14 @@ wrote.
      - 0
      - 0 router markers, DRC and LVS clean
      - 76,604 placed standard cells (189 added, 35 removed, none moved), SLVT 669; 375 nets rerouted
+   * - run ``release-1.2``: clean ``make -j5 signoff`` of d76652c, one uninterrupted run (4 h 27 min)
+     - c3c6795 RTL; the DECISIONS patch for the ECO
+     - release 1.1's block and the ECO to GDS, views, array; ``signoff run --record`` on each: block SIGNOFF PASS (28), ECO SIGNOFF PASS (29, ``[frozen]`` 7 of 7), array SIGNOFF OPEN (``sdc`` only, the tool's rows); every own check passes, every ``-bad`` target fails as it must
+     - ECO +6.6 (signoff); array flat SS +10.5
+     - ECO SS +22.8, FF +1.96 (func), +2.73 (shift); array flat FF +2.7
+     - 0
+     - 0 router markers; DRC and LVS clean at every level
+     - DEF and netlist of ``eco2`` as run ``release-1.1``'s and of the ECO as run ``decisions``'s, byte for byte; control mutants 19 of 20
 
 Records:
 
@@ -253,3 +261,4 @@ Records:
 - `Clean make signoff (run release) <release.rst>`_
 - `Release 1.1: clock tree rebuilt, and its release run release-1.1 <release-1.1.rst>`_
 - `Release 1.2: the DECISIONS ECO <decisions.rst>`_
+- `Release 1.2: release run release-1.2 <release-1.2.rst>`_

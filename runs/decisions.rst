@@ -199,8 +199,9 @@ Before and after, both from ``signoff run`` on the block:
      - 29 of 30, control 20 of 20 (survivor 2; 101 set aside by rule)
 
 The hold at FF on ``fdo_data[261]`` misses our aim of +2 ps by 0.04 ps. The
-port budgets count from the mean clock arrival, which rose by 0.47 ps at FF;
-the cause of the remaining 0.6 ps was not analysed.
+port budgets count from the mean clock arrival, which rose by 0.47 ps at FF.
+The record of run ``release-1.2`` (section Hold at FF on ``fdo_data[261]``)
+analyses the rest: signoff's reference register for the budget changed.
 
 Views, array and our own checks
 -------------------------------
@@ -245,5 +246,6 @@ must: ``checks-bad``, ``netsim-scan-bad``, ``netsim-xprop-bad``,
 ``eco-swap-bad`` and ``prove-decisions-bad``.
 
 Not done here: one uninterrupted ``make signoff`` from a clean checkout,
-which would build release 1.1's block, the ECO and everything after it in
-one run. Until that run passes, release 1.1 stays the release.
+which builds release 1.1's block, the ECO and everything after it in one
+run. It was made afterwards as run ``release-1.2`` (record *Release 1.2:
+release run release-1.2*), which gave the figures of this run.

@@ -35,65 +35,67 @@ that it placed (red), their nets (yellow) and the new clock gate, its leaf
 and their clock nets (cyan), over the start cells (dark green), which did
 not move.
 
-The block, `bothwell_md`, **is signed off** in release 1.1. `make -j5
-signoff` from a clean checkout (run `release-1.1`,
-[runs/release-1.1.rst](runs/release-1.1.rst)) rebuilt it from RTL through
-the two ECO rounds, and `signoff run signoff/bothwell_md.toml --record` gave
-`SIGNOFF PASS bothwell_md: 28 passed` in both modes at every corner (setup
-at SS +7.2 ps, hold at FF +2.29 ps).
-
-Release 1.2, which adds the DECISIONS register by an ECO on that block,
-is in preparation (section *Release 1.2* below): the ECO's block gives
-`SIGNOFF PASS bothwell_md_decisions: 29 passed` in its development run, and
-its release run has not been made.
+The block **is signed off in release 1.2**, commit d76652c, which adds the
+DECISIONS register to release 1.1's routed block by a functional ECO.
+`make -j5 signoff` from a clean checkout of that commit (run `release-1.2`,
+[runs/release-1.2.rst](runs/release-1.2.rst)) ran once, uninterrupted, in
+4 h 27 min: it rebuilt release 1.1's block from RTL through its two ECO
+rounds and signed it (`SIGNOFF PASS bothwell_md: 28 passed`), made the
+DECISIONS ECO on that database, and `signoff run
+signoff/bothwell_md_decisions.toml --record` gave `SIGNOFF PASS
+bothwell_md_decisions: 29 passed` in both modes at every corner, with every
+kept item of its `[frozen]` table passing (no start cell moved; setup at SS
++6.6 ps, hold at FF +1.96 ps). The views, the array and our own checks of
+the same run are made from the ECO's block. Releases 1.1 (a70efa5) and 1.0
+(31cffea) stay buildable by their commits (sections below).
 
 The array, `bothwell_array`, is **not signed off**. Built in the same run on
-the block's views and judged by `signoff run signoff/bothwell_array.toml
+the ECO's views and judged by `signoff run signoff/bothwell_array.toml
 --record`, it gives `SIGNOFF OPEN bothwell_array (not signed off): 28
 passed; open: sdc`. Every check of the array passes but `sdc`, whose two
 rows stand in `signoff/pending` as the tool's: signoff counts the array's
 port budgets from the stripes' clock pins, while the budgets count from the
 mean arrival at the registers inside them, about 300 ps later at SS. Flat
 timing of the array, our own check, stands in for those rows and passes in
-every mode and corner, as does every other script of our own. Release 1.1
-(below) was made from this run with the array open on those rows, as
-release 1.0 was.
+every mode and corner, as does every other script of our own. The rows were
+tried again with signoff 1.6d and read the same. Releases 1.0, 1.1 and 1.2
+were made with the array open on those rows.
 
 ## Targets
 
 Figures name the run that made them (see [runs/](runs/)). Run
-`release-1.1` is `make -j5 signoff` from a clean checkout, in four parts
-beside one build folder (runs record *Release 1.1: clock tree rebuilt*):
-the block from RTL through the ECO's two rounds and its sign-off, from a
-clean clone of e98434b; then, in checkouts of later commits that change no
-input of the block, the views, the array (built again from its synthesis
-once the array's scan inputs got hold buffers, 2804e9c) and our own checks.
-Its block database is the ECO's second round, `eco2`, which `make signoff`
-signs. `runs/signoff.csv` holds the figures that the run's two `--record`
-runs wrote. Release 1.0's figures (run `release`) are in the section
+`release-1.2` is `make -j5 signoff` from a clean clone of d76652c, one
+uninterrupted run in an empty build folder (runs record *Release 1.2:
+release run release-1.2*). Its hand-off database is the DECISIONS ECO's
+(run folder `decisions`), made on release 1.1's signed database (`eco2`),
+and signed by `signoff/bothwell_md_decisions.toml`. `runs/signoff.csv`
+holds the figures that the run's three `--record` runs wrote (block,
+ECO, array); none changed from the development runs before it. Release
+1.1's figures (run `release-1.1`) are in the runs record *Release 1.2:
+release run release-1.2*, and release 1.0's (run `release`) in the section
 *Release 1.1* below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal, run `release-1.1` |
+| throughput | at least 32 M candidates/s | 33.05 M/s (34,039 cycles per 1000 candidates) | bench `+test=workload`, signoff's goal, run `release-1.2` |
 | decision latency | at most 15 cycles | 13 cycles | bench, every run |
 | feed latency, identical in every instance | at most 3 cycles | 2 cycles in every run and every instance | bench, block and array |
-| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func +7.2 ps (`fdi_data[248]`, a feed input register); shift +557.0 ps; TT +108.6 ps, FF +156.5 ps | signoff `slack`, run `release-1.1` |
-| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func +22.8 ps (SS), +11.8 ps (TT), +2.29 ps (FF, `fdi_kind[0]`, a feed input register); shift +2.72 ps (FF, inside a scan chain) | signoff `slack`, run `release-1.1` (before the ECO: -3.1 ps at FF on 3 endpoints) |
-| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 20.3 ps (SS, `u_fill/fdo_data[301]`, early); mean arrival 299.6 ps (SS), 235.8 ps (TT), 201.6 ps (FF) | signoff `clocks`, run `release-1.1` |
-| clock pin slew at TT | 60 ps | passed (signoff's figure `clock_slew_ps` 49.0) | signoff `clocks`, run `release-1.1` |
-| SLVT share | at most 35% of cells | 0.9% (658 of 76,450 cells) | `make check-vt`, run `release-1.1` |
-| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 285.4 to 320.3 ps (latest: `u_fill/g_prior[4].g_entry[1].data_q[19]`), mean 306.9 ps, skew 35.0 ps; insertion aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `release-1.1` |
-| clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 110.7 to 110.9 ps from the port (0.2 ps spread), skew 35.1 ps, 396.1 to 431.2 ps from the array's port | `make check-clock-array`, run `release-1.1` |
-| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.68% at most (4.75 mV); array 1.35% VDD, 1.37% VSS with the stripes drawing their power | signoff `ir`, run `release-1.1` |
-| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.4 ps, a delay arc at SS) | `make compare-arcs`, run `release-1.1` |
-| flat timing of the array | WNS >= 0 | PASS in every mode and corner: setup +11.5 ps (SS, inside a stripe), hold +2.7 ps (func and shift FF, inside a stripe); scan inputs +13.2 ps (func FF) | `make flat-timing`, run `release-1.1` (the block's views and SPEF in the array's netlist and SPEF) |
-| DRC, LVS | clean | block: clean, 0 router markers (signoff's deck on 69 of the die's 345 windows); array: clean (the deck on 312 of 1,560 windows) | signoff `drc`, `lvs`, `routing`, run `release-1.1` |
-| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,136 synthesized; 76,450 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `release-1.1` |
-| outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs | `make check-util`, signoff `goals`, run `release-1.1` |
-| power (TT, workload) | none | 78.34 mW a block (clock network 6.006 mW, `make power-groups`); array 314.1 mW | signoff `power`, run `release-1.1` |
+| setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | func +6.6 ps (`fdi_data[248]`, a feed input register); shift +467.8 ps (the register port's clearing write into DECISIONS); TT +108.3 ps, FF +157.2 ps | signoff `slack`, run `release-1.2` |
+| hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | func +22.8 ps (SS), +11.8 ps (TT), +1.96 ps (FF, the output `fdo_data[261]`); shift +2.73 ps (FF, inside a scan chain) | signoff `slack`, run `release-1.2` |
+| port registers within 5% of the period of the mean clock arrival | 44.4 ps | 20.6 ps (SS, `u_fill/fdo_data[301]`, early); mean arrival 300.3 ps (SS), 236.3 ps (TT), 202.1 ps (FF) | signoff `clocks`, run `release-1.2` |
+| clock pin slew at TT | 60 ps | 49.0 ps (signoff's `clock_slew_ps`) | signoff `clocks`, run `release-1.2` |
+| SLVT share | at most 35% of cells | 0.9% (669 of 76,604 cells) | `make check-vt`, run `release-1.2` |
+| clock insertion delay, skew (block, SS) | 350 ps, 75 ps (aim 300 ps, 60 ps) | 285.7 to 321.8 ps (latest: `u_cost/best_cost[31]`), mean 307.5 ps, skew 36.1 ps; insertion aim not met | `make check-clock` on signoff's layout export and SS parasitics, run `release-1.2` |
+| clock pins and skew over the array (SS) | pins within 5 ps, skew 80 ps; insertion reported | pins 110.7 to 110.9 ps from the port (0.2 ps spread), skew 36.3 ps, 396.4 to 432.7 ps from the array's port | `make check-clock-array`, run `release-1.2` |
+| static IR drop | 3% per rail: block 1.0%, array 2.0% | block 0.68% at most (4.75 mV); array 1.34% VDD, 1.36% VSS with the stripes drawing their power | signoff `ir`, run `release-1.2` |
+| timing views against flat timing | within 10 ps | 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.3 ps, a delay arc) | `make compare-arcs`, run `release-1.2` |
+| flat timing of the array | WNS >= 0 | PASS in every mode and corner: setup +10.5 ps (SS, inside a stripe), hold +2.7 ps (func and shift FF, inside a stripe) | `make flat-timing`, run `release-1.2` (the block's views and SPEF in the array's netlist and SPEF) |
+| DRC, LVS | clean | block: clean, 0 router markers (signoff's deck on 69 of the die's 345 windows); array: clean (the deck on 312 of 1,560 windows) | signoff `drc`, `lvs`, `routing`, run `release-1.2` |
+| cells | ceiling 100,000 (plan about 65,000 placed, from the first synthesis) | 64,862 synthesized (the patched RTL); 76,604 placed standard cells with repair, tree and hold buffers | signoff `size`, `make check-vt`, run `release-1.2` |
+| outline | fixed at RTL freeze | 229.824 x 143.640 um (die_area_um2 33,012, the limits' goal), 37.3% of the core less SRAMs (release 1.1's placed database, which the ECO leaves in place) | `make check-util`, signoff `goals`, run `release-1.2` |
+| power (TT, workload) | none | 78.32 mW a block (clock network 6.010 mW, `make power-groups`); array 313.98 mW | signoff `power`, run `release-1.2` |
 
-## Release 1.2, in preparation: the DECISIONS register
+## Release 1.2: the DECISIONS register
 
 Release 1.2 adds one register, DECISIONS at 0x18, which counts the decisions
 that the block delivers (*bothwell-md interface*, section Registers), as a
@@ -108,28 +110,45 @@ register). It has its own sign-off configuration with the same limits,
 ports, pins, pin order, outline, placement and clock tree of release 1.1.
 The views, the array and our own checks are now made from the ECO's block.
 
-The ECO was developed and signed in run `decisions` (runs record *Release
-1.2: the DECISIONS ECO*), on the ECO's second round of run `release-1.1` in
-a kept build folder, from checkouts of 1625e31 and later. Its figures
-are in the table below. The release run, one uninterrupted `make signoff`
-from a clean checkout, has not been made, so release 1.1 stays the release.
+Release 1.2 is commit d76652c (its flow inputs are those of 0383802; the
+commits between change documents only). A tag is not carried with the
+repository, so the release is named by that commit: `git checkout d76652c
+&& make signoff` rebuilds it. The ECO was developed in run `decisions`
+(runs record *Release 1.2: the DECISIONS ECO*), on the ECO's second round
+of run `release-1.1` in a kept build folder. The release run `release-1.2`
+(runs record *Release 1.2: release run release-1.2*) then made everything
+from a clean clone in one uninterrupted `make -j5 signoff` of 4 h 27 min,
+exit status 0. Its DEF and netlist of release 1.1's block are byte for byte
+those of run `release-1.1`, and those of the ECO byte for byte those of run
+`decisions`; the three `--record` runs left `runs/signoff.csv` unchanged.
+The hand-off views are build products of that run in
+`build/views/bothwell_md`, as for release 1.1, written from the ECO's
+database.
 
-| figure | release 1.1 (run `release-1.1`) | run `decisions` | aim for 1.2 |
+| level | verdict in run `release-1.2` |
+|---|---|
+| `bothwell_md` (release 1.1's block, rebuilt) | SIGNOFF PASS: 28 passed |
+| `bothwell_md_decisions` (the hand-off block) | SIGNOFF PASS: 29 passed, `[frozen]` 7 of 7 |
+| `bothwell_array` | SIGNOFF OPEN: 28 passed; open: `sdc` (two rows listed as the tool's, flat timing passes in their place) |
+| own checks | every one passes (table below), and every `-bad` target fails as it must |
+
+| figure | release 1.1 (run `release-1.1`) | release 1.2 (run `release-1.2`; run `decisions` gave the same) | aim for 1.2 |
 |---|---|---|---|
-| `signoff run` on `bothwell_md_decisions` | none | SIGNOFF PASS: 29 passed; `--release`: SIGNOFF PASS, 30 passed (`record` 20 of 20) | SIGNOFF PASS and `--release` PASS: met |
+| `signoff run` on `bothwell_md_decisions` | none | SIGNOFF PASS: 29 passed; `--release` on the run's block afterwards: SIGNOFF PASS, 30 passed (`record` 20 of 20) | SIGNOFF PASS and `--release` PASS: met |
 | `[frozen]` items | none | all 7 pass; `cells_moved` 0, `cells_added` 189, `cells_removed` 35, `nets_rerouted` 375 | every kept item passes, `cells_moved` 0: met |
 | setup WNS at SS, func | +7.2 ps | +6.6 ps (`fdi_data[248]`, as before); the new gate's enable +3.7 ps before its path was made SLVT | at least +5 ps: met |
-| hold WNS at FF, func / shift | +2.29 / +2.72 ps | +1.96 ps (`fdo_data[261]`, an output of the feed) / +2.73 ps | at least +2 ps: missed by 0.04 ps in func |
+| hold WNS at FF, func / shift | +2.29 / +2.72 ps | +1.96 ps (`fdo_data[261]`, an output of the feed) / +2.73 ps | at least +2 ps: missed by 0.04 ps in func (signoff's reference register for the port budget moved; open items) |
 | block power, workload, TT | 78.34 mW | 78.32 mW | at most 0.5% higher: met |
 | `compare-arcs` | worst 1.4 ps | 0 of 4,227 arcs over 10 ps, worst 1.3 ps | within 10 ps: met |
-| array | OPEN on the tool's two `sdc` rows | SIGNOFF OPEN: 28 passed; open: `sdc` (the same two rows, read again with signoff 1.6d); flat timing PASS; 313.98 mW, IR 1.34% / 1.36% | the same, flat timing passing: met |
-| `make signoff` from a clean checkout, one run | about 3 h 07 min in four parts | not made | under 6 h: not made |
+| array | OPEN on the tool's two `sdc` rows | SIGNOFF OPEN: 28 passed; open: `sdc` (the same two rows, read again with signoff 1.6d); flat timing PASS (setup +10.5 ps SS, hold +2.7 ps FF); 313.98 mW, IR 1.34% / 1.36% | the same, flat timing passing: met |
+| `make signoff` from a clean checkout, one run | about 3 h 07 min in four parts | 4 h 27 min, one uninterrupted run, exit status 0 | under 6 h: met |
 | clock insertion at SS, skew (`make check-clock`) | 285.4 to 320.3 ps, 35.0 ps | 285.7 to 321.8 ps, 36.1 ps | |
 | pin order and the abstract's pins | | the pin table byte for byte release 1.1's; the same 1,077 pins in the LEF | unchanged: met |
 | placed standard cells | 76,450 | 76,604 | |
 
-Our own checks on run `decisions` (on its database, views and array; run
-one by one beside the array's flow and sign-off):
+Our own checks in run `release-1.2` (on the ECO's database, its views and
+the array; `make signoff` runs them one by one beside the array's flow and
+sign-off). Run `decisions` gave the same results:
 
 | check | result |
 |---|---|
@@ -143,8 +162,9 @@ one by one beside the array's flow and sign-off):
 | `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps (worst 1.3 ps) |
 | `flat-timing` | PASS: setup +10.5 ps (SS), hold +22.8, +11.8 and +2.7 ps (SS, TT, FF) in func, +22.8, +12.4 and +2.7 ps in shift |
 
-Every `-bad` target was run on the same build and failed its check as it
-must.
+Every `-bad` target was run on the build of run `release-1.2` after it
+ended, and failed its check as it must (runs record *Release 1.2: release
+run release-1.2*).
 
 The resynthesis of the patched RTL changes the logic of `rdata[15:0]` in
 `md_regs` and adds the 16 counter flops and their clock gate. The ECO
@@ -185,7 +205,7 @@ each mode and the pin order table.
 |---|---|
 | `bothwell_md` | SIGNOFF PASS: 28 passed |
 | `bothwell_array` | SIGNOFF OPEN: 28 passed; open: `sdc` (two rows listed as the tool's, flat timing passes in their place) |
-| own checks | every one passes (table under *Flow and checks*), and every `-bad` target fails as it must |
+| own checks | every one passes (runs record *Release 1.1: clock tree rebuilt*), and every `-bad` target fails as it must |
 
 | figure | release 1.0 (run `release`) | release 1.1 (run `release-1.1`) | aim for 1.1 |
 |---|---|---|---|
@@ -209,7 +229,8 @@ off, and `signoff run --release` was not run on the array, since it allows
 nothing open. On the block alone, `signoff run signoff/bothwell_md.toml -D
 run=eco2 --release` of run `release-1.1`'s block, in a checkout of 1ecb759,
 said `SIGNOFF PASS bothwell_md: 29 passed`, its `record` item finding all 20
-figures as `runs/signoff.csv` holds them.
+figures as `runs/signoff.csv` holds them. Release 1.2 replaces release
+1.1.
 
 ## Release 1.0
 
@@ -257,7 +278,8 @@ failing on a bad input), `signoff run --early` on both levels, and coverage of
 both levels and of release 1.2's block (`make coverage`). With the
 release 1.2 targets it passed from clean clones with an empty environment,
 in 15 minutes 45 seconds from 0383802 with nothing else running, and at
-the lowest priority beside other runs in 18 minutes 37 seconds (5771bca,
+the lowest priority beside other runs in 25 minutes 48 seconds (d76652c,
+beside a `--release` sign-off run on 13 threads), 18 minutes 37 seconds (5771bca,
 beside the ECO's routing) and 26 minutes 12 seconds (8f3b229, beside the
 array's flow and sign-off). Before them it passed in 13 minutes 33 seconds from a
 clean clone of 1de205b (the release's scripts) with an empty environment
@@ -343,35 +365,40 @@ databases, but their results have not been compared across thread counts.
 Run `release` took 8 h 40 min with every step in series, of which detailed
 routing took 2 h 04 min on 8 threads and the four ECO rounds 2 h 45 min.
 Run `release-1.1` ran in four parts beside one build folder (runs record
-*Release 1.1: clock tree rebuilt*). The steps that one run of its flow
-inputs needs took 2 h 05 min from synthesis to the block's sign-off
-(detailed routing 31 min 46 s on 15 threads), 6 min for the views' Liberty,
-and 56 min for the array's flow, its sign-off and all our own checks: about
-3 h 07 min. A single uninterrupted run was not made.
+*Release 1.1: clock tree rebuilt*), about 3 h 07 min of steps. Run
+`release-1.2` is one uninterrupted `make -j5 signoff` from a clean clone,
+4 h 27 min from 23:27 to 03:54 UTC: release 1.1's block to its second ECO
+round in 2 h 06 min (detailed routing 41 min 15 s on 15 threads, 31 min
+46 s in run `release-1.1`), its sign-off beside the DECISIONS ECO (the
+ECO's routing 29 min on 12 threads), the ECO's sign-off by 3 h 19 min,
+then the views, the array's flow (17 min) and sign-off (44 min; its `drc`
+check took 2,622 s of it) and our own checks.
 
-`make -n signoff` lists what a run would do. On the build folder of run
-`release-1.1` with the checkout at its flow inputs it lists only the own
+`make -n signoff` lists what a run would do. On the build folder of a
+release run with the checkout at its flow inputs it lists only the own
 checks, which run on every call.
 
-Results of our own checks in run `release-1.1` (the block's checks, the
-views, the netlist simulations, the array's checks and flat timing, and the
-two proofs), in its last part.
+Results of our own checks in run `release-1.2`, on the DECISIONS ECO's
+database, its views, the netlist simulations, the array's checks and flat
+timing, and the three proofs. Those of run `release-1.1` are in its runs
+record.
 
 | check | result |
 |---|---|
-| `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 285.4 to 320.3 ps, mean 306.9 ps, skew 35.0 ps; aim of 300 ps missed |
-| `check-clock-array` | PASS: pin spread 0.2 ps, skew 35.1 ps over the four instances, 396.1 to 431.2 ps from the array's port (reported) |
-| `check-vt` | PASS: SLVT 658 of 76,450 cells (0.9%) |
+| `check-clock` (SS, signoff's layout export and SS parasitics, clock-gate pins not counted as sinks) | PASS: 285.7 to 321.8 ps, mean 307.5 ps, skew 36.1 ps; aim of 300 ps missed |
+| `check-clock-array` | PASS: pin spread 0.2 ps, skew 36.3 ps over the four instances, 396.4 to 432.7 ps from the array's port (reported) |
+| `check-vt` | PASS: SLVT 669 of 76,604 cells (0.9%) |
 | `check-m7`, `check-m7-lef` | PASS: every reserved track open in the routed block and in its abstract |
-| `check-util` | PASS: 37.3% of the core less the SRAMs |
-| `netsim-scan` | PASS: 8,350 scan flops in 32 chains shift with the right length and inversion, 38,304 output samples, 0 mismatches |
+| `check-util` | PASS: 37.3% of the core less the SRAMs (release 1.1's placed database) |
+| `netsim-scan` | PASS: 8,366 scan flops in 32 chains (chain 23 with 284) shift with the right length and inversion, 39,328 output samples, 0 mismatches |
 | `netsim-xprop` | PASS: 828 `clk` and 183 `rclk` samples of the control outputs after reset, none unknown |
-| `flat-timing` | PASS: setup +11.5 ps at SS, hold +22.8 ps (SS), +11.8 ps (TT), +2.7 ps (FF) in func, +22.8, +12.4 and +2.7 ps in shift. Before the array's scan inputs got hold buffers it failed, hold -11.9 ps at FF |
-| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.4 ps) |
-| `power-groups` | PASS: 77.69 mW, -0.83% from sign-off's 78.34 mW; clock network 6.006 mW |
-| `pin-order` (with the views) | PASS: 1,077 pins match the abstract, all 334 feed pairs at equal x |
+| `flat-timing` | PASS: setup +10.5 ps at SS, hold +22.8 ps (SS), +11.8 ps (TT), +2.7 ps (FF) in func, +22.8, +12.4 and +2.7 ps in shift |
+| `compare-arcs` | PASS: 0 of 4,227 arcs over 10 ps at SS, TT and FF (worst 1.3 ps) |
+| `power-groups` | PASS: 77.67 mW, -0.83% from sign-off's 78.32 mW; clock network 6.010 mW |
+| `pin-order` (with the views) | PASS: 1,077 pins match the abstract, all 334 feed pairs at equal x; the table byte for byte release 1.1's |
 | `prove-staging` | PASS: both FIFO properties proved; the task `tight` fails as it must |
 | `prove-seq-reset` | PASS: both mutants proved; the task `single_edge` fails as it must |
+| `prove-decisions` | PASS: DECISIONS counts, wraps, clears, resets and reads as specified, by k-induction from every start state, every cover reached (`prove-decisions-bad` fails on a saturating count) |
 
 RTL freeze: the RTL is frozen at the commit that adds this line. Its logic is
 that of c3c6795 (4c34ea6 moved one module into a file of its own), and the
@@ -383,17 +410,15 @@ a reason from a report, a review or a failing test.
 Each miss of `signoff run` stands in `signoff/pending` with its figure, and
 the misses of our own checks under keys without a colon.
 
-- Release 1.2: the release run, one uninterrupted `make signoff` from a
-  clean checkout, has not been made. The ECO's figures come from the
-  development run `decisions` in a kept build folder, whose block
-  database came from run `release-1.1`. In that run the views were written
-  from the parasitics of a `--only parasitics` run of the same database
-  (equal to the full run's but for the date line), so that the views and
-  the array could start before the full sign-off ended.
 - Release 1.2: hold at FF in func is +1.96 ps on the output `fdo_data[261]`
   (release 1.1: +3.06 ps there, +2.29 ps at worst), 0.04 ps under our aim
-  of +2 ps. The mean clock arrival at FF, which the port budgets count from,
-  moved from 201.58 to 202.05 ps; the cause of the rest was not analysed.
+  of +2 ps; the specification's limit (WNS >= 0) is met. The output's
+  budget counts from a reference register that signoff picks at each corner
+  for the mean clock arrival. The ECO's 16 flops moved the mean at FF from
+  201.58 to 202.05 ps, and the reference from `u_fill/cap_data[271]` to
+  `u_fetch/d_src[58]`, whose clock arrives 1.4 ps later; the data path is
+  0.3 ps later, on the same cells (runs record *Release 1.2: release run
+  release-1.2*). No cell was added for it.
 - Release 1.2: the plan's comparison of the two syntheses rests on 65,536
   random patterns, not a proof; sign-off's equivalence check proves the
   ECO's database against the patched synthesis, and a SAT proof of each cone
@@ -402,8 +427,9 @@ the misses of our own checks under keys without a colon.
   access taken from a CTRL write's measured latency, on the assumption that
   every address has the same one, and only in simulation without delays.
 
-- Clock insertion: the latest sink is 320.3 ps at SS in release 1.1
-  (349.9 ps in release 1.0, limit 350 ps), and the 300 ps aim is missed.
+- Clock insertion: the latest sink is 321.8 ps at SS in release 1.2 (320.3
+  ps in release 1.1, 349.9 ps in release 1.0, limit 350 ps), and the 300 ps
+  aim is missed.
   Three approaches were tried at the tree step (runs record *Release 1.1:
   clock tree rebuilt*): the tree builder above our stage cells (t3 to t8,
   370.6 ps or more at global route), our H-tree with a buffer at every
@@ -413,8 +439,8 @@ the misses of our own checks under keys without a colon.
   global-route estimate once routed, where release 1.0's lost 15%.
 - Port registers: the tree's last pass brings the port registers' leaves to
   the mean at SS with placement parasitics, and once routed the feed output
-  registers arrive 17 to 20 ps early (20.3 ps at SS; limit 44.4 ps, our aim
-  10 ps).
+  registers arrive 17 to 20 ps early (20.6 ps at SS in release 1.2, 20.3 ps
+  in release 1.1; limit 44.4 ps, our aim 10 ps).
 - Scan inputs: a scan input reaches its chain's first register through
   only the block's own hold buffer, and the block meets its hold budget of
   0 with the reference register in its own tree. Flat timing of the array,
@@ -423,9 +449,9 @@ the misses of our own checks under keys without a colon.
   (now +13.2 ps). An integrator who drives the scan inputs from elsewhere
   must allow for the same; the block's own scan inputs were not given more
   margin, since that needs a new block run.
-- Hold margins at FF are small: +2.29 ps at a feed input and +2.72 ps in
-  shift inside a chain at sign-off, and +2.7 ps (the same path) in flat
-  timing of the array.
+- Hold margins at FF are small: in release 1.2 +1.96 ps at a feed output
+  (above) and +2.73 ps in shift inside a chain at sign-off, and +2.7 ps (the
+  same chain path) in flat timing of the array.
 - Release 1.0: the ECO's round 3 started from parasitics copied from the `--only
   slack,clocks` run of `eco2`, the same extraction that its rule runs. Run
   `release` ran all four rounds from a clean checkout and reproduced their
@@ -441,12 +467,20 @@ the misses of our own checks under keys without a colon.
   specification asks (`constraints/bothwell_array_arrival.sdc`). Its `sdc`
   check therefore reads every minimum port delay as about 300 ps off, although
   the views' Liberty carries the stripe's own tree as clock-tree-path arcs.
-  Runs `release` and `release-1.1` tried the rows again with signoff 1.6d
-  and read the same.
+  Runs `release`, `release-1.1` and `decisions` tried the rows again with
+  signoff 1.6d and read the same, and so did a `--only sdc` run on the
+  array of run `decisions` before run `release-1.2`.
   They are listed as the tool's, and flat timing of the array (`make
   flat-timing`) stands in for them and passes.
 - Mutants: the item passes. In the sign-off of run `eco4` and of run
-  `release-1.1` three of 50 survived (control 18 of 20). In run `release`
+  `release-1.1` three of 50 survived (control 18 of 20). Release 1.2's
+  sign-off draws 30 from the patched RTL and catches 29 (survivor 2). Of its
+  20 control mutants, the `--record` run of run `release-1.2` caught 19
+  (survivor 101) and its `--release` run 18 (survivors 101 and 105), while
+  in run `decisions` signoff set 101 aside by its rule ("changes only ...
+  scan mode"), without proof, redrew it and caught 20 of 20: the same RTL
+  and draw, judged differently from run to run. Each result passes the
+  item's bar of 70%. In run `release`
   signoff proved mutant 105 equivalent (its `spread105` proof ended in 12 s,
   where in run `eco4` it stopped at the command's 16 s CPU limit, and in
   run `release-1.1` it left no log, under the same limit), which left two
