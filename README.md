@@ -277,7 +277,9 @@ test-dates`), the flow through global placement of
 failing on a bad input), `signoff run --early` on both levels, and coverage of
 both levels and of release 1.2's block (`make coverage`). With the
 release 1.2 targets it passed from clean clones with an empty environment,
-in 15 minutes 45 seconds from 0383802 with nothing else running, and at
+in 23 minutes 45 seconds from c47db79 and 15 minutes 45 seconds from
+0383802 with nothing else running (the machine's detailed routing was
+also slower on the day of the first: 41 against 32 minutes), and at
 the lowest priority beside other runs in 25 minutes 48 seconds (d76652c,
 beside a `--release` sign-off run on 13 threads), 18 minutes 37 seconds (5771bca,
 beside the ECO's routing) and 26 minutes 12 seconds (8f3b229, beside the
