@@ -559,12 +559,15 @@ high:
 
 ``reg_ack`` does not rise for an abandoned transfer.
 
-When ``rst_n`` asserts during a transfer whose acknowledge has not yet reached
-the front end, the request is still raised after the core leaves reset, and the
+The front end sees an assertion of ``rst_n`` at the first rising edge of
+``rclk`` after it, or at the second when the assertion comes within the setup
+time of the first. A transfer whose ``reg_ack`` rises at that edge or before
+is complete: ``reg_ack`` falls as usual after ``reg_req``, and a read returns
+the value from before the reset. A transfer whose ``reg_ack`` has not risen by
+then is held: the request is still raised after the core leaves reset, and the
 core performs it then. A write can therefore be performed twice, once before
 and once after the reset, with the same value, and a read returns the value
-after the reset. When ``reg_ack`` is already high, the transfer is complete and
-``reg_ack`` falls as usual after ``reg_req``. After either reset ends
+after the reset. After either reset ends
 the host may start a transfer in the next ``rclk`` cycle, and it completes
 normally.
 
