@@ -1,8 +1,8 @@
 # bothwell_array sign-off: the implementation's part
 include = ["signoff/bothwell_array.limits.toml", "signoff/bothwell_array.bumps.toml"]
-# The RTL and bench with the DECISIONS register: the patched copy that make
-# decisions-source writes, since the stripes are release 1.2's block
-design = "build/decisions/source/designs/bothwell_array.json"
+# The RTL and bench of the hand-off block: the patched copy that make
+# regport-source writes
+design = "build/regport/source/designs/bothwell_array.json"
 
 # The stripe's views from make views. The first array run used a development
 # abstract of the placed stripe instead (see runs/). The folder also holds the
