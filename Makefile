@@ -17,13 +17,15 @@ REPORTS := $(FLOW_BUILD)/reports/asap7/bothwell_md/base
 LOGS := $(FLOW_BUILD)/logs/asap7/bothwell_md/base
 
 # The block as signed in release 1.1 (the ECO's second round, mk/eco.mk), the
-# sign-off runs, and the block handed off in release 1.2: the DECISIONS ECO on
-# the signed block (mk/decisions.mk), its own sign-off, views and checks
+# DECISIONS ECO on it (release 1.2, mk/decisions.mk), and the block handed off
+# in release 1.3: the register port ECO on release 1.2's block
+# (mk/regport.mk), with its own sign-off, views and checks
 SIGNED := $(FLOW_BUILD)/results/asap7/bothwell_md/eco2
 SIGNOFF_BUILD := $(CURDIR)/build/signoff
-HANDOFF := $(FLOW_BUILD)/results/asap7/bothwell_md/decisions
-HANDOFF_TOML := signoff/bothwell_md_decisions.toml
-HANDOFF_SIGNOFF := $(SIGNOFF_BUILD)/bothwell_md_decisions
+HANDOFF := $(FLOW_BUILD)/results/asap7/bothwell_md/regport
+HANDOFF_TOML := signoff/bothwell_md_regport.toml
+HANDOFF_SIGNOFF := $(SIGNOFF_BUILD)/bothwell_md_regport
+HANDOFF_SOURCE = $(REGPORT_SOURCE)
 
 # Thread counts stay fixed, since placement, repair and routing may come out
 # differently with another. The stages up to global routing keep the 8 of
@@ -218,7 +220,7 @@ early: early-block early-array
 early-block: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bothwell_md.toml --early $(RESULTS)/3_3_place_gp.odb
 
-early-array: $(ARRAY_NETLIST) decisions-source
+early-array: $(ARRAY_NETLIST) regport-source
 	signoff run signoff/bothwell_array.toml --early $(ARRAY_NETLIST)
 
 # The pictures need the GUI's highlighting, so openroad runs with -gui off
@@ -246,7 +248,7 @@ clean-flow:
 -include mk/*.mk
 
 # Reference model, vectors and the function checks
-.PHONY: test-model test-dates vectors function-block function-decisions function-array ci
+.PHONY: test-model test-dates vectors function-block function-decisions function-handoff function-array ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_model*.py'
@@ -262,22 +264,26 @@ vectors:
 function-block:
 	signoff run signoff/bothwell_md.toml --only lock,design,bench,mutants --out build/signoff/function_block
 
-# The benches of release 1.2, patched, on the patched RTL
+# The benches of release 1.2 and of the hand-off block, each patched, on
+# their patched RTL
 function-decisions: decisions-source
-	signoff run $(HANDOFF_TOML) --only lock,design,bench --out build/signoff/function_decisions
+	signoff run signoff/bothwell_md_decisions.toml --only lock,design,bench --out build/signoff/function_decisions
 
-function-array: decisions-source
+function-handoff: regport-source
+	signoff run $(HANDOFF_TOML) --only lock,design,bench --out build/signoff/function_handoff
+
+function-array: regport-source
 	signoff run signoff/bothwell_array.toml --only lock,design,bench --out build/signoff/function_array
 
 # What CI runs on every landing
-ci: function-block function-decisions function-array test-model test-dates ci-flow early coverage
+ci: function-block function-handoff function-array test-model test-dates ci-flow early coverage
 
 # Within make signoff the own checks run one after another, on two threads
 # or fewer each, beside the sign-off runs and the array's flow, so that the
 # threads in use stay near the machine's 15. The first of them needs the
 # signed netlist, so none runs while the flow and the ECO have the machine.
 ifneq ($(filter signoff own-checks,$(MAKECMDGOALS)),)
-OWN_ORDER := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset prove-decisions check-clock power-groups \
+OWN_ORDER := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset prove-decisions prove-regport check-clock power-groups \
 	check-m7-lef $(foreach corner,$(VIEWS_CORNERS),$(ARCS_BUILD)/flat_$(corner).txt $(ARCS_BUILD)/view_$(corner).txt) \
 	compare-arcs check-clock-array $(FLAT_RESULTS) flat-timing
 one_after_another = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call one_after_another,$(wordlist 2,$(words $(1)),$(1))))

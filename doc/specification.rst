@@ -595,6 +595,10 @@ values that the core uses do not cross clocks.
    * - ``rst_n``, ``rrst_n``
      - pin to ``clk``, ``rclk``
      - reset synchronizer (``md_reset_sync``) in each domain
+   * - core reset into the front end
+     - ``rst_n`` pin to ``rclk``
+     - the front end's own synchronizer of ``rst_n`` (``u_core_rst``),
+       sampled by the single register ``core_seen``
 
 The payload and the read data are used only after the qualifying signal has
 passed both synchronizer flops, at least one full period of the receiving clock
@@ -609,6 +613,22 @@ controls the reset. All other registers use the synchronized reset
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. Only
 control state is reset. Data registers, and the front end's payload registers,
 have none.
+
+The front end holds a transfer open over a core reset, because the core
+repeats an access whose request is still high after its reset. It keeps its
+own copy of ``rst_n`` for this, ``u_core_rst``, whose output falls at once.
+That output never reaches the request, ``reg_ack`` or the read data's clock
+gate directly, since an assertion near their common edge could be taken by
+some of them and not by the others. Only ``core_seen`` samples it, and the
+completion of a transfer is decided from ``core_seen``, so a transfer can
+still complete at the first ``rclk`` edge after the assertion (at the second
+if the assertion meets the first within its setup time). One stage is
+enough and two would be too slow. The core can leave a reset of the minimum
+length and load ``rdata`` again for the held access six ``clk`` cycles
+(5.3 ns) after the assertion, while a two-stage synchronizer would let a
+transfer complete up to two ``rclk`` cycles (8 ns) after it, with
+``rdata`` changing under the capture. ``core_seen`` has most of an ``rclk``
+cycle (about 3.7 ns) to settle.
 
 ``rst_n`` alone clears the core, its queues and pipeline and the feed
 pass-through, and keeps the tile store's contents. A register access during it

@@ -46,3 +46,27 @@ $(REGPORT_RESULTS)/1_2_yosys.v: $(REGPORT_RTL) $(FLOW_SDC) flow/bothwell_md/conf
 	$(REGPORT_ORFS) do-yosys-canonicalize
 	$(REGPORT_ORFS) do-yosys
 	$(REGPORT_ORFS) do-1_synth
+
+# The ECO on a copy of release 1.2's database, routed, then the flow's final
+# report and GDS in the run folder 'regport'. Routing gets a fixed count of
+# threads, since its result may depend on it.
+REGPORT_CORES ?= 8
+REGPORT_ORFS_ROUTE := $(ORFS_COMMAND) NUM_CORES=$(REGPORT_CORES) FLOW_VARIANT=regport
+
+.PHONY: regport
+
+regport: $(REGPORT_RESULTS)/6_final.odb $(REGPORT_RESULTS)/6_final.gds
+
+$(REGPORT_RESULTS)/6_final.odb: $(foreach kind,odb sdc spef,$(DECISIONS_RESULTS)/6_final.$(kind)) \
+		$(REGPORT_RESULTS)/1_2_yosys.v flow/regport/eco.tcl
+	for kind in odb sdc spef; do cp $(DECISIONS_RESULTS)/6_final.$$kind $(REGPORT_RESULTS)/eco_start.$$kind; done
+	REGPORT_REPORT=$(REGPORT_BUILD)/eco_cells.txt \
+		$(REGPORT_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/regport/eco.tcl RUN_LOG_NAME_STEM=regport_eco
+	cp $(REGPORT_RESULTS)/6_1_fill.sdc $(REGPORT_RESULTS)/5_route.sdc
+	$(REGPORT_ORFS_ROUTE) do-6_final.sdc
+	$(REGPORT_ORFS_ROUTE) do-6_report
+
+$(foreach kind,def v spef sdc,$(REGPORT_RESULTS)/6_final.$(kind)) $(REGPORT_BUILD)/eco_cells.txt: $(REGPORT_RESULTS)/6_final.odb
+
+$(REGPORT_RESULTS)/6_final.gds: $(REGPORT_RESULTS)/6_final.odb $(REGPORT_RESULTS)/6_final.def
+	$(REGPORT_ORFS_ROUTE) do-gds

@@ -1,20 +1,22 @@
 # Full sign-off: both levels from a clean checkout to GDS, the signoff command
 # on each, and the project's own checks
 
-.PHONY: signoff signoff-block signoff-decisions signoff-array own-checks
+.PHONY: signoff signoff-block signoff-decisions signoff-handoff signoff-array own-checks
 
-# Release 1.1's block and its sign-off come first, then the DECISIONS ECO on
-# it and the ECO's sign-off, and the views, the array and our own checks on
-# the ECO's block. The GDS of every run folder comes along, since sign-off of
-# an earlier round reads its GDS.
-signoff: signoff-block signoff-decisions signoff-array views own-checks \
-	$(foreach run,base eco,$(call eco_results,$(run))/6_final.gds)
+# The hand-off block is built through release 1.1's block and the two ECOs on
+# it, and signed with the views, the array and our own checks made from it.
+# The blocks that the ECOs start from were signed in their own releases, and
+# signoff-block and signoff-decisions sign them again. The GDS of every run
+# folder comes along, since sign-off of an earlier round reads its GDS.
+signoff: signoff-handoff signoff-array views own-checks \
+	$(foreach run,base eco eco2 decisions,$(call eco_results,$(run))/6_final.gds)
 
 # Each run takes the machine but for the two threads of the own checks
 SIGNOFF_CORES ?= 13
 ARRAY_SIGNOFF_CORES ?= 13
 
 BLOCK_REPORT := $(SIGNOFF_BUILD)/bothwell_md/report.json
+DECISIONS_REPORT := $(SIGNOFF_BUILD)/bothwell_md_decisions/report.json
 HANDOFF_REPORT := $(HANDOFF_SIGNOFF)/report.json
 ARRAY_REPORT := $(SIGNOFF_BUILD)/bothwell_array/report.json
 SIGNOFF_VECTORS := $(wildcard tests/cases/vectors/*)
@@ -35,13 +37,22 @@ $(BLOCK_REPORT): $(SIGNED)/6_final.odb $(SIGNED)/6_final.gds $(RESULTS)/1_2_yosy
 $(foreach corner,SS TT FF,$(SIGNOFF_BUILD)/bothwell_md/parasitics/$(corner).spef) \
 	$(SIGNOFF_BUILD)/bothwell_md/layout/final.odb: $(BLOCK_REPORT)
 
-signoff-decisions: $(HANDOFF_REPORT)
+signoff-decisions: $(DECISIONS_REPORT)
 
-# The block with the DECISIONS register, on the patched copy of the RTL and
-# benches. The same run extracts the parasitics of the views and exports the
-# layout for the clock and power checks.
-$(HANDOFF_REPORT): $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.gds $(DECISIONS_RESULTS)/1_2_yosys.v \
+# Release 1.2's block, with the DECISIONS register, on its patched copy of the
+# RTL and benches
+$(DECISIONS_REPORT): $(DECISIONS_RESULTS)/6_final.odb $(DECISIONS_RESULTS)/6_final.gds $(DECISIONS_RESULTS)/1_2_yosys.v \
 		$(DECISIONS_SOURCE)/design.json $(SIGNED)/6_final.odb $(wildcard sim/*.sv) $(SIGNOFF_VECTORS) \
+		$(sort $(SDC_FUNC) $(SDC_SHIFT)) signoff/bothwell_md_decisions.toml signoff/bothwell_md.limits.toml signoff/pending
+	signoff run signoff/bothwell_md_decisions.toml -j $(SIGNOFF_CORES) --record || $(call report_aside,$(DECISIONS_REPORT))
+
+signoff-handoff: $(HANDOFF_REPORT)
+
+# The hand-off block, on its patched copy of the RTL and benches. The same
+# run extracts the parasitics of the views and exports the layout for the
+# clock and power checks.
+$(HANDOFF_REPORT): $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.gds $(REGPORT_RESULTS)/1_2_yosys.v \
+		$(REGPORT_SOURCE)/design.json $(DECISIONS_RESULTS)/6_final.odb $(wildcard sim/*.sv) $(SIGNOFF_VECTORS) \
 		$(sort $(SDC_FUNC) $(SDC_SHIFT)) $(HANDOFF_TOML) signoff/bothwell_md.limits.toml signoff/pending
 	signoff run $(HANDOFF_TOML) -j $(SIGNOFF_CORES) --record || $(call report_aside,$(HANDOFF_REPORT))
 
@@ -54,13 +65,13 @@ signoff-array: $(ARRAY_REPORT)
 # block's own from the block's run.
 $(ARRAY_REPORT): $(ARRAY_FLOW_RESULTS)/6_final.odb $(ARRAY_FLOW_RESULTS)/6_final.gds $(ARRAY_NETLIST) \
 		$(BLOCK_LEF) $(BLOCK_GDS) $(foreach corner,SS TT FF,$(BLOCK_VIEWS)/bothwell_md_$(corner).lib \
-		$(BLOCK_VIEWS)/bothwell_md_$(corner)_arrival.tcl) $(HANDOFF_REPORT) $(DECISIONS_SOURCE)/design.json $(RTL_FILES) \
+		$(BLOCK_VIEWS)/bothwell_md_$(corner)_arrival.tcl) $(HANDOFF_REPORT) $(REGPORT_SOURCE)/design.json $(RTL_FILES) \
 		$(wildcard sim/*.sv) tb/bothwell_array_tb.sv $(SIGNOFF_VECTORS) $(wildcard constraints/bothwell_array_*.sdc) \
 		signoff/bothwell_array.toml signoff/bothwell_array.limits.toml signoff/bothwell_array.bumps.toml signoff/pending
 	signoff run signoff/bothwell_array.toml -j $(ARRAY_SIGNOFF_CORES) --record || $(call report_aside,$(ARRAY_REPORT))
 
 # Checks of our own, on the signed block, its views and the array
-OWN_CHECKS := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset prove-decisions check-clock power-groups \
+OWN_CHECKS := netsim-scan netsim-xprop check-vt check-m7 check-util prove-staging prove-seq-reset prove-decisions prove-regport check-clock power-groups \
 	check-m7-lef compare-arcs check-clock-array flat-timing
 
 own-checks: $(OWN_CHECKS)

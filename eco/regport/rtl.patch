@@ -29,17 +29,14 @@
    md_reset_sync u_core_rst (
      .clk        (rclk),
      .rst_n      (core_rst_n),
-@@ -48,6 +52,17 @@
+@@ -48,6 +52,14 @@
      .rst_sync_n (core_live)
    );
  
 +  // core_live falls at any time, so core_seen alone samples it, and req, reg_ack and the read
-+  // data's clock gate all see the assertion at the same edge. A transfer can still complete at
-+  // the first rclk edge after rst_n asserts, or at the second when the assertion meets the first
-+  // within its setup time, and never later. A second stage here would let it complete up to two
-+  // rclk cycles (8 ns) after the assertion, longer than the 6 clk cycles (5.3 ns) in which the
-+  // core can leave a reset of the minimum length and load rdata again for the held access. One
-+  // stage has most of an rclk cycle to settle.
++  // data's clock gate all see the assertion at the same edge. One stage only: with two, a
++  // transfer could still complete after the core has left a short reset and loads rdata again
++  // for the held access.
 +  always_ff @(posedge rclk) begin
 +    core_seen <= core_live;
 +  end
@@ -47,7 +44,7 @@
    // The start of a transfer is decided from registered values only (live follows rst_n one
    // edge later), so an rrst_n assertion near an edge can never raise the request without
    // also loading its payload. A payload load without a request is harmless.
-@@ -60,7 +75,7 @@
+@@ -60,7 +72,7 @@
    end
  
    assign take = live & reg_req & ~req & ~reg_ack & ~ack_sync;
