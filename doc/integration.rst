@@ -341,7 +341,9 @@ captures nothing while ENABLE is 0. Software writes each instance's stripe
 number through its register port before it sets ENABLE, so that the instance
 behind the ``sN_`` ports holds STRIPE = N. It also sets THRESH, WEIGHT and
 LAMBDA. A STRIPE write applies to beats presented after it, and the stripe is
-best changed only while ENABLE is 0.
+best changed only while ENABLE is 0. After a core reset, software first writes
+CTRL = 0, since a CTRL write held over the reset can set ENABLE again while
+STRIPE is 0.
 
 From release 1.2 each instance counts its delivered decisions in DECISIONS
 (0x18). Firmware reads it once a frame and compares the difference with the

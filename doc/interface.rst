@@ -171,9 +171,10 @@ Ports
      - scan chains, 31 on ``clk`` and one (bit 31) on ``rclk``
 
 Outputs are driven from registers except ``cand_ready``, which is decoded
-from registers in the same cycle. While ``dec_valid`` is low the other
-``dec_`` outputs hold their last values. While ``reg_ack`` is low,
-``reg_rdata`` holds its last value.
+from registers in the same cycle. Outside a core reset, while ``dec_valid`` is
+low the other ``dec_`` outputs hold their last values. While ``reg_ack`` is
+low, ``reg_rdata`` holds its last value, except at the first ``rclk`` edge of
+an ``rrst_n`` assertion.
 
 Feed bus
 --------
@@ -271,10 +272,8 @@ with n_b(u) the words staged at the start of cycle u:
 
 With the specified order, and this stripe's beats interleaved with other
 stripes' beats, every write cycle carries five words, so a block costs 32
-write cycles. When one stripe's beats come back to back with no gaps, each
-CURRENT beat lands in a write cycle and the MARK drains the last two CUR
-words alone, so the block costs 34 write cycles (32 of five words and two of
-one). CURRENT beats two cycles apart never overflow CUR,
+write cycles. The same holds when one stripe's beats come back to back with
+no gaps. CURRENT beats two cycles apart never overflow CUR,
 because each write cycle frees a word in the cycle that the next beat arrives.
 Three CURRENT beats in consecutive capture cycles, into an empty CUR FIFO,
 show the limit: the first two leave four words staged, which makes the next
@@ -292,8 +291,10 @@ the block queue, and it is visible there from cycle v+1. The block queue holds
 four descriptors, and a descriptor that leaves the queue in cycle v frees its
 place for an entry in the same cycle.
 
-A MARK captured while an earlier MARK still waits, or one that finds the block
-queue full, is dropped and sets STATUS.QUEUE.
+A MARK captured while an earlier MARK waits, up to and including the cycle in
+which that MARK's descriptor enters, is dropped, and so is one whose
+descriptor finds the block queue full in the cycle in which it would enter.
+Both set STATUS.QUEUE.
 
 Blocks
 ~~~~~~
@@ -351,7 +352,7 @@ THRESH, WEIGHT and LAMBDA when row 0 of the block's first candidate is
 accepted, and they hold for the whole block, whatever is written later.
 
 A vector with mvx outside -24..24 or mvy outside -8..8 gives J = 2^42 - 1 and
-sets STATUS.VECTOR when row 0 of the candidate is accepted.
+sets STATUS.VECTOR.
 
 The decision of a block is its candidate with the lowest J. Of equal costs the
 lower index wins.
@@ -388,7 +389,8 @@ Errors and limits
        or slot
      - beat dropped
      - OVERRUN
-   * - MARK with a MARK still waiting, or with the block queue full
+   * - MARK with a MARK still waiting, or whose descriptor finds the block
+       queue full
      - MARK dropped
      - QUEUE
 
@@ -403,10 +405,10 @@ The register port is a four-phase handshake on ``rclk``. The host raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them
 until ``reg_ack`` is high. The block raises ``reg_ack`` once the access is
 done, with ``reg_rdata`` valid for a read. The host then drops ``reg_req``, the
-block drops ``reg_ack``, and the host may raise ``reg_req`` again once
-``reg_ack`` is low. With both clocks running and both domains out of reset,
-``reg_ack`` rises at most 8 ``rclk`` cycles after the edge that samples
-``reg_req`` high.
+block drops ``reg_ack`` at the first ``rclk`` edge that samples ``reg_req``
+low, and the host may raise ``reg_req`` again once ``reg_ack`` is low. With
+both clocks running and both domains out of reset, ``reg_ack`` rises at most 8
+``rclk`` cycles after the edge that samples ``reg_req`` high.
 
 Every register is 32 bits at a byte address. Addresses not in the table, and
 addresses whose two low bits are not 0, read as 0 and ignore writes. Unused
@@ -456,8 +458,10 @@ bits read as 0.
      - 15:0 decisions delivered, modulo 2\ :sup:`16`
      - 0
 
-STATUS bits are sticky. A STATUS bit that is set and cleared in the same
-cycle stays set.
+STATUS bits are sticky. VECTOR and COUNT are set at the end of the cycle after
+the one that accepts the row 0 that causes them, and OVERRUN and QUEUE at the
+end of the cycle in which the beat or MARK is dropped. A STATUS bit that is
+set and cleared in the same cycle stays set.
 
 DECISIONS counts the decisions that have left the block. A decision is
 delivered in a ``clk`` cycle in which ``dec_valid`` and ``dec_ready`` are both
@@ -468,8 +472,9 @@ blocks, so one frame's count fits.
 CTRL.ENABLE does not stop the count, because decisions of blocks completed
 before ENABLE was cleared are still delivered.
 
-Register accesses are performed in one core cycle, and a decision can be
-delivered in that same cycle:
+Register accesses are performed in one core cycle, the same number of cycles
+after the request for every address, and a decision can be delivered in that
+same cycle:
 
 - A clearing write in the cycle of a decision leaves that decision counted.
   DECISIONS reads 1 after it.
@@ -489,7 +494,9 @@ A write of STRIPE applies to beats presented after the cycle of the write. Clear
 CTRL.ENABLE stops capture, and in that core cycle it empties the staging
 FIFOs (their words are not written), drops a waiting MARK, empties the block
 queue and abandons the active block. An abandoned block gives no decision, and
-its candidates in flight are not scored. Decisions of blocks already complete
+its candidates in flight are not scored. A block whose last row is accepted in
+the cycle of the clearing write is complete and gives its decision. Events of
+that cycle still set their STATUS bits. Decisions of blocks already complete
 are still delivered. ``cand_ready`` stays low while ENABLE is 0, and the host
 may withdraw ``cand_valid`` then. Clearing ENABLE also ends a discard in progress (see Errors and limits) and
 drops a part-counted candidate. An abandoned block releases its
@@ -529,10 +536,12 @@ edge of ``clk`` after its release, and the register front end likewise on
        not reset, and DECISIONS keeps its count.
    * - both
      - 4 ``rclk`` cycles
-     - both of the above
+     - both of the above, except that a write that the core's reset holds when
+       ``rrst_n`` asserts may or may not be performed
 
 Beats presented on ``fdi_`` while the core is in reset are neither captured
-nor passed on, and beats still in the two pass-through registers when
+nor passed on (``fdo_valid`` is low, and the other ``fdo_`` outputs are
+free), and beats still in the two pass-through registers when
 ``rst_n`` asserts are lost too. A register access held during the reset is
 performed at the end of the first core cycle out of reset. The minimum of ``rrst_n`` lets the core finish and acknowledge
 any access that it had already taken before the front end starts another.
