@@ -49,24 +49,26 @@ at a set time after the request rises.
 Outcomes of a reset inside a transfer
 -------------------------------------
 
-The bench decides the outcome from what the host saw when the reset asserted,
-and reads the register back in the first ``rclk`` cycle after the reset.
+The bench decides the outcome of ``rst_n`` alone from ``reg_ack`` just after
+the first rising ``rclk`` edge after the assertion, and reads the register back
+in the first ``rclk`` cycle after the reset.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 24 28 28
 
    * - reset
-     - state at the assertion
+     - state of the transfer
      - transfer
      - register afterwards
    * - ``rst_n`` alone
-     - ``reg_ack`` low, and not yet high in this transfer
+     - ``reg_ack`` low just after that edge, and not high before it in this
+       transfer
      - held: ``reg_ack`` stays low while the core is in reset, then the access
        completes. A read returns the reset value.
      - a write holds the written value
    * - ``rst_n`` alone
-     - ``reg_ack`` high, or already fallen
+     - ``reg_ack`` high just after that edge, or risen before it
      - complete. A read returns the value from before the reset.
      - reset value
    * - both
@@ -83,12 +85,12 @@ and reads the register back in the first ``rclk`` cycle after the reset.
      - abandoned, write performed
      - written value
 
-The interface sets apart a transfer "whose acknowledge has not yet reached the
-front end" from one whose ``reg_ack`` "is already high". The bench takes these
-as the two sides of one boundary, the rise of ``reg_ack``, because that is the
-only point of it that can be seen at the ports. An acknowledge that is still
-crossing from the core when ``rst_n`` asserts must therefore not complete the
-transfer.
+The bench keeps its assertions at least 50 ps away from every ``rclk`` edge,
+so the front end sees each of them at the first rising ``rclk`` edge after it.
+A ``reg_ack`` that rises at that edge completes the transfer, although the
+core is already in reset, so the bench samples ``reg_ack`` 10 ps after the
+edge. From then on ``reg_ack`` must stay low for a held transfer until the
+core is out of reset.
 
 Reset cases
 -----------
@@ -112,11 +114,13 @@ against the interface.
        bit-exact and at the model's cycles.
    * - ``rst_n`` alone, register access held through it
      - ``+test=rst_core``, covered
-     - The transfer series below, wherever the reset asserts while
-       ``reg_ack`` is still low (the first 15 or 16 of the 28 edges). In the
-       first two or three the core cannot yet have taken the request, and in
-       the later ones it has answered and its acknowledge is crossing back. The three resets above
-       start their accesses only after the release.
+     - The transfer series below, wherever ``reg_ack`` is still low after
+       the first rising ``rclk`` edge after the assertion (the first 11 of the
+       28 edges). In the first two or three the core cannot yet have taken the
+       request, and in the later ones it has answered and its acknowledge is
+       crossing back. In the next four or five ``reg_ack`` rises at that edge
+       itself, and the transfer is complete. The three resets above start
+       their accesses only after the release.
    * - ``rst_n`` alone, an access in the first cycle after it
      - ``+test=rst_core``, covered
      - Register port: the three resets above start an access at the first
@@ -129,7 +133,7 @@ against the interface.
      - 28 writes and 28 reads, with ``rst_n`` asserted at the 1st to 28th
        falling ``clk`` edge after ``reg_req`` rises. That spans the whole
        handshake, up to and beyond the fall of ``reg_ack``. The run prints how
-       many transfers were held and how many were complete (31 and 25 with the
+       many transfers were held and how many were complete (22 and 34 with the
        current vectors).
    * - ``rst_n`` alone from a random start state
      - ``+test=rst_reg``, covered
@@ -196,6 +200,9 @@ both resets at 19 ``clk`` cycles with every register read from the first
 ``rclk`` cycle after. That covers each reset alone and together, at the
 minimum length, in mid-traffic and with an access in the first cycle after.
 The array run has no sweep over the cycles of a transfer and no random start.
+Its resets are not kept away from ``rclk`` edges, so ``reg_ack`` may rise in a
+core reset only at the first rising ``rclk`` edge after the assertion, or at
+the second when the first comes within 50 ps of it.
 The array adds only the shared reset nets to the instances, and each instance's
 transfer logic is the one that ``+test=rst_core``, ``+test=rst_reg`` and
 ``+test=rst_both`` cover. Register transfer level simulation gives those nets
