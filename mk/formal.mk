@@ -73,3 +73,59 @@ prove-decisions-bad: decisions-source
 		&& grep -q "failed assertion .*decision_counts" $(FORMAL_BUILD)/decisions_bad.log \
 		|| { echo "FAIL prove-decisions-bad: the saturating count was not caught by the count's assertion"; exit 1; }
 	@echo "PASS prove-decisions-bad: the proof fails on a count that stops at 0xFFFF"
+
+# The register port front end of release 1.3 against a core reset. Each netlist is flattened
+# and every storage element loaded from core_rst_n gets its own view of the pin, which sees a
+# late assertion at that edge or the next (tests/formal/regport_views.py). The proof runs on
+# the patched front end. The task bad runs it on the frozen one and must fail on the
+# consistency assertion, and the task two_stage on a patched copy whose core_seen has a second
+# stage, made here by one sed substitution, and must fail on the read data's stability.
+REGPORT_VIEWS := $(FORMAL_BUILD)/regport
+REGPORT_SECOND_STAGE := s/^    core_seen <= core_live;/    begin : second_stage logic core_early; core_early <= core_live; core_seen <= core_early; end/
+REGPORT_LOG_LINES := DONE|successful proof|reached cover|failed assertion|unreached|ERROR
+
+# $(1) folder of the other modules, $(2) md_regport source, $(3) netlist name, $(4) the elements
+# that must get a view
+define regport_views
+	yosys -q -l $(REGPORT_VIEWS)/$(3)_flat.log -p "read_verilog -sv tests/formal/clock_gate_model.v; \
+		read_slang --threads 1 --single-unit --ignore-timing $(1)/md_clock_gate.sv $(1)/md_sync.sv $(1)/md_reset_sync.sv $(2); \
+		hierarchy -top md_regport; proc; flatten; opt_clean; write_json $(REGPORT_VIEWS)/$(3)_flat.json" > /dev/null
+	$(PYTHON) tests/formal/regport_views.py $(REGPORT_VIEWS)/$(3)_flat.json $(REGPORT_VIEWS)/$(3).json --expect $(4)
+endef
+
+.PHONY: prove-regport prove-regport-bad
+
+prove-regport: regport-source
+	mkdir -p $(REGPORT_VIEWS)
+	$(call regport_views,$(REGPORT_SOURCE)/rtl,$(REGPORT_SOURCE)/rtl/md_regport.sv,patched,core_seen u_core_rst.stage2)
+	cd tests/formal && REGPORT_VIEWS=$(REGPORT_VIEWS) timeout 600 sby -f -j 2 --prefix $(REGPORT_VIEWS)/regport regport.sby prove cover \
+		> $(REGPORT_VIEWS)/prove.log 2>&1 \
+		|| { grep -E "$(REGPORT_LOG_LINES)" $(REGPORT_VIEWS)/prove.log; echo "FAIL prove-regport: see $(REGPORT_VIEWS)/prove.log"; exit 1; }
+	grep -E "$(REGPORT_LOG_LINES)" $(REGPORT_VIEWS)/prove.log
+	test "$$(grep -c 'DONE (PASS, rc=0)' $(REGPORT_VIEWS)/prove.log)" = 2 \
+		&& grep -q "successful proof by k-induction" $(REGPORT_VIEWS)/prove.log \
+		|| { echo "FAIL prove-regport: expected a proof by k-induction and every cover reached"; exit 1; }
+	for cover in complete_at_reset held_across_reset complete_after_late read_at_reset; do \
+	  grep -q "reached cover statement regport_harness.$$cover " $(REGPORT_VIEWS)/prove.log \
+	    || { echo "FAIL prove-regport: cover $$cover not reached"; exit 1; }; \
+	done
+	@echo "PASS prove-regport: by k-induction, with each load of core_rst_n seeing a late assertion at its own edge, the patched front end raises reg_ack exactly when req falls and loads reg_rdata only then, never while rdata changes, only after the core has performed the access and with its latest read data, not after the edge that sees a core reset until the core repeats the access, and once per request; every cover reached"
+
+prove-regport-bad: regport-source
+	mkdir -p $(REGPORT_VIEWS)
+	$(call regport_views,rtl,rtl/md_regport.sv,frozen,req reg_ack u_read_gate.u_cell.latched u_core_rst.stage2)
+	sed -e "$(REGPORT_SECOND_STAGE)" $(REGPORT_SOURCE)/rtl/md_regport.sv > $(REGPORT_VIEWS)/md_regport_two_stage.sv
+	test "$$(diff $(REGPORT_SOURCE)/rtl/md_regport.sv $(REGPORT_VIEWS)/md_regport_two_stage.sv | grep -c '^>')" = 1 \
+		|| { echo "FAIL prove-regport-bad: the substitution does not change exactly one line of md_regport.sv"; exit 1; }
+	$(call regport_views,$(REGPORT_SOURCE)/rtl,$(REGPORT_VIEWS)/md_regport_two_stage.sv,two_stage,second_stage.core_early u_core_rst.stage2)
+	cd tests/formal && REGPORT_VIEWS=$(REGPORT_VIEWS) timeout 600 sby -f -j 2 --prefix $(REGPORT_VIEWS)/regport regport.sby bad two_stage \
+		> $(REGPORT_VIEWS)/bad.log 2>&1 \
+		|| { grep -E "DONE|failed assertion|ERROR" $(REGPORT_VIEWS)/bad.log; echo "FAIL prove-regport-bad: see $(REGPORT_VIEWS)/bad.log"; exit 1; }
+	grep -E "summary:   failed assertion|DONE" $(REGPORT_VIEWS)/bad.log
+	test "$$(grep -c 'DONE (FAIL, rc=0)' $(REGPORT_VIEWS)/bad.log)" = 2 \
+		|| { echo "FAIL prove-regport-bad: expected both tasks to fail"; exit 1; }
+	grep -q "regport_bad\] summary:   failed assertion regport_harness.together " $(REGPORT_VIEWS)/bad.log \
+		|| { echo "FAIL prove-regport-bad: the frozen front end was not caught by the consistency assertion"; exit 1; }
+	grep -q "regport_two_stage\] summary:   failed assertion regport_harness.stable " $(REGPORT_VIEWS)/bad.log \
+		|| { echo "FAIL prove-regport-bad: the two-stage core_seen was not caught by the read data's stability"; exit 1; }
+	@echo "PASS prove-regport-bad: the frozen front end raises reg_ack or loads reg_rdata without req falling, and a second core_seen stage lets reg_rdata load while rdata changes"
