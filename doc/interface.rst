@@ -543,8 +543,10 @@ Beats presented on ``fdi_`` while the core is in reset are neither captured
 nor passed on (``fdo_valid`` is low, and the other ``fdo_`` outputs are
 free), and beats still in the two pass-through registers when
 ``rst_n`` asserts are lost too. A register access held during the reset is
-performed at the end of the first core cycle out of reset. The minimum of ``rrst_n`` lets the core finish and acknowledge
-any access that it had already taken before the front end starts another.
+performed at the end of the third core cycle out of reset, since the core
+samples the request afresh after a reset. The minimum of ``rrst_n`` lets the
+core finish and acknowledge any access that it had already taken before the
+front end starts another.
 
 The payload registers of the front end have no reset, so an abandoned write is
 either performed exactly as issued or not at all. The front end uses its

@@ -615,20 +615,24 @@ control state is reset. Data registers, and the front end's payload registers,
 have none.
 
 The front end holds a transfer open over a core reset, because the core
-repeats an access whose request is still high after its reset. It keeps its
+performs an access whose request is still high after its reset. It keeps its
 own copy of ``rst_n`` for this, ``u_core_rst``, whose output falls at once.
 That output never reaches the request, ``reg_ack`` or the read data's clock
 gate directly, since an assertion near their common edge could be taken by
 some of them and not by the others. Only ``core_seen`` samples it, and the
-completion of a transfer is decided from ``core_seen``, so a transfer can
-still complete at the first ``rclk`` edge after the assertion (at the second
-if the assertion meets the first within its setup time). One stage is
-enough and two would be too slow. The core can leave a reset of the minimum
-length and load ``rdata`` again for the held access six ``clk`` cycles
-(5.3 ns) after the assertion, while a two-stage synchronizer would let a
-transfer complete up to two ``rclk`` cycles (8 ns) after it, with
-``rdata`` changing under the capture. ``core_seen`` has most of an ``rclk``
-cycle (about 3.7 ns) to settle.
+completion of a transfer is decided from ``core_seen``. A transfer can
+therefore still complete at the first ``rclk`` edge after the assertion (at
+the second if the assertion meets the first within its setup time), up to
+about 4 ns after it. The core must not disturb such a transfer, so its
+request synchronizer is cleared in the reset. The core then takes no access
+and leaves ``rdata`` alone during the reset, and afterwards it samples the
+request afresh, at least six ``clk`` cycles (5.3 ns) after the assertion,
+when the front end has already dropped the request of a transfer that it
+completed. A held access is performed at the end of the third core cycle out
+of reset, at least eight ``clk`` cycles (7.1 ns) after the assertion. A
+second stage in front of ``core_seen`` would let a transfer complete up to
+8 ns after the assertion, after the core had sampled the request again, and
+the access could then be performed twice.
 
 ``rst_n`` alone clears the core, its queues and pipeline and the feed
 pass-through, and keeps the tile store's contents. A register access during it

@@ -53,3 +53,22 @@
  
    always_ff @(posedge rclk) begin
      if (!rst_n) begin
+--- a/rtl/md_regs.sv
++++ b/rtl/md_regs.sv
+@@ -40,11 +40,13 @@
+   logic       write;
+   logic [3:0] status;
+ 
+-  // The request synchronizer keeps running through a core reset, so that a request held over
+-  // the reset is performed at the end of the first cycle out of it.
++  // The request synchronizer is cleared in a core reset, so the core neither takes an access
++  // nor reloads rdata until it has sampled the request afresh. By then the front end has
++  // dropped the request of a transfer that it completed at the edge where it saw the reset, so
++  // that transfer is not performed again.
+   md_sync u_req_sync (
+     .clk   (clk),
+-    .rst_n (1'b1),
++    .rst_n (rst_n),
+     .d     (req),
+     .q     (req_sync)
+   );
