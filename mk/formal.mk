@@ -79,7 +79,9 @@ prove-decisions-bad: decisions-source
 # late assertion at that edge or the next (tests/formal/regport_views.py). The proof runs on
 # the patched front end. The task bad runs it on the frozen one and must fail on the
 # consistency assertion, and the task two_stage on a patched copy whose core_seen has a second
-# stage, made here by one sed substitution, and must fail on the read data's stability.
+# stage, made here by one sed substitution, and must fail on the read data's stability. The
+# task stale_core runs the patched front end with a core that keeps its view of req over its
+# reset, as release 1.2's md_regs did, and must fail on the repeat of a completed transfer.
 REGPORT_VIEWS := $(FORMAL_BUILD)/regport
 REGPORT_SECOND_STAGE := s/^    core_seen <= core_live;/    begin : second_stage logic core_early; core_early <= core_live; core_seen <= core_early; end/
 REGPORT_LOG_LINES := DONE|successful proof|reached cover|failed assertion|unreached|ERROR
@@ -105,11 +107,11 @@ prove-regport: regport-source
 	test "$$(grep -c 'DONE (PASS, rc=0)' $(REGPORT_VIEWS)/prove.log)" = 2 \
 		&& grep -q "successful proof by k-induction" $(REGPORT_VIEWS)/prove.log \
 		|| { echo "FAIL prove-regport: expected a proof by k-induction and every cover reached"; exit 1; }
-	for cover in complete_at_reset held_across_reset complete_after_late read_at_reset; do \
+	for cover in complete_at_reset held_across_reset complete_after_late read_at_reset read_cut_off ack_after_req_fell; do \
 	  grep -q "reached cover statement regport_harness.$$cover " $(REGPORT_VIEWS)/prove.log \
 	    || { echo "FAIL prove-regport: cover $$cover not reached"; exit 1; }; \
 	done
-	@echo "PASS prove-regport: by k-induction, with each load of core_rst_n seeing a late assertion at its own edge, the patched front end raises reg_ack exactly when req falls and loads reg_rdata only then, never while rdata changes, only after the core has performed the access and with its latest read data, not after the edge that sees a core reset until the core repeats the access, and once per request; every cover reached"
+	@echo "PASS prove-regport: by k-induction, with each load of core_rst_n seeing a late assertion at its own edge and a core that sees req one or two steps late, takes no access in its reset and samples req afresh after it, the patched front end raises reg_ack exactly when req falls and loads reg_rdata only then, never while rdata changes, only after the core has performed the access and with its latest read data, not after the edge that sees a core reset until the core repeats the access, and once per request, and the core performs no access from the rise of reg_ack until req rises again; every cover reached"
 
 prove-regport-bad: regport-source
 	mkdir -p $(REGPORT_VIEWS)
@@ -118,14 +120,17 @@ prove-regport-bad: regport-source
 	test "$$(diff $(REGPORT_SOURCE)/rtl/md_regport.sv $(REGPORT_VIEWS)/md_regport_two_stage.sv | grep -c '^>')" = 1 \
 		|| { echo "FAIL prove-regport-bad: the substitution does not change exactly one line of md_regport.sv"; exit 1; }
 	$(call regport_views,$(REGPORT_SOURCE)/rtl,$(REGPORT_VIEWS)/md_regport_two_stage.sv,two_stage,second_stage.core_early u_core_rst.stage2)
-	cd tests/formal && REGPORT_VIEWS=$(REGPORT_VIEWS) timeout 600 sby -f -j 2 --prefix $(REGPORT_VIEWS)/regport regport.sby bad two_stage \
+	$(call regport_views,$(REGPORT_SOURCE)/rtl,$(REGPORT_SOURCE)/rtl/md_regport.sv,patched,core_seen u_core_rst.stage2)
+	cd tests/formal && REGPORT_VIEWS=$(REGPORT_VIEWS) timeout 600 sby -f -j 2 --prefix $(REGPORT_VIEWS)/regport regport.sby bad two_stage stale_core \
 		> $(REGPORT_VIEWS)/bad.log 2>&1 \
 		|| { grep -E "DONE|failed assertion|ERROR" $(REGPORT_VIEWS)/bad.log; echo "FAIL prove-regport-bad: see $(REGPORT_VIEWS)/bad.log"; exit 1; }
 	grep -E "summary:   failed assertion|DONE" $(REGPORT_VIEWS)/bad.log
-	test "$$(grep -c 'DONE (FAIL, rc=0)' $(REGPORT_VIEWS)/bad.log)" = 2 \
-		|| { echo "FAIL prove-regport-bad: expected both tasks to fail"; exit 1; }
+	test "$$(grep -c 'DONE (FAIL, rc=0)' $(REGPORT_VIEWS)/bad.log)" = 3 \
+		|| { echo "FAIL prove-regport-bad: expected all three tasks to fail"; exit 1; }
 	grep -q "regport_bad\] summary:   failed assertion regport_harness.together " $(REGPORT_VIEWS)/bad.log \
 		|| { echo "FAIL prove-regport-bad: the frozen front end was not caught by the consistency assertion"; exit 1; }
 	grep -q "regport_two_stage\] summary:   failed assertion regport_harness.stable " $(REGPORT_VIEWS)/bad.log \
 		|| { echo "FAIL prove-regport-bad: the two-stage core_seen was not caught by the read data's stability"; exit 1; }
-	@echo "PASS prove-regport-bad: the frozen front end raises reg_ack or loads reg_rdata without req falling, and a second core_seen stage lets reg_rdata load while rdata changes"
+	grep -q "regport_stale_core\] summary:   failed assertion regport_harness.not_repeated " $(REGPORT_VIEWS)/bad.log \
+		|| { echo "FAIL prove-regport-bad: the core's stale view of req was not caught by the repeat after reg_ack"; exit 1; }
+	@echo "PASS prove-regport-bad: the frozen front end raises reg_ack or loads reg_rdata without req falling, a second core_seen stage lets reg_rdata load while rdata changes, and a core that keeps its view of req over its reset performs a transfer again after reg_ack has risen"

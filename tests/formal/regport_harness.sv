@@ -1,6 +1,8 @@
 // md_regport between a four-phase host and a model of the core, one rclk cycle at a time
 
-module regport_harness (
+module regport_harness #(
+  parameter bit STALE_VIEW = 1'b0
+) (
   input logic        release_reset,
   input logic        reg_req,
   input logic        reg_we,
@@ -8,8 +10,9 @@ module regport_harness (
   input logic [31:0] reg_wdata,
   input logic        pin_next,
   input logic        late_next,
-  input logic        access_next,
-  input logic        ack_kept,
+  input logic        view_late,
+  input logic        strike_early,
+  input logic        wake,
   input logic [31:0] changing_data
 );
 
@@ -18,14 +21,17 @@ module regport_harness (
   always @($global_clock) rclk <= !rclk;
 
   // Free inputs are read just before a rising edge of rclk, where the front end samples them.
-  // The front end's own reset is low for the first cycles and then high for good, and every
-  // check waits for it.
-  logic rst_n = 1'b0;
-  logic started = 1'b0;
-  logic checking = 1'b0;
+  // The front end's own reset is low for at least the first four cycles, the minimum of rrst_n,
+  // and then high for good. Every check waits for it.
+  logic       rst_n = 1'b0;
+  logic [1:0] reset_count = 2'd0;
+  logic       started = 1'b0;
+  logic       checking = 1'b0;
 
   always_ff @(posedge rclk) begin
-    rst_n <= rst_n | release_reset;
+    if (reset_count != 2'd3)
+      reset_count <= reset_count + 2'd1;
+    rst_n <= rst_n | (release_reset & (reset_count == 2'd3));
     started <= 1'b1;
     checking <= rst_n;
   end
@@ -73,30 +79,60 @@ module regport_harness (
 
   assign assertion = last_core_rst_n & !core_rst_n;
 
-  // Core. It performs an access in a cycle of its choice while out of reset, with req high and
-  // its ack low. Its request synchronizer and ack register drop ack within four clk cycles
-  // (3.6 ns) of req falling, so ack is already low at the next rclk edge. For the same reason a
-  // repeat that the core starts on its old view of a falling req never shows on ack, and it is
-  // left out. After a late assertion the core answers from the second edge on (6 clk cycles).
+  // Core. Its view of req lags by one or two steps, and it performs an access whenever it sees
+  // req high with its ack low while out of reset, so a request that it still sees after a reset
+  // is performed again. Its ack follows the view, and a read loads new data.
   logic        req;
   logic        we;
   logic        ack;
   logic [31:0] rdata;
-  logic        core_ready;
+  logic        last_req = 1'b0;
+  logic        plain_view;
+  logic        seen;
+  logic        stale_sample = 1'b0;
+  logic        strike;
+  logic        in_reset;
+  logic        last_in_reset = 1'b1;
   logic        access;
+  logic        cut_off;
+  logic        reload;
+  logic        changing;
   logic        last_ack = 1'b0;
   logic [31:0] data;
 
-  assign core_ready = core_rst_n & !last_reset_late;
-  assign access = access_next & core_ready & req & !last_ack;
-  assign ack = req & ((core_ready & (last_ack | access)) | (reset_late & last_ack & ack_kept));
+  // The reset reaches the core's registers in the step of the assertion, or after a late one in
+  // that step or the next. The core leaves it at a free step once the pin is high, but a held
+  // access comes 8 clk cycles after the assertion at the earliest, so not in the step after a
+  // late one.
+  assign strike = (assertion & (!reset_late | strike_early)) | (last_reset_late & !last_in_reset);
+  assign in_reset = strike | (last_in_reset & !(core_rst_n & !last_reset_late & wake));
+
+  // The reset clears the request synchronizer, so the first view after it shows req as it was
+  // after the assertion's edge (after the next one when late), or low. With STALE_VIEW the core
+  // keeps its view over the reset, as release 1.2 did.
+  assign plain_view = view_late ? last_req : req;
+  assign seen = plain_view & (STALE_VIEW || !view_late || !stale_sample);
+
+  assign access = !in_reset & seen & !last_ack;
+  assign ack = !in_reset & seen;
+
+  // An access due in the step that the reset arrives may be performed before it, or cut off at
+  // its first clk edge with the read data loaded and no ack. Either way ack is low at the next
+  // rclk edge and the read data has changed. A stale view keeps loading the read data for the
+  // whole reset.
+  assign cut_off = strike & !last_in_reset & plain_view & !last_ack;
+  assign reload = !we & (STALE_VIEW ? in_reset & plain_view : cut_off);
 
   // The front end may take the read data while it changes.
-  assign rdata = (access && !we) ? changing_data : data;
+  assign changing = (access & !we) | reload;
+  assign rdata = changing ? changing_data : data;
 
   always_ff @(posedge rclk) begin
+    last_req <= req;
+    stale_sample <= assertion | last_reset_late;
+    last_in_reset <= in_reset;
     last_ack <= ack;
-    if (access && !we)
+    if (changing)
       data <= data + 32'd1;
   end
 
@@ -121,12 +157,17 @@ module regport_harness (
   );
 
   // history
-  logic        last_req;
   logic        last_reg_ack;
   logic [31:0] last_reg_rdata;
   logic [31:0] last_data;
   logic        unstable = 1'b0;
   logic        accessed = 1'b0;
+  logic        reloaded = 1'b0;
+  logic        last_reloaded = 1'b0;
+  logic        read_cut = 1'b0;
+  logic        answered = 1'b0;
+  logic        closed;
+  logic        repeated = 1'b0;
   logic        last_accessed = 1'b0;
   logic        pending = 1'b0;
   logic        last_pending = 1'b0;
@@ -138,14 +179,24 @@ module regport_harness (
 
   assign rise = reg_ack & !last_reg_ack;
 
+  // from reg_ack's rise until req rises again
+  assign closed = (rise | answered) & !(req & !last_req);
+
   always_ff @(posedge rclk) begin
-    last_req <= req;
     last_reg_ack <= reg_ack;
     last_reg_rdata <= reg_rdata;
     last_data <= data;
-    unstable <= access & !we;
+    unstable <= changing;
     accessed <= (accessed & req) | access;
     last_accessed <= accessed;
+    reloaded <= reload | (reloaded & !access);
+    last_reloaded <= reloaded;
+    read_cut <= (read_cut | (reload & req)) & !rise;
+    answered <= closed;
+
+    // An access that a core reset cuts off may still have been performed, so it counts here.
+    repeated <= closed & (access | cut_off);
+
     last_pending <= pending;
     last_assertion <= assertion;
     earlier_reset_late <= last_reset_late;
@@ -171,10 +222,11 @@ module regport_harness (
       together: assert (rise == (last_req && !req) && (reg_rdata == last_reg_rdata || rise));
       if (rise) begin
         stable: assert (!unstable);
-        performed: assert (last_accessed && (last_reg_we || reg_rdata == last_data));
+        performed: assert (last_accessed && (last_reg_we || (reg_rdata == last_data && !last_reloaded)));
         held_over_reset: assert (!last_pending);
         once: assert (owed);
       end
+      not_repeated: assert (!repeated);
     end
   end
 
@@ -187,7 +239,15 @@ module regport_harness (
       request_counted: assert (!last_reg_req || last_reg_ack || owed);
       request_answered: assert (!(reg_ack && last_reg_ack && owed));
       host_waits: assert (!owed || last_reg_req);
-      ack_needs_req: assert (!last_ack || (last_req && accessed));
+    end
+  end
+
+  // The core model can act on req from before the front end's reset, so these wait for it.
+  always_comb begin
+    if (checking) begin
+      answered_low: assert (!answered || !last_req);
+      reload_unanswered: assert (!reloaded || !last_ack);
+      ack_needs_access: assert (!(last_ack && last_req) || accessed);
       access_needs_req: assert (!accessed || last_req);
       ack_low_in_reset: assert (!(pending && last_ack));
     end
@@ -199,6 +259,8 @@ module regport_harness (
       held_across_reset: cover (rise && held);
       complete_after_late: cover (rise && earlier_reset_late);
       read_at_reset: cover (rise && last_assertion && !last_reg_we);
+      read_cut_off: cover (rise && held && read_cut);
+      ack_after_req_fell: cover (last_ack && !last_req);
     end
   end
 
