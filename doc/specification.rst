@@ -624,15 +624,17 @@ completion of a transfer is decided from ``core_seen``. A transfer can
 therefore still complete at the first ``rclk`` edge after the assertion (at
 the second if the assertion meets the first within its setup time), up to
 about 4 ns after it. The core must not disturb such a transfer, so its
-request synchronizer is cleared in the reset. The core then takes no access
-and leaves ``rdata`` alone during the reset, and afterwards it samples the
-request afresh, at least six ``clk`` cycles (5.3 ns) after the assertion,
-when the front end has already dropped the request of a transfer that it
-completed. A held access is performed at the end of the third core cycle out
-of reset, at least eight ``clk`` cycles (7.1 ns) after the assertion. A
-second stage in front of ``core_seen`` would let a transfer complete up to
-8 ns after the assertion, after the core had sampled the request again, and
-the access could then be performed twice.
+request synchronizer is cleared in the reset. After the reset's first edge,
+which can still load ``rdata`` for an access that it does not acknowledge,
+the core takes no access until it samples the request afresh, at least six
+``clk`` cycles (5.3 ns) after the assertion. By then the front end has
+dropped the request of a transfer that it completed. The margin is about
+1.3 ns, from which the difference between the two clocks' insertion delays
+and the pin's skew between the two synchronizers come off. A held access is performed at the end of the third
+core cycle out of reset, at least eight ``clk`` cycles (7.1 ns) after the
+assertion. A second stage in front of ``core_seen`` would let a transfer
+complete up to 8 ns after the assertion, after the core had sampled the
+request again, and the access could then be performed twice.
 
 ``rst_n`` alone clears the core, its queues and pipeline and the feed
 pass-through, and keeps the tile store's contents. A register access during it

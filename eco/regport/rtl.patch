@@ -61,8 +61,8 @@
  
 -  // The request synchronizer keeps running through a core reset, so that a request held over
 -  // the reset is performed at the end of the first cycle out of it.
-+  // The request synchronizer is cleared in a core reset, so the core neither takes an access
-+  // nor reloads rdata until it has sampled the request afresh. By then the front end has
++  // The request synchronizer is cleared in a core reset, so after the reset's first edge the
++  // core takes no access until it has sampled the request afresh. By then the front end has
 +  // dropped the request of a transfer that it completed at the edge where it saw the reset, so
 +  // that transfer is not performed again.
    md_sync u_req_sync (
