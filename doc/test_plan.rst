@@ -28,7 +28,7 @@ Verilator starts the RTL from zeros, while the sign-off's gate-level
 simulation repeats every run from three random states and from all ones, so
 these power-up resets are the runs from a random start state.
 
-Inside a run a reset is applied in one of two ways:
+Inside a run a reset is applied in one of three ways:
 
 - The core process drives ``rst_n``, or both pins, low at the start of a
   ``clk`` cycle named in the vector file, so that the reference model knows the
@@ -42,6 +42,13 @@ Inside a run a reset is applied in one of two ways:
   resets are not known to the reference model. They run while no block is
   queued or active, and each series ends with a reset that the model knows,
   so that both agree again.
+- After the vectors of ``+test=rst_core``, the register host asserts ``rst_n``
+  alone inside its own transfers a set lead before a rising ``clk`` edge and a
+  set offset into an ``rclk`` cycle, and holds it for exactly 4 ``clk``
+  cycles. It waits for an ``rclk`` cycle in which the two clocks line up so.
+  The simulated ``clk`` period is 0.888 ns at 1 ps resolution, so the clocks
+  slip by 8 ps every two ``rclk`` cycles and each phase comes round within
+  about 450 ns.
 
 ``rrst_n`` alone is pulsed by the register host for exactly 4 ``rclk`` cycles
 at a set time after the request rises.
@@ -114,13 +121,14 @@ against the interface.
        bit-exact and at the model's cycles.
    * - ``rst_n`` alone, register access held through it
      - ``+test=rst_core``, covered
-     - The transfer series below, wherever ``reg_ack`` is still low after
-       the first rising ``rclk`` edge after the assertion (the first 11 of the
-       28 edges). In the first two or three the core cannot yet have taken the
+     - The first transfer series below, wherever ``reg_ack`` is still low
+       after the first rising ``rclk`` edge after the assertion (the first 11
+       of the 28 edges). In the first two or three the core cannot yet have taken the
        request, and in the later ones it has answered and its acknowledge is
        crossing back. In the next four or five ``reg_ack`` rises at that edge
-       itself, and the transfer is complete. The three resets above start
-       their accesses only after the release.
+       itself, and the transfer is complete. In the second series, every
+       request raised two ``rclk`` cycles ahead of that edge is held. The
+       three resets above start their accesses only after the release.
    * - ``rst_n`` alone, an access in the first cycle after it
      - ``+test=rst_core``, covered
      - Register port: the three resets above start an access at the first
@@ -132,9 +140,20 @@ against the interface.
      - ``+test=rst_core``, covered
      - 28 writes and 28 reads, with ``rst_n`` asserted at the 1st to 28th
        falling ``clk`` edge after ``reg_req`` rises. That spans the whole
-       handshake, up to and beyond the fall of ``reg_ack``. The run prints how
-       many transfers were held and how many were complete (22 and 34 with the
-       current vectors).
+       handshake, up to and beyond the fall of ``reg_ack``. A second series
+       follows the vectors, with 32 writes and 32 reads and ``rst_n`` asserted
+       0.15 or 0.3 ns before a rising ``clk`` edge. The assertion lies 0.1 to
+       3.6 ns (in steps of 0.5 ns) into the ``rclk`` cycle at whose end the
+       front end sees it, and the request rises two or three ``rclk`` cycles
+       before that end. Where the ``clk`` edge after the assertion lies less
+       than half a ``clk`` period into the ``rclk`` cycle (the cases at
+       0.1 ns), a reset of the minimum length ends before the request of a
+       transfer completed at that end has fallen through the core's
+       synchronizer. The first series cannot place a reset so, because its
+       assertion always comes half a period before the next rising ``clk``
+       edge. The run prints how many transfers of each series were held and how
+       many were complete (22 and 34 in the first with the current vectors, 32
+       and 32 in the second).
    * - ``rst_n`` alone from a random start state
      - ``+test=rst_reg``, covered
      - The power-up pulse of ``rst_n`` alone, from random flop values in the
