@@ -50,7 +50,7 @@ $(REGPORT_RESULTS)/1_2_yosys.v: $(REGPORT_RTL) $(FLOW_SDC) flow/bothwell_md/conf
 # The ECO on a copy of release 1.2's database, routed, then the flow's final
 # report and GDS in the run folder 'regport'. Routing gets a fixed count of
 # threads, since its result may depend on it.
-REGPORT_CORES ?= 8
+REGPORT_CORES ?= 12
 REGPORT_ORFS_ROUTE := $(ORFS_COMMAND) NUM_CORES=$(REGPORT_CORES) FLOW_VARIANT=regport
 
 .PHONY: regport

@@ -79,3 +79,32 @@ reason = "scan flops are swapped in and stitched after the floorplan; inferred c
 [frozen]
 start = "build/flow/results/asap7/bothwell_md/decisions/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # placement: the inverter on core_live, whose output the new flop drives,
+    # and the two tie cells of md_regs' request synchronizer
+    # (build/regport/eco_cells.txt)
+    "u_regport._074_", "u_regs.u_req_sync._6__91", "u_regs.u_req_sync._7__92",
+    # clock_tree: the new flop on the register port's rclk leaf
+    "u_regport.core_seen*",
+]
+reason = "the register port ECO: core_seen takes the place of the inverter on core_live, and the core reset the place of the request synchronizer's tie cells"
+
+# The ECO's own targets: no start cell moves; one flop is added and the
+# inverter and two tie cells go; the six nets whose pins change (core_live,
+# the inverter's output, the rclk leaf, the scan net, the scan_en net and the
+# copy of core_rst_n), with room for the nets that the router moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60

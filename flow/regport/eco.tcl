@@ -1,11 +1,13 @@
-# Functional ECO on release 1.2's block: core_seen in the register port
+# Functional ECO on release 1.2's block: the register port's completion
 #
 # The patched synthesis puts a flop between core_live and the inverter that
-# fed done's gates, and takes that inverter's output from the flop's QN. We
-# make the same change here: the new scan flop on the register port's rclk
-# leaf, in the rclk chain, placed where the inverter stood. Every start cell
-# but the inverter keeps its place, and only the nets that changed are
-# routed again.
+# fed done's gates, takes that inverter's output from the flop's QN, and
+# gives md_regs' request synchronizer the core reset where it had a constant
+# 1. We make the same changes here: the new scan flop on the register port's
+# rclk leaf, in the rclk chain, placed where the inverter stood, and the two
+# tied pins on the nearest copy of core_rst_n. Every start cell but the
+# removed ones keeps its place, and only the nets that changed are routed
+# again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 set block [ord::get_db_block]
@@ -35,10 +37,10 @@ foreach iterm [$live getITerms] {
     lappend loads $iterm
   }
 }
-if {[llength $loads] != 1 || ![string match INV* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+set inverter [[lindex $loads 0] getInst]
+if {[llength $loads] != 1 || ![string match INV* [[$inverter getMaster] getName]]} {
   error "regport: core_live should drive one inverter, it drives [llength $loads] pins"
 }
-set inverter [[lindex $loads 0] getInst]
 set inverted [[$inverter findITerm Y] getNet]
 set inverter_place [location_of $inverter]
 utl::info FLW 990 "Inverter [$inverter getName] ([[$inverter getMaster] getName]) on core_live drives [$inverted getName]"
@@ -59,6 +61,86 @@ foreach inst [$block getInsts] {
 }
 if {$neighbour eq "NULL"} {
   error "regport: no scan flop on rclk"
+}
+
+# md_regs' request synchronizer takes the core reset in place of its tie cells, from the copy
+# of core_rst_n that has a load nearest to it
+proc copies_of {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
+          lappend found $output
+        }
+      }
+    }
+  }
+  return $found
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set tied {}
+foreach inst [$block getInsts] {
+  if {![string match u_regs/u_req_sync/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [driver_of $net] ne "NULL" \
+        && [string match TIEHI* [[[driver_of $net] getMaster] getName]]} {
+      lappend tied $iterm
+    }
+  }
+}
+if {[llength $tied] != 2} {
+  error "regport: u_req_sync should have two pins on a tie cell, it has [llength $tied]"
+}
+set core_reset [$block findNet core_rst_n]
+if {$core_reset eq "NULL"} {
+  error "regport: no net core_rst_n"
+}
+set touched {}
+set tie_nets {}
+foreach iterm $tied {
+  set here [location_of [$iterm getInst]]
+  set best NULL
+  foreach copy [copies_of $core_reset] {
+    foreach load [$copy getITerms] {
+      if {[$load isInputSignal] && ($best eq "NULL" || [distance [location_of [$load getInst]] $here] < $best_distance)} {
+        set best $copy
+        set best_distance [distance [location_of [$load getInst]] $here]
+      }
+    }
+  }
+  set tie_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $best
+  lappend touched $best
+  lappend tie_nets $tie_net
+  puts $report "reconnected\t[[$iterm getInst] getName]/[[$iterm getMTerm] getName]\t[$tie_net getName]\t[$best getName]"
+  utl::info FLW 992 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] from a tie cell to [$best getName]"
+}
+
+# A tie cell left without a load goes
+foreach tie_net [lsort -unique $tie_nets] {
+  if {[$tie_net getITermCount] == 1} {
+    set tie [driver_of $tie_net]
+    puts $report "removed\t[$tie getName]"
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  } else {
+    lappend touched $tie_net
+  }
 }
 
 # The flop, as the flow makes a DFFHQNx1 of synthesis
@@ -101,7 +183,7 @@ puts $report [format "placed\t%s\t%s\t%.3f\t%.3f" [$flop getName] [[$flop getMas
   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
 # Nets whose pins changed lose their wires and are routed again
-foreach net [list $live $inverted $clock $scan_enable $chain_input] {
+foreach net [concat [list $live $inverted $clock $scan_enable $chain_input] [lsort -unique $touched]] {
   puts $report "rerouted\t[$net getName]"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
