@@ -350,8 +350,8 @@ From release 1.2 each instance counts its delivered decisions in DECISIONS
 stripe's 32,640 blocks, since a clear between reads loses any decision that
 leaves between the read and the clear. Release 1.1 reads 0 at 0x18 and
 ignores writes there, so firmware that must run on both tells them apart by
-a read after the first decision since the last reset or clear: only release
-1.2 then reads a count that is not 0.
+a read after the first decision since the last reset or clear: only releases
+1.2 and 1.3 then read a count that is not 0.
 
 Scan
 ----

@@ -483,9 +483,9 @@ same cycle:
 
 Release 1.1 has no DECISIONS register. There, 0x18 reads as 0 and ignores
 writes like any unmapped address. Firmware can tell the releases apart once a
-decision has left since the last reset or clear: release 1.2 then reads a
-count that is not 0 (until the count has wrapped to 0), release 1.1 always 0
-(see the integration notes).
+decision has left since the last reset or clear: releases 1.2 and 1.3 then
+read a count that is not 0 (until the count has wrapped to 0), release 1.1
+always 0 (see the integration notes).
 
 CTRL.ENABLE and STRIPE
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1239,6 +1239,28 @@ configuration with the same limits, ``bothwell_md_decisions``, whose
 clock tree of release 1.1, with the new and removed cells named as
 exceptions.
 
+Release 1.3: the register port's completion
+-------------------------------------------
+
+Release 1.3 mends the register port's handling of a core reset (section
+Clocks and resets) as an ECO on release 1.2's block, whose RTL and scripts
+stay as they are. The patch adds ``core_seen`` to ``md_regport`` and gives
+``md_regs``' request synchronizer the core reset in place of a constant 1.
+
+The resynthesis shows both changes as the ECO makes them. ``md_regport``'s
+new flop feeds the gates that the inverter on ``core_live`` fed, so the ECO
+puts an SDFHx1 scan flop where that inverter stood and takes the inverter's
+output net from its QN. The flop hangs on the register port's ``rclk`` leaf
+and joins the ``rclk`` chain ahead of its nearest scan flop, which makes that
+chain 61 flops long. ``md_sync``'s reset logic is already in the netlist, tied
+high, so the synchronizer's two tied pins move to the copy of ``core_rst_n``
+with a load nearest to them, and their tie cells go. Only the six nets whose
+pins change are routed again. The ECO's sign-off configuration,
+``bothwell_md_regport``, has the limits of the block and a ``[frozen]`` table
+that keeps release 1.2's ports, pins, pin order, outline, placement and clock
+tree, with the new flop and the three removed cells as exceptions, and its
+own targets: no cell moved, at most one added and three removed.
+
 Verification
 ------------
 
