@@ -333,6 +333,13 @@ After either reset ends the host may start a register transfer in the next
 ``rclk`` cycle. Leaving scan shift needs both resets, because scan state is
 not functional state.
 
+``cand_ready`` falls at once when ``rst_n`` asserts, at any point of the
+``clk`` cycle, since it is decoded from the core's reset synchronizer as well
+as from registers. Logic that samples it in several registers and is not
+reset with the core can take the first ``clk`` edge after the assertion
+differently in each, so the RDO pipeline's side of the candidate handshake
+should be reset together with the instance's ``rst_n``.
+
 Register programming
 --------------------
 

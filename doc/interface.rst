@@ -526,9 +526,11 @@ edge of ``clk`` after its release, and the register front end likewise on
      - 4 ``clk`` cycles
      - registers, STATUS and DECISIONS to their reset values, staging FIFOs, waiting MARK,
        block queue, active block, pipeline and decision queue empty,
-       ``fdo_valid`` low. ``cand_ready`` and ``dec_valid`` are low. The tile
-       store's contents are kept. A register access is held with ``reg_ack``
-       low and is performed once the core is out of reset, on the reset values.
+       ``fdo_valid`` low. ``cand_ready`` is low from the assertion, and
+       ``dec_valid`` from the first ``clk`` edge after it. The tile
+       store's contents are kept. A register access that is not complete
+       when the front end sees the reset is held with ``reg_ack`` low and is
+       performed once the core is out of reset, on the reset values.
    * - ``rrst_n`` alone
      - 4 ``rclk`` cycles
      - the front end returns to idle and ``reg_ack`` falls. A transfer in
@@ -615,8 +617,8 @@ Scan shift
 
 In the shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The 32
 chains shift from ``scan_in`` to ``scan_out`` on the rising edge. Chains 0 to
-30 shift on ``clk`` with 267 or 268 flops each, and chain 31 on ``rclk`` with
-60. The kit's scan flop has only an inverted output, and each flop's output
+30 shift on ``clk`` with 267 or 268 flops each, but chain 23 with 284, and
+chain 31 on ``rclk`` with 61. The kit's scan flop has only an inverted output, and each flop's output
 drives the next one's scan input directly, so a chain with an odd number of
 flops inverts the data. ``make netsim-trace`` writes the chain list (order,
 length and inversion of each chain) from the final netlist. Scan state is not

@@ -629,8 +629,8 @@ which can still load ``rdata`` for an access that it does not acknowledge,
 the core takes no access until it samples the request afresh, at least six
 ``clk`` cycles (5.3 ns) after the assertion. By then the front end has
 dropped the request of a transfer that it completed. The margin is about
-1.3 ns, from which the difference between the two clocks' insertion delays
-and the pin's skew between the two synchronizers come off. A held access is performed at the end of the third
+1.3 ns, less the reset pin's skew between the two synchronizers and the
+request's path to the core's synchronizer. A held access is performed at the end of the third
 core cycle out of reset, at least eight ``clk`` cycles (7.1 ns) after the
 assertion. A second stage in front of ``core_seen`` would let a transfer
 complete up to 8 ns after the assertion, after the core had sampled the

@@ -247,6 +247,14 @@ wrote.
      - 0
      - 0 router markers; DRC and LVS clean at every level
      - DEF and netlist of ``eco2`` as run ``release-1.1``'s and of the ECO as run ``decisions``'s, byte for byte; control mutants 19 of 20
+   * - run ``release-1.3``: ``make -j5 decisions`` of 1a6014f into an empty build folder, then ``make -j5 signoff`` of da4281e
+     - c3c6795 RTL; the DECISIONS patch and the register port patch for the two ECOs
+     - release 1.1's block, both ECOs to GDS, views, array; ``signoff run --record``: block SIGNOFF PASS (29, ``[frozen]`` 7 of 7 against release 1.2), array SIGNOFF OPEN (``sdc`` only, the tool's rows); every own check passes, every ``-bad`` target fails as it must
+     - block +7.9 (signoff); array flat SS +10.5
+     - block SS +22.8, FF +2.39 (func), +2.73 (shift); array flat FF +2.7
+     - 0
+     - 0 router markers; DRC and LVS clean at both levels
+     - 76,602 placed standard cells (1 added, 3 removed, none moved), SLVT 669; 10 nets rerouted; control mutants 20 of 20
 
 Records:
 
@@ -262,3 +270,4 @@ Records:
 - `Release 1.1: clock tree rebuilt, and its release run release-1.1 <release-1.1.rst>`_
 - `Release 1.2: the DECISIONS ECO <decisions.rst>`_
 - `Release 1.2: release run release-1.2 <release-1.2.rst>`_
+- `Release 1.3: the register port's completion <release-1.3.rst>`_

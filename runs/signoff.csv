@@ -7,11 +7,11 @@ bothwell_array,die_area_um2,149223
 bothwell_array,excepted_endpoints,16
 bothwell_array,exceptions,5
 bothwell_array,feed_latency_spread,0
-bothwell_array,hold_slack_ns,0.018481
+bothwell_array,hold_slack_ns,0.018436
 bothwell_array,max_delays_ns,0.8888
 bothwell_array,period_ns,0.8888
-bothwell_array,power_mw,313.984
-bothwell_array,setup_slack_ns,0.073415
+bothwell_array,power_mw,313.985
+bothwell_array,setup_slack_ns,0.073411
 bothwell_array,synth_cells,0
 bothwell_array,timed_endpoints,6436
 bothwell_array,wire_length_um,40916.6
@@ -51,3 +51,21 @@ bothwell_md_decisions,synth_cells,64862
 bothwell_md_decisions,throughput_mcand_per_s,33.0503
 bothwell_md_decisions,timed_endpoints,36708
 bothwell_md_decisions,wire_length_um,409633
+bothwell_md_regport,bench_cand_cycles_x1000,34039
+bothwell_md_regport,bench_decision_latency,13
+bothwell_md_regport,bench_feed_latency,2
+bothwell_md_regport,cell_area_um2,9608.16
+bothwell_md_regport,core_area_um2,32209.9
+bothwell_md_regport,die_area_um2,33011.9
+bothwell_md_regport,excepted_endpoints,402
+bothwell_md_regport,exceptions,13
+bothwell_md_regport,feed_latency_spread,0
+bothwell_md_regport,hold_slack_ns,0.002391
+bothwell_md_regport,max_delays_ns,0.8888
+bothwell_md_regport,period_ns,0.8888
+bothwell_md_regport,power_mw,78.3199
+bothwell_md_regport,setup_slack_ns,0.007872
+bothwell_md_regport,synth_cells,64860
+bothwell_md_regport,throughput_mcand_per_s,33.0503
+bothwell_md_regport,timed_endpoints,36711
+bothwell_md_regport,wire_length_um,409639
