@@ -210,7 +210,8 @@ its bad input, as it must, and exited 0.
 
 CI (``.ci/run`` from a clean clone of da4281e, an empty HOME and a bare
 environment, at the lowest priority beside the array's flow and sign-off)
-passed in 790 s.
+passed in 790 s, and from a clean clone of a1cb3c8, which adds this record
+and the README, in 725 s with nothing else running.
 
 Beside the ``-bad`` targets, ``signoff run signoff/bothwell_md_regport.toml
 --release -j 12 --out build/signoff/release_regport`` applied the release

@@ -363,8 +363,10 @@ both levels and of the hand-off block (`make coverage`). Release 1.2's
 patched benches and coverage (`make function-decisions`,
 `coverage-decisions`) are no longer in CI; they still run at this commit,
 and at d76652c as release 1.2's CI. With the release 1.3 targets it passed
-in 13 minutes 10 seconds from a clean clone of da4281e with an empty environment, at
-the lowest priority beside run `release-1.3`'s array flow and sign-off.
+from clean clones with an empty environment, in 12 minutes 5 seconds from
+a1cb3c8 with nothing else running, and in 13 minutes 10 seconds from
+da4281e at the lowest priority beside run `release-1.3`'s array flow and
+sign-off.
 With the release 1.2 targets it passed from clean clones with an empty environment,
 in 23 minutes 45 seconds from c47db79 and 15 minutes 45 seconds from
 0383802 with nothing else running (the machine's detailed routing was
